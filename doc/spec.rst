@@ -1,0 +1,414 @@
+Biebrzan-HPV specification
+==========================
+
+Biebrzan-HPV is the halftone-domain page verifier of an inline inkjet-press
+inspection ASIC. One instance serves one 2,048-pixel camera tile. It
+re-screens the reference contone band with the press's multilevel
+error-diffusion kernel, descreens that halftone and the camera scan with the
+same 8x8 tent filter, compares the two per 4x4 cell and reports defects and
+column streaks. Once per band it measures the edge balance of the
+differences, moves the scan window and requests a row offset from the host
+DMA.
+
+The block is one flat sky130hd design (top module ``hpv_top``) of about
+38,000 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The core clock runs at 82 MHz (12.2 ns) and the AHB-Lite control port at
+50 MHz on its own clock. Ports, registers and records are defined in the
+interface specification (Biebrzan-HPV interface, all sections), which this
+document does not repeat.
+
+Pixels and bands
+----------------
+
+A band is four rows of 2,048 pixels in four colorants (C, M, Y, K, numbered
+0 to 3). Every pixel is an 8-bit ink amount, 0 for no ink and 255 for full
+ink, in the reference and in the scan alike. Each input stream carries one
+band as 2,048 beats, one beat per pixel column ``x``. Byte ``4r + c`` of a
+beat holds row ``r`` and colorant ``c``. Beat 2,047 carries ``tlast``, and
+beat 0 of the first band of a page carries ``tuser``.
+
+Bands flow back to back. The throughput requirement is one band every 2,060
+core cycles at most, which at 82 MHz and 600 dpi is about 400 m/min of web.
+Back to back, a band takes 2,048 cycles, which leaves 12 spare cycles per
+band. No band-boundary event is allowed to stall the streams, so table
+switches and SRAM address restarts follow a band-start marker that travels
+with the data.
+
+Bands are counted from 0 at the first band of each page. Band ``n`` of a page
+holds page rows ``4n`` to ``4n + 3`` as delivered by the host DMA.
+
+Data flow
+---------
+
+The reference stream enters on the left edge, passes a skid buffer and the
+row skew, and reaches the sixteen error-diffusion lanes. Each lane screens
+one row of one colorant at one pixel per cycle. The halftone levels are
+deskewed, mapped to drop values and descreened. The scan stream enters on the
+notch's lower inner edge, passes a skid buffer, a 16-beat FIFO, a delay line
+that matches the screening latency and the nine-position window. Both
+descreened images meet in the compare, which writes records to the record
+FIFO and feeds the alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - reference ingress
+     - ``hpv_ref_in``
+     - skid buffer, beat counter, framing checks, page synchronisation
+   * - row skew
+     - ``hpv_row_skew``
+     - delays row ``r`` by ``2r`` beats, with its valid and marker bits
+   * - error-diffusion lane
+     - ``hpv_ed_lane``
+     - one row of one colorant, one pixel per cycle (16 instances)
+   * - colorant cluster
+     - ``hpv_ed_colorant``
+     - four lanes, their down-error registers and the error-row store
+   * - error-row store
+     - ``hpv_err_store``
+     - packs four errors per SRAM word and reads them back for the next band
+   * - camera ingress
+     - ``hpv_cam_in``
+     - skid buffer, FIFO, beat counter, framing checks, page synchronisation
+   * - camera window
+     - ``hpv_cam_window``
+     - latency-matching delay line and the nine-position window select
+   * - descreen
+     - ``hpv_descreen``
+     - deskew, drop-value map, 8x8 tent for both images, partial-sum SRAMs
+   * - compare
+     - ``hpv_compare``
+     - tolerances, defects, column-streak sums in SRAM, cell records
+   * - alignment
+     - ``hpv_align``
+     - edge balance, window and row offset for the band after next
+   * - record egress
+     - ``hpv_rec_out``
+     - record FIFO and the ``rec_*`` stream
+   * - band control
+     - ``hpv_band_ctrl``
+     - advance enable, band pairing, drain
+   * - register bank
+     - ``hpv_regs``
+     - staging and active tables, control, status, counters
+   * - AHB bridge
+     - ``hpv_ahb_bridge``
+     - AHB-Lite slave in the fabric domain, handshake to the register bank
+   * - wrappers
+     - ``hpv_sram_512x32``, ``hpv_clock_gate``, ``hpv_sync``,
+       ``hpv_reset_sync``
+     - the only instances of kit cells and macros
+
+Advance enable
+~~~~~~~~~~~~~~
+
+The whole pipeline moves on one advance enable. Band control computes it one
+cycle ahead from registered state and distributes it through a registered
+fan-out tree to the clock gate of each unit. In mid-band, the pipeline
+advances when a reference beat and a camera beat are both held at the
+ingress and the record FIFO has room for every record that the stages behind
+the compare can still produce. Otherwise it stalls, and no state changes.
+
+At a band boundary, the pipeline advances into the next band when both
+streams hold beat 0 of it. Whenever the next reference and camera beats are
+not both available at a boundary, the pipeline advances with invalid beats
+until the tail of the band has left the compare, and then waits. Invalid
+beats change no lane state, SRAM, streak sum, balance or record.
+
+Every beat carries a valid bit, a band-start marker, a page-start marker and
+its column through the skew, the lanes, the deskew, the camera window and the
+later stages. Each stage loads its active table and restarts its SRAM
+addresses when the band-start marker reaches it. Two bands are in the
+pipeline at once around every boundary.
+
+Page synchronisation and framing
+--------------------------------
+
+After a core reset, and after a framing error, each ingress discards beats
+until it holds a beat with ``tuser`` set, which is taken as beat 0 of a
+page's first band. Processing starts when both streams hold such a beat.
+Pairing by page start keeps the two streams from settling one whole band
+apart after a reset or an error.
+
+While a page is processed, each ingress counts beats. A framing error is any
+of these:
+
+- ``tlast`` on a beat other than 2,047 of a band, or no ``tlast`` on beat
+  2,047;
+- a band start at which one stream has ``tuser`` and the other has not.
+
+A framing error sets ``STATUS.FRAME_ERR`` and abandons the band in progress.
+No more beats of it are accepted, the pipeline drains it with invalid beats,
+and an abandoned-band record (kind 3) ends its records. The cell records of an
+abandoned band that precede that record are not specified. Both ingresses
+then discard to their next ``tuser`` beat. ``tuser`` on a beat other than beat
+0 of a band is ignored.
+
+Error diffusion
+---------------
+
+Each lane screens pixel ``p = P(r, x)`` of its row ``r`` and colorant ``c``.
+The errors ``e`` are saturated signed 8-bit values (-128 to 127). With the
+colorant's weights in sixteenths (``wr``, ``wur``, ``wu``, ``wul``, 0 to 16),
+the sum is::
+
+   v = p + fl(wr * e(r, x-1)) + fl(wur * e(r-1, x+1))
+         + fl(wu * e(r-1, x)) + fl(wul * e(r-1, x-1))
+
+where ``fl(a) = floor(a / 16)`` (an arithmetic shift by four). The sum lies in
+-512 to 763. The level is the number of thresholds that the sum reaches::
+
+   L = (v >= t1) + (v >= t2) + (v >= t3)
+
+with the colorant's unsigned 8-bit thresholds ``t1``, ``t2`` and ``t3``, which
+need not be ordered. The lane's output is ``L`` (2 bits) and its new error
+``e(r, x) = sat8(v - d[L])``, where ``d[0]`` to ``d[3]`` are the colorant's
+unsigned 8-bit drop values and ``sat8`` clamps to -128 to 127.
+
+Errors outside the band are zero: ``e(r, -1)``, ``e(r-1, -1)`` and
+``e(r-1, 2048)``. The row above row 0 is row 3 of the previous band of the
+same page, read from the error-row store. On the first band of a page it is
+zero.
+
+Row ``r`` is delayed by ``2r`` beats, so lane ``r`` works on column ``x - 2r``
+while lane 0 works on ``x``. Lane ``r`` then needs ``e(r-1, x+1)``, which lane
+``r-1`` computed in the previous cycle, and ``e(r, x-1)``, which it computed
+itself in the previous cycle. Neither can take a register. The other two
+terms come from two delay registers in lane ``r``. The loop is therefore one
+cycle long and must sit within one colorant cluster.
+
+The error-row store of each colorant holds row 3's errors of the band, four
+columns per word (column ``4w + i`` in bits ``8i + 7`` to ``8i``, word
+``w``). Lane 3 writes word ``w`` once it has screened column ``4w + 3``, and
+lane 0 of the next band reads word ``w`` before it needs column ``4w``. Each
+four-beat slot has one read and one write. Because lane 3 trails lane 0 by
+six columns, the read of a word always comes before its overwrite.
+
+Rows in flight
+~~~~~~~~~~~~~~
+
+``ROWS_IN_FLIGHT`` on ``hpv_top`` sets the number of lanes per colorant. The
+built and signed-off value is 4. With 2, each colorant has two lanes, each of
+which serves two rows in alternate cycles (lane 0 rows 0 and 2, lane 1 rows 1
+and 3). The ingress then accepts at most one beat every two cycles, the
+throughput halves, and every record, offset and register value is the same as
+with 4. The value 3 is not legal because it does not divide a band.
+
+Halftone map and deskew
+-----------------------
+
+The 2-bit levels leave lane ``r`` at column ``x - 2r``. The deskew delays row
+``r`` by ``6 - 2r`` beats (48, 32 and 16 bits for rows 0 to 2), so that the
+four rows of a column are together. Each level is then mapped to its ink
+amount ``h = d[L]`` with the colorant's drop values of the band.
+
+Scan window
+-----------
+
+The window offset ``w`` (-4 to +4) aligns scan column ``x + w`` with
+reference column ``x``. The scan image used for band ``n`` is::
+
+   s(r, x) = S(r, x + w)      if 0 <= x + w <= 2047
+   s(r, x) = 0                otherwise, and column x is not valid
+
+where ``S`` is the camera beat of the same band. A scan column is never
+taken from a neighbouring band.
+
+Descreen
+--------
+
+Cell column ``j`` (0 to 511) of band ``n`` is descreened with an 8x8 tent
+that covers columns ``4j - 2`` to ``4j + 5`` and the rows of bands ``n - 1``
+and ``n``. The horizontal weights are 1, 2, 3, 4, 4, 3, 2, 1. The previous
+band's rows 0 to 3 take vertical weights 1, 2, 3, 4, and the current band's
+rows 0 to 3 take 4, 3, 2, 1. Columns outside 0 to 2,047 contribute zero.
+
+For each image ``I`` (the halftone ink ``h`` or the scan ``s``), colorant and
+cell column, two half sums are formed::
+
+   C(j) = sum over r = 0..3, i = 0..7 of (4 - r) * k(i) * I(r, 4j - 2 + i)
+   N(j) = sum over r = 0..3, i = 0..7 of (r + 1) * k(i) * I(r, 4j - 2 + i)
+
+with ``k = (1, 2, 3, 4, 4, 3, 2, 1)``. Each half sum is at most
+255 x 10 x 20 = 51,000 and is scaled before use::
+
+   q(H) = floor((H + 8) / 16)
+
+which is at most 3,188 and fits 12 bits. The descreened value of the cell is
+``q(C(j))`` of the current band plus ``q(N(j))`` kept from the previous band.
+The three descreen SRAMs hold ``q(N(j))`` of both images and four colorants
+(8 x 12 = 96 bits) at word ``j``. On the first band of a page the kept value
+is zero. The scan's kept value is taken with the window of the band that
+wrote it.
+
+Compare
+-------
+
+For each cell column ``j`` and colorant ``c`` of a band the compare forms:
+
+- the tone ``T = q(C_h(j)) + q(N_h(j))``, 0 to 6,376 (13 bits);
+- the scan value ``U = q(C_s(j)) + q(N_s(j))``;
+- the difference ``D = U - T`` (14-bit signed);
+- the tolerance ``tol = TOL[c][T >> 11]``, where ``T >> 11`` is 0 to 3.
+
+A cell is valid when every column of its tent that lies within 0 to 2,047 is
+a valid scan column under the band's window. Cells that are not valid give
+no record, leave their streak sums as they were and take no part in the
+balance. A valid cell is a defect when ``|D| > tol``.
+
+Column streaks
+~~~~~~~~~~~~~~
+
+For each cell column and colorant the streak sum ``Z`` (16-bit signed) adds
+up the differences of the page's bands. For a valid cell::
+
+   Z' = sat16(Z + D)
+
+where ``Z`` is zero on the first band of a page. When ``|Z'| > STREAK_LIM[c]``
+the cell is a streak and ``Z`` is stored as zero, otherwise ``Z'`` is stored.
+The two streak SRAMs hold ``Z`` of four colorants (4 x 16 = 64 bits) at word
+``j``.
+
+Records
+~~~~~~~
+
+A valid cell that is a defect or a streak gives one cell record. Records leave
+in order of cell column, and of colorant within a column. After cell column
+511 the band record ends the band, with ``rec_tlast`` set. Every band that
+is not abandoned gets a band record.
+
+Alignment
+---------
+
+The compare also forms two gradients of the halftone tone for each valid cell
+and colorant:
+
+- horizontal, ``gx = T(j+1) - T(j-1)``, zero for cell columns 0 and 511;
+- vertical, ``gy = q(C_h(j)) - q(N_h(j))`` of the previous band.
+
+The balances of band ``n`` add up the differences at edges, over all valid
+cells and colorants::
+
+   Bx = sum of D where gx >= EDGE_MIN, minus sum of D where gx <= -EDGE_MIN
+   By = the same with gy
+
+Each balance gives a correction of +1 when it is below ``-BAL_LIM``, -1 when
+it is above ``BAL_LIM``, and 0 otherwise. A scan that lags the reference by
+``s`` columns gives a negative ``Bx`` while the window is below ``s``, so the
+window moves toward ``s``. The row offset follows the same rule with ``By``.
+
+Alignment lags one band, because band ``n``'s balance is known about ten
+cycles after its last beat, when band ``n + 1`` is already streaming. The
+offsets for band ``n + 2`` are those that band ``n`` was measured with plus
+band ``n``'s correction::
+
+   w(n+2) = clamp(w(n) + cx(n), -4, +4)
+   o(n+2) = clamp(o(n) + cy(n), 0, 3)
+
+A correction is never added to the latest offsets, which would make both
+loops oscillate on a steady scan. Bands 0 and 1 of a page use
+``ALIGN_INIT``. With ``ALIGN_INIT.FREEZE`` set the corrections are zero. An
+abandoned band gives no correction and the next page starts again from
+``ALIGN_INIT``.
+
+``o(n+2)`` is driven on ``dma_row_offset`` with a one-cycle
+``dma_row_offset_valid`` pulse during band ``n + 1``, for the host DMA to
+apply to band ``n + 2``. Band ``n``'s row offset ``o(n)`` is the number of
+rows by which the DMA delays the page for that band: band ``n`` carries page
+rows ``4n - o(n)`` to ``4n + 3 - o(n)``, rows above the page being blank.
+The window ``w(n + 2)`` applies from band ``n + 2``'s first scan column.
+
+Register access
+---------------
+
+The register bank lies in the core domain. The AHB bridge captures each
+access, holds ``ahb_hreadyout`` low, and passes address, data and direction
+to the core over a four-phase level handshake on two ``hpv_sync``
+synchronisers. Read data returns the same way. The held address, data and
+direction have no reset. Each side acts only on a rise of the other's level
+that it has seen low since its own reset, and the bridge raises a request only
+while the synchronised acknowledge is low. A reset of one domain alone can
+therefore neither repeat an access nor invent one.
+
+Screening tables are double-buffered. Writes go to a staging copy, and
+``CTRL.COMMIT`` loads the staging copy into each stage when the next
+band-start marker reaches it. From the commit until the marker has passed the
+last stage that loads a table (the compare), ``STATUS.COMMIT_PEND`` is set and
+staging writes are answered with ERROR. Every band is therefore screened,
+mapped and compared with one table.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional
+     - scan shift
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - ``clk``
+     - 12.2 ns
+     - 50 ns
+     - 0.35 / 0.05 ns
+   * - ``fabric_clk``
+     - ``ahb_hclk``
+     - 20 ns, asynchronous to the core
+     - 50 ns
+     - 0.6 / 0.05 ns
+
+Each domain has an active-low reset (``rst_n``, ``ahb_hresetn``), asserted
+asynchronously and released through ``hpv_reset_sync``. The crossings are the
+request and acknowledge levels, the interrupt level, and the two resets.
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
+most 12.2 ns with ``set_false_path -hold``.
+
+A core reset alone empties the pipeline and the record FIFO, restores the
+register bank to its reset values, and drops ``ref_tready``, ``cam_tready``
+and ``rec_tvalid``. The bridge sees a synchronised copy of it. An access in
+flight when it is asserted ends with ERROR, and every access is answered with
+ERROR until it has ended. After it the ingresses wait for a page start.
+
+A fabric reset alone clears the bridge's control and leaves the core running.
+An access in flight may or may not take effect in the core. The first access
+after it waits until any handshake that the core is still completing has
+ended.
+
+The modes are ``func`` and ``shift``. Full scan puts every flip-flop on one of
+eight core chains or the fabric chain. ``dft_test_mode`` bypasses the reset
+synchronisers and ``dft_scan_en`` enables every clock gate during shift.
+``func`` holds both at 0 by case analysis and ``shift`` at 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - content
+     - word
+     - accesses per four beats
+   * - 4 error-row stores
+     - row 3's saturated errors of one colorant
+     - four columns
+     - one write, one read
+   * - 3 descreen stores
+     - ``q(N)`` of both images and four colorants, 12 bits each
+     - one cell column
+     - one read, one write
+   * - 2 streak stores
+     - ``Z`` of four colorants, 16 bits each
+     - one cell column
+     - one read, one write
+
+Only port 0 is used. Port 1 is tied off (``csb1`` high, ``clk1`` low). An
+SRAM's read data is registered at the next rising edge, whatever the advance
+enable does in that cycle: each SRAM's ``clk0`` and its read register share
+the clock gate of the stage that drives it. Timing figures that rest on the
+SRAM's typical-only Liberty are estimates.
