@@ -412,3 +412,48 @@ SRAM's read data is registered at the next rising edge, whatever the advance
 enable does in that cycle: each SRAM's ``clk0`` and its read register share
 the clock gate of the stage that drives it. Timing figures that rest on the
 SRAM's typical-only Liberty are estimates.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+At 600 dpi a four-row band is 0.169 mm of web. At 82 MHz and 2,060 cycles a
+band, 39,800 bands a second give 6.74 m/s, or 404 m/min. Back-to-back bands
+take 2,048 cycles, so the 12 spare cycles cover the pipeline's only
+per-band cost, which is none while both streams keep up: table switches,
+SRAM address restarts and the drain happen under the band-start marker and
+never stop the streams.
+
+Error-diffusion loop
+~~~~~~~~~~~~~~~~~~~~
+
+At ss 1.60 V 100 C the loop has 12.2 ns less 0.35 ns of uncertainty, about
+0.47 ns of setup and 0.87 ns of clock-to-output of ``sdfxtp_1``. The 5%
+late derate on the path takes another 0.5 ns, which leaves about 10.0 ns of
+logic and wire. The K lanes keep 0.3 ns of that for the late change, so
+their budget is 9.7 ns. A full adder (A to SUM) takes 1.24 ns and a 4:1
+multiplexer from its select 1.35 ns there, so the loop is planned at seven
+such levels (about 8.7 ns) with about 1 ns for wire, including the link from
+the lane above. The plain loop (multiply, add, three compares, select,
+subtract, saturate) needs about 13 ns and is kept only as the golden
+version.
+
+SRAM slots
+~~~~~~~~~~
+
+Every SRAM is used through its single read-write port. Each store needs
+exactly one read and one write per cell column or per four-column error word,
+so each four-beat slot holds two accesses and leaves two cycles free. A read
+is issued at a fixed phase of the slot and its data registered at the next
+advance edge.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The nine SRAMs are taken at 5 mW each, as the requirements fix, so 45 mW.
+The logic's power comes from the workload run of the testbench. The block is
+fed from the ends of its met5 straps on the left and bottom edges, and the
+static drop of each rail must stay under 3% of the supply. The block is one
+level, so the whole 3% is its own.

@@ -1,0 +1,83 @@
+Biebrzan-HPV integration notes
+==============================
+
+Biebrzan-HPV is delivered as one hard block (``hpv_top``) with its GDS, LEF,
+Liberty at the three corners, netlist, SPEF and SDC for each mode. This note
+lists what the chip level must provide and what it may rely on.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - ``clk``
+     - 82 MHz core clock, 20 MHz in scan shift; enters on the bottom edge
+       under the corner
+   * - ``ahb_hclk``
+     - 50 MHz fabric clock, asynchronous to ``clk``; 20 MHz in scan shift
+   * - ``rst_n``
+     - asynchronous assert; released inside the block through a synchroniser
+   * - ``ahb_hresetn``
+     - as ``rst_n``, for the fabric domain
+
+Either reset may be asserted alone. The interface specification states what
+each does (Biebrzan-HPV interface, Where requests meet).
+
+Port timing
+-----------
+
+Port budgets are counted from the mean clock arrival at the block's
+registers. Every stream input is registered at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input and output delay, functional mode
+   * - ``ref_*``, ``dma_*``
+     - left
+     - 6.1 ns of 12.2 ns
+   * - ``cam_*``
+     - notch, lower inner edge
+     - 4.3 ns of 12.2 ns
+   * - ``rec_*``
+     - bottom
+     - 5.5 ns of 12.2 ns
+   * - ``ahb_*``
+     - bottom
+     - 9.0 ns of 20 ns, against ``ahb_hclk``
+   * - ``dft_*``
+     - bottom
+     - 20 ns of 50 ns in scan shift
+
+Inputs are characterised with a ``sky130_fd_sc_hd__buf_4`` driver and
+outputs with a 10 fF load.
+
+Test
+----
+
+All flip-flops are scan flip-flops on nine chains: eight in the core domain
+and one in the fabric domain (``dft_scan_in[8]`` to ``dft_scan_out[8]``).
+``dft_scan_en`` enables every clock gate during shift, and
+``dft_test_mode`` bypasses the reset synchronisers. Both must be held at 0 in
+functional operation.
+
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND``, joined to the SRAMs'
+``vccd1`` and ``vssd1``. The chip grid must connect to the block's met5
+straps at their ends on the left and bottom edges. The block's static drop
+stays under 3% of the supply from those points, with the SRAMs taken at
+5 mW each. The chip grid's own drop comes on top.
+
+Camera notch
+------------
+
+The top-right corner of the block's bounding box is not part of the block.
+It is blocked for placement and for routing on met1 to met5, and the LEF
+outline is rectilinear, so the camera front end can be placed there.
