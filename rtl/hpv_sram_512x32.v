@@ -1,0 +1,26 @@
+module hpv_sram_512x32 (
+  input         clk,
+  input         csb,
+  input         web,
+  input  [3:0]  wmask,
+  input  [8:0]  addr,
+  input  [31:0] din,
+  output [31:0] dout
+);
+
+  // port 1 is never used; csb1 high keeps it idle
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (csb),
+    .web0   (web),
+    .wmask0 (wmask),
+    .addr0  (addr),
+    .din0   (din),
+    .dout0  (dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  ()
+  );
+
+endmodule
