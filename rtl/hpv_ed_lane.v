@@ -1,0 +1,184 @@
+module hpv_ed_lane #(parameter ROWS = 1) (
+  input clk,
+  input rst_n,
+  input [8*ROWS-1:0] pixel,
+  input [5*ROWS-1:0] tag,
+  input [8*ROWS-1:0] above,
+  input [23:0] thresh,
+  input [31:0] drop,
+  input [19:0] weight,
+  output [8*ROWS-1:0] error,
+  output [2*ROWS-1:0] level,
+  output [5*ROWS-1:0] level_tag
+);
+
+  // with two rows a lane gets two clock edges per advance: the first ends
+  // the slot 0 computation, the second is the advance edge itself
+  wire second;
+  wire advance_edge = ~second;
+  wire slot = ROWS == 2 ? advance_edge : 1'b0;
+
+  generate
+    if (ROWS == 2) begin : gen_phase
+      reg phase;
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          phase <= 1'b0;
+        else
+          phase <= ~phase;
+      end
+      assign second = phase;
+    end else begin : gen_no_phase
+      assign second = 1'b0;
+    end
+  endgenerate
+
+  wire [10*ROWS-1:0] base_all;
+  wire [5*ROWS-1:0] stage_tag_all;
+  wire [24*ROWS-1:0] thresh_all;
+  wire [32*ROWS-1:0] drop_all;
+  wire [10*ROWS-1:0] weight_loop_all;
+
+  genvar s;
+  generate
+    for (s = 0; s < ROWS; s = s + 1) begin : gen_slot
+      wire [4:0] slot_tag = tag[5*s +: 5];
+      wire load_now = slot_tag[4] & slot_tag[3] & slot_tag[1];
+
+      // active table
+      reg [23:0] thresh_active;
+      reg [31:0] drop_active;
+      reg [19:0] weight_active;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          thresh_active <= 24'hc08040;
+          drop_active <= 32'hffaa5500;
+          weight_active <= {5'd1, 5'd5, 5'd3, 5'd7};
+        end else if (advance_edge & load_now) begin
+          thresh_active <= thresh;
+          drop_active <= drop;
+          weight_active <= weight;
+        end
+      end
+
+      // pre-stage
+      reg signed [9:0] base;
+      reg [7:0] above_delayed;
+      reg [4:0] stage_tag;
+
+      wire [9:0] weight_next = load_now ? weight[19:10] : weight_active[19:10];
+      wire signed [5:0] weight_up = {1'b0, weight_next[4:0]};
+      wire signed [5:0] weight_up_left = {1'b0, weight_next[9:5]};
+      wire signed [7:0] up_error = above[8*s +: 8];
+      wire signed [7:0] up_left_error = slot_tag[3] ? 8'sd0 : above_delayed;
+      wire signed [11:0] up_product = weight_up * up_error;
+      wire signed [11:0] up_left_product = weight_up_left * up_left_error;
+      wire signed [7:0] up_term = up_product[11:4];
+      wire signed [7:0] up_left_term = up_left_product[11:4];
+      wire signed [9:0] base_next = $signed({2'b00, pixel[8*s +: 8]}) + up_term + up_left_term;
+
+      always @(posedge clk) begin
+        if (advance_edge) begin
+          base <= base_next;
+          above_delayed <= up_error;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          stage_tag <= 5'd0;
+        else if (advance_edge)
+          stage_tag <= slot_tag;
+      end
+
+      assign base_all[10*s +: 10] = base;
+      assign stage_tag_all[5*s +: 5] = stage_tag;
+      assign thresh_all[24*s +: 24] = thresh_active;
+      assign drop_all[32*s +: 32] = drop_active;
+      assign weight_loop_all[10*s +: 10] = weight_active[9:0];
+    end
+  endgenerate
+
+  // loop stage of the slot in turn
+  wire signed [9:0] base = base_all[10*slot +: 10];
+  wire [4:0] stage_tag = stage_tag_all[5*slot +: 5];
+  wire [23:0] thresh_active = thresh_all[24*slot +: 24];
+  wire [31:0] drop_active = drop_all[32*slot +: 32];
+  wire [9:0] weight_loop = weight_loop_all[10*slot +: 10];
+  wire [7:0] error_own = error[8*slot +: 8];
+  wire [7:0] error_up_right = above[8*slot +: 8];
+
+  wire signed [5:0] weight_right = {1'b0, weight_loop[4:0]};
+  wire signed [5:0] weight_up_right = {1'b0, weight_loop[9:5]};
+  wire signed [7:0] in_row_error = stage_tag[3] ? 8'sd0 : error_own;
+  wire signed [7:0] up_right_error = stage_tag[0] ? 8'sd0 : error_up_right;
+  wire signed [11:0] in_row_product = weight_right * in_row_error;
+  wire signed [11:0] up_right_product = weight_up_right * up_right_error;
+  wire signed [7:0] in_row_term = in_row_product[11:4];
+  wire signed [7:0] up_right_term = up_right_product[11:4];
+  wire signed [10:0] sum = base + in_row_term + up_right_term;
+
+  wire reach_1 = sum >= $signed({3'b000, thresh_active[7:0]});
+  wire reach_2 = sum >= $signed({3'b000, thresh_active[15:8]});
+  wire reach_3 = sum >= $signed({3'b000, thresh_active[23:16]});
+  wire [1:0] level_next = reach_1 + reach_2 + reach_3;
+
+  wire [7:0] drop_level = drop_active[8 * level_next +: 8];
+  wire signed [11:0] residual = sum - $signed({4'b0000, drop_level});
+  wire [7:0] error_next = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
+
+  // results
+  reg [7:0] error_q [0:ROWS-1];
+  reg [1:0] level_q [0:ROWS-1];
+  reg [4:0] level_tag_q [0:ROWS-1];
+
+  generate
+    if (ROWS == 2) begin : gen_hold
+      // slot 0 result waits for the advance edge
+      reg [7:0] error_hold;
+      reg [1:0] level_hold;
+
+      always @(posedge clk) begin
+        if (second) begin
+          error_hold <= error_next;
+          level_hold <= level_next;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (advance_edge & stage_tag_all[4]) begin
+          error_q[0] <= error_hold;
+          level_q[0] <= level_hold;
+        end
+        if (advance_edge & stage_tag_all[9]) begin
+          error_q[1] <= error_next;
+          level_q[1] <= level_next;
+        end
+      end
+    end else begin : gen_direct
+      always @(posedge clk) begin
+        if (stage_tag[4]) begin
+          error_q[0] <= error_next;
+          level_q[0] <= level_next;
+        end
+      end
+    end
+  endgenerate
+
+  generate
+    for (s = 0; s < ROWS; s = s + 1) begin : gen_out
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          level_tag_q[s] <= 5'd0;
+        else if (advance_edge)
+          level_tag_q[s] <= stage_tag_all[5*s +: 5];
+      end
+
+      assign error[8*s +: 8] = error_q[s];
+      assign level[2*s +: 2] = level_q[s];
+      assign level_tag[5*s +: 5] = level_tag_q[s];
+    end
+  endgenerate
+
+endmodule
