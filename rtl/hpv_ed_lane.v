@@ -124,9 +124,18 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   wire reach_3 = sum >= $signed({3'b000, thresh_active[23:16]});
   wire [1:0] level_next = reach_1 + reach_2 + reach_3;
 
-  wire [7:0] drop_level = drop_active[8 * level_next +: 8];
-  wire signed [11:0] residual = sum - $signed({4'b0000, drop_level});
-  wire [7:0] error_next = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
+  // the four possible errors are formed beside the compares
+  wire [31:0] error_choice;
+
+  genvar j;
+  generate
+    for (j = 0; j < 4; j = j + 1) begin : gen_level
+      wire signed [11:0] residual = sum - $signed({4'b0000, drop_active[8*j +: 8]});
+      assign error_choice[8*j +: 8] = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
+    end
+  endgenerate
+
+  wire [7:0] error_next = error_choice[8*level_next +: 8];
 
   // results
   reg [7:0] error_q [0:ROWS-1];
