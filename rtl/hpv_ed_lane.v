@@ -109,32 +109,35 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   wire [7:0] error_own = error[8*slot +: 8];
   wire [7:0] error_up_right = above[8*slot +: 8];
 
-  wire signed [5:0] weight_right = {1'b0, weight_loop[4:0]};
-  wire signed [5:0] weight_up_right = {1'b0, weight_loop[9:5]};
-  wire signed [7:0] in_row_error = stage_tag[3] ? 8'sd0 : error_own;
-  wire signed [7:0] up_right_error = stage_tag[0] ? 8'sd0 : error_up_right;
-  wire signed [11:0] in_row_product = weight_right * in_row_error;
-  wire signed [11:0] up_right_product = weight_up_right * up_right_error;
+  // band edges clear the weight, not the error, to keep the mux off the loop
+  wire [4:0] weight_right = stage_tag[3] ? 5'd0 : weight_loop[4:0];
+  wire [4:0] weight_up_right = stage_tag[0] ? 5'd0 : weight_loop[9:5];
+  wire signed [11:0] in_row_product = $signed({1'b0, weight_right}) * $signed(error_own);
+  wire signed [11:0] up_right_product = $signed({1'b0, weight_up_right}) * $signed(error_up_right);
   wire signed [7:0] in_row_term = in_row_product[11:4];
   wire signed [7:0] up_right_term = up_right_product[11:4];
-  wire signed [10:0] sum = base + in_row_term + up_right_term;
+  wire signed [8:0] loop_sum = in_row_term + up_right_term;
 
-  wire reach_1 = sum >= $signed({3'b000, thresh_active[7:0]});
-  wire reach_2 = sum >= $signed({3'b000, thresh_active[15:8]});
-  wire reach_3 = sum >= $signed({3'b000, thresh_active[23:16]});
-  wire [1:0] level_next = reach_1 + reach_2 + reach_3;
-
-  // the four possible errors are formed beside the compares
+  // thresholds and drops taken relative to the base before the products settle
+  wire [2:0] reach;
   wire [31:0] error_choice;
 
   genvar j;
   generate
+    for (j = 0; j < 3; j = j + 1) begin : gen_reach
+      wire signed [10:0] margin = $signed({3'b000, thresh_active[8*j +: 8]}) - base;
+      assign reach[j] = loop_sum >= margin;
+    end
+
+    // the four possible errors are formed beside the compares
     for (j = 0; j < 4; j = j + 1) begin : gen_level
-      wire signed [11:0] residual = sum - $signed({4'b0000, drop_active[8*j +: 8]});
+      wire signed [10:0] offset = base - $signed({3'b000, drop_active[8*j +: 8]});
+      wire signed [11:0] residual = offset + loop_sum;
       assign error_choice[8*j +: 8] = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
     end
   endgenerate
 
+  wire [1:0] level_next = reach[0] + reach[1] + reach[2];
   wire [7:0] error_next = error_choice[8*level_next +: 8];
 
   // results
