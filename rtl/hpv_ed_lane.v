@@ -116,23 +116,24 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   wire signed [11:0] up_right_product = $signed({1'b0, weight_up_right}) * $signed(error_up_right);
   wire signed [7:0] in_row_term = in_row_product[11:4];
   wire signed [7:0] up_right_term = up_right_product[11:4];
-  wire signed [8:0] loop_sum = in_row_term + up_right_term;
 
-  // thresholds and drops taken relative to the base before the products settle
+  // thresholds and drops taken relative to the base before the products settle,
+  // then each compare and residual is one three-input sum
   wire [2:0] reach;
   wire [31:0] error_choice;
 
   genvar j;
   generate
     for (j = 0; j < 3; j = j + 1) begin : gen_reach
-      wire signed [10:0] margin = $signed({3'b000, thresh_active[8*j +: 8]}) - base;
-      assign reach[j] = loop_sum >= margin;
+      wire signed [10:0] margin = base - $signed({3'b000, thresh_active[8*j +: 8]});
+      wire signed [11:0] reached = margin + in_row_term + up_right_term;
+      assign reach[j] = ~reached[11];
     end
 
     // the four possible errors are formed beside the compares
     for (j = 0; j < 4; j = j + 1) begin : gen_level
       wire signed [10:0] offset = base - $signed({3'b000, drop_active[8*j +: 8]});
-      wire signed [11:0] residual = offset + loop_sum;
+      wire signed [11:0] residual = offset + in_row_term + up_right_term;
       assign error_choice[8*j +: 8] = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
     end
   endgenerate
