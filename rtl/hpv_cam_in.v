@@ -1,0 +1,75 @@
+module hpv_cam_in (
+  input          clk,
+  input          rst_n,
+  input          cam_tvalid,
+  output         cam_tready,
+  input  [127:0] cam_tdata,
+  input          cam_tlast,
+  input          cam_tuser,
+  input          pop,
+  output [4:0]   count,
+  output [127:0] head_data,
+  output         head_last,
+  output         head_user,
+  output         next_last,
+  output         next_user
+);
+
+  reg         ready_q;
+  reg         port_valid;
+  reg [129:0] port_beat;
+  reg [129:0] store [0:15];
+  reg [3:0]   rd_ptr;
+  reg [3:0]   wr_ptr;
+  reg [4:0]   fill;
+
+  wire [4:0] fill_next = fill + {4'd0, port_valid} - {4'd0, pop};
+  wire [3:0] rd_next_ptr = rd_ptr + 4'd1;
+
+  // port register
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= cam_tvalid & ready_q;
+
+  always @(posedge clk)
+    port_beat <= {cam_tuser, cam_tlast, cam_tdata};
+
+  // ready assumes the beat now in flight will also land
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= ({1'b0, fill_next} + {5'd0, ready_q}) <= 6'd15;
+
+  // beat store
+  always @(posedge clk)
+    if (port_valid)
+      store[wr_ptr] <= port_beat;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rd_ptr <= 4'd0;
+      wr_ptr <= 4'd0;
+      fill   <= 5'd0;
+    end else begin
+      if (port_valid)
+        wr_ptr <= wr_ptr + 4'd1;
+      if (pop)
+        rd_ptr <= rd_next_ptr;
+      fill <= fill_next;
+    end
+
+  wire [129:0] head = store[rd_ptr];
+  wire [129:0] next = store[rd_next_ptr];
+
+  assign cam_tready = ready_q;
+  assign count      = fill;
+  assign head_data  = head[127:0];
+  assign head_last  = head[128];
+  assign head_user  = head[129];
+  assign next_last  = next[128];
+  assign next_user  = next[129];
+
+endmodule

@@ -1,0 +1,75 @@
+module hpv_ref_in (
+  input          clk,
+  input          rst_n,
+  input          ref_tvalid,
+  output         ref_tready,
+  input  [127:0] ref_tdata,
+  input          ref_tlast,
+  input          ref_tuser,
+  input          pop,
+  output [2:0]   count,
+  output [127:0] head_data,
+  output         head_last,
+  output         head_user,
+  output         next_last,
+  output         next_user
+);
+
+  reg         ready_q;
+  reg         port_valid;
+  reg [129:0] port_beat;
+  reg [129:0] store [0:3];
+  reg [1:0]   rd_ptr;
+  reg [1:0]   wr_ptr;
+  reg [2:0]   fill;
+
+  wire [2:0] fill_next = fill + {2'b00, port_valid} - {2'b00, pop};
+  wire [1:0] rd_next_ptr = rd_ptr + 2'd1;
+
+  // port register
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= ref_tvalid & ready_q;
+
+  always @(posedge clk)
+    port_beat <= {ref_tuser, ref_tlast, ref_tdata};
+
+  // ready assumes the beat now in flight will also land
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= ({1'b0, fill_next} + {3'b000, ready_q}) <= 4'd3;
+
+  // beat store
+  always @(posedge clk)
+    if (port_valid)
+      store[wr_ptr] <= port_beat;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rd_ptr <= 2'd0;
+      wr_ptr <= 2'd0;
+      fill   <= 3'd0;
+    end else begin
+      if (port_valid)
+        wr_ptr <= wr_ptr + 2'd1;
+      if (pop)
+        rd_ptr <= rd_next_ptr;
+      fill <= fill_next;
+    end
+
+  wire [129:0] head = store[rd_ptr];
+  wire [129:0] next = store[rd_next_ptr];
+
+  assign ref_tready = ready_q;
+  assign count      = fill;
+  assign head_data  = head[127:0];
+  assign head_last  = head[128];
+  assign head_user  = head[129];
+  assign next_last  = next[128];
+  assign next_user  = next[129];
+
+endmodule
