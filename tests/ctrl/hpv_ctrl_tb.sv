@@ -811,6 +811,19 @@ module hpv_ctrl_tb;
     read_word(A_IRQ_EN, 32'h0);
   endtask
 
+  // ---- outcome counts
+  integer held_then_started = 0;
+  integer held_then_refused = 0;
+  integer ended_in_error = 0;
+  integer ended_okay = 0;
+
+  always @(posedge ahb_hclk) begin
+    if (u_bridge.state == 3'd6 && u_bridge.state_next == 3'd1)
+      held_then_started = held_then_started + 1;
+    if (u_bridge.state == 3'd6 && u_bridge.state_next == 3'd4)
+      held_then_refused = held_then_refused + 1;
+  end
+
   // ---- resets in mid-access
   // For each domain, operation and reset length, the reset pin falls at
   // every phase of one access in steps of 3.1 ns. At a core reset an access
@@ -948,19 +961,6 @@ module hpv_ctrl_tb;
         reset_scenario(0, 0, 3.1 * step, lengths[length_index]);
       end
   endtask
-
-  // ---- outcome counts
-  integer held_then_started = 0;
-  integer held_then_refused = 0;
-  integer ended_in_error = 0;
-  integer ended_okay = 0;
-
-  always @(posedge ahb_hclk) begin
-    if (u_bridge.state == 3'd6 && u_bridge.state_next == 3'd1)
-      held_then_started = held_then_started + 1;
-    if (u_bridge.state == 3'd6 && u_bridge.state_next == 3'd4)
-      held_then_refused = held_then_refused + 1;
-  end
 
   // ---- main
   initial begin
