@@ -34,8 +34,9 @@ module hpv_ahb_bridge (
   localparam [2:0] HOLD      = 3'd6;
   localparam [2:0] RESET     = 3'd7;
 
-  // longest time from the end of a core reset at the pin until core_ready
-  // rises: three core and three fabric edges, under 100 ns
+  // An access that finds the core in reset waits up to seven cycles before
+  // ERROR. That covers the three core and three fabric edges, under 100 ns,
+  // from the release of the core reset pin until core_ready rises.
   localparam [2:0] HOLD_LIMIT = 3'd6;
 
   reg  [2:0]  state;
@@ -49,7 +50,8 @@ module hpv_ahb_bridge (
 
   // core reset seen in the fabric domain
   // It asserts at once and releases after two fabric edges, so even a short
-  // core reset ends an access in flight with ERROR.
+  // core reset ends an access in flight with ERROR. No test-mode bypass is
+  // needed: in scan test the core reset already comes from its pin.
   hpv_reset_sync u_core_reset_sync (
     .clk         (ahb_hclk),
     .rst_n_async (core_rst_n_async),
