@@ -319,6 +319,10 @@ eight fabric cycles, and ends with OKAY or with the two-cycle ERROR response.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored. ``ahb_hrdata`` is zero except
 in the last cycle of an OKAY read.
 
+``ahb_hreadyout`` is low while the fabric reset is asserted and for one cycle
+after the bridge's synchronised reset ends, about three fabric cycles after
+``ahb_hresetn`` rises. A transfer started then is held, not lost.
+
 Where requests meet
 -------------------
 
@@ -362,6 +366,9 @@ Where requests meet
        and ``rec_tvalid`` low; an AHB access in flight ends with ERROR and
        every access during the reset gets ERROR; the ingresses then wait for
        a page start
+   * - AHB access that starts while the bridge still sees a core reset
+     - waits up to seven fabric cycles; completes normally if the reset has
+       ended by then, else ends with ERROR
    * - first AHB access after a core reset ends
      - completes normally and sees the reset values
    * - fabric reset alone, at any time
