@@ -45,6 +45,18 @@ module hpv_ed_lane #(parameter ROWS = 1) (
       wire [4:0] slot_tag = tag[5*s +: 5];
       wire load_now = slot_tag[4] & slot_tag[3] & slot_tag[1];
 
+      // thresholds are kept in rising order, so that the compares form a
+      // thermometer code
+      wire [7:0] thresh_1 = thresh[7:0];
+      wire [7:0] thresh_2 = thresh[15:8];
+      wire [7:0] thresh_3 = thresh[23:16];
+      wire [7:0] first_low = thresh_1 < thresh_2 ? thresh_1 : thresh_2;
+      wire [7:0] first_high = thresh_1 < thresh_2 ? thresh_2 : thresh_1;
+      wire [7:0] thresh_high = first_high < thresh_3 ? thresh_3 : first_high;
+      wire [7:0] second_low = first_high < thresh_3 ? first_high : thresh_3;
+      wire [7:0] thresh_low = first_low < second_low ? first_low : second_low;
+      wire [7:0] thresh_middle = first_low < second_low ? second_low : first_low;
+
       // active table
       reg [23:0] thresh_active;
       reg [31:0] drop_active;
@@ -56,7 +68,7 @@ module hpv_ed_lane #(parameter ROWS = 1) (
           drop_active <= 32'hffaa5500;
           weight_active <= {5'd1, 5'd5, 5'd3, 5'd7};
         end else if (advance_edge & load_now) begin
-          thresh_active <= thresh;
+          thresh_active <= {thresh_high, thresh_middle, thresh_low};
           drop_active <= drop;
           weight_active <= weight;
         end
@@ -138,8 +150,10 @@ module hpv_ed_lane #(parameter ROWS = 1) (
     end
   endgenerate
 
-  wire [1:0] level_next = reach[0] + reach[1] + reach[2];
-  wire [7:0] error_next = error_choice[8*level_next +: 8];
+  wire [1:0] level_next = {reach[1], reach[0] & ~reach[1] | reach[2]};
+  wire [7:0] error_high = reach[2] ? error_choice[31:24] : error_choice[23:16];
+  wire [7:0] error_low = reach[0] ? error_choice[15:8] : error_choice[7:0];
+  wire [7:0] error_next = reach[1] ? error_high : error_low;
 
   // results
   reg [7:0] error_q [0:ROWS-1];
