@@ -3,6 +3,8 @@
 #        tools/lane_equiv.sh timing [NAME]   synthesize the colorant at ss_100C_1v60 and time the loop
 # NAME names the run folder under build/ed/ (default: the mode); LANE_SOURCE replaces
 # rtl/hpv_ed_lane.v as the candidate; PERIOD (ns, default 12.2) sets the clock of a timing build.
+# The proof starts from the reset (EQUIV_MODE=replace starts from any power-up): the recoded
+# weight registers can power up in states that no golden table matches.
 set -euo pipefail
 
 mode=${1:-equiv}
@@ -66,7 +68,9 @@ input_paths:
 verilog_design1_top: 'hpv_ed_lane_golden'
 verilog_design2_top: 'hpv_ed_lane'
 liberty_files: ['$lib']
-mode: replace
+mode: ${EQUIV_MODE:-reset}
+reset: {rst_n: 0}
+reset_cycles: 2
 golden_x: free
 coarse_cells: true
 clock: ['clk']
