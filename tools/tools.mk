@@ -1,0 +1,5 @@
+SYNTH_RUN := gatesyn tools/synth.tcl
+SYNTH_FILES := tools/synth.tcl
+ROUTER_RUN := laypnr -exit
+EQUIV_RUN := tools/equiv.sh
+EQUIV_FILES := tools/equiv.sh tools/drop_port.py
