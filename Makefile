@@ -1,0 +1,98 @@
+include tools/tools.mk
+
+BUILD := build/hpv
+TOP := hpv_top
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+STAGE_ENV := HPV_BUILD=$(BUILD)
+
+# A stage runs again only when the content of its inputs changes: each stamp
+# holds their hashes and is rewritten only when those differ.
+stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: all synth floorplan place equiv equiv-placed picture check-floorplan ci-flow early clean FORCE
+all: place
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(call stamp,design.json $(RTL) $(SYNTH_FILES) $(CONSTRAINTS))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	printf '%s\n' $(RTL) > $(BUILD)/synth/files.txt
+	$(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(BUILD)/synth/cells.txt
+
+# run-time copy of the SRAM view without its 0.04 ns input slew limit
+$(BUILD)/lib/inputs.sha: FORCE
+	@$(call stamp,$(SRAM_LIB))
+
+$(BUILD)/lib/$(SRAM).lib: $(BUILD)/lib/inputs.sha
+	sed '/max_transition *: *0.04 *;/d' $(SRAM_LIB) > $@
+
+# floorplan, pins, power grid and scan flops
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib FORCE
+	@$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(CONSTRAINTS))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(STAGE_ENV) NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(@D) $(ROUTER_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	grep '^floorplan:\|^scan:' $(@D)/floorplan.log
+
+# global placement, scan chains, repair and detailed placement
+place: $(BUILD)/place/place.odb
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
+	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS))
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
+	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	grep '^place:\|^scan:\|^worst slack\|^tns' $(@D)/place.log
+
+# equivalence of the synthesized and the placed netlists with the RTL
+equiv: $(BUILD)/synth/$(TOP).v
+	$(EQUIV_RUN) $(BUILD)/equiv/synth $(BUILD)/synth/files.txt $< $(BUILD)/synth/stages
+
+equiv-placed: $(BUILD)/place/place.odb
+	$(EQUIV_RUN) $(BUILD)/equiv/placed $(BUILD)/synth/files.txt $(BUILD)/place/placed.v $(BUILD)/synth/stages scan
+
+# picture of the placed design
+picture: $(BUILD)/place/placed.png
+
+$(BUILD)/place/placed.png: $(BUILD)/place/place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
+		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+# floorplan and scan targets of the placed design
+check_floorplan = CHECK_PART=$(1) CHECK_DEF=$(2) $(STAGE_ENV) openroad -no_init -exit scripts/check_floorplan.tcl > $(3) 2>&1; \
+	status=$$?; grep '^floorplan:\|^scan:\|^check:\|Error' $(3); exit $$status
+
+check-floorplan: $(BUILD)/place/place.odb
+	@$(call check_floorplan,floorplan,$(BUILD)/floorplan/floorplan.def,$(BUILD)/place/check_floorplan.log)
+	@$(call check_floorplan,scan,$(BUILD)/place/placed.def,$(BUILD)/place/check_scan.log)
+
+# constraints and taps of the placed design
+early: $(BUILD)/place/place.odb
+	signoff run signoff/hpv.toml --early $(BUILD)/place/placed.def
+
+# synthesis through global placement, for every landing
+ci-flow: $(BUILD)/floorplan/floorplan.odb
+	mkdir -p $(BUILD)/ci
+	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(BUILD)/ci PLACE_STOP=global \
+		$(ROUTER_RUN) flow/place.tcl > $(BUILD)/ci/global.log 2>&1 || { tail -30 $(BUILD)/ci/global.log; exit 1; }
+	$(STAGE_ENV) CHECK_ODB=$(BUILD)/ci/global.odb STAGE_DIR=$(BUILD)/ci \
+		$(ROUTER_RUN) flow/checks.tcl > $(BUILD)/ci/checks.log 2>&1 || { grep 'check:' $(BUILD)/ci/checks.log; exit 1; }
+	grep 'check:' $(BUILD)/ci/checks.log
+	! grep -h 'WARNING STA-.*\(not found\|does nothing\)' $(BUILD)/floorplan/floorplan.log $(BUILD)/ci/global.log $(BUILD)/ci/checks.log
+	@$(call check_floorplan,floorplan,$(BUILD)/floorplan/floorplan.def,$(BUILD)/ci/check_floorplan.log)
+	@$(call check_floorplan,scan,$(BUILD)/ci/global.def,$(BUILD)/ci/check_scan.log)
+	$(EQUIV_RUN) $(BUILD)/equiv/global $(BUILD)/synth/files.txt $(BUILD)/ci/global.v $(BUILD)/synth/stages scan
+
+clean:
+	rm -rf $(BUILD)

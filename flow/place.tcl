@@ -1,0 +1,44 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $::env(FLOORPLAN_ODB)
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+set started [clock seconds]
+global_placement -timing_driven -density $place_density
+puts "place: global placement took [expr {[clock seconds] - $started}] s"
+
+source flow/scan_stitch.tcl
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    write_db $::env(STAGE_DIR)/global.odb
+    write_def $::env(STAGE_DIR)/global.def
+    write_verilog $::env(STAGE_DIR)/global.v
+    exit
+}
+
+# buffer trees for scan enable and high-fanout nets, then legal sites
+set started [clock seconds]
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement
+puts "place: repair and detailed placement took [expr {[clock seconds] - $started}] s"
+
+# setup at the slow corner in func, scan flops and clock gates in place
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -path_group core_clk -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_design_area
+
+write_db $::env(STAGE_DIR)/place.odb
+write_def $::env(STAGE_DIR)/placed.def
+write_verilog $::env(STAGE_DIR)/placed.v

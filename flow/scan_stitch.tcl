@@ -1,0 +1,135 @@
+# scan chains by location: eight core chains and the fabric chain on bit 8
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the flop or port behind a net, through buffers and inverters
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return port }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return none }
+        set master [[$driver getMaster] getName]
+        if {![regexp {__(buf|inv|clkbuf|clkinv)_} $master]} { return $driver }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return none
+}
+
+set fabric {}
+foreach cell [all_registers -clock fabric_clk -cells] { dict set fabric [[sta::sta_to_db_inst $cell] getName] 1 }
+
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {__s(df|edf)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $fabric [$inst getName]]} {
+        lappend fabric_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+
+# A synchroniser's first stage samples the other domain or a constant. A chain
+# never ends there, since its output would reach a port without a second stage.
+set first_stages {}
+foreach inst [concat $core_flops $fabric_flops] {
+    set own [dict exists $fabric [$inst getName]]
+    set origin [source_of [[$inst findITerm D] getNet]]
+    if {$origin eq "none"} {
+        dict set first_stages [$inst getName] 1
+    } elseif {$origin ne "port" && [regexp {__s(df|edf)} [[$origin getMaster] getName]] && [dict exists $fabric [$origin getName]] != $own} {
+        dict set first_stages [$inst getName] 1
+    } elseif {$origin ne "port" && [[$origin getMaster] getName] eq $tie_master} {
+        dict set first_stages [$inst getName] 1
+    }
+}
+
+# up one half of a stripe and down the other, in bands, so both ends are at the bottom
+proc snake {flops} {
+    set placed {}
+    foreach inst $flops { lappend placed [concat [center $inst] [list $inst]] }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set order {}
+    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] direction {up down} {
+        set band [expr {round(20.0 * $::dbu)}]
+        set banded {}
+        foreach item $part { lappend banded [concat [expr {[lindex $item 1] / $band}] $item] }
+        set banded [lsort -integer -index 0 [lsort -integer -index 1 $banded]]
+        if {$direction eq "down"} { set banded [lreverse $banded] }
+        set rows [dict create]
+        foreach item $banded { dict lappend rows [lindex $item 0] [lindex $item end] }
+        set flip 0
+        dict for {row members} $rows {
+            if {$flip} { set members [lreverse $members] }
+            lappend order {*}$members
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+proc end_clear {chain} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $::first_stages [[lindex $chain $index] getName]]} break
+    }
+    if {$index < 0} { error "scan chain holds only synchroniser first stages" }
+    set last [lindex $chain $index]
+    return [concat [lreplace $chain $index $index] [list $last]]
+}
+
+proc stitch {chain bit} {
+    set block $::block
+    set previous [$block findNet "dft_scan_in\[$bit\]"]
+    foreach inst $chain {
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
+        $scan_data connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+
+    # the output port leaves its tie-off for the last flop
+    set port [$block findBTerm "dft_scan_out\[$bit\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$driver getITerms] { if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} { set used 1 } }
+        if {!$used} { odb::dbInst_destroy $driver }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+}
+
+# core flops in stripes of equal count across the die
+set ranked {}
+foreach inst $core_flops { lappend ranked [concat [center $inst] [list $inst]] }
+set ranked [lsort -integer -index 0 $ranked]
+set total [llength $ranked]
+set lengths {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    set members [lmap item [lrange $ranked $first $last] { lindex $item end }]
+    set order [end_clear [snake $members]]
+    stitch $order $chain
+    lappend lengths [llength $order]
+}
+set order [end_clear [snake $fabric_flops]]
+stitch $order $core_chains
+lappend lengths [llength $order]
+puts "scan: chains of [join $lengths {, }] flops, [dict size $first_stages] synchroniser first stages kept off the chain ends"

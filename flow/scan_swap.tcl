@@ -1,0 +1,25 @@
+# Every flop is replaced by its scan twin under the same name, since the
+# twin's extra pins stop a plain master swap. The test enable goes on
+# dft_scan_en, and scan data stays open until the chains are stitched.
+set scan_enable [$block findNet dft_scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} { error "no scan twin $twin for [$inst getName]" }
+    set name [$inst getName]
+    set links {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend links [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $twin_master $name]
+    foreach {pin net} $links { [$scan_inst findITerm $pin] connect $net }
+    [$scan_inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan: $swapped flops swapped to their scan twins"

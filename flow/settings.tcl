@@ -1,0 +1,50 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_lib $::env(HPV_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
+set threads 8
+
+# floorplan
+set target_utilization 0.46
+set core_margin_x 10.12
+set core_margin_y 10.88
+set channel_edge 60.0
+set channel_tie 60.0
+set channel_stack 80.0
+set channel_data 100.0
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+set notch_share 0.20
+set corner_room 360.0
+set cluster_side 250.0
+set cluster_side_k 280.0
+set cluster_gap 12.0
+set tap_distance 14.0
+
+# pins
+set pin_pitch_left 2.72
+set pin_pitch_bottom 2.76
+set pin_pitch_notch 2.76
+set pin_group_gap 20.0
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap4_pitch 54.4
+set strap5_pitch 27.2
+set feed_length 20.0
+
+# placement
+set signal_layers met1-met5
+set clock_layers met3-met5
+set place_density 0.55
+set core_chains 8
+set max_fanout 24
