@@ -97,7 +97,7 @@ module hpv_cam_window (
 
   // scan column col + w of the same band
   wire [13:0] position  = {2'b00, col} + {{10{window[3]}}, window};
-  wire        column_ok = tap_tag[8][4] & (position[13:11] == 3'd0);
+  wire        column_ok = tap_tag[8][4] & (position < 14'd2048);
 
   reg [127:0] selected;
 

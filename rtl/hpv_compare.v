@@ -53,8 +53,6 @@ module hpv_compare (
     .gclk    (gclk)
   );
 
-  integer i;
-
   // tone history per colorant: next, current and previous cell
   reg [12:0] tone_next [0:3];
   reg [12:0] tone_cur  [0:3];
@@ -228,7 +226,7 @@ module hpv_compare (
   reg [15:0] s2_lim;
   reg        s2_x_pos, s2_x_neg, s2_y_pos, s2_y_neg;
   reg [8:0]  s2_index;
-  reg [7:0]  s2_band;
+  reg [6:0]  s2_band;
   reg        s2_pstart;
   reg        s2_exists, s2_ok, s2_begin, s2_load, s2_last, s2_abandon;
 
@@ -245,7 +243,7 @@ module hpv_compare (
     s2_y_pos  <= $signed(gy_wide) >= $signed(edge_wide);
     s2_y_neg  <= $signed(gy_wide) <= -$signed(edge_wide);
     s2_index  <= s1_index;
-    s2_band   <= s1_band;
+    s2_band   <= s1_band[6:0];
     s2_pstart <= s1_pstart;
   end
 

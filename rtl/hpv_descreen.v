@@ -114,11 +114,10 @@ module hpv_descreen (
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_part
-      wire [127:0] image = (k < 4) ? halftone : scan;
-      wire [9:0]   a = {2'b00, image[8*(k%4)+7:8*(k%4)]};
-      wire [9:0]   b = {2'b00, image[32+8*(k%4)+7:32+8*(k%4)]};
-      wire [9:0]   e = {2'b00, image[64+8*(k%4)+7:64+8*(k%4)]};
-      wire [9:0]   d = {2'b00, image[96+8*(k%4)+7:96+8*(k%4)]};
+      wire [9:0] a = {2'b00, (k < 4) ? halftone[8*(k%4)+:8]    : scan[8*(k%4)+:8]};
+      wire [9:0] b = {2'b00, (k < 4) ? halftone[32+8*(k%4)+:8] : scan[32+8*(k%4)+:8]};
+      wire [9:0] e = {2'b00, (k < 4) ? halftone[64+8*(k%4)+:8] : scan[64+8*(k%4)+:8]};
+      wire [9:0] d = {2'b00, (k < 4) ? halftone[96+8*(k%4)+:8] : scan[96+8*(k%4)+:8]};
       always @(posedge gclk) begin
         part_c2[k] <= {a[8:0], 1'b0} + e;
         part_c1[k] <= {b[8:0], 1'b0} + b + d;
@@ -151,17 +150,15 @@ module hpv_descreen (
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_column
-      wire [13:0] c2 = {4'd0, part_c2[k]};
+      wire [12:0] c2 = {3'd0, part_c2[k]};
       wire [13:0] c1 = {4'd0, part_c1[k]};
-      wire [13:0] n2 = {4'd0, part_n2[k]};
+      wire [12:0] n2 = {3'd0, part_n2[k]};
       wire [13:0] n1 = {4'd0, part_n1[k]};
-      wire [13:0] sum_c = {c2[12:0], 1'b0} + c1;
-      wire [13:0] sum_n = {n2[12:0], 1'b0} + n1;
       always @(posedge gclk) begin
-        single[2*k]   <= sum_c[11:0];
-        single[2*k+1] <= sum_n[11:0];
-        triple[2*k]   <= {c2[11:0], 2'b00} + {c2[12:0], 1'b0} + {c1[12:0], 1'b0} + c1;
-        triple[2*k+1] <= {n2[11:0], 2'b00} + {n2[12:0], 1'b0} + {n1[12:0], 1'b0} + n1;
+        single[2*k]   <= {part_c2[k], 1'b0} + {2'b00, part_c1[k]};
+        single[2*k+1] <= {part_n2[k], 1'b0} + {2'b00, part_n1[k]};
+        triple[2*k]   <= {c2[11:0], 2'b00} + {c2, 1'b0} + {c1[12:0], 1'b0} + c1;
+        triple[2*k+1] <= {n2[11:0], 2'b00} + {n2, 1'b0} + {n1[12:0], 1'b0} + n1;
       end
     end
   endgenerate
@@ -208,7 +205,7 @@ module hpv_descreen (
           2'd2: begin rise_term = three; fall_term = two;   end
           default: begin rise_term = four; fall_term = one; end
         endcase
-      wire [16:0] cell_sum = {2'b00, rise_done[s]} + {2'b00, fall[s]} + 17'd8;
+      wire [15:0] cell_sum = {1'b0, rise_done[s]} + {1'b0, fall[s]} + 16'd8;
       always @(posedge gclk) begin
         rise[s] <= (restart ? 15'd0 : rise[s]) + rise_term;
         fall[s] <= (group_open ? 15'd0 : fall[s]) + (edge_cols ? 15'd0 : fall_term);
@@ -232,7 +229,7 @@ module hpv_descreen (
   reg        begin_pstart;
   reg        begin_load;
   reg        abandon_pend;
-  reg [11:0] col_3;
+  reg [1:0]  col_3;
 
   wire attach = (mark_valid & (mark_index == 9'd0)) | abandon_pend;
 
@@ -249,7 +246,7 @@ module hpv_descreen (
       begin_pstart <= 1'b0;
       begin_load   <= 1'b0;
       abandon_pend <= 1'b0;
-      col_3        <= 12'd0;
+      col_3        <= 2'd0;
       slot_exists  <= 1'b0;
       slot_ok      <= 1'b0;
       slot_index   <= 9'd0;
@@ -260,7 +257,7 @@ module hpv_descreen (
       slot_abandon <= 1'b0;
       slot_band    <= 8'd0;
     end else begin
-      col_3   <= col_2;
+      col_3   <= col_2[1:0];
       rise_ok <= (restart | rise_ok) & col_good;
       fall_ok <= (group_open | fall_ok) & (edge_cols | col_good);
 
@@ -362,6 +359,6 @@ module hpv_descreen (
     end
   endgenerate
 
-  assign phase = col_3[1:0] + 2'd2;
+  assign phase = col_3 + 2'd2;
 
 endmodule

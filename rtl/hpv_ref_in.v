@@ -18,7 +18,8 @@ module hpv_ref_in (
   reg         ready_q;
   reg         port_valid;
   reg [129:0] port_beat;
-  reg [129:0] store [0:3];
+  reg [127:0] store [0:3];
+  reg [1:0]   flags [0:3];
   reg [1:0]   rd_ptr;
   reg [1:0]   wr_ptr;
   reg [2:0]   fill;
@@ -45,8 +46,10 @@ module hpv_ref_in (
 
   // beat store
   always @(posedge clk)
-    if (port_valid)
-      store[wr_ptr] <= port_beat;
+    if (port_valid) begin
+      store[wr_ptr] <= port_beat[127:0];
+      flags[wr_ptr] <= port_beat[129:128];
+    end
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -61,15 +64,15 @@ module hpv_ref_in (
       fill <= fill_next;
     end
 
-  wire [129:0] head = store[rd_ptr];
-  wire [129:0] next = store[rd_next_ptr];
+  wire [1:0] head_flags = flags[rd_ptr];
+  wire [1:0] next_flags = flags[rd_next_ptr];
 
   assign ref_tready = ready_q;
   assign count      = fill;
-  assign head_data  = head[127:0];
-  assign head_last  = head[128];
-  assign head_user  = head[129];
-  assign next_last  = next[128];
-  assign next_user  = next[129];
+  assign head_data  = store[rd_ptr];
+  assign head_last  = head_flags[0];
+  assign head_user  = head_flags[1];
+  assign next_last  = next_flags[0];
+  assign next_user  = next_flags[1];
 
 endmodule
