@@ -41,22 +41,28 @@ module hpv_align (
     .gclk    (gclk)
   );
 
-  // edge balances, saturated to 24 bits
-  reg  [23:0] sum_x;
-  reg  [23:0] sum_y;
+  // edge balances: a band's sum never leaves 25 bits (512 x 4 x 6376), so it
+  // saturates to 24 bits only at the band end
+  reg  [24:0] sum_x;
+  reg  [24:0] sum_y;
   reg  [23:0] limit;
+  reg         below_ok;
+  reg         above_ok;
 
-  wire [24:0] diff_wide = {{11{bal_diff[13]}}, bal_diff};
-  wire [24:0] term_x    = !bal_valid ? 25'd0 :
-                          (bal_x_pos & !bal_x_neg) ? diff_wide :
-                          (bal_x_neg & !bal_x_pos) ? -diff_wide : 25'd0;
-  wire [24:0] term_y    = !bal_valid ? 25'd0 :
-                          (bal_y_pos & !bal_y_neg) ? diff_wide :
-                          (bal_y_neg & !bal_y_pos) ? -diff_wide : 25'd0;
-  wire [24:0] base_x    = bal_begin ? 25'd0 : {sum_x[23], sum_x};
-  wire [24:0] base_y    = bal_begin ? 25'd0 : {sum_y[23], sum_y};
-  wire [24:0] next_x    = base_x + term_x;
-  wire [24:0] next_y    = base_y + term_y;
+  wire        add_x   = bal_valid & (bal_x_pos ^ bal_x_neg);
+  wire        add_y   = bal_valid & (bal_y_pos ^ bal_y_neg);
+  wire [24:0] diff_x  = {{11{bal_diff[13]}}, bal_diff} ^ {25{bal_x_neg}};
+  wire [24:0] diff_y  = {{11{bal_diff[13]}}, bal_diff} ^ {25{bal_y_neg}};
+  reg  [24:0] term_x;
+  reg  [24:0] term_y;
+  reg         carry_x;
+  reg         carry_y;
+  reg         restart;
+
+  wire [24:0] base_x  = restart ? 25'd0 : sum_x;
+  wire [24:0] base_y  = restart ? 25'd0 : sum_y;
+  wire [24:0] next_x  = base_x + term_x + {24'd0, carry_x};
+  wire [24:0] next_y  = base_y + term_y + {24'd0, carry_y};
 
   function [23:0] saturate;
     input [24:0] value;
@@ -64,31 +70,58 @@ module hpv_align (
                (value[24] ? 24'h800000 : 24'h7fffff);
   endfunction
 
-  always @(posedge gclk or negedge rst_n)
-    if (!rst_n)
-      limit <= 24'd256;
-    else if (bal_load)
-      limit <= bal_lim;
+  // the limit is taken at the marker and applied one advance later, after
+  // the band before it has used the old one; beyond the saturated range it is never crossed
+  reg [23:0] limit_next;
+  reg        limit_due;
+
+  always @(posedge gclk)
+    if (bal_load)
+      limit_next <= bal_lim;
 
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
-      sum_x <= 24'd0;
-      sum_y <= 24'd0;
+      limit_due <= 1'b0;
+      limit     <= 24'd256;
+      below_ok  <= 1'b1;
+      above_ok  <= 1'b1;
     end else begin
-      sum_x <= saturate(next_x);
-      sum_y <= saturate(next_y);
+      limit_due <= bal_load;
+      if (limit_due) begin
+        limit    <= limit_next;
+        below_ok <= limit_next <= 24'h800000;
+        above_ok <= limit_next < 24'h7fffff;
+      end
     end
 
-  // corrections of the band just ended
-  wire [25:0] lim_pos = {2'b00, limit};
-  wire [25:0] sx_wide = {{2{sum_x[23]}}, sum_x};
-  wire [25:0] sy_wide = {{2{sum_y[23]}}, sum_y};
-  wire [1:0]  corr_x  = freeze ? 2'b00 :
-                        ($signed(sx_wide) < -$signed(lim_pos)) ? 2'b01 :
-                        ($signed(sx_wide) >  $signed(lim_pos)) ? 2'b11 : 2'b00;
-  wire [1:0]  corr_y  = freeze ? 2'b00 :
-                        ($signed(sy_wide) < -$signed(lim_pos)) ? 2'b01 :
-                        ($signed(sy_wide) >  $signed(lim_pos)) ? 2'b11 : 2'b00;
+  // terms are registered first, so sums settle one advance after the compare's last cell
+  always @(posedge gclk or negedge rst_n)
+    if (!rst_n) begin
+      term_x  <= 25'd0;
+      term_y  <= 25'd0;
+      carry_x <= 1'b0;
+      carry_y <= 1'b0;
+      restart <= 1'b0;
+      sum_x   <= 25'd0;
+      sum_y   <= 25'd0;
+    end else begin
+      term_x  <= add_x ? diff_x : 25'd0;
+      term_y  <= add_y ? diff_y : 25'd0;
+      carry_x <= add_x & bal_x_neg;
+      carry_y <= add_y & bal_y_neg;
+      restart <= bal_begin;
+      sum_x   <= next_x;
+      sum_y   <= next_y;
+    end
+
+  // corrections of the band just ended; sum < -limit is sum <= ~limit
+  wire [24:0] limit_not = {1'b1, ~limit};
+  wire [1:0] corr_x = freeze ? 2'b00 :
+                      (below_ok & ($signed(sum_x) <= $signed(limit_not))) ? 2'b01 :
+                      (above_ok & ($signed(sum_x) > $signed({1'b0, limit}))) ? 2'b11 : 2'b00;
+  wire [1:0] corr_y = freeze ? 2'b00 :
+                      (below_ok & ($signed(sum_y) <= $signed(limit_not))) ? 2'b01 :
+                      (above_ok & ($signed(sum_y) > $signed({1'b0, limit}))) ? 2'b11 : 2'b00;
 
   reg [1:0] corr_x_band;
   reg [1:0] corr_y_band;
@@ -112,8 +145,8 @@ module hpv_align (
       if (end_band) begin
         corr_x_band <= corr_x;
         corr_y_band <= corr_y;
-        bal_x      <= sum_x;
-        bal_y      <= sum_y;
+        bal_x      <= saturate(sum_x);
+        bal_y      <= saturate(sum_y);
         band_w     <= end_w;
         band_o     <= end_o;
         band_epoch <= end_epoch;

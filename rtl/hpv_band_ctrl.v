@@ -32,6 +32,7 @@ module hpv_band_ctrl #(
 
   reg        running;
   reg        mid;
+  reg        at_end;
   reg [10:0] col;
   reg [1:0]  phase;
   reg [5:0]  drain;
@@ -52,7 +53,7 @@ module hpv_band_ctrl #(
   wire can_go  = (rec_count <= REC_LIMIT) & rate_ok;
 
   // framing checks
-  wire end_col   = mid & (col == 11'd2047);
+  wire end_col   = at_end;
   wire ref_bad   = ref_avail & (ref_last != end_col);
   wire cam_bad   = cam_avail & (cam_last != end_col);
   wire user_bad  = !mid & both & (ref_user != cam_user);
@@ -101,6 +102,7 @@ module hpv_band_ctrl #(
     if (!rst_n) begin
       running      <= 1'b0;
       mid          <= 1'b0;
+      at_end       <= 1'b0;
       col          <= 11'd0;
       phase        <= 2'd0;
       drain        <= 6'd0;
@@ -114,15 +116,18 @@ module hpv_band_ctrl #(
       if (frame_bad) begin
         running      <= 1'b0;
         mid          <= 1'b0;
+        at_end       <= 1'b0;
         col          <= 11'd0;
         abandon_pend <= 1'b1;
       end else if (page_found) begin
         running <= 1'b1;
         mid     <= 1'b0;
+        at_end  <= 1'b0;
         col     <= 11'd0;
       end else if (take) begin
-        mid <= !end_col;
-        col <= end_col ? 11'd0 : col + 11'd1;
+        mid    <= !end_col;
+        at_end <= (col == 11'd2046);
+        col    <= end_col ? 11'd0 : col + 11'd1;
       end
 
       if (take | marker)

@@ -277,45 +277,68 @@ module hpv_compare (
   reg [15:0] z_new [0:3];
   reg [15:0] defects;
   reg [15:0] streaks;
+  reg        s3_begin;
+  reg        s3_defect;
+  reg        s3_streak;
   reg [15:0] band_index;
   reg        band_first;
   reg        in_band;
 
+  reg        s3_report;
+  reg [63:0] s3_record;
+
   always @(posedge gclk) begin
-    rec_a <= {2'b01, s2_defect, streak, s2_c, s2_index, 4'd0, s2_tone,
-              {{2{s2_diff[13]}}, s2_diff}, s2_z};
+    s3_record <= {2'b01, s2_defect, streak, s2_c, s2_index, 4'd0, s2_tone,
+                  {{2{s2_diff[13]}}, s2_diff}, s2_z};
+    rec_a     <= s3_record;
     if (cell_good)
       z_new[s2_c] <= streak ? 16'd0 : s2_z;
     else
       z_new[s2_c] <= s2_z_old;
   end
 
+  // counts lag the records by one advance
+  wire [15:0] defects_now = defects + {15'd0, s3_defect};
+  wire [15:0] streaks_now = streaks + {15'd0, s3_streak};
+
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
       rec_a_valid <= 1'b0;
+      s3_report   <= 1'b0;
+      s3_begin    <= 1'b0;
+      s3_defect   <= 1'b0;
+      s3_streak   <= 1'b0;
       defects     <= 16'd0;
       streaks     <= 16'd0;
       band_index  <= 16'd0;
       band_first  <= 1'b0;
       in_band     <= 1'b0;
     end else begin
-      rec_a_valid <= report;
+      s3_report   <= report;
+      rec_a_valid <= s3_report;
+      s3_begin    <= s2_begin;
+      s3_defect   <= count_def;
+      s3_streak   <= count_str;
+      if (s3_begin) begin
+        defects <= {15'd0, s3_defect};
+        streaks <= {15'd0, s3_streak};
+      end else begin
+        defects <= defects_now;
+        streaks <= streaks_now;
+      end
       if (s2_begin) begin
-        defects    <= {15'd0, count_def};
-        streaks    <= {15'd0, count_str};
         band_index <= s2_pstart ? 16'd0 : band_index + 16'd1;
         band_first <= s2_pstart;
         in_band    <= 1'b1;
-      end else begin
-        defects <= defects + {15'd0, count_def};
-        streaks <= streaks + {15'd0, count_str};
-        if (s2_last | s2_abandon)
-          in_band <= 1'b0;
+      end else if (s2_last | s2_abandon) begin
+        in_band <= 1'b0;
       end
     end
 
   // band end: the record goes out with the last contributions, ahead of the next band's first cell
   reg        end_abandon;
+  reg        end_band_1;
+  reg        end_abandon_1;
   reg [15:0] end_index;
   reg        end_first;
 
@@ -323,6 +346,8 @@ module hpv_compare (
     if (!rst_n) begin
       end_band     <= 1'b0;
       end_abandon  <= 1'b0;
+      end_band_1    <= 1'b0;
+      end_abandon_1 <= 1'b0;
       end_index    <= 16'd0;
       end_first    <= 1'b0;
       end_w        <= 4'd0;
@@ -333,8 +358,10 @@ module hpv_compare (
       rec_b_valid  <= 1'b0;
       rec_b        <= 64'd0;
     end else begin
-      end_band    <= s2_last;
-      end_abandon <= s2_abandon;
+      end_band_1    <= s2_last;
+      end_abandon_1 <= s2_abandon;
+      end_band      <= end_band_1;
+      end_abandon   <= end_abandon_1;
       if (s2_last | s2_abandon) begin
         end_index <= (in_band | s2_begin) ? band_index : band_index + 16'd1;
         end_first <= band_first;

@@ -147,6 +147,10 @@ module hpv_descreen (
   reg        ok_2;
   reg [11:0] col_2;
   reg [7:0]  band_2;
+  reg [3:0]  phase_2;
+  reg        edge_2;
+
+  wire [1:0] phase_1 = col_1[1:0] + 2'd2;
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_column
@@ -165,24 +169,27 @@ module hpv_descreen (
 
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
-      tag_2  <= 6'd0;
-      ok_2   <= 1'b0;
-      col_2  <= 12'd0;
-      band_2 <= 8'd0;
+      tag_2   <= 6'd0;
+      ok_2    <= 1'b0;
+      col_2   <= 12'd0;
+      band_2  <= 8'd0;
+      phase_2 <= 4'b0100;
+      edge_2  <= 1'b1;
     end else begin
-      tag_2  <= tag_1;
-      ok_2   <= ok_1;
-      col_2  <= col_1;
-      band_2 <= band_1;
+      tag_2   <= tag_1;
+      ok_2    <= ok_1;
+      col_2   <= col_1;
+      band_2  <= band_1;
+      phase_2 <= 4'b0001 << phase_1;
+      edge_2  <= (col_1[11:1] == 11'd0);
     end
 
   // tent: column x feeds cell a rising and cell a - 1 falling, p = (x + 2) mod 4
-  wire [1:0] in_phase   = col_2[1:0] + 2'd2;
   wire       in_valid   = tag_2[4];
   wire       in_start   = tag_2[4] & tag_2[3];
-  wire       group_open = (in_phase == 2'd0);
+  wire       group_open = phase_2[0];
   wire       restart    = group_open | in_start;
-  wire       edge_cols  = (col_2[11:1] == 11'd0);
+  wire       edge_cols  = edge_2;
   wire       col_good   = !in_valid | ok_2;
 
   reg [14:0] rise      [0:15];
@@ -196,15 +203,10 @@ module hpv_descreen (
       wire [14:0] two   = {2'd0, single[s], 1'b0};
       wire [14:0] three = {1'b0, triple[s]};
       wire [14:0] four  = {1'b0, single[s], 2'b00};
-      reg  [14:0] rise_term;
-      reg  [14:0] fall_term;
-      always @(*)
-        case (in_phase)
-          2'd0: begin rise_term = one;   fall_term = four;  end
-          2'd1: begin rise_term = two;   fall_term = three; end
-          2'd2: begin rise_term = three; fall_term = two;   end
-          default: begin rise_term = four; fall_term = one; end
-        endcase
+      wire [14:0] rise_term = ({15{phase_2[0]}} & one) | ({15{phase_2[1]}} & two) |
+                              ({15{phase_2[2]}} & three) | ({15{phase_2[3]}} & four);
+      wire [14:0] fall_term = ({15{phase_2[0]}} & four) | ({15{phase_2[1]}} & three) |
+                              ({15{phase_2[2]}} & two) | ({15{phase_2[3]}} & one);
       wire [15:0] cell_sum = {1'b0, rise_done[s]} + {1'b0, fall[s]} + 16'd8;
       always @(posedge gclk) begin
         rise[s] <= (restart ? 15'd0 : rise[s]) + rise_term;
@@ -262,7 +264,7 @@ module hpv_descreen (
       fall_ok <= (group_open | fall_ok) & (edge_cols | col_good);
 
       // cell j is named by its column 4j + 3
-      if (in_phase == 2'd1) begin
+      if (phase_2[1]) begin
         mark_valid <= in_valid;
         mark_last  <= in_valid & tag_2[0];
         mark_index <= col_2[10:2];
@@ -298,8 +300,8 @@ module hpv_descreen (
     end
 
   // kept sums of the previous band: read at p = 3, write at p = 1
-  wire        read_now  = (in_phase == 2'd3);
-  wire        write_now = (in_phase == 2'd1) & slot_exists;
+  wire        read_now  = phase_2[3];
+  wire        write_now = phase_2[1] & slot_exists;
   wire [8:0]  address   = read_now ? mark_index : slot_index;
   wire [95:0] write_data;
   wire [95:0] read_data;
