@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module hpv_smoke_tb;
+module hpv_smoke_tb #(
+  parameter ROWS_IN_FLIGHT = 4
+);
 
   reg clk = 1'b0;
   reg ahb_hclk = 1'b0;
@@ -41,7 +43,9 @@ module hpv_smoke_tb;
   wire         ahb_irq;
   wire [8:0]   dft_scan_out;
 
-  hpv_top dut (
+  hpv_top #(
+    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+  ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
     .ref_tvalid           (ref_tvalid),
@@ -140,6 +144,20 @@ module hpv_smoke_tb;
       $display("ERROR AHB write to %h answered with ERROR", addr);
       errors++;
     end
+  endtask
+
+  task automatic ahb_read(input [11:0] addr, output [31:0] data);
+    @(posedge ahb_hclk);
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= addr;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b0;
+    @(posedge ahb_hclk);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(posedge ahb_hclk);
+    while (!ahb_hreadyout) @(posedge ahb_hclk);
+    data = ahb_hrdata;
   endtask
 
   // streams
@@ -316,6 +334,21 @@ module hpv_smoke_tb;
       send_cam();
     join
     repeat (400) @(posedge clk);
+
+    // a commit must have reached the compare, and the band count must match
+    begin
+      reg [31:0] value;
+      ahb_read(12'h008, value);
+      if (value[1]) begin
+        $display("ERROR COMMIT_PEND still set after the streams");
+        errors++;
+      end
+      ahb_read(12'h020, value);
+      if (value != band_records) begin
+        $display("ERROR BAND_COUNT %0d, %0d band records", value, band_records);
+        errors++;
+      end
+    end
 
     if (band_records + abandon_records != bands) begin
       $display("ERROR %0d band and %0d abandon records for %0d bands", band_records, abandon_records, bands);
