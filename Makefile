@@ -14,7 +14,7 @@ STAGE_ENV := HPV_BUILD=$(BUILD)
 # holds their hashes and is rewritten only when those differ.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: all synth floorplan place equiv equiv-placed picture check-floorplan ci-flow early clean FORCE
+.PHONY: all synth floorplan place congestion equiv equiv-placed picture check-floorplan ci-flow early clean FORCE
 all: place
 
 # synthesis
@@ -55,6 +55,11 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	grep '^place:\|^scan:\|^worst slack\|^tns' $(@D)/place.log
 
+# global route overflow of the placed design
+congestion: $(BUILD)/place/place.odb
+	$(STAGE_ENV) PLACE_ODB=$< STAGE_DIR=$(BUILD)/place $(ROUTER_RUN) flow/congestion.tcl > $(BUILD)/place/congestion.log 2>&1 || { tail -30 $(BUILD)/place/congestion.log; exit 1; }
+	grep -i 'overflow\|^congestion:\|^worst slack\|^tns' $(BUILD)/place/congestion.log | tail -12
+
 # equivalence of the synthesized and the placed netlists with the RTL
 equiv: $(BUILD)/synth/$(TOP).v
 	$(EQUIV_RUN) $(BUILD)/equiv/synth $(BUILD)/synth/files.txt $< $(BUILD)/synth/stages
@@ -66,7 +71,7 @@ equiv-placed: $(BUILD)/place/place.odb
 picture: $(BUILD)/place/placed.png
 
 $(BUILD)/place/placed.png: $(BUILD)/place/place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.2 \
 		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
 # floorplan and scan targets of the placed design

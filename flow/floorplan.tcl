@@ -96,9 +96,9 @@ source $platform_dir/make_tracks.tcl
 # camera front end notch
 odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $die_w] [um $die_h]
 
-# The obstructions stand a quarter micron off the notch's edges, so that the
-# camera pins on its lower edge keep their spacing and no wire fits between.
-set notch_box [list [um [expr {$notch_x + 0.25}]] [um [expr {$notch_y + 0.25}]] [um $die_w] [um $die_h]]
+# The obstructions stand one met2 pitch off the notch's edges, so that the
+# camera pins on its lower edge keep their track free of the blockage.
+set notch_box [list [um [expr {$notch_x + 0.46}]] [um [expr {$notch_y + 0.46}]] [um $die_w] [um $die_h]]
 foreach layer {met1 met2 met3 met4 met5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
 }

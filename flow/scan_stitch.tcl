@@ -132,4 +132,4 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set order [end_clear [snake $fabric_flops]]
 stitch $order $core_chains
 lappend lengths [llength $order]
-puts "scan: chains of [join $lengths {, }] flops, [dict size $first_stages] synchroniser first stages kept off the chain ends"
+puts "scan: chains of [join $lengths {, }] flops, [dict size $first_stages] flops that sample another domain or a constant kept off the chain ends"

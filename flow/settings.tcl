@@ -45,6 +45,9 @@ set feed_length 20.0
 # placement
 set signal_layers met1-met5
 set clock_layers met3-met5
-set place_density 0.55
+set place_density 0.50
 set core_chains 8
 set max_fanout 24
+
+# global route
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
