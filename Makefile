@@ -14,7 +14,7 @@ STAGE_ENV := HPV_BUILD=$(BUILD)
 # holds their hashes and is rewritten only when those differ.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: all synth floorplan place congestion equiv equiv-placed picture check-floorplan ci-flow early clean FORCE
+.PHONY: all synth floorplan place congestion equiv equiv-placed picture ci-picture check-floorplan ci-flow early clean FORCE
 all: place
 
 # synthesis
@@ -67,12 +67,17 @@ equiv: $(BUILD)/synth/$(TOP).v
 equiv-placed: $(BUILD)/place/place.odb
 	$(EQUIV_RUN) $(BUILD)/equiv/placed $(BUILD)/synth/files.txt $(BUILD)/place/placed.v $(BUILD)/synth/stages scan
 
-# picture of the placed design
+# pictures of the placed design and of the global placement in CI
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=1.2 \
+	openroad -no_init -exit scripts/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
 picture: $(BUILD)/place/placed.png
 
 $(BUILD)/place/placed.png: $(BUILD)/place/place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.2 \
-		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+	$(call picture,$(BUILD)/place/placed.def,$@)
+
+ci-picture:
+	$(call picture,$(BUILD)/ci/global.def,$(BUILD)/ci/global.png)
 
 # floorplan and scan targets of the placed design
 check_floorplan = CHECK_PART=$(1) CHECK_DEF=$(2) $(STAGE_ENV) openroad -no_init -exit scripts/check_floorplan.tcl > $(3) 2>&1; \
