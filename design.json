@@ -28,7 +28,25 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "hpv_tb",
+    "files": ["model/hpv_model.sv", "tb/hpv_tb_pkg.sv", "tb/hpv_tb_stream.sv", "tb/hpv_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=defects +seed=2",
+      "+test=align +seed=3",
+      "+test=steady +seed=4",
+      "+test=commit +seed=5",
+      "+test=gaps +seed=6",
+      "+test=stalls +seed=7",
+      "+test=ahb_reset +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=framing +seed=10"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/hpv_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
