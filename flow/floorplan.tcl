@@ -79,6 +79,12 @@ if {$notch_w < $notch_w_min} {
 set short_w [site_ceil $short_w]
 set notch_w [site_ceil $notch_w]
 set core_w [expr {$short_w + $notch_w}]
+puts [format "floorplan: derived core width %.2f um, short arm %.2f um" $core_w $short_w]
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline core_w short_w
+    set notch_w [expr {$core_w - $short_w}]
+    puts [format "floorplan: frozen core width %.2f um, short arm %.2f um" $core_w $short_w]
+}
 
 # outline, die a margin outside the core
 set mx $core_margin_x

@@ -14,6 +14,11 @@ set threads 8
 
 # floorplan
 set target_utilization 0.46
+
+# The outline is derived from the synthesized area until RTL freeze, and then
+# fixed here as {core width, short arm width} in um, so that the late change
+# keeps it.
+set frozen_outline {}
 set core_margin_x 10.12
 set core_margin_y 10.88
 set channel_edge 60.0
