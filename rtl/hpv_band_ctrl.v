@@ -37,6 +37,8 @@ module hpv_band_ctrl #(
   reg [1:0]  phase;
   reg [5:0]  drain;
   reg        abandon_pend;
+  reg        ref_drop;
+  reg        cam_drop;
   reg        load_sent;
   reg        advance_local;
 
@@ -66,10 +68,10 @@ module hpv_band_ctrl #(
                 (abandon_pend | (drain != 6'd0) | (phase != 2'd0));
   wire go     = take | marker | filler;
 
-  // page synchronisation
-  wire ref_discard = !running & ref_avail & !ref_user;
-  wire cam_discard = !running & cam_avail & !cam_user;
-  wire page_found  = !running & !abandon_pend & both & ref_user & cam_user;
+  // page synchronisation; the beat that failed the check goes even with tuser
+  wire ref_discard = !running & ref_avail & (!ref_user | ref_drop);
+  wire cam_discard = !running & cam_avail & (!cam_user | cam_drop);
+  wire page_found  = !running & !abandon_pend & !ref_drop & !cam_drop & both & ref_user & cam_user;
 
   // beat tag
   wire       tag_bstart = take & !mid;
@@ -107,6 +109,8 @@ module hpv_band_ctrl #(
       phase        <= 2'd0;
       drain        <= 6'd0;
       abandon_pend <= 1'b0;
+      ref_drop     <= 1'b0;
+      cam_drop     <= 1'b0;
       load_sent    <= 1'b0;
       frame_err    <= 1'b0;
     end else begin
@@ -137,6 +141,15 @@ module hpv_band_ctrl #(
 
       if (marker)
         abandon_pend <= 1'b0;
+
+      if (frame_bad)
+        ref_drop <= 1'b1;
+      else if (ref_discard)
+        ref_drop <= 1'b0;
+      if (frame_bad)
+        cam_drop <= 1'b1;
+      else if (cam_discard)
+        cam_drop <= 1'b0;
 
       if (!commit_pend)
         load_sent <= 1'b0;

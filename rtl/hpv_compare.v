@@ -341,6 +341,9 @@ module hpv_compare (
   reg        end_abandon_1;
   reg [15:0] end_index;
   reg        end_first;
+  reg [15:0] carry_defects;
+  reg [15:0] carry_streaks;
+  reg        end_started;
 
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
@@ -355,6 +358,9 @@ module hpv_compare (
       end_epoch    <= 1'b0;
       band_defects <= 16'd0;
       band_streaks <= 16'd0;
+      carry_defects <= 16'd0;
+      carry_streaks <= 16'd0;
+      end_started   <= 1'b0;
       rec_b_valid  <= 1'b0;
       rec_b        <= 64'd0;
     end else begin
@@ -363,16 +369,24 @@ module hpv_compare (
       end_band      <= end_band_1;
       end_abandon   <= end_abandon_1;
       if (s2_last | s2_abandon) begin
-        end_index <= (in_band | s2_begin) ? band_index : band_index + 16'd1;
+        end_index   <= (in_band | s2_begin) ? band_index : band_index + 16'd1;
+        end_started <= in_band | s2_begin;
         end_first <= band_first;
         end_w     <= s2_band[3:0];
         end_o     <= s2_band[5:4];
         end_epoch <= s2_band[6];
       end
 
+      // the register bank counts records at band records only, so an abandoned
+      // band's records are handed on with the next band record
       if (end_band) begin
-        band_defects <= defects;
-        band_streaks <= streaks;
+        band_defects  <= defects + carry_defects;
+        band_streaks  <= streaks + carry_streaks;
+        carry_defects <= 16'd0;
+        carry_streaks <= 16'd0;
+      end else if (end_abandon & end_started) begin
+        carry_defects <= carry_defects + defects;
+        carry_streaks <= carry_streaks + streaks;
       end
 
       rec_b_valid <= end_band | end_abandon;

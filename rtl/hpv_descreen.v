@@ -231,33 +231,40 @@ module hpv_descreen (
   reg        begin_pstart;
   reg        begin_load;
   reg        abandon_pend;
+  reg        abandon_begin;
+  reg        abandon_pstart;
+  reg        abandon_load;
   reg [1:0]  col_3;
 
-  wire attach = (mark_valid & (mark_index == 9'd0)) | abandon_pend;
+  wire first_cell = mark_valid & (mark_index == 9'd0);
+  wire begin_used = group_open & !abandon_pend & first_cell;
 
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
-      rise_ok      <= 1'b1;
-      fall_ok      <= 1'b1;
-      rise_ok_done <= 1'b1;
-      mark_valid   <= 1'b0;
-      mark_last    <= 1'b0;
-      mark_index   <= 9'd0;
-      mark_band    <= 8'd0;
-      begin_pend   <= 1'b0;
-      begin_pstart <= 1'b0;
-      begin_load   <= 1'b0;
-      abandon_pend <= 1'b0;
-      col_3        <= 2'd0;
-      slot_exists  <= 1'b0;
-      slot_ok      <= 1'b0;
-      slot_index   <= 9'd0;
-      slot_begin   <= 1'b0;
-      slot_pstart  <= 1'b0;
-      slot_load    <= 1'b0;
-      slot_last    <= 1'b0;
-      slot_abandon <= 1'b0;
-      slot_band    <= 8'd0;
+      rise_ok        <= 1'b1;
+      fall_ok        <= 1'b1;
+      rise_ok_done   <= 1'b1;
+      mark_valid     <= 1'b0;
+      mark_last      <= 1'b0;
+      mark_index     <= 9'd0;
+      mark_band      <= 8'd0;
+      begin_pend     <= 1'b0;
+      begin_pstart   <= 1'b0;
+      begin_load     <= 1'b0;
+      abandon_pend   <= 1'b0;
+      abandon_begin  <= 1'b0;
+      abandon_pstart <= 1'b0;
+      abandon_load   <= 1'b0;
+      col_3          <= 2'd0;
+      slot_exists    <= 1'b0;
+      slot_ok        <= 1'b0;
+      slot_index     <= 9'd0;
+      slot_begin     <= 1'b0;
+      slot_pstart    <= 1'b0;
+      slot_load      <= 1'b0;
+      slot_last      <= 1'b0;
+      slot_abandon   <= 1'b0;
+      slot_band      <= 8'd0;
     end else begin
       col_3   <= col_2[1:0];
       rise_ok <= (restart | rise_ok) & col_good;
@@ -279,24 +286,29 @@ module hpv_descreen (
         slot_last    <= mark_last & !abandon_pend;
         slot_band    <= mark_band;
         slot_abandon <= abandon_pend;
-        slot_begin   <= begin_pend & attach;
-        slot_pstart  <= begin_pstart;
-        slot_load    <= begin_load;
+        slot_begin   <= abandon_pend ? abandon_begin : (begin_pend & first_cell);
+        slot_pstart  <= abandon_pend ? abandon_pstart : begin_pstart;
+        slot_load    <= abandon_pend ? abandon_load : begin_load;
       end
 
-      // band start and abandon markers ride on the next suitable slot
+      // a band start rides on its cell 0, or on the abandon slot of its own band;
+      // a band that starts behind an abandon marker keeps its start for its cell 0
       if (in_start) begin
         begin_pend   <= 1'b1;
         begin_pstart <= tag_2[2];
         begin_load   <= tag_2[1];
-      end else if (group_open & attach) begin
+      end else if (tag_2[5] | begin_used) begin
         begin_pend <= 1'b0;
       end
 
-      if (tag_2[5])
-        abandon_pend <= 1'b1;
-      else if (group_open)
+      if (tag_2[5]) begin
+        abandon_pend   <= 1'b1;
+        abandon_begin  <= begin_pend & !begin_used;
+        abandon_pstart <= begin_pstart;
+        abandon_load   <= begin_load;
+      end else if (group_open) begin
         abandon_pend <= 1'b0;
+      end
     end
 
   // kept sums of the previous band: read at p = 3, write at p = 1
