@@ -93,6 +93,7 @@ module hpv_smoke_tb #(
   int init_w = 0;
   int defect_band = -1;
   int early_band = -1;
+  int user_band = -1;
   int gap = 0;
   int cam_lead = 0;
   int backpressure = 0;
@@ -173,7 +174,7 @@ module hpv_smoke_tb #(
         ref_tvalid = 1'b1;
         ref_tdata  = ref_beat(b, x);
         ref_tlast  = (b == early_band) ? (x == 2046) : (x == 2047);
-        ref_tuser  = (x == 0) && (b % page == 0);
+        ref_tuser  = (x == 0) && (b % page == 0 || b == user_band);
         if (ref_tready) begin
           if (x == 0 && b < 64) band_start_cycle[b] = cycle;
           x++;
@@ -305,6 +306,7 @@ module hpv_smoke_tb #(
     void'($value$plusargs("init_w=%d", init_w));
     void'($value$plusargs("defect_band=%d", defect_band));
     void'($value$plusargs("early_band=%d", early_band));
+    void'($value$plusargs("user_band=%d", user_band));
     void'($value$plusargs("gap=%d", gap));
     void'($value$plusargs("cam_lead=%d", cam_lead));
     void'($value$plusargs("backpressure=%d", backpressure));
