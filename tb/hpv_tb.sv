@@ -271,7 +271,7 @@ module hpv_tb;
     end
   end
 
-  // an access whose address phase is on the bus in the current cycle, as right after a reset is released
+  // an access whose address phase is on the bus in the current fabric cycle, as right after a reset ends
   task automatic ahb_access_now(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                 output bit [31:0] rdata, output int status);
     hpv_ahb_request_t request;
@@ -283,6 +283,9 @@ module hpv_tb;
     request.trans = NONSEQ;
     while (ahb_state != 0 || ahb.requests.size() != 0)
       @(ahb.done);
+
+    // clear of any fabric edge at this instant, so that the master process sees the request at the next one
+    #1.0;
     ticket = ahb.issued;
     ahb.issued++;
     ahb_address_phase(request);
@@ -418,8 +421,8 @@ module hpv_tb;
     dft_scan_en = 0;
     dft_test_mode = 0;
     dft_scan_in = '0;
-    rst_n = 0;
-    ahb_hresetn = 0;
+    rst_n = 1;
+    ahb_hresetn = 1;
     ahb_idle();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -436,7 +439,10 @@ module hpv_tb;
       $finish;
     end
 
-    // both resets released, fabric first
+    // both resets asserted with an edge, then released, fabric first
+    #1.0;
+    rst_n = 0;
+    ahb_hresetn = 0;
     repeat (3)
       @(posedge ahb_hclk);
     ahb_hresetn <= 1;

@@ -480,6 +480,8 @@ package hpv_tb_pkg;
     int seen_bands;
     int seen_defects;
     int seen_streaks;
+    int band_defects;
+    int band_streaks;
     bit frame_error_expect;
     bit band_done_expect;
     bit [31:0] align_state_expect;
@@ -507,6 +509,8 @@ package hpv_tb_pkg;
       seen_bands = 0;
       seen_defects = 0;
       seen_streaks = 0;
+      band_defects = 0;
+      band_streaks = 0;
       frame_error_expect = 0;
       band_done_expect = 0;
       align_state_expect = 0;
@@ -556,13 +560,21 @@ package hpv_tb_pkg;
 
     function void check_record(bit [63:0] word, bit last);
       records_seen++;
+      if (word[63:62] == KIND_CELL) begin
+        band_defects += word[61];
+        band_streaks += word[60];
+        seen_defects += word[61];
+        seen_streaks += word[60];
+      end
       if (word[63:62] == KIND_BAND) begin
         seen_bands++;
         band_done_expect = 1;
       end
-      if (word[63:62] == KIND_CELL) begin
-        seen_defects += word[61];
-        seen_streaks += word[60];
+      if (word[63:62] != KIND_CELL && trace)
+        $display("record %s after %0d defect and %0d streak records", describe(word), band_defects, band_streaks);
+      if (word[63:62] != KIND_CELL) begin
+        band_defects = 0;
+        band_streaks = 0;
       end
       if (expect_q.size() == 0)
         hpv_log::fail($sformatf("unexpected record %h (%s) last=%0d", word, describe(word), last));
