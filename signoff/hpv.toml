@@ -21,3 +21,6 @@ hold = { dft_scan_en = 0, dft_test_mode = 0 }
 ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
