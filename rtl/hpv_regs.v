@@ -122,20 +122,24 @@ module hpv_regs (
                              weight_clamp(req_wdata[12:8]),
                              weight_clamp(req_wdata[4:0])};
 
+  // Gated registers keep their clocks during the reset, so that simulators that
+  // see only reset edges still load the reset values.
+  wire in_reset = ~rst_n;
+
   // staging registers, each on its own gated clock
   wire gclk_edge_min;
   wire gclk_bal_lim;
 
   hpv_clock_gate u_gate_edge_min (
     .clk     (clk),
-    .en      (write_edge_min),
+    .en      (write_edge_min | in_reset),
     .test_en (dft_scan_en),
     .gclk    (gclk_edge_min)
   );
 
   hpv_clock_gate u_gate_bal_lim (
     .clk     (clk),
-    .en      (write_bal_lim),
+    .en      (write_bal_lim | in_reset),
     .test_en (dft_scan_en),
     .gclk    (gclk_bal_lim)
   );
@@ -185,42 +189,42 @@ module hpv_regs (
 
       hpv_clock_gate u_gate_thresh (
         .clk     (clk),
-        .en      (write_thresh[c]),
+        .en      (write_thresh[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_thresh)
       );
 
       hpv_clock_gate u_gate_drop (
         .clk     (clk),
-        .en      (write_drop[c]),
+        .en      (write_drop[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_drop)
       );
 
       hpv_clock_gate u_gate_weight (
         .clk     (clk),
-        .en      (write_weight[c]),
+        .en      (write_weight[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_weight)
       );
 
       hpv_clock_gate u_gate_tol01 (
         .clk     (clk),
-        .en      (write_tol01[c]),
+        .en      (write_tol01[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_tol01)
       );
 
       hpv_clock_gate u_gate_tol23 (
         .clk     (clk),
-        .en      (write_tol23[c]),
+        .en      (write_tol23[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_tol23)
       );
 
       hpv_clock_gate u_gate_streak (
         .clk     (clk),
-        .en      (write_streak[c]),
+        .en      (write_streak[c] | in_reset),
         .test_en (dft_scan_en),
         .gclk    (gclk_streak)
       );
@@ -357,7 +361,7 @@ module hpv_regs (
 
   hpv_clock_gate u_gate_count (
     .clk     (clk),
-    .en      (band_done),
+    .en      (band_done | in_reset),
     .test_en (dft_scan_en),
     .gclk    (gclk_count)
   );
