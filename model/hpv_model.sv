@@ -162,7 +162,7 @@ package hpv_model_pkg;
   endclass
 
   class hpv_model;
-    // band as delivered on the two streams: [row][column][colorant]
+    // band as delivered, [row][column][colorant]
     byte unsigned ref_pix [ROWS][WIDTH][COLORANTS];
     byte unsigned scan_pix [ROWS][WIDTH][COLORANTS];
 
@@ -205,7 +205,7 @@ package hpv_model_pkg;
       band_index = 0;
     endfunction
 
-    // ALIGN_INIT fields as written: window bits 3:0, row offset bits 9:8, FREEZE bit 16
+    // ALIGN_INIT as written
     function void start_page(bit [31:0] align_init);
       int window;
       window = clamp(int'($signed(align_init[3:0])), -4, 4);
@@ -430,7 +430,7 @@ package hpv_model_pkg;
     endfunction
   endclass
 
-  // hand-worked cases from the specification's formulas
+  // hand-worked cases
   function automatic int self_test();
     hpv_model model;
     hpv_table table_in;

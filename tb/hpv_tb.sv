@@ -120,7 +120,7 @@ module hpv_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // fabric clock starts at an odd phase against the core clock
+  // fabric clock at an odd phase
   initial begin
     ahb_hclk = 0;
     #7.3;
@@ -149,7 +149,7 @@ module hpv_tb;
     if (rst_n && rec_tvalid && rec_tready)
       board.check_record(rec_tdata, rec_tlast);
 
-    // a record offered and not taken stays as it is
+    // held while not taken
     if (rst_n && rec_stalled && (!rec_tvalid || rec_tdata != rec_held || rec_tlast != rec_held_last))
       fail("rec_tdata or rec_tvalid changed while rec_tready was low");
     rec_stalled = rst_n && rec_tvalid && !rec_tready;
@@ -159,7 +159,7 @@ module hpv_tb;
     rec_tready <= !rec_ready_random || (rng.below(100) < rec_ready_percent);
   end
 
-  // row offset pulses, one a band, before the band they apply to starts
+  // row offset pulses
   bit pulse_before;
 
   always @(posedge clk) begin
@@ -208,7 +208,7 @@ module hpv_tb;
     ahb_hwdata <= '0;
   endtask
 
-  // the AHB master serves one request at a time; a transfer is sampled in always blocks only
+  // AHB master, one request at a time
   hpv_ahb_request_t ahb_request;
   int ahb_state;
 
@@ -284,7 +284,7 @@ module hpv_tb;
     while (ahb_state != 0 || ahb.requests.size() != 0)
       @(ahb.done);
 
-    // clear of any fabric edge at this instant, so that the master process sees the request at the next one
+    // Step off a possible fabric edge at this instant, so that the master process takes the request at the next one.
     #1.0;
     ticket = ahb.issued;
     ahb.issued++;
@@ -361,7 +361,7 @@ module hpv_tb;
       @(posedge clk);
   endtask
 
-  // registers that follow the records
+  // counters and status
   task automatic check_status_registers();
     bit [31:0] status;
     bit [31:0] irq_enable;

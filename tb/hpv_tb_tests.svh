@@ -139,7 +139,8 @@ task automatic test_steady();
   longint half;
   longint full;
 
-  // the limit lies between the balance of a half-misaligned band (band 0) and a fully misaligned one (band 1)
+  // Put the limit between the balance of a half-misaligned band (band 0) and a fully misaligned one (band 1),
+  // because the kept scan sums carry the previous band's window.
   table_in = new();
   page = new(32);
   page.fill_stripes(rng);
@@ -287,7 +288,7 @@ task automatic test_commit();
   plan.noise = '{1, 2, 1, 2};
   board.build_page(page, plan);
 
-  // the camera pauses with band 2's first beats inside the pipeline
+  // camera pause inside band 2
   plan.cam_burst[2].stall(3, 400);
   send(plan);
 
@@ -355,7 +356,7 @@ task automatic test_gaps();
   pulses_before = board.pulses_seen;
   send(plan);
 
-  // the next page's first reference beat waits alone after the last band
+  // only the reference offers the next beat
   page = new(4);
   page.fill_mixed(rng, 24, 6);
   page.make_print(board.model, table_in);
@@ -480,7 +481,7 @@ task automatic test_ahb_reset();
   end
   wait_drained();
 
-  // core resets with no traffic; the in-flight access ends with ERROR unless it was already done
+  // core resets with no traffic
   for (int phase = 0; phase < 24; phase++) begin
     bit write;
     write = phase < 12;
@@ -554,7 +555,7 @@ task automatic test_core_reset();
       @(posedge clk);
   end
 
-  // the camera is into the next band when the reset comes; pairing must wait for a page start
+  // camera ahead into the next band
   table_in = new();
   table_in.tol[3] = '{0, 0, 0, 0};
   load_table(table_in);
