@@ -1,8 +1,8 @@
 package hpv_tb_pkg;
-  import hpv_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import hpv_model_pkg::*;
 
   // register map
   localparam bit [11:0] ID = 12'h000;

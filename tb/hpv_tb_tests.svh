@@ -182,6 +182,7 @@ task automatic test_commit();
   hpv_plan plan;
   bit [31:0] data;
   int status;
+  int edge_records;
 
   defaults = new();
   ahb.check_reset_values();
@@ -287,6 +288,13 @@ task automatic test_commit();
   plan.table_from(2, second);
   plan.noise = '{1, 2, 1, 2};
   board.build_page(page, plan);
+  edge_records = 0;
+  foreach (board.expect_q[k])
+    if (board.expect_q[k].band_id >= plan.ref_burst[1].id && board.expect_q[k].data[63:62] == KIND_CELL
+        && board.expect_q[k].data[57:49] >= 510)
+      edge_records++;
+  if (edge_records < 8)
+    fail($sformatf("only %0d records of cell columns 510 and 511 around the commit", edge_records));
 
   // camera pause inside band 2
   plan.cam_burst[2].stall(3, 400);
