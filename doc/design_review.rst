@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second reading of the plan followed. Each finding below was worked through
+a concrete case. The table gives the fix and the test or run that covers it.
+Bench runs are named by their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Band ``n``'s edge balance is known about ten cycles after its last
+       beat, when band ``n + 1`` has passed the window and the DMA has
+       fetched it. Holding the streams would cost more than the 12 spare
+       cycles.
+     - high
+     - Alignment lags one band: band ``n`` sets the window from band
+       ``n + 2`` and drives the row offset during band ``n + 1``.
+     - ``align``: window and row offset change exactly at band ``n + 2``;
+       ``workload``: band_cycles at most 2,060
+   * - R2
+     - One band-start cycle serves a pipeline that holds two bands, so a
+       commit would screen the last pixels of rows 1 to 3 with the new table
+       and send lane 3's last error word to word 0.
+     - high
+     - A band-start marker travels with the data; each stage switches table
+       and restarts its addresses when the marker reaches it.
+     - ``commit``: mid-band commit compared with the model, cell columns 510
+       and 511 and the last error-row word
+   * - R3
+     - With no beat after ``tlast`` the band's tail never leaves the skew,
+       lanes and compare, so its last records and alignment never appear.
+     - high
+     - Every beat carries a valid bit; band control advances with invalid
+       beats until the tail has left the compare.
+     - ``gaps``: a single band alone, gaps of 1 to 100 cycles
+   * - R4
+     - Row skews of 32, 64 and 96 bits delay rows by one beat each, so lane 1
+       would need lane 0's error from the same cycle.
+     - medium
+     - Row ``r`` is delayed ``2r`` beats; the deskew delays row ``r`` by
+       ``6 - 2r`` beats.
+     - the model comparison of every record in every run; the colorant unit
+       bench on every level
+   * - R5
+     - A reset of one domain alone repeats or invents a register access
+       (toggle handshake; fields cleared while the core samples them).
+     - high
+     - Four-phase level handshake, held fields without reset, act only on a
+       rise seen low since reset, request only while the acknowledge is low.
+     - ``ahb_reset`` and ``core_reset``; the control-plane unit bench (each
+       reset at every phase of a write and a read)
+   * - R6
+     - SRAM read data is lost when the pipeline stalls in the cycle after a
+       read.
+     - high
+     - Each SRAM's ``clk0`` and its read register share the clock gate of
+       the stage that drives it.
+     - ``stalls``: one-cycle stalls of each stream in each slot phase
+   * - R7
+     - At a window of +4 or -4 the tile-edge cells take the neighbouring
+       band's pixels and report false defects and streaks.
+     - high
+     - A column-valid bit travels with each scan beat; cells that reach
+       outside the tile are left out.
+     - ``align``: window at +4 and -4 with different content at the two
+       tile edges
+   * - R8
+     - A core reset in mid-band, or one dropped camera beat, pairs the
+       streams at a lasting column offset.
+     - high
+     - Framing checks on ``tlast`` at beat 2,047, discard to the next page
+       start.
+     - ``core_reset`` and ``framing``
+   * - R9
+     - A size ceiling of 76,000 cells let synthesis reach 114,000 cells.
+     - high
+     - The specification's planned size is 50,700 cells, so the ceiling is
+       76,050.
+     - the sign-off size check on every synthesis
+   * - R10
+     - The slow corner was not fixed, so a faster corner could pass a loop
+       that fails at ss 1.60 V 100 C.
+     - high
+     - The three corners are fixed in the specification's limits.
+     - the sign-off corners check
+   * - R11
+     - Eight full-adder levels do not fit the loop's 10.0 ns (9.7 ns on the
+       K lanes).
+     - medium
+     - The loop is planned at seven levels, about 8.7 ns.
+     - the loop restructuring records, with each step's loop slack
+   * - R12
+     - SRAM edges with pins were to sit flush with the core edge, although
+       port 0 has pins on the left edge and port 1's tie-offs are on the
+       right and top edges.
+     - medium
+     - Channels of at least 60 um on every edge with pins, tie cells beside
+       port 1's pins, the lowest descreen SRAM mirrored.
+     - the floorplan check and the global route's overflow
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the camera a few beats into band ``n + 1``, a core reset makes
+       the reference restart at ``n + 1`` and the camera at ``n + 2``; both
+       ``tlast`` checks still pass, so every later band is compared with the
+       wrong scan band.
+     - high
+     - After a reset or framing error both streams are discarded to a beat
+       with ``tuser``; a ``tuser`` disagreement at a band start is a framing
+       error.
+     - ``core_reset`` (camera into the next band), ``framing`` (``tuser`` on
+       one stream only)
+   * - S2
+     - Adding band ``n``'s correction to the latest offsets makes a steady
+       one-column shift give the window sequence 0, 0, 1, 2, 2, 1 for ever.
+     - high
+     - The offsets for band ``n + 2`` are band ``n``'s own plus its
+       correction.
+     - ``steady``: the window settles at 1
+   * - S3
+     - With the camera stopped and the next reference beat already offered,
+       the drain never starts and normal advance never happens.
+     - high
+     - The drain runs whenever the next reference and camera beats are not
+       both available at a boundary.
+     - ``gaps``: the last band drained with only the reference waiting
+   * - S4
+     - Staging writes between a commit and the marker's last stage give the
+       lanes of one band different tables.
+     - high
+     - Staging writes get ERROR while ``COMMIT_PEND`` is set, from the
+       commit until the marker has passed the compare.
+     - ``commit``: a camera pause with the marker inside the lanes and a
+       staging write
+   * - S5
+     - A half-band tent sum of full tone is 51,000 and needs 16 bits, but the
+       descreen SRAMs hold 12 bits a value.
+     - medium
+     - Each half sum is scaled by ``floor((H + 8) / 16)`` before storage and
+       use, at most 3,188.
+     - ``defects``: a full-tone area compared with the model
