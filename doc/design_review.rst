@@ -161,3 +161,12 @@ Second reading
      - Each half sum is scaled by ``floor((H + 8) / 16)`` before storage and
        use, at most 3,188.
      - ``defects``: a full-tone area compared with the model
+   * - S6
+     - The balance of the first band under a new window still holds the kept
+       scan sums of the band before, taken with the old window. On a sharp
+       edge a one-column lag then moves the window past its target before it
+       comes back (seen in a directed case with the RTL and in the model).
+     - medium
+     - The balances use the band's own half sums only, so each band measures
+       the offsets it was processed with.
+     - ``steady`` at the reset balance limit; ``align``

@@ -283,22 +283,33 @@ is not abandoned gets a band record.
 Alignment
 ---------
 
-The compare also forms two gradients of the halftone tone for each valid cell
-and colorant:
+The balances are taken from the band's own rows alone, so that each band
+measures exactly the offsets it was screened and windowed with. For each
+valid cell and colorant of band ``n`` the compare forms, from the half sums
+of the current band:
 
-- horizontal, ``gx = T(j+1) - T(j-1)``, zero for cell columns 0 and 511;
-- vertical, ``gy = q(C_h(j)) - q(N_h(j))`` of the previous band.
+- the band tone ``Tb = q(C_h(j)) + q(N_h(j))`` and the band scan value
+  ``Ub = q(C_s(j)) + q(N_s(j))``, whose vertical weights add up to 5 on
+  every row of the band;
+- the band difference ``Db = Ub - Tb``;
+- the horizontal gradient ``gx = Tb(j+1) - Tb(j-1)``, zero for cell columns
+  0 and 511;
+- the vertical gradient ``gy = q(N_h(j)) - q(C_h(j))``, positive where the
+  tone rises toward the band's last row.
 
-The balances of band ``n`` add up the differences at edges, over all valid
-cells and colorants::
+The balances of band ``n`` add up the band differences at edges, over all
+valid cells and colorants::
 
-   Bx = sum of D where gx >= EDGE_MIN, minus sum of D where gx <= -EDGE_MIN
+   Bx = sum of Db where gx >= EDGE_MIN, minus sum of Db where gx <= -EDGE_MIN
    By = the same with gy
 
 Each balance gives a correction of +1 when it is below ``-BAL_LIM``, -1 when
 it is above ``BAL_LIM``, and 0 otherwise. A scan that lags the reference by
 ``s`` columns gives a negative ``Bx`` while the window is below ``s``, so the
 window moves toward ``s``. The row offset follows the same rule with ``By``.
+The kept sums of the previous band are left out of the balances because they
+were taken with that band's offsets, which would make the loop overshoot
+after every change.
 
 Alignment lags one band, because band ``n``'s balance is known about ten
 cycles after its last beat, when band ``n + 1`` is already streaming. The
