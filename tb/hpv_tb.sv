@@ -194,6 +194,8 @@ module hpv_tb;
       if (ahb_hrdata != 0 && !(ahb_read_pending && ahb_hreadyout && !ahb_hresp))
         fail($sformatf("ahb_hrdata %h outside the last cycle of an OKAY read", ahb_hrdata));
     end
+    if (!ahb_hresetn && ahb_hreadyout && cycle > 4)
+      fail("ahb_hreadyout high in fabric reset");
     ahb_error_first = ahb_hresetn && ahb_hresp && !ahb_hreadyout;
   end
 
