@@ -364,23 +364,33 @@ task automatic test_gaps();
   pulses_before = board.pulses_seen;
   send(plan);
 
-  // only the reference offers the next beat
-  page = new(4);
-  page.fill_mixed(rng, 24, 6);
-  page.make_print(board.model, table_in);
-  last = new(1, table_in);
-  board.build_page(page, last);
-  u_ref.queue.push_back(last.ref_burst[0]);
-  waited = 0;
-  while ((board.band_records_seen < bands_before + 5 || board.pulses_seen < pulses_before + 5) && waited < 40000) begin
-    @(posedge clk);
-    waited++;
+  // one stream alone offers the next beat, the reference first
+  for (int alone = 0; alone < 2; alone++) begin
+    page = new(4);
+    page.fill_mixed(rng, 24, 6);
+    page.make_print(board.model, table_in);
+    last = new(1, table_in);
+    board.build_page(page, last);
+    if (alone == 0)
+      u_ref.queue.push_back(last.ref_burst[0]);
+    else
+      u_cam.queue.push_back(last.cam_burst[0]);
+    waited = 0;
+    while ((board.band_records_seen < bands_before + 5 + alone || board.pulses_seen < pulses_before + 5 + alone)
+           && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 40000)
+      fail($sformatf("the last band's records or row offset did not appear while only the %s offered a beat",
+                     alone == 0 ? "reference" : "camera"));
+    repeat (200)
+      @(posedge clk);
+    if (alone == 0)
+      u_cam.queue.push_back(last.cam_burst[0]);
+    else
+      u_ref.queue.push_back(last.ref_burst[0]);
   end
-  if (waited >= 40000)
-    fail("the last band's records or row offset did not appear while only the reference offered a beat");
-  repeat (200)
-    @(posedge clk);
-  u_cam.queue.push_back(last.cam_burst[0]);
   wait_drained();
 endtask
 
@@ -536,13 +546,14 @@ task automatic test_core_reset();
   hpv_table table_in;
   hpv_page page;
   hpv_plan plan;
-  int lead [3];
-  int at_beat [3];
+  int lead [4];
+  int at_beat [4];
 
+  // the last event comes right after a band's last beat, with its tail still in the pipeline
   table_in = new();
-  lead = '{0, 8, 40};
-  at_beat = '{700, 1500, 300};
-  for (int event_index = 0; event_index < 3; event_index++) begin
+  lead = '{0, 8, 40, 0};
+  at_beat = '{700, 1500, 300, WIDTH};
+  for (int event_index = 0; event_index < 4; event_index++) begin
     table_in = new();
     table_in.tol[3] = '{0, 0, 0, 0};
     load_table(table_in);
@@ -554,9 +565,11 @@ task automatic test_core_reset();
     board.build_page(page, plan);
     if (lead[event_index] != 0)
       plan.ref_burst[event_index % 2].stall(at_beat[event_index], lead[event_index] + 20);
+    plan.ref_burst[event_index % 2 + 1].gap = 40;
+    plan.cam_burst[event_index % 2 + 1].gap = 40;
     send(plan);
     wait_ref_beat(plan.ref_burst[event_index % 2].id, at_beat[event_index]);
-    repeat (lead[event_index] + 3)
+    repeat (lead[event_index] + (at_beat[event_index] == WIDTH ? 0 : 3))
       @(posedge clk);
     core_reset(20);
     repeat (10)
