@@ -23,8 +23,13 @@ synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(call stamp,design.json $(RTL) $(SYNTH_FILES) $(CONSTRAINTS))
 
+# The RTL is copied as it is read, so that the equivalence proofs compare
+# with the text that was synthesized even while the sources are edited.
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
-	printf '%s\n' $(RTL) > $(BUILD)/synth/files.txt
+	rm -rf $(BUILD)/synth/source
+	mkdir -p $(BUILD)/synth/source
+	cp --parents $(RTL) $(BUILD)/synth/source/
+	printf '$(BUILD)/synth/source/%s\n' $(RTL) > $(BUILD)/synth/files.txt
 	$(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(BUILD)/synth/cells.txt
 
