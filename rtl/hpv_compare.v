@@ -7,6 +7,8 @@ module hpv_compare (
   input      [47:0]  q_nh,
   input      [47:0]  q_cs,
   input      [47:0]  q_ns,
+  input      [47:0]  q_nh_band,
+  input      [47:0]  q_ns_band,
   input              slot_exists,
   input              slot_ok,
   input      [8:0]   slot_index,
@@ -53,34 +55,46 @@ module hpv_compare (
     .gclk    (gclk)
   );
 
-  // tone history per colorant: next, current and previous cell
-  reg [12:0] tone_next [0:3];
-  reg [12:0] tone_cur  [0:3];
-  reg [12:0] tone_prev [0:3];
-  reg [12:0] scan_next [0:3];
-  reg [12:0] scan_cur  [0:3];
-  reg [12:0] grad_next [0:3];
-  reg [12:0] grad_cur  [0:3];
+  // history per colorant: next, current and previous cell
+  reg [12:0] tone_next      [0:3];
+  reg [12:0] tone_cur       [0:3];
+  reg [12:0] scan_next      [0:3];
+  reg [12:0] scan_cur       [0:3];
+  reg [12:0] band_tone_next [0:3];
+  reg [12:0] band_tone_cur  [0:3];
+  reg [12:0] band_tone_prev [0:3];
+  reg [12:0] band_scan_next [0:3];
+  reg [12:0] band_scan_cur  [0:3];
+  reg [12:0] grad_next      [0:3];
+  reg [12:0] grad_cur       [0:3];
   reg [1:0]  hist_c;
 
-  wire [1:0]  c0      = phase;
-  wire [11:0] in_ch   = q_ch[12*c0+:12];
-  wire [11:0] in_nh   = q_nh[12*c0+:12];
-  wire [11:0] in_cs   = q_cs[12*c0+:12];
-  wire [11:0] in_ns   = q_ns[12*c0+:12];
-  wire [12:0] in_tone = {1'b0, in_ch} + {1'b0, in_nh};
-  wire [12:0] in_scan = {1'b0, in_cs} + {1'b0, in_ns};
-  wire [12:0] in_grad = {1'b0, in_ch} - {1'b0, in_nh};
+  wire [1:0]  c0           = phase;
+  wire [11:0] in_ch        = q_ch[12*c0+:12];
+  wire [11:0] in_nh        = q_nh[12*c0+:12];
+  wire [11:0] in_cs        = q_cs[12*c0+:12];
+  wire [11:0] in_ns        = q_ns[12*c0+:12];
+  wire [11:0] in_nh_band   = q_nh_band[12*c0+:12];
+  wire [11:0] in_ns_band   = q_ns_band[12*c0+:12];
+  wire [12:0] in_tone      = {1'b0, in_ch} + {1'b0, in_nh};
+  wire [12:0] in_scan      = {1'b0, in_cs} + {1'b0, in_ns};
+  wire [12:0] in_band_tone = {1'b0, in_ch} + {1'b0, in_nh_band};
+  wire [12:0] in_band_scan = {1'b0, in_cs} + {1'b0, in_ns_band};
+  wire [12:0] in_grad      = {1'b0, in_nh_band} - {1'b0, in_ch};
 
   always @(posedge gclk) begin
-    hist_c          <= c0;
-    tone_prev[c0]   <= tone_cur[c0];
-    tone_cur[c0]    <= tone_next[c0];
-    tone_next[c0]   <= in_tone;
-    scan_cur[c0]    <= scan_next[c0];
-    scan_next[c0]   <= in_scan;
-    grad_cur[c0]    <= grad_next[c0];
-    grad_next[c0]   <= in_grad;
+    hist_c             <= c0;
+    tone_cur[c0]       <= tone_next[c0];
+    tone_next[c0]      <= in_tone;
+    scan_cur[c0]       <= scan_next[c0];
+    scan_next[c0]      <= in_scan;
+    band_tone_prev[c0] <= band_tone_cur[c0];
+    band_tone_cur[c0]  <= band_tone_next[c0];
+    band_tone_next[c0] <= in_band_tone;
+    band_scan_cur[c0]  <= band_scan_next[c0];
+    band_scan_next[c0] <= in_band_scan;
+    grad_cur[c0]       <= grad_next[c0];
+    grad_next[c0]      <= in_grad;
   end
 
   // cell flags move on with colorant 0
@@ -149,16 +163,18 @@ module hpv_compare (
       edge_active <= edge_min;
     end
 
-  // stage 1: difference, gradients, tolerance
+  // stage 1: differences, gradients, tolerance
   wire [1:0]  c1        = hist_c;
   wire [12:0] tone      = tone_cur[c1];
   wire [13:0] diff      = {1'b0, scan_cur[c1]} - {1'b0, tone};
+  wire [13:0] band_diff = {1'b0, band_scan_cur[c1]} - {1'b0, band_tone_cur[c1]};
   wire        no_gx     = (cur_index == 9'd0) | (cur_index == 9'd511);
-  wire [13:0] gx        = no_gx ? 14'd0 : {1'b0, tone_next[c1]} - {1'b0, tone_prev[c1]};
+  wire [13:0] gx        = no_gx ? 14'd0 : {1'b0, band_tone_next[c1]} - {1'b0, band_tone_prev[c1]};
   wire [3:0]  tol_entry = {c1, tone[12:11]};
 
   reg [1:0]  s1_c;
   reg [13:0] s1_diff;
+  reg [13:0] s1_band_diff;
   reg [13:0] s1_gx;
   reg [12:0] s1_gy;
   reg [12:0] s1_tone;
@@ -170,17 +186,18 @@ module hpv_compare (
   reg        s1_exists, s1_ok, s1_begin, s1_pstart, s1_load, s1_last, s1_abandon;
 
   always @(posedge gclk) begin
-    s1_c     <= c1;
-    s1_diff  <= diff;
-    s1_gx    <= gx;
-    s1_gy    <= grad_cur[c1];
-    s1_tone  <= tone;
-    s1_tol   <= tol_active[13*tol_entry+:13];
-    s1_edge  <= edge_active;
-    s1_lim   <= lim_active[16*c1+:16];
-    s1_index <= cur_index;
-    s1_band  <= cur_band;
-    s1_pstart <= cur_pstart;
+    s1_c         <= c1;
+    s1_diff      <= diff;
+    s1_band_diff <= band_diff;
+    s1_gx        <= gx;
+    s1_gy        <= grad_cur[c1];
+    s1_tone      <= tone;
+    s1_tol       <= tol_active[13*tol_entry+:13];
+    s1_edge      <= edge_active;
+    s1_lim       <= lim_active[16*c1+:16];
+    s1_index     <= cur_index;
+    s1_band      <= cur_band;
+    s1_pstart    <= cur_pstart;
   end
 
   always @(posedge gclk or negedge rst_n)
@@ -219,6 +236,7 @@ module hpv_compare (
 
   reg [1:0]  s2_c;
   reg [13:0] s2_diff;
+  reg [13:0] s2_band_diff;
   reg [12:0] s2_tone;
   reg [15:0] s2_z_old;
   reg [15:0] s2_z;
@@ -231,20 +249,21 @@ module hpv_compare (
   reg        s2_exists, s2_ok, s2_begin, s2_load, s2_last, s2_abandon;
 
   always @(posedge gclk) begin
-    s2_c      <= s1_c;
-    s2_diff   <= s1_diff;
-    s2_tone   <= s1_tone;
-    s2_z_old  <= z_old;
-    s2_z      <= z_sat;
-    s2_defect <= defect;
-    s2_lim    <= s1_lim;
-    s2_x_pos  <= $signed(gx_wide) >= $signed(edge_wide);
-    s2_x_neg  <= $signed(gx_wide) <= -$signed(edge_wide);
-    s2_y_pos  <= $signed(gy_wide) >= $signed(edge_wide);
-    s2_y_neg  <= $signed(gy_wide) <= -$signed(edge_wide);
-    s2_index  <= s1_index;
-    s2_band   <= s1_band[6:0];
-    s2_pstart <= s1_pstart;
+    s2_c         <= s1_c;
+    s2_diff      <= s1_diff;
+    s2_band_diff <= s1_band_diff;
+    s2_tone      <= s1_tone;
+    s2_z_old     <= z_old;
+    s2_z         <= z_sat;
+    s2_defect    <= defect;
+    s2_lim       <= s1_lim;
+    s2_x_pos     <= $signed(gx_wide) >= $signed(edge_wide);
+    s2_x_neg     <= $signed(gx_wide) <= -$signed(edge_wide);
+    s2_y_pos     <= $signed(gy_wide) >= $signed(edge_wide);
+    s2_y_neg     <= $signed(gy_wide) <= -$signed(edge_wide);
+    s2_index     <= s1_index;
+    s2_band      <= s1_band[6:0];
+    s2_pstart    <= s1_pstart;
   end
 
   always @(posedge gclk or negedge rst_n)
@@ -459,7 +478,7 @@ module hpv_compare (
     end
 
   assign bal_valid = s2_exists & s2_ok;
-  assign bal_diff  = s2_diff;
+  assign bal_diff  = s2_band_diff;
   assign bal_x_pos = s2_x_pos;
   assign bal_x_neg = s2_x_neg;
   assign bal_y_pos = s2_y_pos;

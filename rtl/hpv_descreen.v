@@ -15,6 +15,8 @@ module hpv_descreen (
   output     [47:0]  q_nh,
   output     [47:0]  q_cs,
   output     [47:0]  q_ns,
+  output     [47:0]  q_nh_band,
+  output     [47:0]  q_ns_band,
   output reg         slot_exists,
   output reg         slot_ok,
   output reg [8:0]   slot_index,
@@ -370,6 +372,8 @@ module hpv_descreen (
       assign q_cs[12*c+11:12*c] = cell_q[2*(4+c)];
       assign q_nh[12*c+11:12*c] = kept[12*c+11:12*c];
       assign q_ns[12*c+11:12*c] = kept[12*(4+c)+11:12*(4+c)];
+      assign q_nh_band[12*c+11:12*c] = cell_q[2*c+1];
+      assign q_ns_band[12*c+11:12*c] = cell_q[2*(4+c)+1];
     end
   endgenerate
 

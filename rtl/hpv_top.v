@@ -353,6 +353,8 @@ module hpv_top #(
   wire [47:0] q_nh;
   wire [47:0] q_cs;
   wire [47:0] q_ns;
+  wire [47:0] q_nh_band;
+  wire [47:0] q_ns_band;
   wire        slot_exists;
   wire        slot_ok;
   wire [8:0]  slot_index;
@@ -381,6 +383,8 @@ module hpv_top #(
     .q_nh         (q_nh),
     .q_cs         (q_cs),
     .q_ns         (q_ns),
+    .q_nh_band    (q_nh_band),
+    .q_ns_band    (q_ns_band),
     .slot_exists  (slot_exists),
     .slot_ok      (slot_ok),
     .slot_index   (slot_index),
@@ -422,6 +426,8 @@ module hpv_top #(
     .q_nh         (q_nh),
     .q_cs         (q_cs),
     .q_ns         (q_ns),
+    .q_nh_band    (q_nh_band),
+    .q_ns_band    (q_ns_band),
     .slot_exists  (slot_exists),
     .slot_ok      (slot_ok),
     .slot_index   (slot_index),
