@@ -111,3 +111,32 @@ ci-flow: $(BUILD)/floorplan/floorplan.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# scan shift and four-state reset checks, on the placed netlist unless
+# CHECK_NETLIST names another (the routed one, say)
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_NETLIST ?= $(BUILD)/place/placed.v
+
+.PHONY: scan-sim reset-sim check-faults
+
+scan-sim:
+	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
+
+reset-sim:
+	@CHECK_SIM="$(CHECK_SIM)" scripts/reset_xcheck.sh $(CHECK_NETLIST) $(CHECKS)/xreset
+
+# Both checks must fail on broken copies. The reset copy must add rec_tvalid
+# to the unknown outputs, since the unbroken netlist may already fail.
+check-faults:
+	@mkdir -p $(CHECKS)/faults
+	@for fault in cut swap cross; do \
+	  python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECKS)/faults --inject $$fault || exit 1; \
+	  if CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECKS)/faults/$$fault.v $(CHECKS)/faults/$$fault; \
+	  then echo "check-faults: FAIL scan-sim passed a chain with a $$fault"; exit 1; fi; \
+	done
+	@python3 scripts/reset_xcheck.py $(CHECK_NETLIST) $(CHECKS)/faults/reset.v --flop 'u_rec_out.fill[0]' > /dev/null
+	@CHECK_SIM="$(CHECK_SIM)" scripts/reset_xcheck.sh $(CHECKS)/faults/reset.v $(CHECKS)/faults/reset | tee $(CHECKS)/faults/reset.txt
+	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
+	@echo "check-faults: PASS both checks fail on every broken copy"
