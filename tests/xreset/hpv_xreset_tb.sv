@@ -126,6 +126,9 @@ module hpv_xreset_tb;
     @(negedge clk);
     @(negedge ahb_hclk);
 
+    $display("XRESET VALUES ref_tready %b cam_tready %b rec_tvalid %b rec_tlast %b dma_row_offset_valid %b dma_row_offset %b",
+             ref_tready, cam_tready, rec_tvalid, rec_tlast, dma_row_offset_valid, dma_row_offset);
+    $display("XRESET VALUES ahb_hreadyout %b ahb_hresp %b ahb_irq %b", ahb_hreadyout, ahb_hresp, ahb_irq);
     begin
       string failed;
       failed = "";

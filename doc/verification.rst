@@ -1,0 +1,160 @@
+Biebrzan-HPV verification checks
+================================
+
+Two checks on the netlist are not made by sign-off: a scan shift simulation
+through every chain and a short four-state simulation of reset. Both run in
+the simulator on the kit's cell and SRAM models, with every flop given one
+time unit of clock-to-output delay and every gate none. A clock that passes
+more buffers than its neighbour therefore never samples the neighbour's new
+value. The tools and their versions are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist
+     - testbench
+     - logs
+   * - ``make scan-sim``
+     - ``CHECK_NETLIST``, by default ``build/hpv/place/placed.v``
+     - ``tests/scan/hpv_scan_tb.sv``
+     - ``build/checks/scan/``
+   * - ``make reset-sim``
+     - ``CHECK_NETLIST``, and the RTL of ``design.json``
+     - ``tests/xreset/hpv_xreset_tb.sv``
+     - ``build/checks/xreset/``
+   * - ``make check-faults``
+     - broken copies of ``CHECK_NETLIST``
+     - both
+     - ``build/checks/faults/``
+
+Each target prints one line that starts with PASS or FAIL and exits non-zero
+on failure. A missing netlist, a missing simulator or a log without a result
+line is a failure. The targets do not build the netlist, so the layout stage
+must have run first. The routed netlist is checked with
+``make scan-sim CHECK_NETLIST=PATH``.
+
+Scan shift
+----------
+
+The chains are traced in the netlist itself (``scripts/scan_shift.py``). Each
+``dft_scan_out[i]`` is followed back through buffers, inverters and the scan
+data pin (``SCD``) of each scan flop until a ``dft_scan_in`` port is reached.
+The trace gives each chain's length, its order and its polarity. It fails when
+a chain stops at anything else, when output ``i`` is fed from another input
+than ``i``, when a flop is on two chains, or when a scan flop is on no chain.
+
+The testbench then holds ``dft_test_mode`` and ``dft_scan_en`` at 1 and both
+resets released, runs ``clk`` and ``ahb_hclk`` at 50 ns in phase, and shifts
+the following sequence into every chain from an unknown start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift cycles
+     - input of chain ``i``
+   * - 0 to 15
+     - a single 1 at cycle 4 + ``i``
+   * - 16 to 31
+     - a single 0 at cycle 20 + ``i``
+   * - 32 onwards
+     - LFSR x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1 xor (0x1F35 (``i`` + 1))
+
+The run lasts the longest chain's length plus 256 cycles. Inputs change on the
+falling edge. Just before it, ``dft_scan_out[i]`` must equal the input of
+cycle ``c - L(i)`` for every cycle ``c`` from the chain's length ``L(i)`` on,
+so a chain that is one flop longer or shorter fails at the walking one. At
+the end every flop on a chain must hold the bit that its position gives, and
+every scan flop found on no chain must at least be known.
+
+Four-state reset
+----------------
+
+The testbench starts every net and register unknown, with ``dft_scan_en`` and
+``dft_test_mode`` at 0 and the inputs quiet (``ref_tvalid``, ``cam_tvalid``
+and ``ahb_hsel`` low, ``rec_tready`` and ``ahb_hready`` high). ``clk`` runs at
+12.2 ns and ``ahb_hclk`` at 20 ns, 3.7 ns behind. Both resets are asserted
+from the start. ``rst_n`` is released 2.3 ns after the 24th core edge and
+``ahb_hresetn`` 17.9 ns later, and the run ends 300 core cycles after that.
+
+From the 8th core edge to the end, each control output is sampled on the
+falling edge of its own clock and must never be unknown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - outputs
+   * - ``clk``
+     - ``ref_tready``, ``cam_tready``, ``rec_tvalid``, ``rec_tlast``,
+       ``dma_row_offset_valid``, ``dma_row_offset``
+   * - ``ahb_hclk``
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+
+``rec_tdata`` and ``ahb_hrdata`` may be unknown. The same testbench runs on
+the netlist and on the RTL, and both must pass. A failing output is listed in
+the log with its count of unknown samples in reset and after release.
+
+Broken copies
+-------------
+
+``make check-faults`` shows that both checks fail on a bad netlist. It writes
+copies of ``CHECK_NETLIST`` under ``build/checks/faults/`` and runs the checks
+on each. Every scan copy must fail, and the reset copy must add
+``rec_tvalid`` to the unknown outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - how the check fails
+   * - ``cut.v``
+     - the scan data pin of chain 3's middle flop is tied to 0
+     - the trace stops at the tie, and the output shows zeros in place of the
+       walking one and the LFSR
+   * - ``swap.v``
+     - two scan data pins on chain 5 are exchanged
+     - the chain is shortened and the flops between the two pins form a loop
+       that is on no chain and stays unknown
+   * - ``cross.v``
+     - a scan data pin on chain 5 is exchanged with one on chain 6
+     - ``dft_scan_out[5]`` is fed from ``dft_scan_in[6]``, and both outputs
+       show the other chain's sequence
+   * - ``reset.v``
+     - the reset pin of the record FIFO's fill count bit 0 is tied high
+     - ``rec_tvalid`` stays unknown after release
+
+A reset pin tied off is only seen where the flop holds its unknown value with
+quiet inputs. A pipeline flop takes a known value at the next edge, so a
+copy with the bridge state or an interrupt synchroniser untied still passes.
+
+Results
+-------
+
+The checks were run on the placed netlist with 13,169 scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run time
+   * - scan shift
+     - pass, chains of 1,633, 1,634, 1,633, 1,634, 1,633, 1,634, 1,633, 1,634
+       and 101 flops, 1,890 shift cycles, every flop compared
+     - 6 s
+   * - four-state reset, netlist
+     - fail, ``rec_tlast`` unknown in reset and for all 300 cycles after it
+     - 1 s with the RTL run
+   * - four-state reset, RTL
+     - fail, as on the netlist
+     -
+   * - broken copies
+     - every copy fails as listed above
+     - 30 s
+
+``rec_tlast`` is bit 64 of the record port register, which has no reset and
+is loaded only with a record. With ``rec_tlast`` gated by ``rec_tvalid`` in a
+trial copy of the RTL, the reset check passes. The routed netlist has not
+been checked.
