@@ -100,6 +100,8 @@ module hpv_smoke_tb #(
   int commit = 0;
   int clean_from = 0;
   int final_w = 99;
+  int row_offset = 99;
+  int settle_band = 99;
   int abandons = 0;
 
   int errors = 0;
@@ -269,6 +271,11 @@ module hpv_smoke_tb #(
           end
           if (band_records < 64)
             band_defect_total[band_records] = defects_seen;
+          // once the window has reached the lag it takes no further step
+          if (band_records >= settle_band && rec_tdata[54:53] != 2'd0) begin
+            $display("ERROR band %0d: window correction %0d after settling", band_records, $signed(rec_tdata[54:53]));
+            errors++;
+          end
           last_w = $signed(rec_tdata[60:57]);
           expect_index++;
           band_records++;
@@ -294,8 +301,13 @@ module hpv_smoke_tb #(
         end
       endcase
     end
-    if (dma_row_offset_valid)
+    if (dma_row_offset_valid) begin
       $display("row offset %0d requested at cycle %0d", dma_row_offset, cycle);
+      if (row_offset != 99 && dma_row_offset != row_offset) begin
+        $display("ERROR row offset %0d requested, expected %0d", dma_row_offset, row_offset);
+        errors++;
+      end
+    end
   end
 
   initial begin
@@ -313,6 +325,8 @@ module hpv_smoke_tb #(
     void'($value$plusargs("commit=%d", commit));
     void'($value$plusargs("clean_from=%d", clean_from));
     void'($value$plusargs("final_w=%d", final_w));
+    void'($value$plusargs("row_offset=%d", row_offset));
+    void'($value$plusargs("settle_band=%d", settle_band));
     void'($value$plusargs("abandons=%d", abandons));
 
     // a reset edge after the synchronisers have come up
