@@ -72,7 +72,7 @@ module hpv_rec_out (
 
   assign rec_tvalid = out_valid;
   assign rec_tdata  = out_data[63:0];
-  assign rec_tlast  = out_data[64];
+  assign rec_tlast  = out_valid & out_data[64];
   assign count      = fill;
 
 endmodule
