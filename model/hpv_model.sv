@@ -265,6 +265,8 @@ package hpv_model_pkg;
       int tone [COLORANTS][CELLS];
       int scan_value [COLORANTS][CELLS];
       int now_h [COLORANTS][CELLS];
+      int band_tone [COLORANTS][CELLS];
+      int band_scan [COLORANTS][CELLS];
       int next_h [COLORANTS][CELLS];
       int next_s [COLORANTS][CELLS];
       int upper_s [WIDTH];
@@ -281,6 +283,7 @@ package hpv_model_pkg;
       int sum_cs;
       int sum_ns;
       int difference;
+      int band_difference;
       int tol;
       int gx;
       int gy;
@@ -361,6 +364,8 @@ package hpv_model_pkg;
           scan_value[c][j] = scale(sum_cs) + kept_s[c][j];
           next_h[c][j] = scale(sum_nh);
           next_s[c][j] = scale(sum_ns);
+          band_tone[c][j] = scale(sum_ch) + scale(sum_nh);
+          band_scan[c][j] = scale(sum_cs) + scale(sum_ns);
         end
       end
 
@@ -378,16 +383,20 @@ package hpv_model_pkg;
             zsum_new = sat16(zsum[c][j] + difference);
             streak = abs_int(zsum_new) > table_in.streak_lim[c];
             zsum[c][j] = streak ? 0 : zsum_new;
-            gx = (j == 0 || j == CELLS - 1) ? 0 : tone[c][j + 1] - tone[c][j - 1];
-            gy = now_h[c][j] - kept_h[c][j];
+
+            // balances from the band's own half sums
+            band_difference = band_scan[c][j] - band_tone[c][j];
+            gx = (j == 0 || j == CELLS - 1) ? 0 : band_tone[c][j + 1] - band_tone[c][j - 1];
+            gy = next_h[c][j] - now_h[c][j];
             if (gx >= table_in.edge_min)
-              bx += difference;
+              bx += band_difference;
             if (gx <= -table_in.edge_min)
-              bx -= difference;
+              bx -= band_difference;
             if (gy >= table_in.edge_min)
-              by += difference;
+              by += band_difference;
             if (gy <= -table_in.edge_min)
-              by -= difference;
+              by -= band_difference;
+
             if (defect || streak) begin
               records.push_back(cell_record(defect, streak, c, j, tone[c][j], difference, zsum_new));
               if (defect)
@@ -483,7 +492,7 @@ package hpv_model_pkg;
       end
     model.scan_pix[0][20][0] = 0;
     model.run_band(table_in);
-    expect_rec = '{64'h6008_0C74_FF80_FF80, 64'h700A_0C74_FF40_FF40, 64'hA008_0000_0002_0001};
+    expect_rec = '{64'h6008_0C74_FF80_FF80, 64'h700A_0C74_FF40_FF40, 64'hA000_0000_0002_0001};
     if (model.records.size() != 3) begin
       $display("model self-test: %0d records, expected 3", model.records.size());
       failures++;
@@ -493,8 +502,8 @@ package hpv_model_pkg;
           $display("model self-test: record %0d is %h, expected %h", k, model.records[k], expect_rec[k]);
           failures++;
         end
-    if (model.next_window != 0 || model.next_offset != 1) begin
-      $display("model self-test: offsets for band 2 are %0d %0d, expected 0 1", model.next_window, model.next_offset);
+    if (model.next_window != 0 || model.next_offset != 0) begin
+      $display("model self-test: offsets for band 2 are %0d %0d, expected 0 0", model.next_window, model.next_offset);
       failures++;
     end
 
@@ -511,6 +520,22 @@ package hpv_model_pkg;
           $display("model self-test: band 1 record %0d is %h, expected %h", k, model.records[k], expect_rec[k]);
           failures++;
         end
+
+    // ink in rows 2 and 3, scan one row behind: By -815140, Bx 0
+    table_in = new();
+    model.start_page(32'd0);
+    for (int r = 0; r < ROWS; r++)
+      for (int x = 0; x < WIDTH; x++)
+        for (int c = 0; c < COLORANTS; c++) begin
+          model.ref_pix[r][x][c] = (c == 0 && r >= 2) ? 255 : 0;
+          model.scan_pix[r][x][c] = (c == 0 && r == 3) ? 255 : 0;
+        end
+    model.run_band(table_in);
+    if (model.last_by != -815140 || model.last_bx != 0 || model.last_cy != 1 || model.last_cx != 0) begin
+      $display("model self-test: Bx %0d By %0d cx %0d cy %0d, expected 0 -815140 0 1", model.last_bx, model.last_by,
+               model.last_cx, model.last_cy);
+      failures++;
+    end
     return failures;
   endfunction
 

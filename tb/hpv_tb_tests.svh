@@ -134,41 +134,24 @@ task automatic test_steady();
   hpv_table table_in;
   hpv_page page;
   hpv_plan plan;
-  hpv_board trial;
-  hpv_random trial_rng;
-  longint half;
-  longint full;
+  int settled [9];
 
-  // Put the limit between the balance of a half-misaligned band (band 0) and a fully misaligned one (band 1),
-  // because the kept scan sums carry the previous band's window.
   table_in = new();
+  load_table(table_in);
+  set_align_init(32'd0);
   page = new(32);
   page.fill_stripes(rng);
   page.make_print(board.model, table_in);
-  trial_rng = new(seed + 1);
-  trial = new(trial_rng);
-  plan = new(2, table_in);
-  plan.shift_x = 1;
-  trial.build_page(page, plan);
-  half = plan.balance_x[0] < 0 ? -plan.balance_x[0] : plan.balance_x[0];
-  full = plan.balance_x[1] < 0 ? -plan.balance_x[1] : plan.balance_x[1];
-  table_in.bal_lim = int'((half + full) / 2);
-  $display("balance of one pixel: %0d over half a band, %0d over a band; limit %0d", half, full, table_in.bal_lim);
-  load_table(table_in);
-  set_align_init(32'd0);
 
   board.trace = 1;
   plan = new(8, table_in);
   plan.shift_x = 1;
   board.build_page(page, plan);
-  foreach (plan.window[n])
-    if (plan.window[n] < 0 || plan.window[n] > 1 || (n >= 4 && plan.window[n] != 1)
-        || (n > 0 && plan.window[n] < plan.window[n - 1] && n % 2 == 0))
-      fail($sformatf("window of band %0d is %0d in the model; it must rise to 1 by band 4 and stay", n,
-                     plan.window[n]));
-  foreach (plan.offset[n])
-    if (plan.offset[n] != 0)
-      fail($sformatf("row offset of band %0d is %0d in the model, expected 0", n, plan.offset[n]));
+  settled = '{0, 0, 1, 1, 1, 1, 1, 1, 1};
+  foreach (settled[n])
+    if (plan.window[n] != settled[n] || (n < plan.bands && plan.offset[n] != 0))
+      fail($sformatf("band %0d has window %0d and row offset %0d in the model, expected %0d and 0", n,
+                     plan.window[n], plan.offset[n], settled[n]));
   send(plan);
   wait_drained();
 endtask
