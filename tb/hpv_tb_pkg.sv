@@ -63,7 +63,7 @@ package hpv_tb_pkg;
 
     static function void fail(string message);
       errors++;
-      $display("ERROR at %0t ns (core cycle %0d): %s", $time, cycle, message);
+      $display("ERROR at core cycle %0d: %s", cycle, message);
     endfunction
   endclass
 
