@@ -59,7 +59,8 @@ at the port, and no input reaches deeper logic in the cycle it arrives.
      - out
      - 1
      - ``clk``
-     - one-cycle pulse when ``dma_row_offset`` takes a new value
+     - one-cycle pulse for each completed band that is not abandoned, when
+       ``dma_row_offset`` takes the value for the band after next
    * - ``cam_tvalid``, ``cam_tready``
      - in, out
      - 1
@@ -240,12 +241,14 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
      - ``BAL_X``
      - RO
      - 0
-     - ``Bx`` of the last completed band, 24 bits, sign-extended
+     - ``Bx`` of the last completed band, saturated to 24 bits,
+       sign-extended
    * - 0x01C
      - ``BAL_Y``
      - RO
      - 0
-     - ``By`` of the last completed band, 24 bits, sign-extended
+     - ``By`` of the last completed band, saturated to 24 bits,
+       sign-extended
    * - 0x020
      - ``BAND_COUNT``
      - RO
@@ -307,7 +310,13 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
 staging copy. ``ahb_irq`` is high while ``STATUS & IRQ_EN`` is not zero.
 
 An ``ALIGN_INIT`` window value above +4 or below -4 is taken as the nearest
-limit.
+limit. ``ALIGN_INIT`` is meant to be written between pages. A write while a
+page is processed takes effect at a page start, and which page first sees it
+is not specified.
+
+``DEFECT_COUNT`` and ``STREAK_COUNT`` count every cell record written,
+including those of an abandoned band. ``BAND_COUNT`` counts band records of
+kind 2 only.
 
 AHB-Lite transfers
 ------------------
