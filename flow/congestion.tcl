@@ -16,3 +16,5 @@ puts "congestion: global route took [expr {[clock seconds] - $started}] s"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -path_group core_clk -fields {slew cap fanout} -digits 3

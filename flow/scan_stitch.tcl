@@ -133,3 +133,54 @@ set order [end_clear [snake $fabric_flops]]
 stitch $order $core_chains
 lappend lengths [llength $order]
 puts "scan: chains of [join $lengths {, }] flops, [dict size $first_stages] flops that sample another domain or a constant kept off the chain ends"
+
+# test enable tree, clustered by place from the flops up to the port
+proc enable_level {sinks level} {
+    set block $::block
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $::enable_leaf_buffer : $::enable_trunk_buffer}]]
+    set placed {}
+    foreach iterm $sinks {
+        lassign [center [$iterm getInst]] x y
+        lappend placed [list $x $y $iterm]
+    }
+    set groups [expr {([llength $placed] + $::enable_fanout - 1) / $::enable_fanout}]
+    set stripes [expr {max(1, round(sqrt($groups)))}]
+    set placed [lsort -integer -index 0 $placed]
+    set per_stripe [expr {([llength $placed] + $stripes - 1) / $stripes}]
+    set inputs {}
+    set index 0
+    for {set first 0} {$first < [llength $placed]} {incr first $per_stripe} {
+        set stripe [lsort -integer -index 1 [lrange $placed $first [expr {$first + $per_stripe - 1}]]]
+        for {set start 0} {$start < [llength $stripe]} {incr start $::enable_fanout} {
+            set members [lrange $stripe $start [expr {$start + $::enable_fanout - 1}]]
+            set name scan_enable_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            lappend inputs [$buffer findITerm A]
+            incr index
+        }
+    }
+    return $inputs
+}
+
+set sinks {}
+foreach inst [concat $core_flops $fabric_flops] { lappend sinks [$inst findITerm SCE] }
+set level 0
+while {[llength $sinks] > $enable_fanout} {
+    set sinks [enable_level $sinks $level]
+    incr level
+}
+set port_net [$block findNet dft_scan_en]
+foreach iterm $sinks { $iterm connect $port_net }
+puts "scan: test enable tree of $level levels"

@@ -1,7 +1,6 @@
 # Every flop is replaced by its scan twin under the same name, since the
-# twin's extra pins stop a plain master swap. The test enable goes on
-# dft_scan_en, and scan data stays open until the chains are stitched.
-set scan_enable [$block findNet dft_scan_en]
+# twin's extra pins stop a plain master swap. Scan data and test enable stay
+# open until the chains and the enable tree are built after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
@@ -19,7 +18,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin_master $name]
     foreach {pin net} $links { [$scan_inst findITerm $pin] connect $net }
-    [$scan_inst findITerm SCE] connect $scan_enable
     incr swapped
 }
 puts "scan: $swapped flops swapped to their scan twins"

@@ -52,6 +52,9 @@ set signal_layers met1-met5
 set clock_layers met3-met5
 set place_density 0.50
 set core_chains 8
+set enable_fanout 20
+set enable_leaf_buffer sky130_fd_sc_hd__buf_4
+set enable_trunk_buffer sky130_fd_sc_hd__buf_8
 set max_fanout 24
 
 # global route

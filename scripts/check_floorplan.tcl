@@ -207,6 +207,32 @@ if {$::env(CHECK_PART) eq "scan"} {
     if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} { fail "core chains are unbalanced: $core_lengths" }
     if {$seen != [dict size $flops]} { fail "chains hold $seen of [dict size $flops] scan flops" }
     puts "scan: chains of [join $lengths {, }] flops"
+
+    # test enable reaches every scan flop from dft_scan_en through a buffer tree
+    set reached {}
+    set depth 0
+    set nets [list [list [$block findNet dft_scan_en] 0 0]]
+    while {[llength $nets] > 0} {
+        lassign [lindex $nets 0] net level inverted
+        set nets [lrange $nets 1 end]
+        set depth [expr {max($depth, $level)}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCE"} {
+                if {!$inverted} { dict set reached [$inst getName] 1 }
+            } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} {
+                set flip [expr {[string match *inv* $master] ? !$inverted : $inverted}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {$level + 1}] $flip] }
+                }
+            }
+        }
+    }
+    set missing [expr {[dict size $flops] - [dict size $reached]}]
+    if {$missing > 0} { fail "$missing scan flops do not take dft_scan_en through the enable tree" }
+    puts "scan: test enable tree of depth $depth"
 }
 
 foreach failure [lrange $failures 0 49] { puts "check: $failure" }
