@@ -10,7 +10,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 STAGE_ENV := HPV_BUILD=$(BUILD)
 
-# A stage runs again only when the content of its inputs changes: each stamp
+# a stage runs again only when the content of its inputs changes. Each stamp
 # holds their hashes and is rewritten only when those differ.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -23,7 +23,7 @@ synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(call stamp,design.json $(RTL) $(SYNTH_FILES) $(CONSTRAINTS))
 
-# The RTL is copied as it is read, so that the equivalence proofs compare
+# the RTL is copied as it is read, so that the equivalence proofs compare
 # with the text that was synthesized even while the sources are edited.
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/source

@@ -8,7 +8,7 @@ create_clock -name fabric_clk -period 20.0 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 
-# Functional mode: scan shift is off and the reset synchronisers are in use.
+# functional mode holds scan shift off and uses the reset synchronisers
 set_case_analysis 0 [get_ports dft_scan_en]
 set_case_analysis 0 [get_ports dft_test_mode]
 

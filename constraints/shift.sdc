@@ -8,7 +8,7 @@ create_clock -name fabric_clk -period 50.0 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 
-# Scan shift: every clock gate is open and the reset synchronisers are bypassed.
+# scan shift opens every clock gate and bypasses the reset synchronisers
 set_case_analysis 1 [get_ports dft_scan_en]
 set_case_analysis 1 [get_ports dft_test_mode]
 

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # endpoints, ports and clocks left without a constraint
-# The SRAMs' port 1 clock is tied low by design, so its pin is the one
+# the SRAMs' port 1 clock is tied low by design, so its pin is the one
 # unclocked register pin that is expected.
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $::env(STAGE_DIR)/check_setup.txt
 set report [open $::env(STAGE_DIR)/check_setup.txt]

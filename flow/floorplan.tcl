@@ -41,7 +41,7 @@ set tap_share [expr {$site_w / (2.0 * $tap_distance)}]
 # L area that gives the target utilization, taps counted on the free rows
 set l_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
 
-# The SRAMs route only with their top edge just above a 6.9 um grid line,
+# the SRAMs route only with their top edge just above a 6.9 um grid line,
 # so each SRAM is raised to the next such line above its channel.
 proc sram_bottom {lowest} {
     set top [expr {$lowest + $::sram_h + $::core_margin_y}]
@@ -102,7 +102,7 @@ source $platform_dir/make_tracks.tcl
 # camera front end notch
 odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $die_w] [um $die_h]
 
-# The obstructions stand one met2 pitch off the notch's edges, so that the
+# the obstructions stand one met2 pitch off the notch's edges, so that the
 # camera pins on its lower edge keep their track free of the blockage.
 set notch_box [list [um [expr {$notch_x + 0.46}]] [um [expr {$notch_y + 0.46}]] [um $die_w] [um $die_h]]
 foreach layer {met1 met2 met3 met4 met5} {
@@ -251,7 +251,7 @@ foreach old [lsort -unique $old_ties] {
 
 source flow/scan_swap.tcl
 
-# colorant cluster regions; K keeps room for the late change
+# colorant cluster regions, K with room for the late change
 dict for {colorant box} $clusters {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block cluster_$colorant]

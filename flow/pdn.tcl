@@ -12,8 +12,8 @@ add_pdn_stripe -grid core_grid -layer met5 -width $strap_width -pitch $strap5_pi
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
-# The met5 straps cross each SRAM and drop onto its met4 vccd1 and vssd1
-# pins at both sides; met4 straps stay off the macro.
+# the met5 straps cross each SRAM and drop onto its met4 vccd1 and vssd1
+# pins at both sides, and met4 straps stay off the macro.
 define_pdn_grid -name sram_grid -macro -cells $sram_master -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 

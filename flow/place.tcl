@@ -29,7 +29,7 @@ repair_design
 global_connect
 detailed_placement
 
-# Setup repair sizes only the cells of failing paths and keeps logic and pin
+# setup repair sizes only the cells of failing paths and keeps logic and pin
 # order, so that the placed netlist stays quick to prove against the RTL.
 repair_timing -setup -few_cells -skip_pin_swap
 detailed_placement

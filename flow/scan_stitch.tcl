@@ -1,4 +1,4 @@
-# scan chains by location: eight core chains and the fabric chain on bit 8
+# eight core scan chains and the fabric chain on bit 8, by location
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A synchroniser's first stage samples the other domain or a constant. A chain
+# a synchroniser's first stage samples the other domain or a constant. A chain
 # never ends there, since its output would reach a port without a second stage.
 set first_stages {}
 foreach inst [concat $core_flops $fabric_flops] {

@@ -1,4 +1,4 @@
-# Every flop is replaced by its scan twin under the same name, since the
+# every flop is replaced by its scan twin under the same name, since the
 # twin's extra pins stop a plain master swap. Scan data and test enable stay
 # open until the chains and the enable tree are built after global placement.
 set swapped 0

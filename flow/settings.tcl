@@ -15,7 +15,7 @@ set threads 8
 # floorplan
 set target_utilization 0.46
 
-# The outline is derived from the synthesized area until RTL freeze, and then
+# the outline is derived from the synthesized area until RTL freeze, and then
 # fixed here as {core width, short arm width} in um, so that the late change
 # keeps it.
 set frozen_outline {}

@@ -10,7 +10,7 @@ proc fail {text} { lappend ::failures $text }
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
 if {$::env(CHECK_PART) eq "floorplan"} {
-    # outline: the core box less the notch, which is a hard blockage
+    # outline as the core box less the notch, a hard blockage
     set core [$block getCoreArea]
     set die [$block getDieArea]
     set notch ""
@@ -50,7 +50,7 @@ if {$::env(CHECK_PART) eq "floorplan"} {
         fail [format "utilization %.2f%% over the L, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
     }
 
-    # macros: place, orientation, top edge on the grid, channels on every edge
+    # macro place, orientation, top edge grid and channels
     set notch_left [expr {$notch eq "" ? [$core xMax] : [$notch xMin]}]
     set notch_bottom [expr {$notch eq "" ? [$core yMax] : [$notch yMin]}]
     set macros {}
