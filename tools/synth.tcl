@@ -11,7 +11,7 @@ read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 read_lef $macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Scan flops and enable flops are barred so that every register maps to a
+# scan flops and enable flops are barred so that every register maps to a
 # plain flop whose scan twin the layout swaps in by name.
 set_dont_use {*__probe* *__lpflow_* *__sdf* *__sedf* *__edf* *__dfbbn* *__dfrtn* *__dlclkp*}
 
