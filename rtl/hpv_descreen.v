@@ -142,9 +142,8 @@ module hpv_descreen (
       band_1 <= scan_band;
     end
 
-  // column sums and their triples: s = 2k for C, 2k + 1 for N
+  // column sums: s = 2k for C, 2k + 1 for N
   reg [11:0] single [0:15];
-  reg [13:0] triple [0:15];
   reg [5:0]  tag_2;
   reg        ok_2;
   reg [11:0] col_2;
@@ -156,34 +155,63 @@ module hpv_descreen (
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_column
-      wire [12:0] c2 = {3'd0, part_c2[k]};
-      wire [13:0] c1 = {4'd0, part_c1[k]};
-      wire [12:0] n2 = {3'd0, part_n2[k]};
-      wire [13:0] n1 = {4'd0, part_n1[k]};
       always @(posedge gclk) begin
         single[2*k]   <= {part_c2[k], 1'b0} + {2'b00, part_c1[k]};
         single[2*k+1] <= {part_n2[k], 1'b0} + {2'b00, part_n1[k]};
-        triple[2*k]   <= {c2[11:0], 2'b00} + {c2, 1'b0} + {c1[12:0], 1'b0} + c1;
-        triple[2*k+1] <= {n2[11:0], 2'b00} + {n2, 1'b0} + {n1[12:0], 1'b0} + n1;
       end
     end
   endgenerate
 
+  // each image and colorant has its own decoded copy of the tent phase, edge
+  // and start flags: one copy drives about a thousand selects, and its buffer
+  // tree and decode do not fit in front of the tent adders
+  reg [7:0] rise_one;
+  reg [7:0] rise_two;
+  reg [7:0] rise_four;
+  reg [7:0] rise_three;
+  reg [7:0] fall_four;
+  reg [7:0] fall_two;
+  reg [7:0] fall_one;
+  reg [7:0] fall_three;
+  reg [7:0] fresh;
+
+  wire [3:0] weight_1 = 4'b0001 << phase_1;
+  wire       inside_1 = (col_1[11:1] != 11'd0);
+  wire       start_1  = tag_1[4] & tag_1[3];
+
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
-      tag_2   <= 6'd0;
-      ok_2    <= 1'b0;
-      col_2   <= 12'd0;
-      band_2  <= 8'd0;
-      phase_2 <= 4'b0100;
-      edge_2  <= 1'b1;
+      tag_2      <= 6'd0;
+      ok_2       <= 1'b0;
+      col_2      <= 12'd0;
+      band_2     <= 8'd0;
+      phase_2    <= 4'b0100;
+      edge_2     <= 1'b1;
+      rise_one   <= 8'd0;
+      rise_two   <= 8'hff;
+      rise_four  <= 8'd0;
+      rise_three <= 8'hff;
+      fall_four  <= 8'd0;
+      fall_two   <= 8'd0;
+      fall_one   <= 8'd0;
+      fall_three <= 8'd0;
+      fresh      <= 8'd0;
     end else begin
-      tag_2   <= tag_1;
-      ok_2    <= ok_1;
-      col_2   <= col_1;
-      band_2  <= band_1;
-      phase_2 <= 4'b0001 << phase_1;
-      edge_2  <= (col_1[11:1] == 11'd0);
+      tag_2      <= tag_1;
+      ok_2       <= ok_1;
+      col_2      <= col_1;
+      band_2     <= band_1;
+      phase_2    <= weight_1;
+      edge_2     <= !inside_1;
+      rise_one   <= {8{weight_1[0]}};
+      rise_two   <= {8{weight_1[1] | weight_1[2]}};
+      rise_four  <= {8{weight_1[3]}};
+      rise_three <= {8{weight_1[2]}};
+      fall_four  <= {8{weight_1[0] & inside_1}};
+      fall_two   <= {8{(weight_1[1] | weight_1[2]) & inside_1}};
+      fall_one   <= {8{weight_1[3] & inside_1}};
+      fall_three <= {8{weight_1[1] & inside_1}};
+      fresh      <= {8{weight_1[0] | start_1}};
     end
 
   // tent: column x feeds cell a rising and cell a - 1 falling, p = (x + 2) mod 4
@@ -194,29 +222,31 @@ module hpv_descreen (
   wire       edge_cols  = edge_2;
   wire       col_good   = !in_valid | ok_2;
 
-  reg [14:0] rise      [0:15];
-  reg [14:0] fall      [0:15];
-  reg [14:0] rise_done [0:15];
-  reg [11:0] cell_q    [0:15];
+  // the rise starts from 8, the rounding term of q, and the cell sum takes
+  // over the finished rise at each group start, so q needs no adder of its own
+  reg [14:0] rise     [0:15];
+  reg [15:0] cell_sum [0:15];
+  reg [11:0] cell_q   [0:15];
 
   generate
     for (s = 0; s < 16; s = s + 1) begin : g_tent
-      wire [14:0] one   = {3'd0, single[s]};
-      wire [14:0] two   = {2'd0, single[s], 1'b0};
-      wire [14:0] three = {1'b0, triple[s]};
-      wire [14:0] four  = {1'b0, single[s], 2'b00};
-      wire [14:0] rise_term = ({15{phase_2[0]}} & one) | ({15{phase_2[1]}} & two) |
-                              ({15{phase_2[2]}} & three) | ({15{phase_2[3]}} & four);
-      wire [14:0] fall_term = ({15{phase_2[0]}} & four) | ({15{phase_2[1]}} & three) |
-                              ({15{phase_2[2]}} & two) | ({15{phase_2[3]}} & one);
-      wire [15:0] cell_sum = {1'b0, rise_done[s]} + {1'b0, fall[s]} + 16'd8;
+      localparam  K          = s / 2;
+      wire        opening    = rise_one[K];
+      wire [14:0] one        = {3'd0, single[s]};
+      wire [14:0] two        = {2'd0, single[s], 1'b0};
+      wire [14:0] four       = {1'b0, single[s], 2'b00};
+
+      // weights 1, 2, 3, 4 rising and 4, 3, 2, 1 falling, each 3 as 2 + 1
+      wire [14:0] rise_main  = ({15{rise_one[K]}} & one) | ({15{rise_two[K]}} & two) | ({15{rise_four[K]}} & four);
+      wire [14:0] rise_rest  = {15{rise_three[K]}} & one;
+      wire [14:0] fall_main  = ({15{fall_four[K]}} & four) | ({15{fall_two[K]}} & two) | ({15{fall_one[K]}} & one);
+      wire [14:0] fall_rest  = {15{fall_three[K]}} & one;
+
       always @(posedge gclk) begin
-        rise[s] <= (restart ? 15'd0 : rise[s]) + rise_term;
-        fall[s] <= (group_open ? 15'd0 : fall[s]) + (edge_cols ? 15'd0 : fall_term);
-        if (group_open) begin
-          rise_done[s] <= rise[s];
-          cell_q[s]    <= cell_sum[15:4];
-        end
+        rise[s]     <= (fresh[K] ? 15'd8 : rise[s]) + rise_main + rise_rest;
+        cell_sum[s] <= (opening ? {1'b0, rise[s]} : cell_sum[s]) + {1'b0, fall_main} + {1'b0, fall_rest};
+        if (opening)
+          cell_q[s] <= cell_sum[s][15:4];
       end
     end
   endgenerate
