@@ -21,7 +21,7 @@ all: place
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(call stamp,design.json $(RTL) $(SYNTH_FILES) $(CONSTRAINTS))
+	@$(call stamp,$(RTL) $(SYNTH_FILES) $(CONSTRAINTS))
 
 # the RTL is copied as it is read, so that the equivalence proofs compare
 # with the text that was synthesized even while the sources are edited.
