@@ -44,7 +44,9 @@
       "+test=stalls +seed=7",
       "+test=ahb_reset +seed=8",
       "+test=core_reset +seed=9",
-      "+test=framing +seed=10"
+      "+test=framing +seed=10",
+      "+test=short_reset +seed=11",
+      "+test=bal_lim +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -318,6 +318,22 @@ module hpv_tb;
     rst_n <= 1;
   endtask
 
+  // rst_n low for exactly this many core periods, from a quarter period after an edge
+  task automatic core_reset_exact(int cycles);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    board.forget_after_reset();
+    #(period_ns * cycles);
+    rst_n = 1;
+  endtask
+
+  // position of a time within the core period, 0 at a rising edge of clk
+  function automatic real core_phase(realtime at);
+    real since;
+    since = at - period_ns / 2.0;
+    return (since - period_ns * $floor(since / period_ns)) / period_ns;
+  endfunction
+
   function automatic void send(hpv_plan plan);
     foreach (plan.ref_burst[n])
       u_ref.queue.push_back(plan.ref_burst[n]);
@@ -466,6 +482,8 @@ module hpv_tb;
       "ahb_reset": test_ahb_reset();
       "core_reset": test_core_reset();
       "framing": test_framing();
+      "short_reset": test_short_reset();
+      "bal_lim": test_bal_lim();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -166,8 +166,12 @@ task automatic test_commit();
   bit [31:0] data;
   int status;
   int edge_records;
+  bit [11:0] alias_base [4];
+  bit [11:0] alias_offset [5];
 
   defaults = new();
+  alias_base = '{12'h100, 12'h200, 12'h800, 12'hF00};
+  alias_offset = '{CTRL, IRQ_EN, ALIGN_INIT, EDGE_MIN, BAL_LIM};
   ahb.check_reset_values();
 
   // fields, masks and the weight limit
@@ -206,6 +210,23 @@ task automatic test_commit();
   ahb.check(12'h180, 32'd0);
   ahb.write(12'hFFC, 32'hFFFF_FFFF);
   ahb.check(12'hFFC, 32'd0);
+
+  // writes to the same word offsets in the colorant page and in unmapped pages leave page 0 alone
+  ahb.write(EDGE_MIN, 32'd77);
+  ahb.write(BAL_LIM, 32'd4321);
+  foreach (alias_base[b])
+    foreach (alias_offset[k]) begin
+      ahb.write(alias_base[b] + alias_offset[k], 32'h0001_0155);
+      if (alias_base[b] != 12'h100)
+        ahb.check(alias_base[b] + alias_offset[k], 32'd0);
+    end
+  ahb.check(CTRL, 32'd0);
+  ahb.check(STATUS, 32'd0, 32'h0000_0002);
+  ahb.check(IRQ_EN, 32'd0);
+  ahb.check(ALIGN_INIT, 32'd0);
+  ahb.check(EDGE_MIN, 32'd77);
+  ahb.check(BAL_LIM, 32'd4321);
+  ahb.write_table(defaults);
 
   // size and alignment errors have no effect
   ahb.access(1, THRESH, 32'h0011_2233, data, status, 3'b000);
@@ -643,4 +664,159 @@ task automatic test_framing();
   ahb.write(STATUS, 32'h0000_0004);
   board.band_done_expect = 0;
   ahb.check(STATUS, 32'd0, 32'h0000_0005);
+endtask
+
+// the shortest core resets in mid-band and at band boundaries, each followed by a page compared exactly
+task automatic test_short_reset();
+  hpv_table defaults;
+  hpv_table table_in;
+  hpv_table staged;
+  hpv_table used;
+  hpv_page page;
+  hpv_plan plan;
+  int length [6];
+  int band [6];
+  int at_beat [6];
+
+  defaults = new();
+  table_in = new();
+  table_in.tol[3] = '{0, 0, 0, 0};
+
+  // written after a reset and never committed, so no band may screen with it
+  staged = new();
+  for (int c = 0; c < COLORANTS; c++) begin
+    staged.thresh[c] = '{250, 252, 254};
+    staged.weight[c] = '{0, 0, 0, 0};
+  end
+
+  // at_beat 0 is right after the previous band's last reference beat
+  length = '{1, 2, 1, 2, 1, 2};
+  band = '{1, 1, 2, 2, 2, 2};
+  at_beat = '{1001, 1502, 0, 0, 4, 6};
+  for (int event_index = 0; event_index < 6; event_index++) begin
+    used = (event_index < 4) ? table_in : defaults;
+    if (event_index != 5)
+      load_table(used);
+    page = new(4 * (band[event_index] + 1));
+    page.fill_mixed(rng, 24, 6);
+    page.make_print(board.model, used);
+    plan = new(band[event_index] + 1, used);
+    plan.noise[3] = 2;
+    board.build_page(page, plan);
+    if (event_index == 3) begin
+      plan.ref_burst[2].gap = 40;
+      plan.cam_burst[2].gap = 40;
+    end
+    send(plan);
+
+    // The last two resets come while band 2's start marker, which loads a table, is inside the row skew. The
+    // staging copy then holds a table that no band may use, and the next page must still screen with the defaults.
+    if (event_index >= 4) begin
+      wait_ref_beat(plan.ref_burst[1].id, 600);
+      ahb.write_table(defaults);
+      ahb.write(CTRL, 32'd1);
+      if (u_ref.active_id != plan.ref_burst[1].id)
+        fail("the commit did not land within band 1");
+    end
+
+    if (at_beat[event_index] == 0) begin
+      wait_ref_beat(plan.ref_burst[band[event_index] - 1].id, WIDTH - 1);
+      while (u_ref.active_id == plan.ref_burst[band[event_index] - 1].id)
+        @(posedge clk);
+    end else
+      wait_ref_beat(plan.ref_burst[band[event_index]].id, at_beat[event_index]);
+    core_reset_exact(length[event_index]);
+    repeat (10)
+      @(posedge clk);
+    if (event_index >= 4)
+      ahb.write_table(staged);
+  end
+
+  page = new(12);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, defaults);
+  plan = new(3, defaults);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
+endtask
+
+// BAL_LIM staged for every band just either side of that band's own balance, each write at another core phase
+task automatic test_bal_lim();
+  localparam int BANDS = 6;
+  hpv_table tables [BANDS];
+  hpv_page page;
+  hpv_plan plan;
+  hpv_plan trial;
+  hpv_board scratch;
+  hpv_random trial_rng;
+  int margin [BANDS];
+  longint balance;
+  longint other;
+  bit [31:0] align_init;
+
+  align_init = {22'd0, 2'd1, 4'd0, 4'd0};
+  set_align_init(align_init);
+  page = new(4 * BANDS);
+  page.fill_mixed(rng, 24, 6);
+  tables[0] = new();
+  page.make_print(board.model, tables[0]);
+
+  // Each band's limit is set one below, at or one above its balance, Bx on even bands and By on odd ones. A band's
+  // balance depends on the corrections before it, so the page is built once per band with the limits chosen so far.
+  margin = '{-1, 1, 0, -1, 1, -1};
+  for (int n = 0; n < BANDS; n++) begin
+    trial = new(BANDS, tables[0]);
+    for (int k = 1; k < n; k++)
+      trial.table_of[k] = tables[k];
+    trial.align_init = align_init;
+    trial.shift_x = 5;
+    trial.shift_y = 2;
+    trial.noise = '{1, 1, 1, 2};
+    trial_rng = new(0);
+    trial_rng.state = rng.state;
+    scratch = new(trial_rng);
+    scratch.build_page(page, trial);
+    balance = (n % 2 == 0) ? trial.balance_x[n] : trial.balance_y[n];
+    other = (n % 2 == 0) ? trial.balance_y[n] : trial.balance_x[n];
+    balance = (balance < 0) ? -balance : balance;
+    if (balance < 2)
+      balance = (other < 0) ? -other : other;
+    if (balance < 2 || balance > 32'h00FF_FFFE)
+      fail($sformatf("band %0d has balances %0d and %0d, too small or too large to bracket", n, balance, other));
+    if (n != 0)
+      tables[n] = tables[0].copy();
+    tables[n].bal_lim = int'(balance) + margin[n];
+    $display("band %0d: balance %0d, BAL_LIM %0d", n, balance, tables[n].bal_lim);
+  end
+
+  load_table(tables[0]);
+  plan = new(BANDS, tables[0]);
+  for (int n = 1; n < BANDS; n++)
+    plan.table_of[n] = tables[n];
+  plan.align_init = align_init;
+  plan.shift_x = 5;
+  plan.shift_y = 2;
+  plan.noise = '{1, 1, 1, 2};
+  board.trace = 1;
+  board.build_page(page, plan);
+  send(plan);
+
+  // the write for band n issued from a fabric edge in the n-th fifth of the core period
+  for (int n = 1; n < BANDS; n++) begin
+    wait_ref_beat(plan.ref_burst[n - 1].id, 600);
+    ahb.check(STATUS, 32'd0, 32'h0000_0002);
+    @(posedge ahb_hclk);
+    while (int'($floor(core_phase($realtime) * 5.0)) != n - 1)
+      @(posedge ahb_hclk);
+    #1.0;
+    ahb.write(BAL_LIM, 32'(tables[n].bal_lim));
+    ahb.check(BAL_LIM, 32'(tables[n].bal_lim));
+    ahb.write(CTRL, 32'd1);
+    board.table_now = tables[n];
+    if (u_ref.active_id != plan.ref_burst[n - 1].id)
+      fail($sformatf("the BAL_LIM commit did not land within band %0d", n - 1));
+  end
+  wait_drained();
 endtask
