@@ -43,7 +43,7 @@ set bottom_groups [list \
         [bus ahb_htrans 2] [bus ahb_hsize 3] [bus ahb_hburst 3] [bus ahb_hprot 4] [bus ahb_haddr 12] \
         [bus ahb_hwdata 32] [bus ahb_hrdata 32]] \
     [concat dft_scan_en dft_test_mode [bus dft_scan_in 9] [bus dft_scan_out 9]]]
-set bottom_low [expr {$mx + $short_w_min}]
+set bottom_low [expr {$mx + max($short_w_min, $short_w - 2 * $pin_pitch_bottom)}]
 set bottom_high [expr {$mx + $descreen_x - $channel_edge}]
 set count 0
 foreach group $bottom_groups { incr count [llength $group] }

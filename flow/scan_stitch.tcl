@@ -77,11 +77,16 @@ proc snake {flops} {
     return $order
 }
 
+# a chain also never ends on a flop that drives a port, which would join two ports
 proc end_clear {chain} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $::first_stages [[lindex $chain $index] getName]]} break
+        set inst [lindex $chain $index]
+        set output [[$inst findITerm Q] getNet]
+        if {[dict exists $::first_stages [$inst getName]]} continue
+        if {$output ne "NULL" && [llength [$output getBTerms]] > 0} continue
+        break
     }
-    if {$index < 0} { error "scan chain holds only synchroniser first stages" }
+    if {$index < 0} { error "no flop of the chain can end it" }
     set last [lindex $chain $index]
     return [concat [lreplace $chain $index $index] [list $last]]
 }

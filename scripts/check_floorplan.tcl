@@ -162,15 +162,16 @@ if {$::env(CHECK_PART) eq "scan"} {
         if {[regexp {__(df|edf)} $master]} { fail "flop [$inst getName] has no scan twin" }
         if {[regexp {__s(df|edf)} $master]} { dict set flops [$inst getName] [clock_root [[$inst findITerm CLK] getNet]] }
     }
-    # follow a net through buffers to the next scan data pin, or to the output port
+    # follow a net through buffers to the next scan data pin, else to a scan output
     proc next_in_chain {net} {
         set nets [list $net]
+        set port ""
         while {[llength $nets] > 0} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
             if {$net eq "NULL"} continue
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+                if {[string match dft_scan_out* [$bterm getName]]} { set port [$bterm getName] }
             }
             foreach iterm [$net getITerms] {
                 if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
@@ -181,6 +182,7 @@ if {$::env(CHECK_PART) eq "scan"} {
                 }
             }
         }
+        if {$port ne ""} { return [list port $port] }
         return {}
     }
     set lengths {}
