@@ -188,4 +188,5 @@ while {[llength $sinks] > $enable_fanout} {
 }
 set port_net [$block findNet dft_scan_en]
 foreach iterm $sinks { $iterm connect $port_net }
+global_connect
 puts "scan: test enable tree of $level levels"
