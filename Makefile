@@ -140,3 +140,38 @@ check-faults:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/reset_xcheck.sh $(CHECKS)/faults/reset.v $(CHECKS)/faults/reset | tee $(CHECKS)/faults/reset.txt
 	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
 	@echo "check-faults: PASS both checks fail on every broken copy"
+
+# continuous integration: every step runs, then the count of verdicts
+CI_STEPS := ci-function ci-unit ci-flow ci-early ci-netlist-checks
+
+.PHONY: ci unit $(CI_STEPS)
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+# sign-off groups that need only the sources
+ci-function:
+	signoff run signoff/hpv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# unit benches of the colorant, the control plane and the whole top
+unit:
+	$(MAKE) --no-print-directory -C tests/lane
+	tests/ctrl/run
+	tests/smoke/run
+
+ci-unit: unit
+
+# early sign-off and the own netlist checks on the design that ci-flow placed
+ci-early:
+	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
+
+ci-netlist-checks:
+	$(MAKE) --no-print-directory scan-sim reset-sim check-faults CHECK_NETLIST=$(BUILD)/ci/global.v
