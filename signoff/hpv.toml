@@ -24,3 +24,9 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# the SRAM view limits input slew to 0.04 ns, the end of its own tables,
+# which no cell meets; the constraints' design limit holds instead
+[[timing.macro_pin]]
+name = ["*u_macro/*"]
+reason = "the SRAM Liberty's 0.04 ns input transition limit is the edge of its own tables and no driver meets it"
