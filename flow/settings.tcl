@@ -59,3 +59,19 @@ set max_fanout 24
 
 # global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+
+# clock tree, routing and fill
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.25
+set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set hold_margin 0.12
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set sram_antenna_gate_area 0.06
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set upper_layers met3-met5

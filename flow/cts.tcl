@@ -1,0 +1,90 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source $::env(ROUTER_HOOKS)
+read_db $::env(PLACE_ODB)
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# sinks of each clock before the tree
+foreach clock {core_clk fabric_clk} {
+    puts "cts: $clock drives [llength [all_registers -clock $clock -edge_triggered]] registers"
+}
+
+# core_clk and fabric_clk trees
+set started [clock seconds]
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
+puts "cts: tree took [expr {[clock seconds] - $started}] s"
+
+# a clock of a few registers can be left without a tree, so its port then
+# gets one buffer that drives them all
+foreach port {clk ahb_hclk} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [llength [$net getITerms]]
+    if {$loads > 1} {
+        insert_buffer -buffer_cell $fabric_clock_buffer -net [$net getName] -buffer_name ${port}_root -net_name ${port}_root
+        puts "cts: $port drove $loads pins directly, now through one buffer"
+    }
+}
+
+# port budgets count from the mean arrival at the registers once the tree stands
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrival at the registers and at each SRAM clock pin, per clock and corner
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+
+proc report_insertion {stage} {
+    foreach corner [list $::slow_corner $::fast_corner] {
+        report_clock_latency -corner $corner -digits 3
+        foreach clock {core_clk fabric_clk} {
+            puts [format "%s: %s %s mean register arrival %.3f ns" $stage $clock $corner [mean_clock_arrival $clock $corner]]
+        }
+        foreach pin [get_pins *u_macro/clk0] {
+            puts [format "%s: %s %s arrival %.3f ns" $stage [get_full_name $pin] $corner [pin_arrival $pin $corner]]
+        }
+    }
+    report_clock_skew -digits 3
+}
+report_insertion cts
+
+# setup first at the slow corner, keeping logic and pin order
+set started [clock seconds]
+repair_timing -setup -skip_pin_swap
+
+# hold with the scan enable and test mode free, so that the shift paths
+# get their hold repair too. Shift mode holds both at 1 and function at 0.
+unset_case_analysis [get_ports {dft_scan_en dft_test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement
+puts "cts: repair and detailed placement took [expr {[clock seconds] - $started}] s"
+
+# setup at the slow corner, hold at both
+estimate_parasitics -placement
+report_insertion cts
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner [list $slow_corner $fast_corner] {
+    puts "cts: setup and hold at $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+report_design_area
+
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def
