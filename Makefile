@@ -175,3 +175,18 @@ ci-early:
 
 ci-netlist-checks:
 	$(MAKE) --no-print-directory scan-sim reset-sim check-faults CHECK_NETLIST=$(BUILD)/ci/global.v
+
+# clock trees, routing, fill, GDS and hand-off views
+LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
+
+.PHONY: cts route finish gds views signoff
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
+	@$(call stamp,$(BUILD)/place/place.odb $(LAYOUT_COMMON) flow/cts.tcl)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(LAYOUT_ENV) PLACE_ODB=$(BUILD)/place/place.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	grep '^cts:\|^worst slack\|^tns' $(@D)/cts.log
