@@ -10,3 +10,9 @@ proc keep_nets_on_layers {nets layers} {
     if {[llength $nets] == 0} return
     set_net_routing -layers $layers [get_nets $nets]
 }
+
+# drop a layer range given before
+proc release_nets {nets} {
+    if {[llength $nets] == 0} return
+    set_net_routing -reset [get_nets $nets]
+}
