@@ -6,7 +6,7 @@ module hpv_row_skew (
   input  [127:0] beat,
   input  [4:0]   tag_in,
   output [127:0] pixel,
-  output [19:0]  tag
+  output [79:0]  tag
 );
 
   wire gclk;
@@ -19,11 +19,9 @@ module hpv_row_skew (
   );
 
   reg [127:0] head;
-  reg [4:0]   head_tag;
   reg [31:0]  row1 [0:1];
   reg [31:0]  row2 [0:3];
   reg [31:0]  row3 [0:5];
-  reg [4:0]   tag_line [0:5];
 
   integer i;
 
@@ -40,20 +38,32 @@ module hpv_row_skew (
       row3[i] <= row3[i-1];
   end
 
-  always @(posedge gclk or negedge rst_n)
-    if (!rst_n) begin
-      head_tag <= 5'd0;
-      for (i = 0; i < 6; i = i + 1)
-        tag_line[i] <= 5'd0;
-    end else begin
-      head_tag    <= tag_in;
-      tag_line[0] <= head_tag;
-      for (i = 1; i < 6; i = i + 1)
-        tag_line[i] <= tag_line[i-1];
+  // One tag line per colorant, so that the valid bit of a beat fans out to
+  // four lanes and not to all sixteen.
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_tag
+      reg [4:0] head_tag;
+      reg [4:0] tag_line [0:5];
+      integer k;
+
+      always @(posedge gclk or negedge rst_n)
+        if (!rst_n) begin
+          head_tag <= 5'd0;
+          for (k = 0; k < 6; k = k + 1)
+            tag_line[k] <= 5'd0;
+        end else begin
+          head_tag    <= tag_in;
+          tag_line[0] <= head_tag;
+          for (k = 1; k < 6; k = k + 1)
+            tag_line[k] <= tag_line[k-1];
+        end
+
+      assign tag[20*c+19:20*c] = {tag_line[5], tag_line[3], tag_line[1], head_tag};
     end
+  endgenerate
 
   // colorant c takes byte c of every row
-  genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_colorant
       assign pixel[32*c+31:32*c] = {row3[5][8*c+7:8*c], row2[3][8*c+7:8*c],
@@ -61,6 +71,5 @@ module hpv_row_skew (
     end
   endgenerate
 
-  assign tag = {tag_line[5], tag_line[3], tag_line[1], head_tag};
 
 endmodule

@@ -236,7 +236,7 @@ module hpv_top #(
 
   // reference path: row skew and the four colorant clusters
   wire [127:0] pixel;
-  wire [19:0]  pixel_tag;
+  wire [79:0]  pixel_tag;
   wire [31:0]  level;
   wire [19:0]  level_tag [0:3];
 
@@ -259,7 +259,7 @@ module hpv_top #(
     .advance     (advance[1]),
     .dft_scan_en (dft_scan_en),
     .pixel       (pixel[31:0]),
-    .tag         (pixel_tag),
+    .tag         (pixel_tag[19:0]),
     .thresh      (thresh[23:0]),
     .drop        (drop[31:0]),
     .weight      (weight[19:0]),
@@ -275,7 +275,7 @@ module hpv_top #(
     .advance     (advance[2]),
     .dft_scan_en (dft_scan_en),
     .pixel       (pixel[63:32]),
-    .tag         (pixel_tag),
+    .tag         (pixel_tag[39:20]),
     .thresh      (thresh[47:24]),
     .drop        (drop[63:32]),
     .weight      (weight[39:20]),
@@ -291,7 +291,7 @@ module hpv_top #(
     .advance     (advance[3]),
     .dft_scan_en (dft_scan_en),
     .pixel       (pixel[95:64]),
-    .tag         (pixel_tag),
+    .tag         (pixel_tag[59:40]),
     .thresh      (thresh[71:48]),
     .drop        (drop[95:64]),
     .weight      (weight[59:40]),
@@ -307,7 +307,7 @@ module hpv_top #(
     .advance     (advance[4]),
     .dft_scan_en (dft_scan_en),
     .pixel       (pixel[127:96]),
-    .tag         (pixel_tag),
+    .tag         (pixel_tag[79:60]),
     .thresh      (thresh[95:72]),
     .drop        (drop[127:96]),
     .weight      (weight[79:60]),
