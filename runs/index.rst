@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup figures at
+ss 1.60 V 100 C in functional mode, hold at ff -40 C 1.95 V, in ns.
+Overflow is the global router's, in tracks. Area is standard-cell area in
+um2. Figures resting on the SRAMs' typical-only view are estimates. A run
+with a record of its own names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 01 first synthesis (``01-first-synthesis``)
+     - 0223a9d
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 571,608
+   * - 02 first placement
+     - f1386fd
+     - detailed placement
+     - -0.05
+     - -0.08
+     - not run
+     - 
+     - 
+     - 730,202 with scan
+   * - 03 placement after the descreen fix (``02-placement``)
+     - 972d614
+     - detailed placement
+     - +0.39
+     - 0.00
+     - not run
+     - 
+     - 
+     - 756,084 with scan
+   * - 04 placement with the enable tree by place (``02-placement``)
+     - 3c08748
+     - detailed placement, global route estimate
+     - -0.49 (-1.08 on global-route parasitics)
+     - -4.86
+     - not run
+     - 1,860
+     - 
+     - 
