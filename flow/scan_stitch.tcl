@@ -159,7 +159,7 @@ proc enable_level {sinks level} {
         for {set start 0} {$start < [llength $stripe]} {incr start $::enable_fanout} {
             set members [lrange $stripe $start [expr {$start + $::enable_fanout - 1}]]
             set name scan_enable_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             set sum_x 0
             set sum_y 0
