@@ -16,3 +16,9 @@ proc release_nets {nets} {
     if {[llength $nets] == 0} return
     set_net_routing -reset [get_nets $nets]
 }
+
+# setup repair confined to the cells of failing paths, for a routed or
+# globally routed layout whose other wires should stay
+proc repair_failing_setup {} {
+    repair_timing -setup -skip_pin_swap -few_cells
+}
