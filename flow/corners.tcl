@@ -1,5 +1,6 @@
 # the kit as read by flow/libraries.tcl, with a fast corner beside the slow one
-define_corners $slow_corner $fast_corner
+if {![info exists corners]} { set corners [list $slow_corner $fast_corner] }
+define_corners {*}$corners
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -11,8 +12,9 @@ read_lef $cell_lef
 read_lef $sram_lef
 
 # the SRAM has a typical view only, which serves both corners under the SDC's derate
-read_liberty -corner $slow_corner $slow_lib
-read_liberty -corner $slow_corner $sram_lib
-read_liberty -corner $fast_corner $fast_lib
-read_liberty -corner $fast_corner $sram_lib
+set cell_libs [dict create $slow_corner $slow_lib $fast_corner $fast_lib]
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $cell_libs $corner]
+    read_liberty -corner $corner $sram_lib
+}
 set_thread_count $threads

@@ -1,0 +1,150 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source $::env(ROUTER_HOOKS)
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# The SRAM LEF states no antenna gate area, so repair would leave its inputs
+# bare. Each input gets the value of the LEF copy that sign-off reads.
+foreach mterm [[$db findMaster $sram_master] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT"} continue
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_antenna_gate_area
+}
+
+# capacity kept back per layer for detailed routing, set here and not in
+# placement, where it would inflate the cells
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# overflow in tracks, summed from the congestion report of the last global route
+set congestion_report $::env(STAGE_DIR)/congestion.rpt
+proc route_overflow {} {
+    global_route -allow_congestion -congestion_report_file $::congestion_report
+    set total 0
+    set report [open $::congestion_report]
+    foreach line [split [read $report] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} { incr total $tracks }
+    }
+    close $report
+    return $total
+}
+
+proc net_length {net} {
+    set box [$net getTermBBox]
+    return [expr {double([$box dx] + [$box dy]) / $::dbu}]
+}
+
+# unit of an instance from its flattened name
+proc unit_of {inst} {
+    return [lindex [split [$inst getName] .] 0]
+}
+
+set started [clock seconds]
+estimate_parasitics -placement
+set baseline [route_overflow]
+puts "route: overflow $baseline tracks with every net on met1 to met5"
+
+# transport nets: long nets that start or end in the reference or camera path
+set transport {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set length [net_length $net]
+    if {$length < $transport_min_length} continue
+    set inside 0
+    foreach iterm [$net getITerms] {
+        if {[unit_of [$iterm getInst]] in $transport_units} { set inside 1; break }
+    }
+    if {$inside} { lappend transport [list [$net getName] $length [llength [$net getITerms]]] }
+}
+
+# loop nets: data nets of the colorant clusters' paths that are within
+# loop_slack of failing at the slow corner
+set loop {}
+set seen {}
+foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 5000 -endpoint_path_count 1 -slack_max $loop_slack] {
+    if {![string match u_colorant_* [get_full_name [$path_end pin]]]} continue
+    foreach pin [[$path_end path] pins] {
+        if {[sta::is_clock $pin]} continue
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {$sta_net eq ""} continue
+        set name [get_full_name $sta_net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set length [net_length $net]
+        if {$length >= $loop_min_length} { lappend loop [list $name $length [llength [$net getITerms]]] }
+    }
+}
+puts "route: [llength $transport] transport nets and [llength $loop] loop nets are candidates for $upper_layers"
+
+# Longest and widest nets first, a batch at a time. A batch stays on the
+# upper layers only while the overflow grows by less than overflow_growth,
+# so the router's own history cost settles each step before the next.
+set kept 0
+set overflow $baseline
+foreach group [list $transport $loop] label {transport loop} {
+    set ordered [lsort -decreasing -real -index 1 [lsort -decreasing -integer -index 2 $group]]
+    for {set first 0} {$first < [llength $ordered]} {incr first $layer_batch} {
+        set batch [lmap item [lrange $ordered $first [expr {$first + $layer_batch - 1}]] { lindex $item 0 }]
+        keep_nets_on_layers $batch $upper_layers
+        set trial [route_overflow]
+        if {$trial > $overflow + $overflow_growth * max($baseline, 100)} {
+            release_nets $batch
+            puts "route: $label batch from [lindex $ordered $first 0] back on met1 to met5, overflow would be $trial tracks"
+            continue
+        }
+        set overflow $trial
+        incr kept [llength $batch]
+        puts "route: $label batch of [llength $batch] nets on $upper_layers, overflow $overflow tracks"
+    }
+}
+set overflow [route_overflow]
+puts "route: $kept nets on $upper_layers, overflow $overflow tracks, global route and layers took [expr {[clock seconds] - $started}] s"
+
+# setup and hold repair on the global route, with the shift paths timed as in
+# the clock tree stage
+set started [clock seconds]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_failing_setup
+unset_case_analysis [get_ports {dft_scan_en dft_test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "route: repair on the global route took [expr {[clock seconds] - $started}] s"
+
+# antenna repair on the global route
+set started [clock seconds]
+repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement
+puts "route: antenna repair took [expr {[clock seconds] - $started}] s"
+
+# detailed route
+set started [clock seconds]
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $started}] s"
+check_antennas
+
+# the database and DEF keep the router's patches, which extraction drops
+write_db $::env(STAGE_DIR)/route.odb
+write_def $::env(STAGE_DIR)/route.def
