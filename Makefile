@@ -180,7 +180,7 @@ ci-netlist-checks:
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
-.PHONY: cts route finish gds views signoff
+.PHONY: cts route finish gds views signoff layout-picture
 
 cts: $(BUILD)/cts/cts.odb
 
@@ -190,3 +190,66 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(LAYOUT_ENV) PLACE_ODB=$(BUILD)/place/place.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 	grep '^cts:\|^worst slack\|^tns' $(@D)/cts.log
+
+# run-time copy of the SRAM LEF with a gate area on each input, which the
+# antenna check counts and repair then protects
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+
+$(BUILD)/lib/$(SRAM).lef: $(SRAM_LEF)
+	mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# global route with layer assignment, antennas, detailed route
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	@$(call stamp,$(BUILD)/cts/cts.odb $(LAYOUT_COMMON) flow/route.tcl)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha $(BUILD)/lib/$(SRAM).lef
+	$(LAYOUT_ENV) CTS_ODB=$(BUILD)/cts/cts.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	grep '^route:\|^worst slack\|^tns' $(@D)/route.log
+
+# fill, final layout and netlist, parasitics per corner
+finish: $(BUILD)/finish/final.odb
+
+$(BUILD)/finish/inputs.sha: $(BUILD)/route/route.odb FORCE
+	@$(call stamp,$(BUILD)/route/route.odb $(LAYOUT_COMMON) flow/finish.tcl)
+
+$(BUILD)/finish/final.odb: $(BUILD)/finish/inputs.sha
+	$(LAYOUT_ENV) ROUTE_ODB=$(BUILD)/route/route.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	grep '^finish:\|^worst slack\|^tns' $(@D)/finish.log
+
+# GDS from the final DEF, the kit's cell layouts and the SRAM layout
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+GDS_CELLS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: $(BUILD)/gds/$(TOP).gds
+
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/finish/final.odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/finish/final.def -rd gds_file=$@ -rd lyt_file=$(PLATFORM)/sky130hd.lyt \
+		-rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	grep '^gds:' $(@D)/gds.log
+
+# hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+views: $(BUILD)/finish/final.odb
+	mkdir -p $(BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(BUILD)/finish/final.odb FINISH_DIR=$(BUILD)/finish STAGE_DIR=$(BUILD)/views \
+	    $(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views.$$corner.log 2>&1 || { tail -20 $(BUILD)/views/views.$$corner.log; exit 1; }; \
+	  grep '^views:' $(BUILD)/views/views.$$corner.log; \
+	done
+
+# whole sign-off of the routed layout, then the scan shift and reset checks
+# on its netlist
+signoff: $(BUILD)/gds/$(TOP).gds
+	signoff run signoff/hpv.toml
+	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v
+
+# doc/layout.png is generated here from the final DEF, at 4 um a pixel
+layout-picture: $(BUILD)/finish/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
+		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }

@@ -2,10 +2,14 @@ include = "signoff/hpv.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout's build folder; another can be judged with -D layout=FOLDER
+[vars]
+layout = "build/hpv"
+
 [files]
 synth = "build/hpv/synth/hpv_top.v"
-def = "build/hpv/route/final.def"
-gds = "build/hpv/gds/hpv_top.gds"
+def = "$layout/finish/final.def"
+gds = "$layout/gds/hpv_top.gds"
 
 [[mode]]
 name = "func"
@@ -22,8 +26,12 @@ ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The kit's SRAM LEF gives no antenna gate area, so nets into it could break
+# the antenna rule unseen. The layout is checked with a run-time copy that
+# gives each input 0.06 um2, the area the routing stage protects.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/hpv/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # the SRAM view limits input slew to 0.04 ns, the end of its own tables,
 # which no cell meets; the constraints' design limit holds instead
