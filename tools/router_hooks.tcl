@@ -1,8 +1,9 @@
 # the router's own options behind neutral names, for the stage scripts under flow/
 
-# a tree that may not trade skew for slack beyond the bound
-proc build_clock_tree {max_skew args} {
-    clock_tree_synthesis {*}$args -max_skew $max_skew
+# a tree that may not trade skew for slack beyond the bound, with a slew aim
+# at the register clock pins
+proc build_clock_tree {max_skew max_slew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew
 }
 
 # per-net layer range, kept by global route, detailed route and repair
@@ -21,4 +22,11 @@ proc release_nets {nets} {
 # globally routed layout whose other wires should stay
 proc repair_failing_setup {} {
     repair_timing -setup -skip_pin_swap -few_cells
+}
+
+# repair on extracted wires of the routed layout, routed and extracted again
+# until a round gains nothing
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
 }
