@@ -180,7 +180,7 @@ ci-netlist-checks:
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
-.PHONY: cts route finish gds views signoff layout-picture
+.PHONY: cts route eco finish gds views signoff layout-picture
 
 cts: $(BUILD)/cts/cts.odb
 
@@ -209,14 +209,24 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha $(BUILD)/lib/$(SRAM).lef
 	$(LAYOUT_ENV) CTS_ODB=$(BUILD)/cts/cts.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
 	grep '^route:\|^worst slack\|^tns' $(@D)/route.log
 
+# repair on the extracted routed layout, routed again
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+	@$(call stamp,$(BUILD)/route/route.odb $(LAYOUT_COMMON) flow/eco.tcl)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(LAYOUT_ENV) ROUTE_ODB=$(BUILD)/route/route.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep '^eco:' $(@D)/eco.log
+
 # fill, final layout and netlist, parasitics per corner
 finish: $(BUILD)/finish/final.odb
 
-$(BUILD)/finish/inputs.sha: $(BUILD)/route/route.odb FORCE
-	@$(call stamp,$(BUILD)/route/route.odb $(LAYOUT_COMMON) flow/finish.tcl)
+$(BUILD)/finish/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	@$(call stamp,$(BUILD)/eco/eco.odb $(LAYOUT_COMMON) flow/finish.tcl)
 
 $(BUILD)/finish/final.odb: $(BUILD)/finish/inputs.sha
-	$(LAYOUT_ENV) ROUTE_ODB=$(BUILD)/route/route.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	$(LAYOUT_ENV) ECO_ODB=$(BUILD)/eco/eco.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	grep '^finish:\|^worst slack\|^tns' $(@D)/finish.log
 
 # GDS from the final DEF, the kit's cell layouts and the SRAM layout

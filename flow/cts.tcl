@@ -14,9 +14,25 @@ foreach clock {core_clk fabric_clk} {
     puts "cts: $clock drives [llength [all_registers -clock $clock -edge_triggered]] registers"
 }
 
+# Every switching port needs a buffer of its own at sign-off, and repair
+# leaves inputs of fanout one on their logic. The clock ports get the tree.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk ahb_hclk}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [regexp {__(buf|clkbuf)_} [$master getName]]} continue
+    set name port_[string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name $name
+    incr port_buffers
+}
+puts "cts: $port_buffers ports given a buffer"
+
 # core_clk and fabric_clk trees
 set started [clock seconds]
-build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
+build_clock_tree $clock_max_skew $clock_max_slew -root_buf $clock_root_buffer -buf_list $clock_buffers
 puts "cts: tree took [expr {[clock seconds] - $started}] s"
 
 # a clock of a few registers can be left without a tree, so its port then
@@ -57,8 +73,9 @@ proc report_insertion {stage} {
 }
 report_insertion cts
 
-# setup first at the slow corner, keeping logic and pin order
+# slew and load limits, then setup at the slow corner, keeping logic and pin order
 set started [clock seconds]
+repair_design
 repair_timing -setup -skip_pin_swap
 
 # hold with the scan enable and test mode free, so that the shift paths

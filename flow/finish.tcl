@@ -1,11 +1,21 @@
 source flow/settings.tcl
 source flow/corners.tcl
-read_db $::env(ROUTE_ODB)
+read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
+# standard-cell area without taps and macros, as the run table counts it
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "finish: standard-cell area %.0f um2" $cell_area]
 
 # fill cells in every gap of the rows, then their supplies
 filler_placement $fill_masters

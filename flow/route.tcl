@@ -112,13 +112,14 @@ foreach group [list $transport $loop] label {transport loop} {
 set overflow [route_overflow]
 puts "route: $kept nets on $upper_layers, overflow $overflow tracks, global route and layers took [expr {[clock seconds] - $started}] s"
 
-# setup and hold repair on the global route, with the shift paths timed as in
-# the clock tree stage
+# limits, setup and hold repaired on the global route, with the shift paths
+# timed as in the clock tree stage
 set started [clock seconds]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design
 repair_failing_setup
 unset_case_analysis [get_ports {dft_scan_en dft_test_mode}]
 repair_timing -hold -hold_margin $hold_margin

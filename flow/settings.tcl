@@ -68,7 +68,9 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
+set clock_max_slew 0.18
 set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set port_buffer sky130_fd_sc_hd__buf_4
 set hold_margin 0.12
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
@@ -81,3 +83,4 @@ set loop_slack 1.0
 set loop_min_length 20.0
 set layer_batch 400
 set overflow_growth 0.02
+set routed_setup_margin 0.05

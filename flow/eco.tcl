@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source $::env(ROUTER_HOOKS)
+read_db $::env(ROUTE_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Repair on the extracted routed layout, with the slow corner's maximum wire
+# values, then route again. The fast corner's hold keeps the margin of the
+# earlier stages.
+set started [clock seconds]
+repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+puts "eco: repair on extracted wires took [expr {[clock seconds] - $started}] s"
+
+# a last route restores the patches that extraction drops
+set started [clock seconds]
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $started}] s"
+check_antennas
+
+write_db $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def
