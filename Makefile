@@ -178,7 +178,7 @@ ci-netlist-checks:
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
-LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/modes.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
 .PHONY: cts route eco finish gds views signoff layout-picture
 

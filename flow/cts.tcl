@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(PLACE_ODB)
 read_sdc constraints/func.sdc
@@ -15,7 +16,8 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # Every switching port needs a buffer of its own at sign-off, and repair
-# leaves inputs of fanout one on their logic. The clock ports get the tree.
+# leaves inputs of fanout one on their logic. The buffers are held, since
+# setup repair would take them out again. The clock ports get the tree.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -25,7 +27,7 @@ foreach bterm [$block getBTerms] {
     set master [[[lindex $iterms 0] getInst] getMaster]
     if {[llength $iterms] == 1 && [regexp {__(buf|clkbuf)_} [$master getName]]} continue
     set name port_[string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name $name
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name $name]
     incr port_buffers
 }
 puts "cts: $port_buffers ports given a buffer"
@@ -48,8 +50,7 @@ foreach port {clk ahb_hclk} {
 
 # port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+function_mode
 estimate_parasitics -placement
 
 # arrival at the registers and at each SRAM clock pin, per clock and corner
@@ -73,17 +74,16 @@ proc report_insertion {stage} {
 }
 report_insertion cts
 
-# slew and load limits, then setup at the slow corner, keeping logic and pin order
+# slew and load limits with a margin for the wires to come, setup at the
+# slow corner keeping logic and pin order, then hold
 set started [clock seconds]
-repair_design
+scan_enable_free
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+function_mode
 repair_timing -setup -skip_pin_swap
-
-# hold with the scan enable and test mode free, so that the shift paths
-# get their hold repair too. Shift mode holds both at 1 and function at 0.
-unset_case_analysis [get_ports {dft_scan_en dft_test_mode}]
+scan_enable_free
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+function_mode
 
 detailed_placement
 check_placement

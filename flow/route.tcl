@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(CTS_ODB)
 set ::clock_tree_built 1
@@ -112,19 +113,19 @@ foreach group [list $transport $loop] label {transport loop} {
 set overflow [route_overflow]
 puts "route: $kept nets on $upper_layers, overflow $overflow tracks, global route and layers took [expr {[clock seconds] - $started}] s"
 
-# limits, setup and hold repaired on the global route, with the shift paths
-# timed as in the clock tree stage
+# limits, setup and hold repaired on the global route
 set started [clock seconds]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+scan_enable_free
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+function_mode
 repair_failing_setup
-unset_case_analysis [get_ports {dft_scan_en dft_test_mode}]
+scan_enable_free
 repair_timing -hold -hold_margin $hold_margin
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+function_mode
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -72,6 +72,8 @@ set clock_max_slew 0.18
 set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set port_buffer sky130_fd_sc_hd__buf_4
 set hold_margin 0.12
+set slew_margin 20
+set cap_margin 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set sram_antenna_gate_area 0.06
@@ -81,6 +83,6 @@ set transport_units {u_ref_in u_row_skew u_cam_in u_cam_window}
 set transport_min_length 150.0
 set loop_slack 1.0
 set loop_min_length 20.0
-set layer_batch 400
+set layer_batch 150
 set overflow_growth 0.02
 set routed_setup_margin 0.05
