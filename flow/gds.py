@@ -56,7 +56,7 @@ print(f"gds: {copied} pin shapes copied to drawing")
 # only the design's own tree goes out
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
