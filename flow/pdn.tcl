@@ -19,9 +19,13 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen -dont_add_pins
 
-# feeds at the met5 strap ends on the left edge and along the lowest straps at the bottom edge
+# Feeds at the met5 strap ends on the left edge and along the lowest strap
+# at the bottom edge. The grid trims each strap at its last via, about 54 um
+# in from the core's edge, so the leftmost strap of each track is carried on
+# to the die's edge and its end made a pin.
 set tech [ord::get_db_tech]
 set met5 [$tech findLayer met5]
+set left_reach [um [expr {$mx + $strap4_pitch + 5.0}]]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set bterm [$net get1stBTerm]
@@ -29,20 +33,31 @@ foreach net_name {VDD VSS} {
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set lowest ""
+    array unset leftmost
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $met5} continue
-            if {[$box xMin] <= [um [expr {$mx + 1}]]} {
-                set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin $met5 [$box xMin] [$box yMin] [expr {[$box xMin] + [um $feed_length]}] [$box yMax]
-                $pin setPlacementStatus FIRM
+            set track [$box yMin]
+            if {![info exists leftmost($track)] || [$box xMin] < [lindex $leftmost($track) 0]} {
+                set leftmost($track) [list [$box xMin] [$box yMin] [$box yMax] $swire]
             }
             if {$lowest eq "" || [$box yMin] < [lindex $lowest 1]} {
                 set lowest [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
+    set feeds 0
+    foreach track [array names leftmost] {
+        lassign $leftmost($track) x0 y0 y1 swire
+        if {$x0 > $left_reach} continue
+        odb::dbSBox_create $swire $met5 0 $y0 [expr {$x0 + ($y1 - $y0)}] $y1 STRIPE
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $met5 0 $y0 [um $feed_length] $y1
+        $pin setPlacementStatus FIRM
+        incr feeds
+    }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $met5 {*}$lowest
     $pin setPlacementStatus FIRM
+    puts "pdn: $net_name fed at $feeds strap ends on the left edge and along the lowest strap"
 }
