@@ -173,5 +173,19 @@ The IR miss had one cause: the grid generator trims each met5 strap at its
 last via, 54 um inside the core, so the left-edge feeds found no strap end
 and the block was fed over its lowest strap alone. Commit e865502 carries
 the leftmost strap of each of the 96 tracks to the die's edge and makes its
-end a pin. No IR run on that grid had finished when this record was
-written, and the 12 slew misses were not yet worked on.
+end a pin. On that layout the drop fell to 1.39%, with the same timing
+settings, but the slack check failed where it had passed before:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 390 s
+           note: static, with ideal supplies: VDD over its 97 pin shapes on met5; VSS over its 97 pin shapes on met5
+   FAIL  slack        42 of 45 items passed, 244 s
+           fail recovery/func/ss_100C_1v60: -0.020611 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to ...thresh_active[23]$_DFFE_PP1P_/SET_B
+           fail recovery/shift/ss_100C_1v60: -1.1135 ns (at least 0), rst_n to ...thresh_active[23]$_DFFE_PP1P_/SET_B; 15 of 3499 endpoints miss
+           fail setup/shift/ss_100C_1v60: -0.95202 ns (at least 0), rst_n to load_slew37893/X; 2 of 26177 endpoints miss
+   FAIL  electrical   17 of 19 items passed, 243 s
+           fail slew/func/ss_100C_1v60: 6 pins over; worst load_slew32938/A 0.5291 ns (at most 0.5)
+
+The reset paths and the six slew misses have not been read yet. The whole
+sign-off has not been run on this layout.
