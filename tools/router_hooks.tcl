@@ -26,7 +26,8 @@ proc repair_failing_setup {} {
 
 # repair on extracted wires of the routed layout, routed and extracted again
 # until a round gains nothing
-proc repair_routed {setup_margin hold_margin rules} {
+proc repair_routed {setup_margin hold_margin rules slew_margin cap_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
+        -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
