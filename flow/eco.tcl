@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(ROUTE_ODB)
 set ::clock_tree_built 1
@@ -11,11 +12,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Repair on the extracted routed layout, with the slow corner's maximum wire
-# values, then route again. The fast corner's hold keeps the margin of the
+# values, then route again. Slew and capacitance are repaired with the margins
+# of the earlier stages, since sign-off's extraction reads up to 6% more slew
+# than the router's. The fast corner's hold keeps the margin of the
 # earlier stages.
 set started [clock seconds]
-repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
 puts "eco: repair on extracted wires took [expr {[clock seconds] - $started}] s"
+
+# a second pass with the scan enable free, as in the earlier stages: held at 0,
+# its tree carries no transition, and the slew limits there go unseen
+set started [clock seconds]
+scan_enable_free
+repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
+function_mode
+puts "eco: repair with the scan enable free took [expr {[clock seconds] - $started}] s"
 
 # a last route restores the patches that extraction drops
 set started [clock seconds]

@@ -139,16 +139,18 @@ stitch $order $core_chains
 lappend lengths [llength $order]
 puts "scan: chains of [join $lengths {, }] flops, [dict size $first_stages] flops that sample another domain or a constant kept off the chain ends"
 
-# test enable tree, clustered by place from the flops up to the port
-proc enable_level {sinks level} {
+# one level of a buffer tree, clustered by place: the sinks are sorted into
+# vertical stripes and cut into groups of at most `fanout` along each stripe;
+# each group gets a buffer at its centre. Returns the new buffers' inputs.
+proc tree_level {sinks level prefix leaf trunk fanout} {
     set block $::block
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? $::enable_leaf_buffer : $::enable_trunk_buffer}]]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf : $trunk}]]
     set placed {}
     foreach iterm $sinks {
         lassign [center [$iterm getInst]] x y
         lappend placed [list $x $y $iterm]
     }
-    set groups [expr {([llength $placed] + $::enable_fanout - 1) / $::enable_fanout}]
+    set groups [expr {([llength $placed] + $fanout - 1) / $fanout}]
     set stripes [expr {max(1, round(sqrt($groups)))}]
     set placed [lsort -integer -index 0 $placed]
     set per_stripe [expr {([llength $placed] + $stripes - 1) / $stripes}]
@@ -156,9 +158,9 @@ proc enable_level {sinks level} {
     set index 0
     for {set first 0} {$first < [llength $placed]} {incr first $per_stripe} {
         set stripe [lsort -integer -index 1 [lrange $placed $first [expr {$first + $per_stripe - 1}]]]
-        for {set start 0} {$start < [llength $stripe]} {incr start $::enable_fanout} {
-            set members [lrange $stripe $start [expr {$start + $::enable_fanout - 1}]]
-            set name scan_enable_${level}_$index
+        for {set start 0} {$start < [llength $stripe]} {incr start $fanout} {
+            set members [lrange $stripe $start [expr {$start + $fanout - 1}]]
+            set name ${prefix}_${level}_$index
             set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             set sum_x 0
@@ -179,14 +181,61 @@ proc enable_level {sinks level} {
     return $inputs
 }
 
+# a whole tree from the sinks up to the root net; returns its depth
+proc buffer_tree {sinks root prefix leaf trunk fanout} {
+    set level 0
+    while {[llength $sinks] > $fanout} {
+        set sinks [tree_level $sinks $level $prefix $leaf $trunk $fanout]
+        incr level
+    }
+    foreach iterm $sinks { $iterm connect $root }
+    return $level
+}
+
+# test enable tree, from the flops up to the port
 set sinks {}
 foreach inst [concat $core_flops $fabric_flops] { lappend sinks [$inst findITerm SCE] }
-set level 0
-while {[llength $sinks] > $enable_fanout} {
-    set sinks [enable_level $sinks $level]
-    incr level
-}
-set port_net [$block findNet dft_scan_en]
-foreach iterm $sinks { $iterm connect $port_net }
+set level [buffer_tree $sinks [$block findNet dft_scan_en] scan_enable $enable_leaf_buffer $enable_trunk_buffer $enable_fanout]
 global_connect
 puts "scan: test enable tree of $level levels"
+
+# reset trees. Synthesis leaves each reset synchroniser's output mux driving
+# one buffer that fans out to every asynchronous set and reset pin of its
+# domain; repaired for slew alone, that net became a chain of some forty
+# buffers across the die. The synthesis buffers go, and a tree clustered by
+# place takes their sinks, fed from the mux.
+proc reset_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_} $master]} {
+            set out [[$inst findITerm X] getNet]
+            set sinks [concat $sinks [reset_sinks $out]]
+            foreach pin [$inst getITerms] { if {[$pin getSigType] eq "SIGNAL"} { $pin disconnect } }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+foreach domain {core fabric} {
+    set stage2 ""
+    foreach inst [$block getInsts] {
+        if {[string match "u_${domain}_reset.stage2*" [$inst getName]]} { set stage2 $inst }
+    }
+    if {$stage2 eq ""} { error "reset tree: no second stage in u_${domain}_reset" }
+    set root ""
+    foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *__mux2_* [[$inst getMaster] getName]]} { set root [[$inst findITerm X] getNet] }
+    }
+    if {$root eq ""} { error "reset tree: no bypass mux after u_${domain}_reset" }
+    set sinks [reset_sinks $root]
+    set level [buffer_tree $sinks $root ${domain}_reset $reset_leaf_buffer $reset_trunk_buffer $reset_fanout]
+    puts "scan: $domain reset tree of $level levels over [llength $sinks] pins"
+}
+global_connect

@@ -55,6 +55,9 @@ set core_chains 8
 set enable_fanout 20
 set enable_leaf_buffer sky130_fd_sc_hd__buf_4
 set enable_trunk_buffer sky130_fd_sc_hd__buf_8
+set reset_fanout 20
+set reset_leaf_buffer sky130_fd_sc_hd__buf_4
+set reset_trunk_buffer sky130_fd_sc_hd__buf_12
 set max_fanout 24
 
 # global route
