@@ -424,6 +424,73 @@ enable does in that cycle: each SRAM's ``clk0`` and its read register share
 the clock gate of the stage that drives it. Timing figures that rest on the
 SRAM's typical-only Liberty are estimates.
 
+Floorplan
+---------
+
+The core is an L: a long arm across the full width at the bottom and a short
+arm at the left above it. The top-right corner of the bounding box is the
+camera front end's notch. Utilization is the area of standard cells, taps
+and SRAMs over the area of the L, taken at the placement of the synthesized
+netlist with scan flops, before the clock tree and repair. A starting
+utilization of 46% fixes the L's area, the SRAM stacks fix the arms' heights,
+and the notch takes 20% of the core box.
+
+The RTL is frozen. The outline below is fixed in the flow's settings
+(``frozen_outline``), so the late change keeps it, and its figures are those
+that ``make floorplan`` prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3,443.56 x 2,632.96 um
+   * - core box
+     - 3,423.32 x 2,611.20 um, 10.12 um inside the die in x and 10.88 um in y
+   * - notch
+     - 1,694.18 x 1,055.36 um, from (1,749.38, 1,577.60) to the die's corner
+   * - short arm width
+     - 1,729.14 um
+   * - L area
+     - 7,151,003 um2
+   * - cells with scan flops, taps
+     - 729,672 um2
+   * - SRAMs
+     - 2,560,846 um2
+   * - starting utilization
+     - 46.01% over the L
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - holds
+   * - long arm, right end under the notch
+     - the three descreen SRAMs stacked, the lowest mirrored so that every
+       port 0 faces the corner
+   * - long arm, under the notch's lower-left vertex
+     - the four colorant clusters side by side, K nearest the compare, and
+       the descreen and scan window to their right under the camera pins
+   * - long arm, left part
+     - the two streak SRAMs near the bottom edge, the compare, the record
+       egress, the register bank and the bridge
+   * - short arm
+     - the four error-row SRAMs in two rows, port 0 facing down
+   * - notch
+     - nothing: a placement blockage and a routing obstruction on met1 to
+       met5
+
+Every SRAM edge with pins has a channel of at least 60 um, with soft
+blockages over it, and each SRAM's top edge sits 0.8 um above a multiple of
+6.9 um. Each colorant cluster is a placement region about 250 um square
+(280 um for K, which keeps room for the late change). Pins on horizontal
+edges are on met2 and on vertical edges on met3. The grid is met1 rails,
+met4 vertical straps every 54.4 um and met5 horizontal straps every 27.2 um,
+crossing the SRAMs on met5. The leftmost met5 strap of each track runs to
+the die's left edge, where its end is a pin, and the lowest strap is a pin
+along the bottom edge.
+
 Budgets
 -------
 

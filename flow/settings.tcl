@@ -15,10 +15,9 @@ set threads 8
 # floorplan
 set target_utilization 0.46
 
-# the outline is derived from the synthesized area until RTL freeze, and then
-# fixed here as {core width, short arm width} in um, so that the late change
-# keeps it.
-set frozen_outline {}
+# outline fixed at RTL freeze, as {core width, short arm width} in um, so that
+# the ECO keeps it; empty derives it from the synthesized area
+set frozen_outline {3423.32 1729.14}
 set core_margin_x 10.12
 set core_margin_y 10.88
 set channel_edge 60.0
