@@ -119,7 +119,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
-.PHONY: scan-sim reset-sim check-faults
+.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
@@ -256,8 +256,27 @@ views: $(BUILD)/finish/final.odb
 # whole sign-off of the routed layout, then the scan shift and reset checks
 # on its netlist
 signoff: $(BUILD)/gds/$(TOP).gds
-	signoff run signoff/hpv.toml
-	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v
+	@status=0; signoff run signoff/hpv.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	exit $$status
+
+# clock arrivals, SRAM clocks among them, and utilization of the routed layout
+check_routed = $(STAGE_ENV) CHECK_CORNER=$(1) CHECK_ODB=$(BUILD)/finish/final.odb CHECK_SPEF=$(BUILD)/finish/$(TOP).$(1).spef \
+	$(ROUTER_RUN) scripts/check_routed.tcl > $(2) 2>&1
+
+check-routed: $(BUILD)/finish/final.odb
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(call check_routed,$$corner,$(BUILD)/finish/check_routed.$$corner.log) || status=1; \
+	  grep '^routed:\|^check:\|Error' $(BUILD)/finish/check_routed.$$corner.log; \
+	done; exit $$status
+
+# it must fail on a copy with one SRAM clocked straight from the port
+check-routed-faults: $(BUILD)/finish/final.odb
+	@if CHECK_INJECT=sram_early $(call check_routed,ff_n40C_1v95,$(BUILD)/finish/check_routed.fault.log); \
+	then echo "check-faults: FAIL check-routed passed an SRAM clocked from the port"; exit 1; fi
+	@grep '^check: FAIL .*clk0 arrives' $(BUILD)/finish/check_routed.fault.log || { echo "check-faults: FAIL check-routed failed for another reason"; exit 1; }
+	@echo "check-faults: PASS check-routed fails on an SRAM clocked from the port"
 
 # doc/layout.png is generated here from the final DEF, at 4 um a pixel
 layout-picture: $(BUILD)/finish/final.odb scripts/picture.tcl
