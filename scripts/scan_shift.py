@@ -5,8 +5,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(df|edf)\w*$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|probec?_p)\w*$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\w+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlygate|dlymetal|probec?_p)\w*$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\w+$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;")
