@@ -55,3 +55,48 @@ with a record of its own names it.
      - 1,860
      - 
      - 
+   * - 05 first clock tree and route (``03-first-route``)
+     - 3c08748
+     - detailed route, ``--only timing,electrical``
+     - +0.349
+     - 
+     - +0.108
+     - 1,453
+     - 132 markers at the notch
+     - 
+   * - 06 ``make gds`` (``03-first-route``)
+     - 04f4c84
+     - GDS, ``--only timing,electrical``
+     - +0.160
+     - 
+     - +0.123
+     - 5,113
+     - 132 markers at the notch
+     - 
+   * - 07 first whole sign-off (``03-first-route``)
+     - d7b220f
+     - GDS, whole sign-off (25 checks passed)
+     - +0.14
+     - 0.00
+     - +0.135
+     - 
+     - 132 markers at the notch
+     - 
+   * - 08 grid fed at every strap end (``03-first-route``)
+     - e865502
+     - GDS, ``--only ir,electrical,slack``
+     - -0.021 (recovery; -1.11 in shift)
+     - 
+     - +0.137
+     - 
+     - 132 markers at the notch
+     - 
+   * - 09 reset trees, RTL freeze (``04-reset-tree``)
+     - 9e49a8b
+     - GDS, whole sign-off
+     - +0.289
+     - 0.00
+     - +0.138
+     - 4,986
+     - 132 markers at the notch
+     - 877,558
