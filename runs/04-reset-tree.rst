@@ -109,3 +109,37 @@ Results
    * - scan shift simulation, routed netlist
      - not run
      - PASS, 9 chains, 12,879 flops
+
+Whole sign-off
+--------------
+
+The layout of commit 9e49a8b was rebuilt from an empty build folder and
+signed off with ``signoff run signoff/hpv.toml -j 8 --record`` (36 minutes,
+most of it DRC and LVS):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 389 s
+   PASS  electrical   19 of 19 items passed, 386 s
+   PASS  ir           2 of 2 items passed, 610 s
+   PASS  lvs          10 of 10 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1824 s
+   figures: bench_band_cycles=2049 synth_cells=51548 ... power_mw=163.16 period_ns=12.2 setup_slack_ns=0.28917 hold_slack_ns=0.13842
+   SIGNOFF PASS hpv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The IR drop is 1.3231% on VDD and 1.3353% on VSS, both worst at the
+top descreen SRAM (``u_descreen.u_sram_2``). The own checks on the
+same layout:
+
+.. code-block:: text
+
+   scan-sim: PASS chains of 1597, 1597, 1597, 1598, 1597, 1597, 1597, 1598, 101 flops, 9 chains, 1854 shift cycles, 12879 flops compared
+   reset-sim: PASS netlist PASS 319 core cycles, none of 9 outputs unknown, RTL PASS 319 core cycles, none of 9 outputs unknown
+   routed: core_clk at ss_100C_1v60, 12778 register clock pins, insertion 3.820 to 4.377 ns, mean 4.030, skew 0.557 ns
+   check: FAIL core_clk: arrivals spread 0.557 ns, over 0.250
+   routed: core_clk at ff_n40C_1v95, 12778 register clock pins, insertion 1.387 to 1.559 ns, mean 1.461, skew 0.173 ns
+
+The SRAMs' ``clk0`` lie -0.032 to +0.200 ns from the register mean at ss
+and -0.042 to +0.051 ns at ff. The register spread at ss is over the
+tree's aim and stands in ``signoff/pending``. Its causes have not been
+read.
