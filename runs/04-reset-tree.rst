@@ -113,8 +113,8 @@ Results
 Whole sign-off
 --------------
 
-The layout of commit 9e49a8b was rebuilt from an empty build folder and
-signed off with ``signoff run signoff/hpv.toml -j 8 --record`` (36 minutes,
+The layout of commit 9e49a8b was built by ``make gds`` and signed off
+with ``signoff run signoff/hpv.toml -j 8 --record`` (36 minutes,
 most of it DRC and LVS):
 
 .. code-block:: text
