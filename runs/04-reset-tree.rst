@@ -141,5 +141,11 @@ same layout:
 
 The SRAMs' ``clk0`` lie -0.032 to +0.200 ns from the register mean at ss
 and -0.042 to +0.051 ns at ff. The register spread at ss is over the
-tree's aim and stands in ``signoff/pending``. Its causes have not been
-read.
+tree's aim and stands in ``signoff/pending``. The latest registers sit
+behind colorant 3's clock gate and the earliest are the reference store's,
+which no gate drives. The tree builder counts 281 ps of skew in its own
+tree and 657 ps by the timer over all edges with derates. Two trees were
+built from the same commit in a separate build to the clock tree stage:
+with ``-max_skew`` at 0.12 ns the builder's own count rose to 306 ps
+(latency 4.71 to 5.02 ns), and forbidding skew on purpose (``-may_skew 0``)
+gave the same tree as before. Neither was kept.
