@@ -146,6 +146,6 @@ behind colorant 3's clock gate and the earliest are the reference store's,
 which no gate drives. The tree builder counts 281 ps of skew in its own
 tree and 657 ps by the timer over all edges with derates. Two trees were
 built from the same commit in a separate build to the clock tree stage:
-with ``-max_skew`` at 0.12 ns the builder's own count rose to 306 ps
-(latency 4.71 to 5.02 ns), and forbidding skew on purpose (``-may_skew 0``)
-gave the same tree as before. Neither was kept.
+with the tree's skew bound at 0.12 ns the builder's own count rose to
+306 ps (latency 4.71 to 5.02 ns), and forbidding skew on purpose gave the
+same tree as before. Neither was kept.
