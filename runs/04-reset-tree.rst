@@ -148,4 +148,7 @@ tree and 657 ps by the timer over all edges with derates. Two trees were
 built from the same commit in a separate build to the clock tree stage:
 with the tree's skew bound at 0.12 ns the builder's own count rose to
 306 ps (latency 4.71 to 5.02 ns), and forbidding skew on purpose gave the
-same tree as before. Neither was kept.
+same tree as before. A third tree, with copies of the clock gates allowed,
+had 389 ps by the builder's count. None was kept. Within each large gated
+group the registers spread 0.07 to 0.23 ns, the colorants' groups the
+most, and the groups' means lie 3.87 to 4.27 ns apart.
