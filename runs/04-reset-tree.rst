@@ -151,4 +151,5 @@ with the tree's skew bound at 0.12 ns the builder's own count rose to
 same tree as before. A third tree, with copies of the clock gates allowed,
 had 389 ps by the builder's count. None was kept. Within each large gated
 group the registers spread 0.07 to 0.23 ns, the colorants' groups the
-most, and the groups' means lie 3.87 to 4.27 ns apart.
+most, and the groups themselves sit at different heights: the camera
+window's registers at 3.87 to 3.94 ns, colorant 3's at 4.16 to 4.38 ns.
