@@ -1,8 +1,9 @@
 Biebrzan-HPV verification checks
 ================================
 
-Two checks on the netlist are not made by sign-off: a scan shift simulation
-through every chain and a short four-state simulation of reset. Both run in
+Three checks are not made by sign-off: a scan shift simulation through
+every chain, a short four-state simulation of reset, and the clock arrivals
+and utilization of the routed layout. The first two run in
 the simulator on the kit's cell and SRAM models, with every flop given one
 time unit of clock-to-output delay and every gate none. A clock that passes
 more buffers than its neighbour therefore never samples the neighbour's new
@@ -27,19 +28,29 @@ value. The tools and their versions are listed in ``tools/README.rst``.
      - broken copies of ``CHECK_NETLIST``
      - both
      - ``build/checks/faults/``
+   * - ``make check-routed``
+     - the final database with the flow's extraction at ss and ff
+     - none
+     - ``build/hpv/finish/check_routed.*.log``
+   * - ``make check-routed-faults``
+     - the final database, one SRAM clocked from the port
+     - none
+     - ``build/hpv/finish/check_routed.fault.log``
 
 Each target prints one line that starts with PASS or FAIL and exits non-zero
 on failure. A missing netlist, a missing simulator or a log without a result
 line is a failure. The targets do not build the netlist, so the layout stage
 must have run first. The routed netlist is checked with
-``make scan-sim CHECK_NETLIST=PATH``.
+``make scan-sim reset-sim CHECK_NETLIST=build/hpv/finish/final.v``, which
+``make signoff`` runs after the sign-off command, followed by
+``make check-routed``.
 
 Scan shift
 ----------
 
 The chains are traced in the netlist itself (``scripts/scan_shift.py``). Each
-``dft_scan_out[i]`` is followed back through buffers, inverters and the scan
-data pin (``SCD``) of each scan flop until a ``dft_scan_in`` port is reached.
+``dft_scan_out[i]`` is followed back through buffers, hold delay cells,
+inverters (``bufinv`` among them) and the scan data pin (``SCD``) of each scan flop until a ``dft_scan_in`` port is reached.
 The trace gives each chain's length, its order and its polarity. It fails when
 a chain stops at anything else, when output ``i`` is fed from another input
 than ``i``, when a flop is on two chains, or when a scan flop is on no chain.
@@ -129,10 +140,24 @@ A reset pin tied off is only seen where the flop holds its unknown value with
 quiet inputs. A pipeline flop takes a known value at the next edge, so a
 copy with the bridge state or an interrupt synchroniser untied still passes.
 
+Routed layout
+-------------
+
+``scripts/check_routed.tcl`` reads the final database with the flow's own
+extraction, one corner a run. For each clock it reports the rising arrival
+at every register clock pin (SRAMs left out) and fails when they spread
+over the clock tree's skew aim of 0.25 ns. For ``core_clk`` it also reports
+each SRAM's ``clk0`` and fails when one lies more than 0.25 ns from the
+register mean, or when there are not nine. It reports utilization over the
+L with fill cells left out. ``make check-routed-faults`` connects the first
+SRAM's ``clk0`` to the clock port in the session and expects the SRAM
+failure.
+
 Results
 -------
 
-The checks were run on the placed netlist with 13,169 scan flops.
+On the placed netlist that CI builds (12,879 scan flops), both simulations
+pass and every broken copy fails. On the routed layout of commit 9e49a8b:
 
 .. list-table::
    :header-rows: 1
@@ -140,21 +165,31 @@ The checks were run on the placed netlist with 13,169 scan flops.
    * - check
      - result
      - run time
-   * - scan shift
-     - pass, chains of 1,633, 1,634, 1,633, 1,634, 1,633, 1,634, 1,633, 1,634
-       and 101 flops, 1,890 shift cycles, every flop compared
-     - 6 s
-   * - four-state reset, netlist
-     - fail, ``rec_tlast`` unknown in reset and for all 300 cycles after it
-     - 1 s with the RTL run
-   * - four-state reset, RTL
-     - fail, as on the netlist
-     -
+   * - scan shift, routed netlist
+     - pass, chains of 1,597, 1,597, 1,597, 1,598, 1,597, 1,597, 1,597, 1,598
+       and 101 flops, 1,854 shift cycles, 12,879 flops compared
+     - 4 s
+   * - four-state reset, routed netlist and RTL
+     - pass, 319 core cycles, none of 9 outputs unknown
+     - 1 s
    * - broken copies
      - every copy fails as listed above
-     - 30 s
+     - 
+   * - routed layout, ss 1.60 V 100 C
+     - fail: ``core_clk`` registers 3.820 to 4.377 ns (0.557 ns spread);
+       SRAMs -0.032 to +0.200 ns from the register mean; ``fabric_clk``
+       0.021 ns spread; utilization 49.16%
+     - 1 min
+   * - routed layout, ff 1.95 V -40 C
+     - pass: ``core_clk`` registers 1.387 to 1.559 ns (0.173 ns spread);
+       SRAMs -0.042 to +0.051 ns from the register mean
+     - 1 min
+   * - routed layout, broken copy
+     - fails, the SRAM at -1.411 ns from the register mean
+     - 1 min
 
-``rec_tlast`` is bit 64 of the record port register, which has no reset and
-is loaded only with a record. With ``rec_tlast`` gated by ``rec_tvalid`` in a
-trial copy of the RTL, the reset check passes. The routed netlist has not
-been checked.
+The four-state reset check failed on earlier netlists with ``rec_tlast``
+unknown, since bit 64 of the record port register has no reset. The port
+now drives ``rec_tlast`` only together with ``rec_tvalid``. The spread
+of ``core_clk`` at ss is listed in ``signoff/pending``, with the trees tried
+against it in the run record of commit 9e49a8b.
