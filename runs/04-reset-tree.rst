@@ -127,6 +127,16 @@ most of it DRC and LVS):
    figures: bench_band_cycles=2049 synth_cells=51548 ... power_mw=163.16 period_ns=12.2 setup_slack_ns=0.28917 hold_slack_ns=0.13842
    SIGNOFF PASS hpv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``make signoff`` on a clean clone of commit a30bfd1, whose flow equals that
+of 9e49a8b, then rebuilt the layout from nothing and ran the sign-off and
+the own checks in 33 minutes. Every figure came out the same, and the
+record check passed against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hpv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The IR drop is 1.3231% on VDD and 1.3353% on VSS, both worst at the
 top descreen SRAM (``u_descreen.u_sram_2``). The own checks on the
 same layout:
