@@ -129,3 +129,10 @@ min = 2560000
 [[goal]]
 figure = "bench_band_cycles"
 max = 2060
+
+# outline fixed at RTL freeze from the 46% starting utilization over the L:
+# die box 3,443.56 x 2,632.96 um with the camera front end's notch cut out
+[[goal]]
+figure = "die_area_um2"
+min = 9060000
+max = 9070000
