@@ -289,7 +289,10 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
      - staged
      - 0x0105_0307
      - ``wr`` bits 4:0, ``wur`` bits 12:8, ``wu`` bits 20:16, ``wul`` bits
-       28:24; a value above 16 is stored as 16
+       28:24; a value above 16 is stored as 16. In the ECO revision bit 7 of
+       ``WEIGHT[3]`` is ``RND`` (reset 0), the K in-row rounding; bit 7 of the
+       other colorants, and of every colorant in the base revision, reads 0
+       and ignores writes
    * - 0x10C + 0x20c
      - ``TOL01[c]``
      - staged
@@ -347,6 +350,14 @@ Where requests meet
        whole band uses the new table and the band in flight keeps the old one
    * - staging write while ``COMMIT_PEND`` is set
      - ERROR response, no effect
+   * - ``WEIGHT[3].RND`` changed in the staging copy while a band is in the
+       lanes (ECO revision)
+     - no band sees it until a commit; the bands after the commit's band
+       start round, each K lane from that band's first column, and no band
+       is screened with two rules
+   * - ``WEIGHT[3]`` written with ``RND`` at 1 and ``wr`` at 0 or 16
+     - reads back as written; the band is screened as with ``RND`` at 0,
+       which gives the same sums
    * - commit while ``COMMIT_PEND`` is set
      - no further effect; the pending commit stands
    * - ``FRAME_ERR`` or ``BAND_DONE`` write of 1 in the cycle the core sets
@@ -379,7 +390,9 @@ Where requests meet
      - waits up to seven fabric cycles; completes normally if the reset has
        ended by then, else ends with ERROR
    * - first AHB access after a core reset ends
-     - completes normally and sees the reset values
+     - completes normally and sees the reset values, ``RND`` at 0 among
+       them; a write of ``WEIGHT[3]`` then is staged and takes effect at the
+       band start after the next commit
    * - fabric reset alone, at any time
      - bridge control cleared; an access in flight may or may not take
        effect in the core; the core and its streams go on

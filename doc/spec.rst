@@ -11,7 +11,10 @@ differences, moves the scan window and requests a row offset from the host
 DMA.
 
 The block is one flat sky130hd design (top module ``hpv_top``) of about
-38,000 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+51,500 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The plan counted about 38,000 cells. Synthesis gives 51,548 with
+``ROWS_IN_FLIGHT`` at 4, the only value that meets the throughput (run 01 of
+the run records).
 The core clock runs at 82 MHz (12.2 ns) and the AHB-Lite control port at
 50 MHz on its own clock. Ports, registers and records are defined in the
 interface specification (Biebrzan-HPV interface, all sections), which this
@@ -99,7 +102,7 @@ FIFO and feeds the alignment.
      - AHB-Lite slave in the fabric domain, handshake to the register bank
    * - wrappers
      - ``hpv_sram_512x32``, ``hpv_clock_gate``, ``hpv_sync``,
-       ``hpv_reset_sync``
+       ``hpv_reset_sync``, ``hpv_spare_tie``
      - the only instances of kit cells and macros
 
 Advance enable
@@ -186,6 +189,42 @@ columns per word (column ``4w + i`` in bits ``8i + 7`` to ``8i``, word
 lane 0 of the next band reads word ``w`` before it needs column ``4w``. Each
 four-beat slot has one read and one write. Because lane 3 trails lane 0 by
 six columns, the read of a word always comes before its overwrite.
+
+Rounding on K
+~~~~~~~~~~~~~
+
+The second revision of the block (the ECO revision) adds a rounding rule for
+the K colorant's in-row term. When ``WEIGHT[3].RND`` is 1, the K lanes form
+the sum with::
+
+   v = p + fr(wr * e(r, x-1)) + fl(wur * e(r-1, x+1))
+         + fl(wu * e(r-1, x)) + fl(wul * e(r-1, x-1))
+
+where ``fr(a) = floor((a + 8) / 16)``, which rounds half up and equals
+``fl(a)`` plus bit 3 of ``a`` in two's complement. The other three terms, the
+level, the drop and ``sat8`` are unchanged. Because ``|wr * e|`` is at most
+2,048, ``fr`` lies in -128 to 127 and ``v`` stays within -512 to 763. With
+``wr`` at 0 or 16 the product has bit 3 clear, so rounding changes nothing.
+At column 0 the in-row error is zero, so the in-row term is zero under both
+rules. With ``RND`` at 0, its reset value, and in the base revision, which
+has no such bit, every lane uses ``fl`` as above. C, M and Y never round.
+
+``RND`` is a staged field like the weights. It is written to the staging
+copy, committed by ``CTRL.COMMIT`` and loaded by each K lane, with the rest
+of the K table, when the band-start marker of the first band after the
+commit reaches that lane. A band already in the lanes keeps the rule it
+started with, so no band is screened with two rules, and a write to the
+staging copy alone changes no band. A core reset restores truncation at
+once.
+
+The bit is one flip-flop in the register bank, in the ``core_clk`` domain,
+clocked by the K weight staging register's clock gate. The staging bus
+carries it to the K lanes in the codes of ``wr`` that no weight uses: for
+``RND`` at 1 and ``wr`` of 1 to 15, the K lanes receive ``16 + wr``. Each K
+lane decodes its active code into the weight and the rounding flag, and adds
+the flag and bit 3 of the in-row product into the least significant column
+of its sums. In the base revision that column already takes a carry from a
+tie cell (``hpv_spare_tie``), held at 0, so that the ECO only rewires it.
 
 Rows in flight
 ~~~~~~~~~~~~~~
