@@ -200,8 +200,9 @@ the sum with::
    v = p + fr(wr * e(r, x-1)) + fl(wur * e(r-1, x+1))
          + fl(wu * e(r-1, x)) + fl(wul * e(r-1, x-1))
 
-where ``fr(a) = floor((a + 8) / 16)``, which rounds half up and equals
-``fl(a)`` plus bit 3 of ``a`` in two's complement. The other three terms, the
+where ``fr(a) = floor((a + 8) / 16)``, which equals ``fl(a)`` plus bit 3 of
+``a`` in two's complement. A tie rounds up, toward positive values, for
+negative products too: ``wr = 8`` and ``e = -1`` give 0, not -1. The other three terms, the
 level, the drop and ``sat8`` are unchanged. Because ``|wr * e|`` is at most
 2,048, ``fr`` lies in -128 to 127 and ``v`` stays within -512 to 763. With
 ``wr`` at 0 or 16 the product has bit 3 clear, so rounding changes nothing.
@@ -214,8 +215,11 @@ copy, committed by ``CTRL.COMMIT`` and loaded by each K lane, with the rest
 of the K table, when the band-start marker of the first band after the
 commit reaches that lane. A band already in the lanes keeps the rule it
 started with, so no band is screened with two rules, and a write to the
-staging copy alone changes no band. A core reset restores truncation at
-once.
+staging copy alone changes no band. ``COMMIT_PEND`` stays set until the
+marker has passed the compare, long after lane 3 has loaded, so a staging
+write cannot reach the K lanes between lane 0's load and lane 3's. A core
+reset restores truncation at once. A fabric reset alone leaves ``RND``, like
+the rest of the register bank, as it was.
 
 The bit is one flip-flop in the register bank, in the ``core_clk`` domain,
 clocked by the K weight staging register's clock gate. The staging bus
