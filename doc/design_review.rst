@@ -170,3 +170,72 @@ Second reading
      - The balances use the band's own half sums only, so each band measures
        the offsets it was processed with.
      - ``steady`` at the reset balance limit; ``align``
+
+Late change
+-----------
+
+The plan of the K in-row rounding (the specification's section on rounding
+on K) was reviewed against the requirements before its RTL patch was
+written. The reviewer worked every (``wr``, ``e``) pair with both values of
+``RND``, all 32 weight codes, and the ranges of the product, term and sum,
+and found no arithmetic fault. The findings are about what the plan left
+unsaid or unbudgeted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - "To nearest" leaves ties open: with ``wr = 8`` and ``e = -1`` the
+       product is -8, which half up rounds to 0 and half away from zero to
+       -1. The two rules differ on 256 of the 4,352 pairs, all with
+       ``e < 0``.
+     - medium
+     - The specification states half up, ``floor((a + 8) / 16)``, as the
+       plan gives it, for negative products too.
+     - ECO bench runs with ties at negative errors
+   * - E2
+     - The weight decode sits on the path from the active weight register
+       through the multiplier to the error register, a single-cycle path
+       two gate levels longer than in the base, and the 0.3 ns reserve was
+       given only from the colorant synthesized alone.
+     - medium
+     - The routed K in-row slack of the base is measured at ss, and the
+       slack the change needs is taken from a synthesis trial of the
+       patched K colorant. No timing exception is added.
+     - loop records, steps 07 and 08; the ECO run record
+   * - E3
+     - A combinational proof of the ECO netlist with ``RND`` at 0 against
+       the base netlist fails: a K active weight code of 17, which the base
+       never loads, rounds in one and not in the other.
+     - low
+     - That proof starts from the reset, and every base bench run is shown
+       identical cycle for cycle on the patched RTL.
+     - the equivalence target for the base rule; the base-trace comparison
+   * - E4
+     - If ``COMMIT_PEND`` cleared as soon as lane 0 loaded, a staging write
+       could reach lanes 2 and 3 before they load, and one band would be
+       screened with two rules.
+     - low
+     - None needed: ``COMMIT_PEND`` clears only when the marker has passed
+       the compare. The specification now says so next to ``RND``.
+     - ECO bench run with a staging write right after the commit
+   * - E5
+     - The plan did not say what a fabric reset alone does to ``RND``.
+     - low
+     - It keeps its value, like the whole register bank; an access in
+       flight may or may not take effect, as for every register.
+     - ECO bench run with a fabric reset and a read of ``WEIGHT[3]``
+   * - E6
+     - The lane proof against the golden lane does not cover the encoder in
+       the register bank: an encoder written as ``16 + wr`` for every
+       ``wr`` would turn 16 into code 0, and the proof would still pass.
+     - low
+     - The encoder sends ``16 + wr`` only for ``wr`` of 1 to 15.
+     - ECO bench runs writing ``wr`` of 0, 1, 8, 15, 16 and 31 with
+       ``RND`` at 0 and 1
