@@ -119,7 +119,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
-.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults
+.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
@@ -282,3 +282,9 @@ check-routed-faults: $(BUILD)/finish/final.odb
 layout-picture: $(BUILD)/finish/final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
 		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+
+# routed loop slack at ss for every lane, and the free sites of the K region
+loop-slack: $(BUILD)/finish/final.odb
+	@$(STAGE_ENV) LOOP_ODB=$(BUILD)/finish/final.odb LOOP_SPEF=$(BUILD)/finish/$(TOP).ss_100C_1v60.spef \
+		$(ROUTER_RUN) scripts/loop_slack.tcl > $(BUILD)/finish/loop_slack.log 2>&1 || { tail -20 $(BUILD)/finish/loop_slack.log; exit 1; }
+	@grep '^loop:' $(BUILD)/finish/loop_slack.log
