@@ -119,7 +119,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
-.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack
+.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
@@ -288,3 +288,12 @@ loop-slack: $(BUILD)/finish/final.odb
 	@$(STAGE_ENV) LOOP_ODB=$(BUILD)/finish/final.odb LOOP_SPEF=$(BUILD)/finish/$(TOP).ss_100C_1v60.spef \
 		$(ROUTER_RUN) scripts/loop_slack.tcl > $(BUILD)/finish/loop_slack.log 2>&1 || { tail -20 $(BUILD)/finish/loop_slack.log; exit 1; }
 	@grep '^loop:' $(BUILD)/finish/loop_slack.log
+
+# worst setup (ss) and hold (ff) path of each group: loop, streams, AHB,
+# outputs, SRAMs, crossings and resets
+path-groups: $(BUILD)/finish/final.odb
+	@for corner in $(VIEW_CORNERS); do \
+	  $(STAGE_ENV) PATH_CORNER=$$corner PATH_ODB=$(BUILD)/finish/final.odb PATH_SPEF=$(BUILD)/finish/$(TOP).$$corner.spef \
+	    $(ROUTER_RUN) scripts/path_groups.tcl > $(BUILD)/finish/path_groups.$$corner.log 2>&1 || { tail -20 $(BUILD)/finish/path_groups.$$corner.log; exit 1; }; \
+	  grep '^paths:' $(BUILD)/finish/path_groups.$$corner.log; \
+	done
