@@ -153,6 +153,16 @@ L with fill cells left out. ``make check-routed-faults`` connects the first
 SRAM's ``clk0`` to the clock port in the session and expects the SRAM
 failure.
 
+Continuous integration
+----------------------
+
+``.ci/run`` runs ``make ci`` on a clean checkout: the sign-off groups that
+need only the sources (lock, design, bench, coverage, mutants), the unit
+benches, synthesis through global placement with its own checks and the
+equivalence proof, the early sign-off on the placed DEF, and both netlist
+simulations with their broken copies. The aim is 20 minutes. The CI run
+on the landing of commit 5f2929f took 325 seconds.
+
 Results
 -------
 
