@@ -242,16 +242,29 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/finish/final.odb flow/gds.py
 		-rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	grep '^gds:' $(@D)/gds.log
 
-# hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC
+# hand-off views of a layout folder: GDS, abstract LEF, Liberty and SPEF at
+# each corner, the netlist and the SDC of each mode
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES := func shift
 
-views: $(BUILD)/finish/final.odb
-	mkdir -p $(BUILD)/views
-	for corner in $(VIEW_CORNERS); do \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(BUILD)/finish/final.odb FINISH_DIR=$(BUILD)/finish STAGE_DIR=$(BUILD)/views \
-	    $(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views.$$corner.log 2>&1 || { tail -20 $(BUILD)/views/views.$$corner.log; exit 1; }; \
-	  grep '^views:' $(BUILD)/views/views.$$corner.log; \
+define handoff_views
+	mkdir -p $(1)/views
+	cp $(1)/gds/$(TOP).gds $(1)/views/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(1)/finish/final.odb FINISH_DIR=$(1)/finish STAGE_DIR=$(1)/views \
+	    $(ROUTER_RUN) flow/views.tcl > $(1)/views/views.$$corner.log 2>&1 || { tail -20 $(1)/views/views.$$corner.log; exit 1; }; \
+	  grep '^views:' $(1)/views/views.$$corner.log; \
 	done
+	for mode in $(MODES); do \
+	  $(LAYOUT_ENV) VIEW_MODE=$$mode FINAL_ODB=$(1)/finish/final.odb STAGE_DIR=$(1)/views \
+	    $(ROUTER_RUN) flow/view_sdc.tcl > $(1)/views/sdc.$$mode.log 2>&1 || { tail -20 $(1)/views/sdc.$$mode.log; exit 1; }; \
+	  grep '^views:' $(1)/views/sdc.$$mode.log; \
+	done
+endef
+
+views: $(BUILD)/gds/$(TOP).gds
+	$(call handoff_views,$(BUILD))
 
 # whole sign-off of the routed layout, then the scan shift and reset checks
 # on its netlist

@@ -12,7 +12,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 
 # the SRAM has a typical view only, which serves both corners under the SDC's derate
-set cell_libs [dict create $slow_corner $slow_lib $fast_corner $fast_lib]
+set cell_libs [dict create $slow_corner $slow_lib $fast_corner $fast_lib $typical_corner $typical_lib]
 foreach corner $corners {
     read_liberty -corner $corner [dict get $cell_libs $corner]
     read_liberty -corner $corner $sram_lib

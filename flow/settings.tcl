@@ -66,6 +66,8 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_corner tt_025C_1v80
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

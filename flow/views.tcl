@@ -3,6 +3,18 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source flow/corners.tcl
 read_db $::env(FINAL_ODB)
+set views $::env(STAGE_DIR)
+set finish $::env(FINISH_DIR)
+
+# the typical corner's parasitics are extracted here with the kit's nominal
+# rules; the finish stage wrote the slow and fast ones
+set spef $views/hpv_top.$corner.spef
+if {$corner eq $typical_corner} {
+    extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
+    write_spef $spef
+} else {
+    file copy -force $finish/hpv_top.$corner.spef $spef
+}
 
 # The model would count the ports' driving cells into every arc, so the
 # views are written without them.
@@ -13,14 +25,11 @@ read_sdc constraints/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_ports set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(FINISH_DIR)/hpv_top.$corner.spef
+read_spef -corner $corner $spef
 
-set views $::env(STAGE_DIR)
 write_timing_model -corner $corner -library_name hpv_top_$corner $views/hpv_top.$corner.lib
 if {$corner eq $slow_corner} {
     write_abstract_lef -bloat_occupied_layers $views/hpv_top.lef
-    file copy -force $::env(FINISH_DIR)/final.sdc $views/hpv_top.sdc
-    file copy -force $::env(FINISH_DIR)/final.v $views/hpv_top.v
+    file copy -force $finish/final.v $views/hpv_top.v
 }
-file copy -force $::env(FINISH_DIR)/hpv_top.$corner.spef $views/hpv_top.$corner.spef
 puts "views: $corner written to $views"
