@@ -1,9 +1,53 @@
 Biebrzan-HPV integration notes
 ==============================
 
-Biebrzan-HPV is delivered as one hard block (``hpv_top``) with its GDS, LEF,
-Liberty at the three corners, netlist, SPEF and SDC for each mode. This note
-lists what the chip level must provide and what it may rely on.
+Biebrzan-HPV is delivered as one hard block (``hpv_top``) in two revisions,
+each with its GDS, LEF, Liberty and SPEF at three corners, netlist and SDC
+for each mode. This note lists what the chip level must provide and what it
+may rely on.
+
+Revisions and views
+-------------------
+
+Two revisions share the outline, the pins, the SRAM placement and the clock
+tree. The base revision truncates every in-row error term. The ECO
+revision adds ``WEIGHT[3].RND``, which makes the K colorant's in-row term
+round to nearest once the host sets it; at its reset value the ECO
+revision behaves exactly as the base. The chip level chooses the revision
+by the views it instantiates; both carry the cell name ``hpv_top``, so only
+one can be used in a chip. Choose the ECO revision when the press's K
+screen is the rounding one, or when that choice should be left to software.
+
+``make views`` writes each revision's views under its layout folder
+(``build/hpv/views`` for the base, ``build/hpv_eco/views`` for the ECO
+revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``hpv_top.gds``
+   * - abstract
+     - ``hpv_top.lef``, with the rectilinear outline and met1 to met5
+       obstructions
+   * - timing
+     - ``hpv_top.ss_100C_1v60.lib``, ``hpv_top.tt_025C_1v80.lib``,
+       ``hpv_top.ff_n40C_1v95.lib``
+   * - netlist
+     - ``hpv_top.v``, with fill cells left out
+   * - parasitics
+     - ``hpv_top.CORNER.spef`` for the same three corners, maximum,
+       nominal and minimum RC
+   * - constraints
+     - ``hpv_top.func.sdc``, ``hpv_top.shift.sdc``
+
+Each Liberty view is written in a session with its corner alone and from
+constraints without the ports' driving cells, so that no arc carries a
+driver that the chip level supplies. The SRAMs have a typical view only,
+so every timing figure that runs through an SRAM, in the views and in the
+sign-off, is an estimate.
 
 Clocks and resets
 -----------------
