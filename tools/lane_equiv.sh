@@ -2,7 +2,8 @@
 # usage: tools/lane_equiv.sh equiv [NAME]    prove rtl/hpv_ed_lane.v against the golden lane
 #        tools/lane_equiv.sh timing [NAME]   synthesize the colorant at ss_100C_1v60 and time the loop
 # NAME names the run folder under build/ed/ (default: the mode); LANE_SOURCE replaces
-# rtl/hpv_ed_lane.v as the candidate; PERIOD (ns, default 12.2) sets the clock of a timing build.
+# rtl/hpv_ed_lane.v as the candidate; PERIOD (ns, default 12.2) sets the clock of a timing build;
+# LANE_PARAMS (NAME=VALUE words, e.g. IN_ROW_CARRY=1) sets parameters of the synthesized top.
 # The proof starts from the reset (EQUIV_MODE=replace starts from any power-up): the recoded
 # weight registers can power up in states that no golden table matches.
 set -euo pipefail
@@ -28,6 +29,10 @@ mkdir -p "$work/in"
 synthesize() {
     local top=$1
     shift
+    local params=""
+    for param in ${LANE_PARAMS:-}; do
+        params="$params -parameter $param"
+    done
     cat > "$work/synth.tcl" <<TCL
 set_thread_count $threads
 read_liberty $lib
@@ -39,9 +44,10 @@ set_dont_use {*__probe* *__lpflow_* *__sdf* *__sedf* *__edf* *__dfbbn* *__dfrtn*
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top $top $*
+read_rtl -top $top$params $*
 read_sdc $work/unit.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_1" *]
 synthesize -stages $work/in/stages
 report_results
 write_netlist $work/in/net.v
@@ -56,10 +62,11 @@ create_clock -name core_clk -period 12.2 [get_ports clk]
 set_clock_uncertainty 0.35 [get_clocks core_clk]
 set_input_delay 2.0 -clock core_clk [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
 set_output_delay 2.0 -clock core_clk [all_outputs]
+set_case_analysis rising [get_pins -hierarchical *u_spare_tie.u_cell/LO]
 SDC
     gatesyn ref --top hpv_ed_lane_golden --lib "$lib" --threads $threads \
         --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root/rtl/hpv_ed_lane_golden.v"
-    synthesize hpv_ed_lane "${LANE_SOURCE:-$root/rtl/hpv_ed_lane.v}"
+    synthesize hpv_ed_lane "$root/rtl/hpv_spare_tie.v" "${LANE_SOURCE:-$root/rtl/hpv_ed_lane.v}"
 
     cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -94,10 +101,11 @@ set_output_delay 2.0 -clock core_clk [all_outputs]
 set_load 0.01 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_case_analysis rising [get_pins -hierarchical *u_spare_tie.u_cell/LO]
 SDC
 synthesize hpv_ed_colorant \
     "$root/rtl/hpv_clock_gate.v" "$root/rtl/hpv_sram_512x32.v" "$root/rtl/hpv_err_store.v" \
-    "$root/rtl/hpv_ed_lane.v" "$root/rtl/hpv_ed_colorant.v"
+    "$root/rtl/hpv_spare_tie.v" "$root/rtl/hpv_ed_lane.v" "$root/rtl/hpv_ed_colorant.v"
 
 cat > "$work/sta.tcl" <<TCL
 read_liberty $lib

@@ -31,6 +31,9 @@ read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
 
+# the spare tie cells stay, with the logic they feed, for the late change
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_1" *]
+
 synthesize -stages $out_dir/stages
 report_results
 write_netlist $out_dir/$top.v
