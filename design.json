@@ -7,6 +7,7 @@
     "rtl/hpv_reset_sync.v",
     "rtl/hpv_ref_in.v",
     "rtl/hpv_row_skew.v",
+    "rtl/hpv_spare_tie.v",
     "rtl/hpv_ed_lane.v",
     "rtl/hpv_err_store.v",
     "rtl/hpv_ed_colorant.v",

@@ -1,4 +1,4 @@
-module hpv_ed_colorant #(parameter ROWS_IN_FLIGHT = 4) (
+module hpv_ed_colorant #(parameter ROWS_IN_FLIGHT = 4, parameter IN_ROW_CARRY = 0) (
   input clk,
   input rst_n,
   input advance,
@@ -63,7 +63,7 @@ module hpv_ed_colorant #(parameter ROWS_IN_FLIGHT = 4) (
         wire [3:0] lane_level;
         wire [9:0] lane_level_tag;
 
-        hpv_ed_lane #(.ROWS(2)) u_lane (
+        hpv_ed_lane #(.ROWS(2), .IN_ROW_CARRY(IN_ROW_CARRY)) u_lane (
           .clk(lane_clk),
           .rst_n(rst_n),
           .pixel({pixel[8*(r+2) +: 8], pixel[8*r +: 8]}),
@@ -86,7 +86,7 @@ module hpv_ed_colorant #(parameter ROWS_IN_FLIGHT = 4) (
       end
     end else begin : gen_four_rows
       for (r = 0; r < 4; r = r + 1) begin : gen_lane
-        hpv_ed_lane u_lane (
+        hpv_ed_lane #(.IN_ROW_CARRY(IN_ROW_CARRY)) u_lane (
           .clk(gated_clk),
           .rst_n(rst_n),
           .pixel(pixel[8*r +: 8]),

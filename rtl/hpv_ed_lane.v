@@ -1,4 +1,4 @@
-module hpv_ed_lane #(parameter ROWS = 1) (
+module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
   input clk,
   input rst_n,
   input [8*ROWS-1:0] pixel,
@@ -129,6 +129,26 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   wire signed [7:0] in_row_term = in_row_product[11:4];
   wire signed [7:0] up_right_term = up_right_product[11:4];
 
+  // the spare input holds the in-row sum's least significant column open at
+  // 0 for a later rounding carry
+  wire carry;
+
+  generate
+    if (IN_ROW_CARRY) begin : gen_carry
+      wire spare_low;
+
+      hpv_spare_tie u_spare_tie (
+        .low(spare_low)
+      );
+
+      assign carry = spare_low & in_row_product[3];
+    end else begin : gen_no_carry
+      assign carry = 1'b0;
+    end
+  endgenerate
+
+  wire signed [1:0] carry_term = {1'b0, carry};
+
   // thresholds and drops taken relative to the base before the products settle,
   // then each compare and residual is one three-input sum
   wire [2:0] reach;
@@ -138,14 +158,14 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   generate
     for (j = 0; j < 3; j = j + 1) begin : gen_reach
       wire signed [10:0] margin = base - $signed({3'b000, thresh_active[8*j +: 8]});
-      wire signed [11:0] reached = margin + in_row_term + up_right_term;
+      wire signed [11:0] reached = margin + in_row_term + up_right_term + carry_term;
       assign reach[j] = ~reached[11];
     end
 
     // the four possible errors are formed beside the compares
     for (j = 0; j < 4; j = j + 1) begin : gen_level
       wire signed [10:0] offset = base - $signed({3'b000, drop_active[8*j +: 8]});
-      wire signed [11:0] residual = offset + in_row_term + up_right_term;
+      wire signed [11:0] residual = offset + in_row_term + up_right_term + carry_term;
       assign error_choice[8*j +: 8] = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
     end
   endgenerate

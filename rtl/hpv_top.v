@@ -300,7 +300,8 @@ module hpv_top #(
   );
 
   hpv_ed_colorant #(
-    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT),
+    .IN_ROW_CARRY   (1)
   ) u_colorant_3 (
     .clk         (clk),
     .rst_n       (core_rst_n),

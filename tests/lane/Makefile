@@ -7,7 +7,8 @@ MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 LANE ?= hpv_ed_lane
-RTL := $(addprefix $(ROOT)/rtl/,hpv_clock_gate.v hpv_sram_512x32.v hpv_err_store.v $(LANE).v hpv_ed_colorant.v)
+IN_ROW_CARRY ?= 0
+RTL := $(addprefix $(ROOT)/rtl/,hpv_clock_gate.v hpv_sram_512x32.v hpv_spare_tie.v hpv_err_store.v $(LANE).v hpv_ed_colorant.v)
 BENCH := $(ROOT)/tests/lane/hpv_ed_colorant_tb.sv
 FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module hpv_ed_colorant_tb
@@ -16,7 +17,7 @@ all: run
 
 $(BUILD)/rows%/Vhpv_ed_colorant_tb: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)
-	verilator $(FLAGS) -GROWS_IN_FLIGHT=$* -Mdir $(BUILD)/rows$* $(MODELS) $(RTL) $(BENCH) > $(BUILD)/rows$*.log 2>&1
+	verilator $(FLAGS) -GROWS_IN_FLIGHT=$* -GIN_ROW_CARRY=$(IN_ROW_CARRY) -Mdir $(BUILD)/rows$* $(MODELS) $(RTL) $(BENCH) > $(BUILD)/rows$*.log 2>&1
 
 # the SRAM model reports every access; only the result lines are kept
 run: $(BUILD)/rows4/Vhpv_ed_colorant_tb $(BUILD)/rows2/Vhpv_ed_colorant_tb

@@ -3,6 +3,7 @@
 module hpv_ed_colorant_tb;
 
   parameter ROWS_IN_FLIGHT = 4;
+  parameter IN_ROW_CARRY = 0;
 
   localparam COLUMNS = 2048;
 
@@ -17,7 +18,7 @@ module hpv_ed_colorant_tb;
   wire [7:0] level;
   wire [19:0] level_tag;
 
-  hpv_ed_colorant #(.ROWS_IN_FLIGHT(ROWS_IN_FLIGHT)) dut (
+  hpv_ed_colorant #(.ROWS_IN_FLIGHT(ROWS_IN_FLIGHT), .IN_ROW_CARRY(IN_ROW_CARRY)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
