@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
 set_case_analysis 0 [get_ports dft_scan_en]
 set_case_analysis 0 [get_ports dft_test_mode]
 
+# The spare ties of the K lanes hold the in-row carry input at 0 until the
+# rounding change. They are timed as if switching, so that the carry paths are
+# built and placed inside the loop's budget for that change.
+set_case_analysis rising [get_pins -hierarchical *u_spare_tie.u_cell/LO]
+
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
