@@ -4,6 +4,7 @@
 # NAME names the run folder under build/ed/ (default: the mode); LANE_SOURCE replaces
 # rtl/hpv_ed_lane.v as the candidate; PERIOD (ns, default 12.2) sets the clock of a timing build;
 # LANE_PARAMS (NAME=VALUE words, e.g. IN_ROW_CARRY=1) sets parameters of the synthesized top.
+# GOLDEN_PARAMS does the same for the golden lane (e.g. ROUNDING=1).
 # The proof starts from the reset (EQUIV_MODE=replace starts from any power-up): the recoded
 # weight registers can power up in states that no golden table matches.
 set -euo pipefail
@@ -28,7 +29,8 @@ mkdir -p "$work/in"
 
 synthesize() {
     local top=$1
-    shift
+    local options=$2
+    shift 2
     local params=""
     for param in ${LANE_PARAMS:-}; do
         params="$params -parameter $param"
@@ -48,7 +50,7 @@ read_rtl -top $top$params $*
 read_sdc $work/unit.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_1" *]
-synthesize -stages $work/in/stages
+synthesize$options -stages $work/in/stages
 report_results
 write_netlist $work/in/net.v
 report_design_area > $work/area.txt
@@ -64,9 +66,14 @@ set_input_delay 2.0 -clock core_clk [delete_from_list [all_inputs] [get_ports {c
 set_output_delay 2.0 -clock core_clk [all_outputs]
 set_case_analysis rising [get_pins -hierarchical *u_spare_tie.u_cell/LO]
 SDC
-    gatesyn ref --top hpv_ed_lane_golden --lib "$lib" --threads $threads \
+    golden_params=()
+    for param in ${GOLDEN_PARAMS:-}; do
+        golden_params+=(-G "$param")
+    done
+    gatesyn ref --top hpv_ed_lane_golden "${golden_params[@]}" --lib "$lib" --threads $threads \
         --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root/rtl/hpv_ed_lane_golden.v"
-    synthesize hpv_ed_lane "$root/rtl/hpv_spare_tie.v" "${LANE_SOURCE:-$root/rtl/hpv_ed_lane.v}"
+    # the proof needs the build without the rewrites that are hardest to prove
+    synthesize hpv_ed_lane " -provable" "$root/rtl/hpv_spare_tie.v" "${LANE_SOURCE:-$root/rtl/hpv_ed_lane.v}"
 
     cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -103,7 +110,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_case_analysis rising [get_pins -hierarchical *u_spare_tie.u_cell/LO]
 SDC
-synthesize hpv_ed_colorant \
+synthesize hpv_ed_colorant "" \
     "$root/rtl/hpv_clock_gate.v" "$root/rtl/hpv_sram_512x32.v" "$root/rtl/hpv_err_store.v" \
     "$root/rtl/hpv_spare_tie.v" "$root/rtl/hpv_ed_lane.v" "$root/rtl/hpv_ed_colorant.v"
 
