@@ -104,11 +104,23 @@ module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
           stage_tag <= slot_tag;
       end
 
+      // in-row weight of the loop, cleared for column 0 ahead of its register
+      // A table load only comes with column 0, where the weight is cleared
+      // anyway, so the active weight from before the load serves.
+      reg [4:0] in_row_weight;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          in_row_weight <= 5'd7;
+        else if (advance_edge)
+          in_row_weight <= slot_tag[3] ? 5'd0 : weight_active[4:0];
+      end
+
       assign base_all[10*s +: 10] = base;
       assign stage_tag_all[5*s +: 5] = stage_tag;
       assign thresh_all[24*s +: 24] = thresh_active;
       assign drop_all[32*s +: 32] = drop_active;
-      assign weight_loop_all[10*s +: 10] = weight_active[9:0];
+      assign weight_loop_all[10*s +: 10] = {weight_active[9:5], in_row_weight};
     end
   endgenerate
 
@@ -121,8 +133,9 @@ module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
   wire [7:0] error_own = error[8*slot +: 8];
   wire [7:0] error_up_right = above[8*slot +: 8];
 
-  // band edges clear the weight, not the error, to keep the mux off the loop
-  wire [4:0] weight_right = stage_tag[3] ? 5'd0 : weight_loop[4:0];
+  // band edges clear the weight, not the error, to keep the mux off the loop;
+  // the in-row weight arrives cleared from its register
+  wire [4:0] weight_right = weight_loop[4:0];
   wire [4:0] weight_up_right = stage_tag[0] ? 5'd0 : weight_loop[9:5];
   wire signed [11:0] in_row_product = $signed({1'b0, weight_right}) * $signed(error_own);
   wire signed [11:0] up_right_product = $signed({1'b0, weight_up_right}) * $signed(error_up_right);
