@@ -23,7 +23,8 @@ proc lane_cells {colorant row pattern} {
 
 # the loop ends at each lane's error and level registers. In-row paths start
 # at the lane's own error, lane-to-lane paths at the error of the lane above,
-# and weight paths at the active in-row weight.
+# and weight paths at the registered in-row weight (the active table's in-row
+# weight in layouts from before that register).
 foreach colorant {0 1 2 3} {
     set totals {}
     for {set row 0} {$row < 4} {incr row} {
@@ -36,9 +37,11 @@ foreach colorant {0 1 2 3} {
         if {$row > 0} {
             set lane_to_lane [worst [lane_cells $colorant [expr {$row - 1}] error_q*] $ends]
         }
-        set weights {}
-        foreach bit {0 1 2 3 4} {
-            lappend weights {*}[lane_cells $colorant $row "gen_slot\\\[0\\\].weight_active\\\[$bit\\\]*"]
+        set weights [lane_cells $colorant $row "gen_slot\\\[0\\\].in_row_weight*"]
+        if {[llength $weights] == 0} {
+            foreach bit {0 1 2 3 4} {
+                lappend weights {*}[lane_cells $colorant $row "gen_slot\\\[0\\\].weight_active\\\[$bit\\\]*"]
+            }
         }
         set weight [worst $weights $ends]
         puts "loop: colorant $colorant lane $row in-row $in_row lane-to-lane $lane_to_lane in-row weight $weight"
