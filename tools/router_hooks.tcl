@@ -31,3 +31,19 @@ proc repair_routed {setup_margin hold_margin rules slew_margin cap_margin} {
         -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# estimates that foretell extraction by the given rules, and back to the
+# plain wire values of the platform
+proc estimate_as_extracted {rules} {
+    set_extraction_rules_file $rules
+    set_estimate_model forecast
+}
+
+proc estimate_plain {} {
+    set_estimate_model openroad
+}
+
+# the standing tree evened out by skew alone, the data paths left aside
+proc even_clock_tree {max_skew max_slew} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -judge_by skew
+}
