@@ -51,6 +51,15 @@ foreach port {clk ahb_hclk} {
 # port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1
 function_mode
+
+# The tree is evened out again on estimates that foretell extraction. On the
+# plain wire values the gated groups in the dense colorant clusters came out
+# 0.25 to 0.35 ns later once routed, while the ungated registers moved by
+# 0.05 ns at most, so the groups stood apart by over 0.5 ns.
+estimate_as_extracted $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+estimate_parasitics -placement
+even_clock_tree $clock_max_skew $clock_max_slew
+estimate_plain
 estimate_parasitics -placement
 
 # arrival at the registers and at each SRAM clock pin, per clock and corner
