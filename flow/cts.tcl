@@ -59,6 +59,27 @@ function_mode
 estimate_as_extracted $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 estimate_parasitics -placement
 even_clock_tree $clock_max_skew $clock_max_slew
+
+# That leaves some SRAM clock pins on long nets behind small cells, up to
+# 0.4 ns after the registers once routed. The cells of each SRAM's own branch
+# are sized up, nearest first, until the pin is within sram_clock_offset.
+set register_mean [mean_clock_arrival core_clk $slow_corner]
+foreach pin [get_pins *u_macro/clk0] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[llength [$net getITerms]] == 2 && [get_property $pin arrival_max_rise] - $register_mean > $sram_clock_offset} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
+        foreach size [lrange $clock_buffers [expr {[lsearch $clock_buffers [[$driver getMaster] getName]] + 1}] end] {
+            $driver swapMaster [[ord::get_db] findMaster $size]
+            if {[get_property $pin arrival_max_rise] - $register_mean <= $sram_clock_offset} break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    puts [format "cts: %s %+.3f ns from the register mean on extraction estimates" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $register_mean}]]
+}
 estimate_plain
 estimate_parasitics -placement
 
