@@ -54,7 +54,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS))
+	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(CONSTRAINTS))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }

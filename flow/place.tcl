@@ -26,6 +26,7 @@ set started [clock seconds]
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+source flow/reset_hold.tcl
 global_connect
 detailed_placement
 
