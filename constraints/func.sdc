@@ -57,6 +57,13 @@ set_input_delay {*}$core_outside -min 0.0 $other_in
 set_output_delay {*}$core_outside -max 6.1 $other_out
 set_output_delay {*}$core_outside -min 0.0 $other_out
 
+# reset synchronisers
+# Each synchroniser resolves the release of its own reset: a first stage that
+# goes metastable is given a cycle to settle by the second, whose D is still
+# the first stage's reset value as it is released. The removal check on these
+# four reset pins is therefore dropped. Their recovery is still timed.
+set_false_path -hold -from [get_ports {rst_n ahb_hresetn}] -to [get_pins {u_core_reset.stage*/RESET_B u_fabric_reset.stage*/RESET_B}]
+
 # fabric scan chain
 set_input_delay {*}$fabric_outside -max 6.1 [get_ports {dft_scan_in[8]}]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports {dft_scan_in[8]}]
