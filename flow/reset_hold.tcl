@@ -7,7 +7,7 @@ proc reset_tree {net level} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+        if {![regexp {__(buf|bufbuf|clkbuf)_} [[$inst getMaster] getName]]} continue
         lappend cells [list $inst $level]
         lappend cells {*}[reset_tree [[$inst findITerm X] getNet] [expr {$level + 1}]]
     }
@@ -31,6 +31,7 @@ proc size_for_slew {inst sizes aim} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
     }
+    if {[worst_load_slew $net] <= $aim} return
     set own [lsearch $sizes [[$inst getMaster] getName]]
     foreach master [lrange $sizes [expr {max($own, 0)}] end] {
         $inst swapMaster [$db findMaster $master]
