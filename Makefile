@@ -54,10 +54,10 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(CONSTRAINTS))
+	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(ROUTER_HOOKS) $(CONSTRAINTS))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	$(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	grep '^place:\|^scan:\|^worst slack\|^tns' $(@D)/place.log
 
 # global route overflow of the placed design
@@ -203,7 +203,7 @@ $(BUILD)/lib/$(SRAM).lef: $(SRAM_LEF)
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(call stamp,$(BUILD)/cts/cts.odb $(LAYOUT_COMMON) flow/route.tcl)
+	@$(call stamp,$(BUILD)/cts/cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reset_hold.tcl)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha $(BUILD)/lib/$(SRAM).lef
 	$(LAYOUT_ENV) CTS_ODB=$(BUILD)/cts/cts.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }

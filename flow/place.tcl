@@ -26,7 +26,16 @@ set started [clock seconds]
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+
+# reset trees sized on estimates that foretell extraction and held: on the
+# plain ones the core tree's worst slew read 0.39 ns at placement and 0.54 ns
+# once routed
+source $::env(ROUTER_HOOKS)
 source flow/reset_hold.tcl
+estimate_as_extracted $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+estimate_parasitics -placement
+hold_reset_trees place
+estimate_plain
 global_connect
 detailed_placement
 

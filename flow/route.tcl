@@ -122,6 +122,14 @@ global_route -start_incremental
 scan_enable_free
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 function_mode
+
+# the held reset trees, which the repairs leave alone, on the global routes
+source flow/reset_hold.tcl
+estimate_as_extracted $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+estimate_parasitics -global_routing
+resize_reset_trees route
+estimate_plain
+estimate_parasitics -global_routing
 repair_failing_setup
 scan_enable_free
 repair_timing -hold -hold_margin $hold_margin
