@@ -80,6 +80,51 @@ foreach pin [get_pins *u_macro/clk0] {
     }
     puts [format "cts: %s %+.3f ns from the register mean on extraction estimates" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $register_mean}]]
 }
+
+# The evened tree also drove long inner nets with small cells, up to 0.58 ns
+# of slew once routed, and no later repair sizes clock cells. Each is sized up,
+# leaves first, until its net meets the slew aim of the later repairs.
+proc clock_cells {net level} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+            lappend cells [list $inst $level]
+            lappend cells {*}[clock_cells [[$inst findITerm X] getNet] [expr {$level + 1}]]
+        } elseif {[string match *dlclkp* $master]} {
+            lappend cells {*}[clock_cells [[$inst findITerm GCLK] getNet] [expr {$level + 1}]]
+        }
+    }
+    return $cells
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set slew_aim [expr {0.5 * (100 - $slew_margin) / 100.0}]
+set resized 0
+foreach port {clk ahb_hclk} {
+    foreach item [lsort -integer -decreasing -index 1 [clock_cells [[$block findBTerm $port] getNet] 0]] {
+        set inst [lindex $item 0]
+        set net [[$inst findITerm X] getNet]
+        if {[worst_load_slew $net] <= $slew_aim} continue
+        foreach size [lrange $clock_buffers [expr {[lsearch $clock_buffers [[$inst getMaster] getName]] + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[worst_load_slew $net] <= $slew_aim} break
+        }
+        incr resized
+    }
+}
+puts "cts: $resized clock cells sized up for slew"
 estimate_plain
 estimate_parasitics -placement
 
