@@ -139,25 +139,12 @@ foreach colorant {0 1 2 3} {
     dict set clusters $colorant [list [expr {$right - $side}] [expr {$cluster_top - $side}] $right $cluster_top]
 }
 
-# each colorant's error store goes to the nearest free slot of the short arm
-set store_slots [list \
-    [list $store_x0 $store_y0 R0] [list $store_x1 $store_y0 MY] \
-    [list $store_x0 $store_y1 R0] [list $store_x1 $store_y1 MY]]
-set free_slots {0 1 2 3}
-foreach colorant {3 2 1 0} {
-    lassign [dict get $clusters $colorant] cx0 cy0 cx1 cy1
-    set best ""
-    foreach slot $free_slots {
-        lassign [lindex $store_slots $slot] sx sy
-        set distance [expr {abs($sx + $sram_w / 2 - ($cx0 + $cx1) / 2) + abs($sy - $cy1)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $slot
-            set best_distance $distance
-        }
-    }
-    dict set slots u_colorant_$colorant.u_err_store.u_sram [lindex $store_slots $best]
-    set free_slots [lsearch -all -inline -not -exact $free_slots $best]
-}
+# each colorant's error store in its slot of the short arm, K and colorant 2
+# in the column nearer the clusters; fixed with the outline
+dict set slots u_colorant_3.u_err_store.u_sram [list $store_x1 $store_y0 MY]
+dict set slots u_colorant_2.u_err_store.u_sram [list $store_x1 $store_y1 MY]
+dict set slots u_colorant_1.u_err_store.u_sram [list $store_x0 $store_y0 R0]
+dict set slots u_colorant_0.u_err_store.u_sram [list $store_x0 $store_y1 R0]
 
 foreach inst $macros {
     set name [$inst getName]

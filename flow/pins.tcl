@@ -27,9 +27,10 @@ set pitch [expr {min($pin_pitch_left, ($left_high - $left_low) / [llength $left_
 set start [expr {($left_low + $left_high - $pitch * [llength $left_ports]) / 2}]
 place_row $left_ports met3 left [expr {$start + $pitch / 2}] $pitch
 
-# camera stream on the notch's lower edge, between the clusters and the descreen SRAMs
+# camera stream on the notch's lower edge, from cam_pin_start right of its
+# lower-left vertex to the descreen SRAMs' channel
 set cam_ports [concat cam_tvalid cam_tready cam_tuser cam_tlast [bus cam_tdata 128]]
-set cam_low [expr {$mx + $short_w + $cluster_side}]
+set cam_low [expr {$mx + $short_w + $cam_pin_start}]
 set cam_high [expr {$mx + $descreen_x - $channel_edge}]
 set pitch [expr {min($pin_pitch_notch, ($cam_high - $cam_low) / [llength $cam_ports])}]
 set start [expr {($cam_low + $cam_high - $pitch * [llength $cam_ports]) / 2}]

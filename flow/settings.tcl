@@ -39,6 +39,7 @@ set pin_pitch_left 2.72
 set pin_pitch_bottom 2.76
 set pin_pitch_notch 2.76
 set pin_group_gap 20.0
+set cam_pin_start 250.0
 
 # power grid
 set rail_width 0.48
