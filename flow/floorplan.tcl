@@ -135,7 +135,6 @@ set clusters {}
 foreach colorant {0 1 2 3} {
     set side [expr {$colorant == 3 ? $cluster_side_k : $cluster_side}]
     set right [expr {$cluster_right - $colorant * ($cluster_side + $cluster_gap)}]
-    if {$colorant == 3} { set right [expr {$right}] }
     dict set clusters $colorant [list [expr {$right - $side}] [expr {$cluster_top - $side}] $right $cluster_top]
 }
 
@@ -246,18 +245,63 @@ foreach old [lsort -unique $old_ties] {
 
 source flow/scan_swap.tcl
 
-# colorant cluster regions, K with room for the late change
+# Gates in the fan-in of a colorant's registers, up to other registers,
+# ports and macros. Synthesis names registers after the RTL but not gates,
+# so a named cell ends the cone.
+proc fanin_gates {registers} {
+    set gates [dict create]
+    set front $registers
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    set gate [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $gates $gate]} continue
+                    if {[string match u_* [$gate getName]] || [[$gate getMaster] isBlock]} continue
+                    dict set gates $gate 1
+                    lappend next $gate
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $gates]
+}
+
+# colorant cluster regions, K with room for the late change. Each holds the
+# colorant's registers and the gates that feed no other colorant, so that
+# the lanes' paths stay inside it.
+set owners [dict create]
+dict for {colorant box} $clusters {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"} {
+            lappend registers $inst
+        }
+    }
+    dict set members $colorant $registers
+    foreach gate [fanin_gates $registers] { dict lappend owners $gate $colorant }
+}
+dict for {gate colorants} $owners {
+    if {[llength $colorants] == 1} { dict lappend members $colorants $gate }
+}
 dict for {colorant box} $clusters {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block cluster_$colorant]
     odb::dbBox_create $region [um [expr {$x0 + $mx}]] [um [expr {$y0 + $my}]] [um [expr {$x1 + $mx}]] [um [expr {$y1 + $my}]]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region cluster_$colorant]
-    foreach inst [$block getInsts] {
-        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"} {
-            $group addInst $inst
-        }
+    set area 0.0
+    foreach inst [dict get $members $colorant] {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
+    puts [format "floorplan: cluster %d holds %d cells of %.0f um2 in %.0f x %.0f um, %.1f%%" $colorant \
+        [llength [dict get $members $colorant]] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
 }
 
 source flow/pins.tcl

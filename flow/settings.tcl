@@ -29,8 +29,8 @@ set sram_top_offset 0.8
 set notch_share 0.20
 set corner_room 360.0
 set notch_met2_offset 0.28
-set cluster_side 250.0
-set cluster_side_k 280.0
+set cluster_side 360.0
+set cluster_side_k 400.0
 set cluster_gap 12.0
 set tap_distance 14.0
 
@@ -51,7 +51,7 @@ set feed_length 20.0
 # placement
 set signal_layers met1-met5
 set clock_layers met3-met5
-set place_density 0.50
+set place_density 0.45
 set core_chains 8
 set enable_fanout 20
 set enable_leaf_buffer sky130_fd_sc_hd__buf_4
