@@ -31,3 +31,18 @@ proc repair_routed {setup_margin hold_margin rules slew_margin cap_margin} {
         -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# global route that may end with overflow, as a dict of tracks over the
+# adjusted capacity per routing layer, read from the router's final table
+proc global_route_overflow {report_file} {
+    tee -variable text [list global_route -allow_congestion -verbose -congestion_report_file $report_file]
+    set overflow [dict create]
+    set final 0
+    foreach line [split $text \n] {
+        if {[string match *GRT-0096* $line]} { set final 1 }
+        if {$final && [regexp {^(\S+)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> layer tracks] && $layer ni {li1 Total}} {
+            dict set overflow $layer $tracks
+        }
+    }
+    return $overflow
+}
