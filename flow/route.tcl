@@ -27,17 +27,15 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# overflow in tracks, summed from the congestion report of the last global route
+# overflow in tracks on each layer, and their sum, of a global route from scratch
 set congestion_report $::env(STAGE_DIR)/congestion.rpt
 proc route_overflow {} {
-    global_route -allow_congestion -congestion_report_file $::congestion_report
-    set total 0
-    set report [open $::congestion_report]
-    foreach line [split [read $report] \n] {
-        if {[regexp {congestion:([0-9]+)} $line -> tracks]} { incr total $tracks }
-    }
-    close $report
-    return $total
+    set overflow [global_route_overflow $::congestion_report]
+    dict set overflow total [tcl::mathop::+ {*}[dict values $overflow]]
+    return $overflow
+}
+proc overflow_text {overflow} {
+    return [join [lmap {layer tracks} $overflow { expr {"$layer $tracks"} }] ", "]
 }
 
 proc net_length {net} {
@@ -53,7 +51,7 @@ proc unit_of {inst} {
 set started [clock seconds]
 estimate_parasitics -placement
 set baseline [route_overflow]
-puts "route: overflow $baseline tracks with every net on met1 to met5"
+puts "route: overflow [overflow_text $baseline] tracks with every net on met1 to met5"
 
 # transport nets: long nets that start or end in the reference or camera path
 set transport {}
@@ -65,7 +63,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[unit_of [$iterm getInst]] in $transport_units} { set inside 1; break }
     }
-    if {$inside} { lappend transport [list [$net getName] $length [llength [$net getITerms]]] }
+    if {$inside} { lappend transport [list [$net getName] $length [expr {[llength [$net getITerms]] - 1}]] }
 }
 
 # loop nets: data nets of the colorant clusters' paths that are within
@@ -84,34 +82,53 @@ foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         set length [net_length $net]
-        if {$length >= $loop_min_length} { lappend loop [list $name $length [llength [$net getITerms]]] }
+        if {$length >= $loop_min_length} { lappend loop [list $name $length [expr {[llength [$net getITerms]] - 1}]] }
     }
 }
 puts "route: [llength $transport] transport nets and [llength $loop] loop nets are candidates for $upper_layers"
 
-# Longest and widest nets first, a batch at a time. A batch stays on the
-# upper layers only while the overflow grows by less than overflow_growth,
-# so the router's own history cost settles each step before the next.
+# Nets go up in batches, in the order of the layer assignment's initial
+# priority: sinks first, length second. A batch stays up while the upper
+# layers take it without overflow. Every global route starts anew, with its
+# own rounds and history cost, and its total over the lower layers moves by a
+# few tracks between routes of nearly the same nets, so the total does not
+# judge a batch.
+lassign [split $upper_layers -] low high
+set tech [ord::get_db_tech]
+set upper {}
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= [[$tech findLayer $low] getRoutingLevel] && $level <= [[$tech findLayer $high] getRoutingLevel]} { lappend upper [$layer getName] }
+}
+proc upper_overflow {overflow} {
+    set tracks 0
+    foreach layer $::upper { incr tracks [dict get $overflow $layer] }
+    return $tracks
+}
 set kept 0
 set overflow $baseline
 foreach group [list $transport $loop] label {transport loop} {
-    set ordered [lsort -decreasing -real -index 1 [lsort -decreasing -integer -index 2 $group]]
+    set ranked [lmap item $group {
+        lassign $item name length sinks
+        list $name [expr {$priority_length_weight * $length + $priority_sink_weight * $sinks}]
+    }]
+    set ordered [lsort -decreasing -real -index 1 $ranked]
     for {set first 0} {$first < [llength $ordered]} {incr first $layer_batch} {
         set batch [lmap item [lrange $ordered $first [expr {$first + $layer_batch - 1}]] { lindex $item 0 }]
         keep_nets_on_layers $batch $upper_layers
         set trial [route_overflow]
-        if {$trial > $overflow + $overflow_growth * max($baseline, 100)} {
+        if {[upper_overflow $trial] > [upper_overflow $overflow]} {
             release_nets $batch
-            puts "route: $label batch from [lindex $ordered $first 0] back on met1 to met5, overflow would be $trial tracks"
+            puts "route: $label batch from [lindex $ordered $first 0] back on met1 to met5, overflow would be [overflow_text $trial] tracks"
             continue
         }
         set overflow $trial
         incr kept [llength $batch]
-        puts "route: $label batch of [llength $batch] nets on $upper_layers, overflow $overflow tracks"
+        puts "route: $label batch of [llength $batch] nets on $upper_layers, overflow [dict get $overflow total] tracks"
     }
 }
 set overflow [route_overflow]
-puts "route: $kept nets on $upper_layers, overflow $overflow tracks, global route and layers took [expr {[clock seconds] - $started}] s"
+puts "route: $kept nets on $upper_layers, overflow [overflow_text $overflow] tracks, global route and layers took [expr {[clock seconds] - $started}] s"
 
 # limits, setup and hold repaired on the global route
 set started [clock seconds]

@@ -82,11 +82,12 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set sram_antenna_gate_area 0.06
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set upper_layers met3-met5
+set upper_layers met4-met5
 set transport_units {u_ref_in u_row_skew u_cam_in u_cam_window}
 set transport_min_length 150.0
 set loop_slack 1.0
 set loop_min_length 20.0
 set layer_batch 150
-set overflow_growth 0.02
+set priority_length_weight 0.001
+set priority_sink_weight 1.0
 set routed_setup_margin 0.05
