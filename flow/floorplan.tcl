@@ -102,19 +102,11 @@ source $platform_dir/make_tracks.tcl
 # camera front end notch
 odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $die_w] [um $die_h]
 
-# The floorplan of a polygon die brings obstructions flush with the notch's
-# edges on every layer, and the camera pins, which end on its lower edge,
-# touch them. The flow's own replace them: on met2, the pins' layer, they
-# stand off by the wide-metal spacing, so that the pins keep clear of them
-# and no met2 wire can reach past the edge, and on the other layers they are
-# flush with it.
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
+# the obstructions stand one met2 pitch off the notch's edges, so that the
+# camera pins on its lower edge keep their track free of the blockage.
+set notch_box [list [um [expr {$notch_x + 0.46}]] [um [expr {$notch_y + 0.46}]] [um $die_w] [um $die_h]]
 foreach layer {met1 met2 met3 met4 met5} {
-    set offset [expr {$layer eq "met2" ? $notch_met2_offset : 0.0}]
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [um [expr {$notch_x + $offset}]] [um [expr {$notch_y + $offset}]] [um $die_w] [um $die_h]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
 }
 
 # macro slots in core coordinates: x, y, orientation

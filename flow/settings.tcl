@@ -28,7 +28,6 @@ set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set notch_share 0.20
 set corner_room 360.0
-set notch_met2_offset 0.28
 set cluster_side 360.0
 set cluster_side_k 400.0
 set cluster_gap 12.0
