@@ -30,7 +30,7 @@ set notch_share 0.20
 set corner_room 360.0
 set cluster_side 360.0
 set cluster_side_k 400.0
-set cluster_gap 12.0
+set cluster_gap 40.0
 set tap_distance 14.0
 
 # pins
