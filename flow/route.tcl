@@ -53,7 +53,9 @@ estimate_parasitics -placement
 set baseline [route_overflow]
 puts "route: overflow [overflow_text $baseline] tracks with every net on met1 to met5"
 
-# transport nets: long nets that start or end in the reference or camera path
+# transport nets: long data nets that start or end in the reference or
+# camera path. The scan enable and reset trees reach these units too, but
+# their many sinks would take met5's few tracks, so they stay down.
 set transport {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -61,7 +63,8 @@ foreach net [$block getNets] {
     if {$length < $transport_min_length} continue
     set inside 0
     foreach iterm [$net getITerms] {
-        if {[unit_of [$iterm getInst]] in $transport_units} { set inside 1; break }
+        if {[[$iterm getMTerm] getName] in {SCE RESET_B SET_B}} { set inside 0; break }
+        if {[unit_of [$iterm getInst]] in $transport_units} { set inside 1 }
     }
     if {$inside} { lappend transport [list [$net getName] $length [expr {[llength [$net getITerms]] - 1}]] }
 }
