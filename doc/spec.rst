@@ -483,13 +483,15 @@ that ``make floorplan`` prints.
 
 Every SRAM edge with pins has a channel of at least 60 um, with soft
 blockages over it, and each SRAM's top edge sits 0.8 um above a multiple of
-6.9 um. Each colorant cluster is a placement region about 250 um square
-(280 um for K, which keeps room for the late change). Pins on horizontal
-edges are on met2 and on vertical edges on met3. The grid is met1 rails,
-met4 vertical straps every 54.4 um and met5 horizontal straps every 27.2 um,
-crossing the SRAMs on met5. The leftmost met5 strap of each track runs to
-the die's left edge, where its end is a pin, and the lowest strap is a pin
-along the bottom edge.
+6.9 um. Each colorant cluster is a placement region 360 um square (400 um
+for K, which keeps room for the late change). It holds the colorant's
+registers and the gates that feed that colorant alone, about 51,000 um2 at
+the floorplan, which fills 40% of the region (32% for K), so that the lanes'
+paths stay inside it. Pins on horizontal edges are on met2 and on vertical
+edges on met3. The grid is met1 rails, met4 vertical straps every 54.4 um
+and met5 horizontal straps every 27.2 um, crossing the SRAMs on met5. The
+leftmost met5 strap of each track runs to the die's left edge, where its end
+is a pin, and the lowest strap is a pin along the bottom edge.
 
 Budgets
 -------
