@@ -120,9 +120,10 @@ set slots [dict create \
     u_compare.u_sram_0 [list $channel_edge [sram_bottom $channel_edge] MX] \
     u_compare.u_sram_1 [list [expr {$channel_edge + $sram_w + $channel_tie}] [sram_bottom $channel_edge] R180]]
 
-# colorant clusters side by side under the notch's lower-left vertex, K first
+# colorant clusters side by side under the notch's lower-left vertex, K first,
+# the row ending cluster_reach right of the vertex
 set cluster_top [expr {$long_h - $cluster_gap}]
-set cluster_right [expr {$short_w + $cluster_side}]
+set cluster_right [expr {$short_w + $cluster_reach}]
 set clusters {}
 foreach colorant {0 1 2 3} {
     set side [expr {$colorant == 3 ? $cluster_side_k : $cluster_side}]

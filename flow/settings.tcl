@@ -31,6 +31,7 @@ set corner_room 360.0
 set cluster_side 360.0
 set cluster_side_k 400.0
 set cluster_gap 40.0
+set cluster_reach 440.0
 set tap_distance 14.0
 
 # pins
