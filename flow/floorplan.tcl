@@ -120,36 +120,23 @@ set slots [dict create \
     u_compare.u_sram_0 [list $channel_edge [sram_bottom $channel_edge] MX] \
     u_compare.u_sram_1 [list [expr {$channel_edge + $sram_w + $channel_tie}] [sram_bottom $channel_edge] R180]]
 
-# colorant clusters side by side under the notch's lower-left vertex, K first
+# colorant clusters side by side under the notch's lower-left vertex, K first,
+# the row ending cluster_reach right of the vertex
 set cluster_top [expr {$long_h - $cluster_gap}]
-set cluster_right [expr {$short_w + $cluster_side}]
+set cluster_right [expr {$short_w + $cluster_reach}]
 set clusters {}
 foreach colorant {0 1 2 3} {
     set side [expr {$colorant == 3 ? $cluster_side_k : $cluster_side}]
     set right [expr {$cluster_right - $colorant * ($cluster_side + $cluster_gap)}]
-    if {$colorant == 3} { set right [expr {$right}] }
     dict set clusters $colorant [list [expr {$right - $side}] [expr {$cluster_top - $side}] $right $cluster_top]
 }
 
-# each colorant's error store goes to the nearest free slot of the short arm
-set store_slots [list \
-    [list $store_x0 $store_y0 R0] [list $store_x1 $store_y0 MY] \
-    [list $store_x0 $store_y1 R0] [list $store_x1 $store_y1 MY]]
-set free_slots {0 1 2 3}
-foreach colorant {3 2 1 0} {
-    lassign [dict get $clusters $colorant] cx0 cy0 cx1 cy1
-    set best ""
-    foreach slot $free_slots {
-        lassign [lindex $store_slots $slot] sx sy
-        set distance [expr {abs($sx + $sram_w / 2 - ($cx0 + $cx1) / 2) + abs($sy - $cy1)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $slot
-            set best_distance $distance
-        }
-    }
-    dict set slots u_colorant_$colorant.u_err_store.u_sram [lindex $store_slots $best]
-    set free_slots [lsearch -all -inline -not -exact $free_slots $best]
-}
+# each colorant's error store in its slot of the short arm, K and colorant 2
+# in the column nearer the clusters; fixed with the outline
+dict set slots u_colorant_3.u_err_store.u_sram [list $store_x1 $store_y0 MY]
+dict set slots u_colorant_2.u_err_store.u_sram [list $store_x1 $store_y1 MY]
+dict set slots u_colorant_1.u_err_store.u_sram [list $store_x0 $store_y0 R0]
+dict set slots u_colorant_0.u_err_store.u_sram [list $store_x0 $store_y1 R0]
 
 foreach inst $macros {
     set name [$inst getName]
@@ -251,18 +238,63 @@ foreach old [lsort -unique $old_ties] {
 
 source flow/scan_swap.tcl
 
-# colorant cluster regions, K with room for the late change
+# Gates in the fan-in of a colorant's registers, up to other registers,
+# ports and macros. Synthesis names registers after the RTL but not gates,
+# so a named cell ends the cone.
+proc fanin_gates {registers} {
+    set gates [dict create]
+    set front $registers
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    set gate [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $gates $gate]} continue
+                    if {[string match u_* [$gate getName]] || [[$gate getMaster] isBlock]} continue
+                    dict set gates $gate 1
+                    lappend next $gate
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $gates]
+}
+
+# colorant cluster regions, K with room for the late change. Each holds the
+# colorant's registers and the gates that feed no other colorant, so that
+# the lanes' paths stay inside it.
+set owners [dict create]
+dict for {colorant box} $clusters {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"} {
+            lappend registers $inst
+        }
+    }
+    dict set members $colorant $registers
+    foreach gate [fanin_gates $registers] { dict lappend owners $gate $colorant }
+}
+dict for {gate colorants} $owners {
+    if {[llength $colorants] == 1} { dict lappend members $colorants $gate }
+}
 dict for {colorant box} $clusters {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block cluster_$colorant]
     odb::dbBox_create $region [um [expr {$x0 + $mx}]] [um [expr {$y0 + $my}]] [um [expr {$x1 + $mx}]] [um [expr {$y1 + $my}]]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region cluster_$colorant]
-    foreach inst [$block getInsts] {
-        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"} {
-            $group addInst $inst
-        }
+    set area 0.0
+    foreach inst [dict get $members $colorant] {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
+    puts [format "floorplan: cluster %d holds %d cells of %.0f um2 in %.0f x %.0f um, %.1f%%" $colorant \
+        [llength [dict get $members $colorant]] $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
 }
 
 source flow/pins.tcl
