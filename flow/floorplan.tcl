@@ -128,7 +128,7 @@ set clusters {}
 foreach colorant {0 1 2 3} {
     set side [expr {$colorant == 3 ? $cluster_side_k : $cluster_side}]
     set right [expr {$cluster_right - $colorant * ($cluster_side + $cluster_gap)}]
-    dict set clusters $colorant [list [expr {$right - $side}] [expr {$cluster_top - $side}] $right $cluster_top]
+    dict set clusters $colorant [list [expr {$right - $side}] [expr {$cluster_top - $cluster_depth}] $right $cluster_top]
 }
 
 # each colorant's error store in its slot of the short arm, K and colorant 2

@@ -28,10 +28,11 @@ set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set notch_share 0.20
 set corner_room 360.0
-set cluster_side 360.0
-set cluster_side_k 400.0
+set cluster_side 250.0
+set cluster_side_k 280.0
+set cluster_depth 500.0
 set cluster_gap 40.0
-set cluster_reach 440.0
+set cluster_reach 334.0
 set tap_distance 14.0
 
 # pins
