@@ -483,15 +483,21 @@ that ``make floorplan`` prints.
 
 Every SRAM edge with pins has a channel of at least 60 um, with soft
 blockages over it, and each SRAM's top edge sits 0.8 um above a multiple of
-6.9 um. Each colorant cluster is a placement region 360 um square (400 um
-for K, which keeps room for the late change). It holds the colorant's
-registers and the gates that feed that colorant alone, about 51,000 um2 at
-the floorplan, which fills 40% of the region (32% for K), so that the lanes'
-paths stay inside it. Pins on horizontal edges are on met2 and on vertical
-edges on met3. The grid is met1 rails, met4 vertical straps every 54.4 um
-and met5 horizontal straps every 27.2 um, crossing the SRAMs on met5. The
-leftmost met5 strap of each track runs to the die's left edge, where its end
-is a pin, and the lowest strap is a pin along the bottom edge.
+6.9 um. Each colorant cluster is a placement region 250 um wide and 500 um
+deep (280 um wide for K, which keeps room for the late change). It holds the
+colorant's registers and the gates that feed that colorant alone, about
+51,000 um2 at the floorplan, which fills 41% of the region (36% for K), so
+that the lanes' paths stay inside it. The regions stand 40 um apart and 40
+um below the long arm's top edge, and the row ends 334 um right of the
+notch's lower-left vertex, so that K lies 913 to 1,193 um from the core's
+left edge, which keeps the shift-mode reset paths to its lanes within their
+12.2 ns bound. The gaps keep the row skew's registers, which serve every
+colorant, from lining up in single file between the regions. Pins on
+horizontal edges are on met2 and on vertical edges on met3. The grid is met1
+rails, met4 vertical straps every 54.4 um and met5 horizontal straps every
+27.2 um, crossing the SRAMs on met5. The leftmost met5 strap of each track
+runs to the die's left edge, where its end is a pin, and the lowest strap is
+a pin along the bottom edge.
 
 Budgets
 -------
