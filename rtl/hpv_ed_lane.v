@@ -116,11 +116,24 @@ module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
           in_row_weight <= slot_tag[3] ? 5'd0 : weight_active[4:0];
       end
 
+      // up-right weight of the loop, cleared for column 2047 ahead of its
+      // register; a load beat is never the last column, so it takes the
+      // staging bus
+      reg [4:0] up_right_weight;
+      wire [4:0] up_right_next = load_now ? weight[9:5] : weight_active[9:5];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          up_right_weight <= 5'd3;
+        else if (advance_edge)
+          up_right_weight <= slot_tag[0] ? 5'd0 : up_right_next;
+      end
+
       assign base_all[10*s +: 10] = base;
       assign stage_tag_all[5*s +: 5] = stage_tag;
       assign thresh_all[24*s +: 24] = thresh_active;
       assign drop_all[32*s +: 32] = drop_active;
-      assign weight_loop_all[10*s +: 10] = {weight_active[9:5], in_row_weight};
+      assign weight_loop_all[10*s +: 10] = {up_right_weight, in_row_weight};
     end
   endgenerate
 
@@ -133,10 +146,10 @@ module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
   wire [7:0] error_own = error[8*slot +: 8];
   wire [7:0] error_up_right = above[8*slot +: 8];
 
-  // band edges clear the weight, not the error, to keep the mux off the loop;
-  // the in-row weight arrives cleared from its register
+  // band edges clear the weights, not the errors, and both weights arrive
+  // cleared from their registers, to keep the masks off the loop
   wire [4:0] weight_right = weight_loop[4:0];
-  wire [4:0] weight_up_right = stage_tag[0] ? 5'd0 : weight_loop[9:5];
+  wire [4:0] weight_up_right = weight_loop[9:5];
   wire signed [11:0] in_row_product = $signed({1'b0, weight_right}) * $signed(error_own);
   wire signed [11:0] up_right_product = $signed({1'b0, weight_up_right}) * $signed(error_up_right);
   wire signed [7:0] in_row_term = in_row_product[11:4];
