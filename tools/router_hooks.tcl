@@ -43,11 +43,6 @@ proc estimate_plain {} {
     set_estimate_model openroad
 }
 
-# the standing tree evened out by skew alone, the data paths left aside
-proc even_clock_tree {max_skew max_slew} {
-    repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -judge_by skew
-}
-
 # global route that may end with overflow, as a dict of tracks over the
 # adjusted capacity per routing layer, read from the router's final table
 proc global_route_overflow {report_file} {
