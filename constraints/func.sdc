@@ -47,7 +47,7 @@ set_output_delay {*}$core_outside -max 5.5 $rec_out
 set_output_delay {*}$core_outside -min 0.0 $rec_out
 
 # AHB-Lite
-set ahb_in [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq}]
 set_input_delay {*}$fabric_outside -max 9.0 $ahb_in
 set_input_delay {*}$fabric_outside -min 0.0 $ahb_in
@@ -55,19 +55,24 @@ set_output_delay {*}$fabric_outside -max 9.0 $ahb_out
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_out
 
 # core reset and test ports
-set other_in [get_ports {rst_n dft_scan_en dft_test_mode dft_scan_in[0] dft_scan_in[1] dft_scan_in[2] dft_scan_in[3] dft_scan_in[4] dft_scan_in[5] dft_scan_in[6] dft_scan_in[7]}]
+set other_in [get_ports {dft_scan_en dft_test_mode dft_scan_in[0] dft_scan_in[1] dft_scan_in[2] dft_scan_in[3] dft_scan_in[4] dft_scan_in[5] dft_scan_in[6] dft_scan_in[7]}]
 set other_out [get_ports {dft_scan_out[0] dft_scan_out[1] dft_scan_out[2] dft_scan_out[3] dft_scan_out[4] dft_scan_out[5] dft_scan_out[6] dft_scan_out[7]}]
 set_input_delay {*}$core_outside -max 6.1 $other_in
 set_input_delay {*}$core_outside -min 0.0 $other_in
 set_output_delay {*}$core_outside -max 6.1 $other_out
 set_output_delay {*}$core_outside -min 0.0 $other_out
 
-# reset synchronisers
-# Each synchroniser resolves the release of its own reset: a first stage that
-# goes metastable is given a cycle to settle by the second, whose D is still
-# the first stage's reset value as it is released. The removal check on these
-# four reset pins is therefore dropped. Their recovery is still timed.
-set_false_path -hold -from [get_ports {rst_n ahb_hresetn}] -to [get_pins {u_core_reset.stage*/RESET_B u_fabric_reset.stage*/RESET_B}]
+# asynchronous resets into their synchronisers
+# Both reset pins are asynchronous to either clock, and in this mode they
+# reach only the two stages of their own synchroniser. Each synchroniser
+# resolves the release of its own reset: a first stage that goes metastable
+# is given a cycle to settle by the second, whose D is still the first
+# stage's reset value as it is released. Their delay to those four reset pins
+# is therefore bounded like a crossing, with no removal check.
+set reset_in [get_ports {rst_n ahb_hresetn}]
+set reset_sync [get_pins {u_core_reset.stage*/RESET_B u_fabric_reset.stage*/RESET_B}]
+set_max_delay 12.2 -ignore_clock_latency -from $reset_in -to $reset_sync
+set_false_path -hold -from $reset_in -to $reset_sync
 
 # fabric scan chain
 set_input_delay {*}$fabric_outside -max 6.1 [get_ports {dft_scan_in[8]}]

@@ -76,7 +76,6 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
 set clock_max_slew 0.15
-set sram_clock_offset 0.1
 set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set port_buffer sky130_fd_sc_hd__buf_4
 set hold_margin 0.12
