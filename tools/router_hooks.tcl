@@ -32,6 +32,15 @@ proc repair_routed {setup_margin hold_margin rules slew_margin cap_margin} {
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
+# the same for limits and hold alone: the setup aim lies a whole clock period
+# below zero, so that no setup repair runs under constraints that are not
+# the functional ones
+proc repair_routed_limits {period hold_margin rules slew_margin cap_margin} {
+    repair_routed_timing -setup_margin [expr {-$period}] -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
+
 # estimates that foretell extraction by the given rules, and back to the
 # plain wire values of the platform
 proc estimate_as_extracted {rules} {
