@@ -21,10 +21,13 @@ repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky1
 puts "eco: repair on extracted wires took [expr {[clock seconds] - $started}] s"
 
 # a second pass with the scan enable free, as in the earlier stages: held at 0,
-# its tree carries no transition, and the slew limits there go unseen
+# its tree carries no transition, and the slew limits there go unseen. Setup
+# is left alone here, since with the enable free the shift paths count at the
+# functional period; repaired, they took 1,592 resized cells and the
+# functional setup slack from +0.38 to -0.22 ns.
 set started [clock seconds]
 scan_enable_free
-repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
+repair_routed_limits [get_property [get_clocks core_clk] period] $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
 function_mode
 puts "eco: repair with the scan enable free took [expr {[clock seconds] - $started}] s"
 
