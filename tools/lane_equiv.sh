@@ -6,7 +6,8 @@
 # LANE_PARAMS (NAME=VALUE words, e.g. IN_ROW_CARRY=1) sets parameters of the synthesized top.
 # GOLDEN_PARAMS does the same for the golden lane (e.g. ROUNDING=1).
 # The proof starts from the reset (EQUIV_MODE=replace starts from any power-up): the recoded
-# weight registers can power up in states that no golden table matches.
+# weight registers can power up in states that no golden table matches. EQUIV_BUDGET (s, default
+# 1800) bounds the proof.
 set -euo pipefail
 
 mode=${1:-equiv}
@@ -90,7 +91,7 @@ coarse_cells: true
 clock: ['clk']
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET:-1800}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
