@@ -4,7 +4,8 @@
 # NAME names the run folder under build/ed/ (default: the mode); LANE_SOURCE replaces
 # rtl/hpv_ed_lane.v as the candidate; PERIOD (ns, default 12.2) sets the clock of a timing build;
 # LANE_PARAMS (NAME=VALUE words, e.g. IN_ROW_CARRY=1) sets parameters of the synthesized top.
-# GOLDEN_PARAMS does the same for the golden lane (e.g. ROUNDING=1).
+# GOLDEN_PARAMS does the same for the golden lane (e.g. ROUNDING=1); GOLDEN_SOURCE (files) and
+# GOLDEN_TOP replace the golden lane, for a proof in steps through another lane.
 # The proof starts from the reset (EQUIV_MODE=replace starts from any power-up): the recoded
 # weight registers can power up in states that no golden table matches. EQUIV_BUDGET (s, default
 # 1800) bounds the proof.
@@ -71,8 +72,8 @@ SDC
     for param in ${GOLDEN_PARAMS:-}; do
         golden_params+=(-G "$param")
     done
-    gatesyn ref --top hpv_ed_lane_golden "${golden_params[@]}" --lib "$lib" --threads $threads \
-        --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root/rtl/hpv_ed_lane_golden.v"
+    gatesyn ref --top ${GOLDEN_TOP:-hpv_ed_lane_golden} "${golden_params[@]}" --lib "$lib" --threads $threads \
+        --findings "$work/in/findings.txt" -o "$work/in/ref.v" ${GOLDEN_SOURCE:-$root/rtl/hpv_ed_lane_golden.v}
     # the proof needs the build without the rewrites that are hardest to prove
     synthesize hpv_ed_lane " -provable" "$root/rtl/hpv_spare_tie.v" "${LANE_SOURCE:-$root/rtl/hpv_ed_lane.v}"
 
@@ -80,7 +81,7 @@ SDC
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'hpv_ed_lane_golden'
+verilog_design1_top: '${GOLDEN_TOP:-hpv_ed_lane_golden}'
 verilog_design2_top: 'hpv_ed_lane'
 liberty_files: ['$lib']
 mode: ${EQUIV_MODE:-reset}
