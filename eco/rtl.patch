@@ -76,8 +76,8 @@
 +          in_row_weight <= slot_tag[3] ? 5'd0 : in_row_next;
        end
  
-       assign base_all[10*s +: 10] = base;
-@@ -142,19 +150,12 @@
+       // up-right weight of the loop, cleared for column 2047 ahead of its
+@@ -155,19 +163,12 @@
    wire signed [7:0] in_row_term = in_row_product[11:4];
    wire signed [7:0] up_right_term = up_right_product[11:4];
  
