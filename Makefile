@@ -310,3 +310,6 @@ path-groups: $(BUILD)/finish/final.odb
 	    $(ROUTER_RUN) scripts/path_groups.tcl > $(BUILD)/finish/path_groups.$$corner.log 2>&1 || { tail -20 $(BUILD)/finish/path_groups.$$corner.log; exit 1; }; \
 	  grep '^paths:' $(BUILD)/finish/path_groups.$$corner.log; \
 	done
+
+# late change
+include eco/eco.mk
