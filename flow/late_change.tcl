@@ -255,6 +255,7 @@ proc timing_lines {label} {
 }
 
 set late_colorant u_colorant_3
+set late_round_register u_regs.weight_round
 set late_lanes {0 1 2 3}
 set late_round_address 0x168
 set late_budget 250
@@ -275,11 +276,18 @@ global_route -start_incremental
 set round_name ""
 set netlist [open $::env(ECO_NETLIST)]
 while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\\?(u_regs\.weight_round\S*)\s} $line -> round_master round_name]} break
+    if {[regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s} $line -> master name]
+        && ($name eq $late_round_register || [string first "$late_round_register\$" $name] == 0)} {
+        set round_master $master
+        set round_name $name
+        break
+    }
 }
 close $netlist
-if {$round_name eq ""} { fail "the patched netlist has no register u_regs.weight_round" }
-set round_master [string map {__dfrtp __sdfrtp} $round_master]
+if {$round_name eq ""} { fail "the patched netlist has no register $late_round_register" }
+source flow/scan.tcl
+set round_master [scan_twin $round_master]
+if {$round_master eq ""} { fail "$round_name is no flop" }
 
 # register bank: K weight staging flops and their clock, reset and scan enable
 set weight_q {}
@@ -374,10 +382,10 @@ puts "late: [string map {\\ {}} [$round_flop getName]] ($round_master) on clock 
 # K wr field bit 4 as sent to the lanes: wr[4] | (round & |wr[3:0])
 set wr {}
 foreach bit {0 1 2 3 4} { lappend wr [pin_net [lindex $weight_q $bit] Q] }
-set wr_any [new_net late_wr_any]
+set wr_any [new_net late_wr_any_out]
 set wr_flop [lindex $weight_q 4]
 new_cell sky130_fd_sc_hd__or4_1 late_wr_or [list A [lindex $wr 0] B [lindex $wr 1] C [lindex $wr 2] D [lindex $wr 3] X $wr_any] "" [list $wr_flop]
-set wr_code [new_net late_wr_code4]
+set wr_code [new_net late_wr_code4_out]
 new_cell sky130_fd_sc_hd__a21o_2 late_wr_code [list A1 $round_net A2 $wr_any B1 [lindex $wr 4] X $wr_code] "" [list $wr_flop]
 
 proc to_lanes {iterm} {
@@ -409,7 +417,7 @@ foreach {kind nets} [list and $ones nor $zeros] {
         set nets [lrange $nets 4 end]
         set size [llength $part]
         set index [llength $terms]
-        set term [new_net late_read_term$index]
+        set term [new_net late_read_term${index}_out]
         if {$size == 1} {
             set pins [list A [lindex $part 0]]
             set master [expr {$kind eq "and" ? "sky130_fd_sc_hd__buf_1" : "sky130_fd_sc_hd__inv_1"}]
@@ -424,13 +432,13 @@ foreach {kind nets} [list and $ones nor $zeros] {
     }
 }
 if {[llength $terms] < 2 || [llength $terms] > 4} { fail "the address decode needs [llength $terms] terms" }
-set hit [new_net late_read_hit]
+set hit [new_net late_read_hit_out]
 set pins {}
 foreach pin [lrange {A B C D} 0 [expr {[llength $terms] - 1}]] net $terms { lappend pins $pin $net }
 new_cell sky130_fd_sc_hd__and[llength $terms]_4 late_read_hit [concat $pins [list X $hit]] "" $address_flops
 set read_flop [register "u_regs.ack_rdata\[7\]"]
 set read_old [pin_net $read_flop D]
-set read_new [new_net late_read_bit7]
+set read_new [new_net late_read_bit7_out]
 new_cell sky130_fd_sc_hd__a21o_2 late_read_bit7 [list A1 $round_net A2 $hit B1 $read_old X $read_new] "" [list $read_flop]
 move_pin [$read_flop findITerm D] $read_new
 
@@ -456,13 +464,13 @@ foreach lane $late_lanes {
 
     set code_flop [[driver_of [lindex $code 4]] getInst]
     # two-input stages only, since the weight bit is on the loop
-    set low_zero [new_net late_lane${lane}_zero01]
+    set low_zero [new_net late_lane${lane}_zero01_out]
     new_cell sky130_fd_sc_hd__nor2_2 late_lane${lane}_zero01 [list A [lindex $code 0] B [lindex $code 1] Y $low_zero] $k_group [list $code_flop]
-    set high_zero [new_net late_lane${lane}_zero23]
+    set high_zero [new_net late_lane${lane}_zero23_out]
     new_cell sky130_fd_sc_hd__nor2_2 late_lane${lane}_zero23 [list A [lindex $code 2] B [lindex $code 3] Y $high_zero] $k_group [list $code_flop]
-    set round [new_net late_lane${lane}_round]
+    set round [new_net late_lane${lane}_round_out]
     set round_gate [new_cell sky130_fd_sc_hd__a21boi_2 late_lane${lane}_round [list A1 $low_zero A2 $high_zero B1_N [lindex $code 4] Y $round] $k_group]
-    set weight4 [new_net late_lane${lane}_weight4]
+    set weight4 [new_net late_lane${lane}_weight4_out]
     new_cell sky130_fd_sc_hd__and3_2 late_lane${lane}_weight4 [list A $low_zero B $high_zero C [lindex $code 4] X $weight4] $k_group [list $code_flop]
 
     # the tie's low output feeds only the carry
@@ -622,12 +630,22 @@ for {set round 1} {$round <= $late_repair_rounds} {incr round} {
     if {$holds > 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves }
     foreach net $untouched { $net setDoNotTouch 0 }
     function_mode
+    # new cells on the K lanes' nets join the K cluster
     set changed_nets [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
         if {![dict exists $before $name]} { lappend new_insts $inst }
-        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+        set in_cluster 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            touch $net
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[[$other getInst] getGroup] eq $k_group} { set in_cluster 1 }
+            }
+        }
+        if {$in_cluster && [$inst getGroup] eq "NULL"} { $k_group addInst $inst }
     }
     set held {}
     foreach inst [$block getInsts] {
