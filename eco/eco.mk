@@ -12,7 +12,8 @@ ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl m
 # only in a normal call, and the checks there use what is built.
 ifneq ($(BUILD),$(ECO))
 
-# patched copy of the sources, with a design file that points into it
+# patched copy of the sources, with a design file and constraints that point
+# into it
 eco-source: $(ECO)/source/design.json
 
 $(ECO)/source/inputs.sha: FORCE
@@ -24,6 +25,7 @@ $(ECO)/source/design.json: $(ECO)/source/inputs.sha
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$patch"; patch -d $(ECO)/source -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
+	sed -i 's#^source constraints/#source $(ECO)/source/constraints/#' $(ECO)/source/constraints/*.sdc
 	python3 scripts/source_design.py $@ $(ECO)/source
 
 # synthesis of the patched RTL, with the base's script and options
@@ -51,11 +53,11 @@ eco-layout: $(ECO)/finish/final.odb
 
 $(ECO)/finish/inputs.sha: $(ECO_BASE)/finish/final.odb $(ECO)/synth/$(TOP).v FORCE
 	@$(call stamp,$(ECO_BASE)/finish/final.odb $(foreach corner,$(VIEW_CORNERS),$(ECO_BASE)/finish/$(TOP).$(corner).spef) \
-	  $(ECO)/synth/$(TOP).v $(LAYOUT_COMMON) flow/late_change.tcl)
+	  $(ECO)/source/inputs.sha $(ECO)/synth/$(TOP).v $(LAYOUT_COMMON) flow/late_change.tcl)
 
 $(ECO)/finish/final.odb: $(ECO)/finish/inputs.sha $(ECO)/lib/$(SRAM).lib $(ECO)/lib/$(SRAM).lef
 	HPV_BUILD=$(ECO) ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(ECO_BASE)/finish/final.odb BASE_SPEF_DIR=$(ECO_BASE)/finish \
-	  ECO_NETLIST=$(ECO)/synth/$(TOP).v STAGE_DIR=$(@D) $(ROUTER_RUN) flow/late_change.tcl > $(@D)/late_change.log 2>&1 || { tail -30 $(@D)/late_change.log; exit 1; }
+	  ECO_NETLIST=$(ECO)/synth/$(TOP).v ECO_CONSTRAINTS=$(ECO)/source/constraints STAGE_DIR=$(@D) $(ROUTER_RUN) flow/late_change.tcl > $(@D)/late_change.log 2>&1 || { tail -30 $(@D)/late_change.log; exit 1; }
 	grep '^late:' $(@D)/late_change.log
 
 # GDS of the changed layout, as for the base

@@ -506,6 +506,13 @@ foreach lane $late_lanes {
 }
 puts "late: repeaters left without loads removed $pruned"
 
+# the change's own constraints from here on: the base's may name the spare ties
+proc function_mode {} {
+    read_sdc $::env(ECO_CONSTRAINTS)/func.sdc
+    set_propagated_clock [all_clocks]
+}
+function_mode
+
 # new cells at the centre of what they connect to, the rest held
 foreach inst $new_insts {
     set sum_x 0

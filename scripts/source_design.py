@@ -18,6 +18,9 @@ def moved(path):
 for key in ("files", "inc"):
     design[key] = [moved(path) for path in design.get(key, [])]
 design["model"] = moved(design["model"])
+flow = design.get("flow", {})
+if "sdc" in flow:
+    flow["sdc"] = [moved(path) for path in flow["sdc"]]
 bench = design.get("bench", {})
 for key in ("files", "inc", "data"):
     if key in bench:

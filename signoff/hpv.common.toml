@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # scan ports are stitched in layout; the chains are flushed by an own simulation
 [[inserted]]
 hold = { dft_scan_en = 0, dft_test_mode = 0 }

@@ -10,3 +10,11 @@ layout = "build/hpv"
 synth = "build/hpv/synth/hpv_top.v"
 def = "$layout/finish/final.def"
 gds = "$layout/gds/hpv_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

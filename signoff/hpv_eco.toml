@@ -8,6 +8,14 @@ synth = "build/hpv_eco/synth/hpv_top.v"
 def = "build/hpv_eco/finish/final.def"
 gds = "build/hpv_eco/gds/hpv_top.gds"
 
+[[mode]]
+name = "func"
+sdc = ["build/hpv_eco/source/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/hpv_eco/source/constraints/shift.sdc"]
+
 [frozen]
 start = "build/hpv/finish/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
