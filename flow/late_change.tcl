@@ -266,6 +266,11 @@ foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $::env(BASE_SPEF_DIR)/hpv_top.$corner.spef
 }
 timing_lines before
+scan_enable_free
+set base_slews [sta::max_slew_violation_count]
+set base_caps [sta::max_capacitance_violation_count]
+function_mode
+puts "late: before $base_slews slew and $base_caps capacitance misses, the scan enable free"
 set base_cells [snapshot]
 set base_locked {}
 
@@ -602,8 +607,8 @@ set late_repair_rounds 2
 for {set round 1} {$round <= $late_repair_rounds} {incr round} {
     extract_both
     scan_enable_free
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
+    set slews [expr {max(0, [sta::max_slew_violation_count] - $base_slews)}]
+    set caps [expr {max(0, [sta::max_capacitance_violation_count] - $base_caps)}]
     set holds 0
     foreach corner [list $slow_corner $fast_corner] {
         foreach path_end [find_timing_paths -path_delay min -scenes $corner -through [new_pins] -group_path_count 100 -slack_max $hold_margin] {
@@ -611,7 +616,7 @@ for {set round 1} {$round <= $late_repair_rounds} {incr round} {
             puts "late: hold at $corner [get_full_name [$path_end pin]] [format %.3f [get_property $path_end slack]] ns"
         }
     }
-    puts "late: repair round $round, $slews slew and $caps capacitance misses, $holds hold ends through the new cells under $hold_margin ns"
+    puts "late: repair round $round, $slews slew and $caps capacitance misses over the base's, $holds hold ends through the new cells under $hold_margin ns"
     if {$slews + $caps + $holds == 0} {
         function_mode
         break
