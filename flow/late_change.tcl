@@ -272,6 +272,18 @@ set base_caps [sta::max_capacitance_violation_count]
 function_mode
 puts "late: before $base_slews slew and $base_caps capacitance misses, the scan enable free"
 set base_cells [snapshot]
+proc pin_shapes {} {
+    set shapes {}
+    foreach bterm [$::block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+set base_pins [pin_shapes]
 set base_locked {}
 
 remove_fillers
@@ -694,7 +706,7 @@ foreach {figure value} [list "cells added" $added "cells resized" $resized "cell
 set total [expr {$added + $resized + $moved}]
 puts "late: cells added, resized or moved $total of $late_budget"
 
-# macros and the clock tree keep their cells and places
+# pins, macros and the clock tree keep their cells and places
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} continue
@@ -707,6 +719,7 @@ foreach inst [$block getInsts] {
         fail "$name of the clock tree or an SRAM changed"
     }
 }
+if {[pin_shapes] ne $base_pins} { fail "the pins changed" }
 if {$total > $late_budget} { fail "$total cells added, resized or moved, over $late_budget" }
 
 # fill cells in every gap of the rows, then their supplies
@@ -727,6 +740,17 @@ foreach corner [list $slow_corner $fast_corner] rules {max min} {
     read_spef -corner $corner $::env(STAGE_DIR)/hpv_top.$corner.spef
 }
 timing_lines after
+proc worst_through {pins delay corner} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -through $pins -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return [format %.3f $worst]
+}
+foreach corner [list $slow_corner $fast_corner] {
+    puts "late: after $corner through the new cells setup [worst_through [new_pins] max $corner] ns, hold [worst_through [new_pins] min $corner] ns"
+}
 foreach corner [list $slow_corner $fast_corner] {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
