@@ -6,7 +6,7 @@ ECO_BASE := build/hpv
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
-.PHONY: eco-source eco-synth eco-equiv eco-layout eco-gds eco-checks check-macros check-macros-faults
+.PHONY: eco-source eco-synth eco-equiv eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
 
 # With BUILD=$(ECO) the base rules name the same files, so these rules stand
 # only in a normal call, and the checks there use what is built.
@@ -68,6 +68,10 @@ $(ECO)/gds/$(TOP).gds: $(ECO)/finish/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO)/finish/final.def -rd gds_file=$@ -rd lyt_file=$(PLATFORM)/sky130hd.lyt \
 		-rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	grep '^gds:' $(@D)/gds.log
+
+# hand-off views of the changed layout, as for the base
+eco-views: $(ECO)/gds/$(TOP).gds
+	$(call handoff_views,$(ECO))
 
 # the own checks on the changed layout; -o keeps make from rebuilding it by the base rules
 eco-checks: $(ECO)/finish/final.odb
