@@ -12,7 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc fail {message} {
     puts "late: FAIL $message"
@@ -182,8 +181,8 @@ proc prune {net} {
 set pruned 0
 
 # Move the loads of old_net but the new cells' to new_net, then give back
-# the leaves that keep the old signal (a polarity of -1 gets an inverter of its own). A leaf whose
-# cone mixes kept and moved ends fails the stage.
+# the leaves that keep the old signal, through an inverter of their own where
+# they took it inverted. A leaf whose cone mixes kept and moved ends fails.
 proc split_loads {old_net new_net keep_test name} {
     foreach iterm [loads_of $old_net] {
         if {[$iterm getInst] ni $::new_insts} { move_pin $iterm $new_net }
@@ -229,12 +228,13 @@ proc snapshot {} {
 }
 
 # worst slack of the K lanes' in-row paths, from the own error register or
-# the active weights to the own error and level registers
+# the in-row weight to the own error and level registers
 proc in_row_slack {corner start} {
     set worst ""
     foreach lane {0 1 2 3} {
         set prefix "$::late_colorant.gen_four_rows.gen_lane\\\[$lane\\\].u_lane"
-        set from [get_cells "$prefix.$start*"]
+        set from [get_cells -quiet "$prefix.$start*"]
+        if {[llength $from] == 0} { fail "no registers $prefix.$start" }
         set to [concat $from [get_cells "$prefix.level_q*"]]
         foreach path_end [find_timing_paths -path_delay max -scenes $corner -from $from -to $to -group_path_count 1] {
             set slack [get_property $path_end slack]
@@ -251,7 +251,7 @@ proc timing_lines {label} {
             [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
     }
     puts "late: $label K in-row loop slack at $::slow_corner [in_row_slack $::slow_corner error_q] ns"
-    puts "late: $label K active weight path slack at $::slow_corner [in_row_slack $::slow_corner gen_slot?0?.weight_active] ns"
+    puts "late: $label K in-row weight path slack at $::slow_corner [in_row_slack $::slow_corner $::late_weight_register] ns"
 }
 
 set late_colorant u_colorant_3
@@ -260,6 +260,13 @@ set late_lanes {0 1 2 3}
 set late_round_address 0x168
 set late_budget 250
 set late_antenna_rounds 3
+
+# the in-row weight has a register of its own behind the active table, where
+# the layout has it
+set late_weight_register gen_slot?0?.in_row_weight
+if {[llength [get_cells -quiet "$late_colorant.gen_four_rows.gen_lane?0?.u_lane.$late_weight_register*"]] == 0} {
+    set late_weight_register gen_slot?0?.weight_active
+}
 
 # base timing on the base's own parasitics
 foreach corner [list $slow_corner $fast_corner] {
@@ -284,7 +291,6 @@ proc pin_shapes {} {
     return [lsort $shapes]
 }
 set base_pins [pin_shapes]
-set base_locked {}
 
 remove_fillers
 global_route -start_incremental
