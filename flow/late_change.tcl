@@ -235,7 +235,7 @@ proc in_row_slack {corner start} {
         set prefix "$::late_colorant.gen_four_rows.gen_lane\\\[$lane\\\].u_lane"
         set from [get_cells -quiet "$prefix.$start*"]
         if {[llength $from] == 0} { fail "no registers $prefix.$start" }
-        set to [concat $from [get_cells "$prefix.level_q*"]]
+        set to [concat [get_cells "$prefix.error_q*"] [get_cells "$prefix.level_q*"]]
         foreach path_end [find_timing_paths -path_delay max -scenes $corner -from $from -to $to -group_path_count 1] {
             set slack [get_property $path_end slack]
             if {$worst eq "" || $slack < $worst} { set worst $slack }
