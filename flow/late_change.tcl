@@ -125,10 +125,24 @@ proc touch {net} {
     dict set ::late_nets [$net getName] 1
 }
 
+# The base holds some nets and cells under dont_touch (the reset trees), which
+# also refuses a new connection: the hold is lifted for the edit alone.
+proc edit_pin {iterm net} {
+    set held {}
+    foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+        if {$object ne "NULL" && $object ne "" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    $iterm disconnect
+    if {$net ne ""} { $iterm connect $net }
+    foreach object $held { $object setDoNotTouch 1 }
+}
+
 proc move_pin {iterm net} {
     touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
+    edit_pin $iterm $net
     touch $net
 }
 
@@ -151,7 +165,7 @@ proc new_cell {master name pins {group ""} {anchor ""}} {
     foreach {pin net} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { fail "$master has no pin $pin" }
-        $iterm connect $net
+        edit_pin $iterm $net
         touch $net
     }
     if {$group ne "" && $group ne "NULL"} { $group addInst $inst }
@@ -166,7 +180,7 @@ proc prune {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} return
     set inst [$driver getInst]
-    if {[repeater $inst] == 0} return
+    if {[repeater $inst] == 0 || [$inst isDoNotTouch] || [$net isDoNotTouch]} return
     set input ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
@@ -513,7 +527,7 @@ foreach lane $late_lanes {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             touch $net
-            $iterm disconnect
+            edit_pin $iterm ""
             if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
                 dict unset changed_nets [$net getName]
                 odb::dbNet_destroy $net
@@ -521,6 +535,7 @@ foreach lane $late_lanes {
         }
     }
     puts "late: lane $lane tie [string map {\\ {}} [$tie getName]] gives [llength $carry_loads] carry loads to round"
+    $tie setDoNotTouch 0
     odb::dbInst_destroy $tie
 
     # weight bit 4 in the loop; the scan output and the flop's own hold stay
