@@ -54,10 +54,10 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS))
+	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(ROUTER_HOOKS) $(CONSTRAINTS))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	$(STAGE_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	$(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	grep '^place:\|^scan:\|^worst slack\|^tns' $(@D)/place.log
 
 # global route overflow of the placed design
@@ -119,7 +119,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
-.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults
+.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
@@ -203,7 +203,7 @@ $(BUILD)/lib/$(SRAM).lef: $(SRAM_LEF)
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@$(call stamp,$(BUILD)/cts/cts.odb $(LAYOUT_COMMON) flow/route.tcl)
+	@$(call stamp,$(BUILD)/cts/cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reset_hold.tcl)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha $(BUILD)/lib/$(SRAM).lef
 	$(LAYOUT_ENV) CTS_ODB=$(BUILD)/cts/cts.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
@@ -242,16 +242,29 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/finish/final.odb flow/gds.py
 		-rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	grep '^gds:' $(@D)/gds.log
 
-# hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC
+# hand-off views of a layout folder: GDS, abstract LEF, Liberty and SPEF at
+# each corner, the netlist and the SDC of each mode
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES := func shift
 
-views: $(BUILD)/finish/final.odb
-	mkdir -p $(BUILD)/views
-	for corner in $(VIEW_CORNERS); do \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(BUILD)/finish/final.odb FINISH_DIR=$(BUILD)/finish STAGE_DIR=$(BUILD)/views \
-	    $(ROUTER_RUN) flow/views.tcl > $(BUILD)/views/views.$$corner.log 2>&1 || { tail -20 $(BUILD)/views/views.$$corner.log; exit 1; }; \
-	  grep '^views:' $(BUILD)/views/views.$$corner.log; \
+define handoff_views
+	mkdir -p $(1)/views
+	cp $(1)/gds/$(TOP).gds $(1)/views/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(1)/finish/final.odb FINISH_DIR=$(1)/finish STAGE_DIR=$(1)/views \
+	    $(ROUTER_RUN) flow/views.tcl > $(1)/views/views.$$corner.log 2>&1 || { tail -20 $(1)/views/views.$$corner.log; exit 1; }; \
+	  grep '^views:' $(1)/views/views.$$corner.log; \
 	done
+	for mode in $(MODES); do \
+	  $(LAYOUT_ENV) VIEW_MODE=$$mode FINAL_ODB=$(1)/finish/final.odb STAGE_DIR=$(1)/views \
+	    $(ROUTER_RUN) flow/view_sdc.tcl > $(1)/views/sdc.$$mode.log 2>&1 || { tail -20 $(1)/views/sdc.$$mode.log; exit 1; }; \
+	  grep '^views:' $(1)/views/sdc.$$mode.log; \
+	done
+endef
+
+views: $(BUILD)/gds/$(TOP).gds
+	$(call handoff_views,$(BUILD))
 
 # whole sign-off of the routed layout, then the scan shift and reset checks
 # on its netlist
@@ -282,3 +295,18 @@ check-routed-faults: $(BUILD)/finish/final.odb
 layout-picture: $(BUILD)/finish/final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
 		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+
+# routed loop slack at ss for every lane, and the free sites of the K region
+loop-slack: $(BUILD)/finish/final.odb
+	@$(STAGE_ENV) LOOP_ODB=$(BUILD)/finish/final.odb LOOP_SPEF=$(BUILD)/finish/$(TOP).ss_100C_1v60.spef \
+		$(ROUTER_RUN) scripts/loop_slack.tcl > $(BUILD)/finish/loop_slack.log 2>&1 || { tail -20 $(BUILD)/finish/loop_slack.log; exit 1; }
+	@grep '^loop:' $(BUILD)/finish/loop_slack.log
+
+# worst setup (ss) and hold (ff) path of each group: loop, streams, AHB,
+# outputs, SRAMs, crossings and resets
+path-groups: $(BUILD)/finish/final.odb
+	@for corner in $(VIEW_CORNERS); do \
+	  $(STAGE_ENV) PATH_CORNER=$$corner PATH_ODB=$(BUILD)/finish/final.odb PATH_SPEF=$(BUILD)/finish/$(TOP).$$corner.spef \
+	    $(ROUTER_RUN) scripts/path_groups.tcl > $(BUILD)/finish/path_groups.$$corner.log 2>&1 || { tail -20 $(BUILD)/finish/path_groups.$$corner.log; exit 1; }; \
+	  grep '^paths:' $(BUILD)/finish/path_groups.$$corner.log; \
+	done

@@ -51,6 +51,81 @@ foreach port {clk ahb_hclk} {
 # port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1
 function_mode
+
+# The tree is evened out again on estimates that foretell extraction. On the
+# plain wire values the gated groups in the dense colorant clusters came out
+# 0.25 to 0.35 ns later once routed, while the ungated registers moved by
+# 0.05 ns at most, so the groups stood apart by over 0.5 ns.
+estimate_as_extracted $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+estimate_parasitics -placement
+even_clock_tree $clock_max_skew $clock_max_slew
+
+# That leaves some SRAM clock pins on long nets behind small cells, up to
+# 0.4 ns after the registers once routed. The cells of each SRAM's own branch
+# are sized up, nearest first, until the pin is within sram_clock_offset.
+set register_mean [mean_clock_arrival core_clk $slow_corner]
+foreach pin [get_pins *u_macro/clk0] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[llength [$net getITerms]] == 2 && [get_property $pin arrival_max_rise] - $register_mean > $sram_clock_offset} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
+        foreach size [lrange $clock_buffers [expr {[lsearch $clock_buffers [[$driver getMaster] getName]] + 1}] end] {
+            $driver swapMaster [[ord::get_db] findMaster $size]
+            if {[get_property $pin arrival_max_rise] - $register_mean <= $sram_clock_offset} break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    puts [format "cts: %s %+.3f ns from the register mean on extraction estimates" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $register_mean}]]
+}
+
+# The evened tree also drove long inner nets with small cells, up to 0.58 ns
+# of slew once routed, and no later repair sizes clock cells. Each is sized up,
+# leaves first, until its net meets the slew aim of the later repairs.
+proc clock_cells {net level} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+            lappend cells [list $inst $level]
+            lappend cells {*}[clock_cells [[$inst findITerm X] getNet] [expr {$level + 1}]]
+        } elseif {[string match *dlclkp* $master]} {
+            lappend cells {*}[clock_cells [[$inst findITerm GCLK] getNet] [expr {$level + 1}]]
+        }
+    }
+    return $cells
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set slew_aim [expr {0.5 * (100 - $slew_margin) / 100.0}]
+set resized 0
+foreach port {clk ahb_hclk} {
+    foreach item [lsort -integer -decreasing -index 1 [clock_cells [[$block findBTerm $port] getNet] 0]] {
+        set inst [lindex $item 0]
+        set net [[$inst findITerm X] getNet]
+        if {[worst_load_slew $net] <= $slew_aim} continue
+        foreach size [lrange $clock_buffers [expr {[lsearch $clock_buffers [[$inst getMaster] getName]] + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[worst_load_slew $net] <= $slew_aim} break
+        }
+        incr resized
+    }
+}
+puts "cts: $resized clock cells sized up for slew"
+estimate_plain
 estimate_parasitics -placement
 
 # arrival at the registers and at each SRAM clock pin, per clock and corner

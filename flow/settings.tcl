@@ -28,9 +28,10 @@ set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set notch_share 0.20
 set corner_room 360.0
-set cluster_side 250.0
-set cluster_side_k 280.0
-set cluster_gap 12.0
+set cluster_side 360.0
+set cluster_side_k 400.0
+set cluster_gap 40.0
+set cluster_reach 440.0
 set tap_distance 14.0
 
 # pins
@@ -38,6 +39,7 @@ set pin_pitch_left 2.72
 set pin_pitch_bottom 2.76
 set pin_pitch_notch 2.76
 set pin_group_gap 20.0
+set cam_pin_start 250.0
 
 # power grid
 set rail_width 0.48
@@ -49,7 +51,7 @@ set feed_length 20.0
 # placement
 set signal_layers met1-met5
 set clock_layers met3-met5
-set place_density 0.50
+set place_density 0.45
 set core_chains 8
 set enable_fanout 20
 set enable_leaf_buffer sky130_fd_sc_hd__buf_4
@@ -66,11 +68,14 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_corner tt_025C_1v80
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
 set clock_max_slew 0.15
+set sram_clock_offset 0.1
 set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set port_buffer sky130_fd_sc_hd__buf_4
 set hold_margin 0.12
@@ -80,11 +85,12 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set sram_antenna_gate_area 0.06
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set upper_layers met3-met5
+set upper_layers met4-met5
 set transport_units {u_ref_in u_row_skew u_cam_in u_cam_window}
 set transport_min_length 150.0
 set loop_slack 1.0
 set loop_min_length 20.0
 set layer_batch 150
-set overflow_growth 0.02
+set priority_length_weight 0.001
+set priority_sink_weight 1.0
 set routed_setup_margin 0.05

@@ -1,4 +1,4 @@
-module hpv_ed_lane #(parameter ROWS = 1) (
+module hpv_ed_lane #(parameter ROWS = 1, parameter IN_ROW_CARRY = 0) (
   input clk,
   input rst_n,
   input [8*ROWS-1:0] pixel,
@@ -104,11 +104,23 @@ module hpv_ed_lane #(parameter ROWS = 1) (
           stage_tag <= slot_tag;
       end
 
+      // in-row weight of the loop, cleared for column 0 ahead of its register
+      // A table load only comes with column 0, where the weight is cleared
+      // anyway, so the active weight from before the load serves.
+      reg [4:0] in_row_weight;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          in_row_weight <= 5'd7;
+        else if (advance_edge)
+          in_row_weight <= slot_tag[3] ? 5'd0 : weight_active[4:0];
+      end
+
       assign base_all[10*s +: 10] = base;
       assign stage_tag_all[5*s +: 5] = stage_tag;
       assign thresh_all[24*s +: 24] = thresh_active;
       assign drop_all[32*s +: 32] = drop_active;
-      assign weight_loop_all[10*s +: 10] = weight_active[9:0];
+      assign weight_loop_all[10*s +: 10] = {weight_active[9:5], in_row_weight};
     end
   endgenerate
 
@@ -121,13 +133,34 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   wire [7:0] error_own = error[8*slot +: 8];
   wire [7:0] error_up_right = above[8*slot +: 8];
 
-  // band edges clear the weight, not the error, to keep the mux off the loop
-  wire [4:0] weight_right = stage_tag[3] ? 5'd0 : weight_loop[4:0];
+  // band edges clear the weight, not the error, to keep the mux off the loop;
+  // the in-row weight arrives cleared from its register
+  wire [4:0] weight_right = weight_loop[4:0];
   wire [4:0] weight_up_right = stage_tag[0] ? 5'd0 : weight_loop[9:5];
   wire signed [11:0] in_row_product = $signed({1'b0, weight_right}) * $signed(error_own);
   wire signed [11:0] up_right_product = $signed({1'b0, weight_up_right}) * $signed(error_up_right);
   wire signed [7:0] in_row_term = in_row_product[11:4];
   wire signed [7:0] up_right_term = up_right_product[11:4];
+
+  // the spare input holds the in-row sum's least significant column open at
+  // 0 for a later rounding carry
+  wire carry;
+
+  generate
+    if (IN_ROW_CARRY) begin : gen_carry
+      wire spare_low;
+
+      hpv_spare_tie u_spare_tie (
+        .low(spare_low)
+      );
+
+      assign carry = spare_low & in_row_product[3];
+    end else begin : gen_no_carry
+      assign carry = 1'b0;
+    end
+  endgenerate
+
+  wire signed [1:0] carry_term = {1'b0, carry};
 
   // thresholds and drops taken relative to the base before the products settle,
   // then each compare and residual is one three-input sum
@@ -138,14 +171,14 @@ module hpv_ed_lane #(parameter ROWS = 1) (
   generate
     for (j = 0; j < 3; j = j + 1) begin : gen_reach
       wire signed [10:0] margin = base - $signed({3'b000, thresh_active[8*j +: 8]});
-      wire signed [11:0] reached = margin + in_row_term + up_right_term;
+      wire signed [11:0] reached = margin + in_row_term + up_right_term + carry_term;
       assign reach[j] = ~reached[11];
     end
 
     // the four possible errors are formed beside the compares
     for (j = 0; j < 4; j = j + 1) begin : gen_level
       wire signed [10:0] offset = base - $signed({3'b000, drop_active[8*j +: 8]});
-      wire signed [11:0] residual = offset + in_row_term + up_right_term;
+      wire signed [11:0] residual = offset + in_row_term + up_right_term + carry_term;
       assign error_choice[8*j +: 8] = residual > 12'sd127 ? 8'h7f : residual < -12'sd128 ? 8'h80 : residual[7:0];
     end
   endgenerate
