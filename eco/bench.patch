@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -38,11 +38,11 @@
+@@ -39,11 +39,11 @@
        "+test=workload +seed=1",
        "+test=defects +seed=2",
        "+test=align +seed=3",
@@ -160,7 +160,7 @@
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -134,6 +143,58 @@
+@@ -134,6 +143,61 @@
         bands), and each write is issued from a fabric edge in another fifth
         of the core period
  
@@ -173,9 +173,10 @@
 +at most twelve runs, so the two rounding tests follow the ``steady`` and
 +``ahb_reset`` tests in their runs.
 +
-+In these tests the camera sees full ink in K over every band. Every K cell
-+below full tone then gives a defect record with its tone, so a K level
-+screened under the wrong rule shows in the records whatever the tolerances.
++In these tests the camera sees full ink in K over every band, and in the
++encoder's bands in every colorant. Every such cell below full tone then
++gives a defect record with its tone, so a level screened under the wrong
++rule or weight shows in the records whatever the tolerances.
 +Before a page is sent, the test checks with the model that the rule changes
 +at least one K level in each band that the check relies on.
 +
@@ -191,8 +192,10 @@
 +       threshold only through the rounded term (ties, half of them
 +       negative), and column 2047 likewise; two bands of no-ink and full-ink
 +       blocks with the weights 15, 9, 11 and 7, whose errors saturate at -128
-+       and 127; one band for each written ``wr`` of 0, 1, 8, 15, 16 and 31
-+       with ``RND`` at 0 and at 1, each read back (31 as 16) and screened
++       and 127; one band for each written ``wr`` of 0, 1, 2, 4, 8, 15, 16
++       and 31 with ``RND`` at 0 and at 1, each read back (31 as 16) and
++       screened, with C, M and Y's ``wr`` taken in turn from the same values
++       and every colorant seen at full ink
 +   * - ``round_commit``
 +     - ``RND`` written in band 1, which no band sees, and committed in band
 +       2, which band 3 takes; twelve commits issued 12 down to 1 cycles
@@ -219,7 +222,7 @@
  Readings of the specification
  -----------------------------
  
-@@ -150,6 +211,9 @@
+@@ -150,6 +214,9 @@
    those before an abandoned-band record included.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
@@ -428,7 +431,7 @@
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -576,9 +612,17 @@
+@@ -576,9 +612,18 @@
          band_defects = 0;
          band_streaks = 0;
        end
@@ -439,7 +442,8 @@
 +      else if (record_matches(word, last)) begin
 +        if (in_other)
 +          other_prefix.push_back(word);
-+        if (other_q.size() != 0 && (expect_q.size() == 0 || expect_q[0].band_id > other_q[other_q.size() - 1].band_id)) begin
++        if (other_q.size() != 0
++            && (expect_q.size() == 0 || expect_q[0].band_id > other_q[other_q.size() - 1].band_id)) begin
 +          other_q.delete();
 +          other_prefix.delete();
 +        end
@@ -449,7 +453,7 @@
                                  describe(expect_q[0].data), expect_q[0].mode != 0 ? " or a cell record" : ""));
 --- a/tb/hpv_tb_round.svh
 +++ b/tb/hpv_tb_round.svh
-@@ -0,0 +1,510 @@
+@@ -0,0 +1,517 @@
 +// K dithered over a ramp, kept below full ink so that a full-ink scan makes every K cell a defect
 +function automatic void fill_k(hpv_page page, int low, int high, int spread);
 +  for (int y = 0; y < page.rows; y++)
@@ -470,11 +474,12 @@
 +  end
 +endfunction
 +
-+// The camera sees full ink in K over every band, so every K cell gives a record with its tone and any level that
-+// the design screens differently shows.
-+function automatic void scan_k_full(hpv_plan plan);
++// The camera sees full ink over every band, in K or in all colorants, so every cell below full tone gives a record
++// with its tone and any level that the design screens differently shows.
++function automatic void scan_full(hpv_plan plan, bit every_colorant);
 +  for (int n = 0; n < plan.bands; n++)
-+    plan.defect(n, 0, 3, 0, WIDTH - 1, 3, 255);
++    for (int c = every_colorant ? 0 : 3; c < COLORANTS; c++)
++      plan.defect(n, 0, 3, 0, WIDTH - 1, c, 255);
 +endfunction
 +
 +function automatic int k_level(hpv_table table_in, int sum);
@@ -665,12 +670,12 @@
 +  return page;
 +endfunction
 +
-+// one page screened by the model with its tables, a full-ink K scan and some noise
-+task automatic send_page(hpv_page page, hpv_plan plan);
++// one page screened by the model with its tables, a full-ink scan and some noise
++task automatic send_page(hpv_page page, hpv_plan plan, bit every_colorant = 0);
 +  page.make_print(board.model, plan.print_table);
 +  plan.align_init = board.align_init_now;
 +  plan.noise = '{1, 1, 1, 0};
-+  scan_k_full(plan);
++  scan_full(plan, every_colorant);
 +  board.build_page(page, plan);
 +  send(plan);
 +endtask
@@ -693,7 +698,7 @@
 +  int low;
 +  int high;
 +  int ties;
-+  int written [6];
++  int written [8];
 +  bit [31:0] word;
 +
 +  defaults = new();
@@ -745,14 +750,20 @@
 +  send_page(page, plan);
 +  wait_drained();
 +
-+  // Each wr as written, with RND 0 and 1. A value above 16 is stored as 16, and wr of 0 or 16 rounds nothing.
-+  written = '{0, 1, 8, 15, 16, 31};
++  // Each wr as written, with RND 0 and 1, and C, M and Y's wr rotated through the same values, every colorant seen
++  // at full ink. A value above 16 is stored as 16, and wr of 0 or 16 rounds nothing.
++  written = '{0, 1, 2, 4, 8, 15, 16, 31};
 +  foreach (written[k])
 +    for (int rnd = 0; rnd < 2; rnd++) begin
 +      int stored;
 +      int changes;
 +      stored = (written[k] > 16) ? 16 : written[k];
 +      table_in = k_table(stored, 3, 5, 1, rnd);
++      for (int c = 0; c < 3; c++) begin
++        int other;
++        other = written[(k + 2 * c + rnd + 1) % 8];
++        table_in.weight[c][0] = (other > 16) ? 16 : other;
++      end
 +      ahb.write_table(table_in);
 +      word = table_in.weight_word(3);
 +      word[7:0] = {rnd[0], 2'd0, 5'(written[k])};
@@ -766,7 +777,7 @@
 +      if ((stored % 16 == 0) != (changes == 0))
 +        fail($sformatf("wr %0d: %0d K levels change with the rule", stored, changes));
 +      plan = new(1, table_in);
-+      send_page(page, plan);
++      send_page(page, plan, 1);
 +      wait_drained();
 +    end
 +endtask
@@ -785,7 +796,7 @@
 +    one = (k == 0) ? plan : other;
 +    one.align_init = board.align_init_now;
 +    one.noise = '{1, 1, 1, 0};
-+    scan_k_full(one);
++    scan_full(one, 0);
 +  end
 +  scratch = new(scratch_rng);
 +  scratch.build_page(page, other);

@@ -91,9 +91,14 @@ while read -r args; do
   fi
 done < "$out/runs.txt"
 
-echo "$pass passed, $fail failed"
 if [ "$mode" = faults ]; then
-  test "$fail" -eq 1
+  if [ "$fail" -eq 1 ]; then
+    echo "the different run was told apart"
+  else
+    echo "the different run was not told apart"
+    exit 1
+  fi
 else
+  echo "$pass passed, $fail failed"
   test "$fail" -eq 0
 fi
