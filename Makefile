@@ -248,30 +248,41 @@ VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES := func shift
 
+# $(2) names the constraints folder of the revision
 define handoff_views
 	mkdir -p $(1)/views
 	cp $(1)/gds/$(TOP).gds $(1)/views/$(TOP).gds
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner FINAL_ODB=$(1)/finish/final.odb FINISH_DIR=$(1)/finish STAGE_DIR=$(1)/views \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_CONSTRAINTS=$(2) FINAL_ODB=$(1)/finish/final.odb FINISH_DIR=$(1)/finish STAGE_DIR=$(1)/views \
 	    $(ROUTER_RUN) flow/views.tcl > $(1)/views/views.$$corner.log 2>&1 || { tail -20 $(1)/views/views.$$corner.log; exit 1; }; \
 	  grep '^views:' $(1)/views/views.$$corner.log; \
 	done
 	for mode in $(MODES); do \
-	  $(LAYOUT_ENV) VIEW_MODE=$$mode FINAL_ODB=$(1)/finish/final.odb STAGE_DIR=$(1)/views \
+	  $(LAYOUT_ENV) VIEW_MODE=$$mode VIEW_CONSTRAINTS=$(2) FINAL_ODB=$(1)/finish/final.odb STAGE_DIR=$(1)/views \
 	    $(ROUTER_RUN) flow/view_sdc.tcl > $(1)/views/sdc.$$mode.log 2>&1 || { tail -20 $(1)/views/sdc.$$mode.log; exit 1; }; \
 	  grep '^views:' $(1)/views/sdc.$$mode.log; \
 	done
 endef
 
-views: $(BUILD)/gds/$(TOP).gds
-	$(call handoff_views,$(BUILD))
+views: $(BUILD)/gds/$(TOP).gds eco-views
+	$(call handoff_views,$(BUILD),constraints)
 
 # whole sign-off of the routed layout, then the scan shift and reset checks
 # on its netlist
-signoff: $(BUILD)/gds/$(TOP).gds
-	@status=0; signoff run signoff/hpv.toml || status=1; \
+# Both revisions: the base layout, the late change made on a copy of its
+# database, the sign-off of each (side by side, each to its own log), then
+# the own checks and proofs of both.
+SIGNOFF_ARGS ?=
+
+signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
+	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 & late=$$!; \
+	wait $$base || status=1; wait $$late || status=1; \
+	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory eco-checks check-macros eco-equiv || status=1; \
 	exit $$status
 
 # clock arrivals, SRAM clocks among them, and utilization of the routed layout

@@ -71,7 +71,7 @@ $(ECO)/gds/$(TOP).gds: $(ECO)/finish/final.odb flow/gds.py
 
 # hand-off views of the changed layout, as for the base
 eco-views: $(ECO)/gds/$(TOP).gds
-	$(call handoff_views,$(ECO))
+	$(call handoff_views,$(ECO),$(ECO)/source/constraints)
 
 # the own checks on the changed layout; -o keeps make from rebuilding it by the base rules
 eco-checks: $(ECO)/finish/final.odb

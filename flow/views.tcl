@@ -21,7 +21,7 @@ if {$corner eq $typical_corner} {
 rename set_driving_cell set_driving_cell_of_ports
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_ports set_driving_cell
 set_propagated_clock [all_clocks]
