@@ -115,5 +115,55 @@ mismatches from the first band. A K lane with the spare inverted, and a lane
 whose in-row weight register skips the column-0 clear, are both not
 equivalent to the golden lane, and the unit bench fails on the second.
 
-The layout was not built with this step, so the placed and routed loop
-slack is not yet known.
+Registered up-right weight
+--------------------------
+
+The first layout with this step (regions of run record 05, held reset trees
+of run record 06) missed setup at 101 endpoints, worst -0.525 ns with the
+flow's extraction at ss. Half of them started at the up-right side, as the
+colorant builds foretold: 50 at ``stage_tag`` (the last-column clear) or at
+``weight_active[9:5]``. The up-right weight now has its own register with
+the clear ahead of it, ``up_right_weight``, loaded on every advance like
+``in_row_weight``. A table load comes with column 0, which is never the last
+column, so the register takes the staging bus on a load beat. After every
+advance it therefore equals ``stage_tag[0] ? 0 : weight_active[9:5]``, and
+its reset value is the reset table's 3 (commit 6b416a4, in every lane).
+
+Both lanes were proved again against the golden lane from the reset
+(``tools/lane_equiv.sh equiv``, runs ``uw-cmy`` and ``uw-k`` with
+``IN_ROW_CARRY=1``): equivalent. The unit bench passes 9 of 9, and the whole
+testbench 16 of 16 runs (``--only design,bench``, 2,049 cycles a band).
+
+Routed loop slack
+-----------------
+
+``make loop-slack`` on the layout of commit 5d359fe, with the flow's
+extraction at ss 1.60 V 100 C (worst of each lane's paths into its error
+and level registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - colorant
+     - in-row
+     - lane to lane
+     - from the in-row weight
+   * - C
+     - +0.801 ns
+     - +0.776 ns
+     - +0.779 ns
+   * - M
+     - +0.674 ns
+     - +0.712 ns
+     - +0.631 ns
+   * - Y
+     - +0.591 ns
+     - +0.556 ns
+     - +0.609 ns
+   * - K
+     - +0.689 ns
+     - +0.564 ns
+     - +0.755 ns
+
+The K region (``cluster_3``) has 111,264 placement sites, of which 61,652
+(55.4%) hold no cell other than fill.

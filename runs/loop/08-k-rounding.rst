@@ -109,18 +109,27 @@ specification's model.
 Routed slack
 ------------
 
-The placed and routed figures come from the layouts of the base and of the
-ECO.
+``make loop-slack`` on the base layout and on the ECO's layout built from it
+(commit 5d359fe), with the flow's extraction at ss 1.60 V 100 C, worst of
+the four K lanes:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - K paths into the error and level registers
      - base, step 07
      - after the ECO
-   * - worst K in-row setup slack at ss 1.60 V 100 C
-     - ROUTED_BEFORE
-     - ROUTED_AFTER
-   * - run and commit
-     - ROUTED_BEFORE_RUN
-     - ROUTED_AFTER_RUN
+   * - in-row
+     - +0.689 ns
+     - +0.688 ns
+   * - lane to lane
+     - +0.564 ns
+     - +0.564 ns
+   * - from the in-row weight register
+     - +0.755 ns
+     - +0.754 ns
+
+The ECO moves no loop cell, and its new gates sit ahead of the in-row
+weight register or on the carry gate's second input, so the loop loses
+1 ps. The base leaves the K lanes at least 0.56 ns, above the 0.3 ns that
+the plan keeps for the change.
