@@ -198,7 +198,8 @@ unsaid or unbudgeted.
      - medium
      - The specification states half up, ``floor((a + 8) / 16)``, as the
        plan gives it, for negative products too.
-     - ECO bench runs with ties at negative errors
+     - ECO revision bench, ``+test=steady,rounding``: ties (``wr = 8``)
+       in every row, half with negative errors
    * - E2
      - The weight decode sits on the path from the active weight register
        through the multiplier to the error register, a single-cycle path
@@ -208,7 +209,8 @@ unsaid or unbudgeted.
      - The routed K in-row slack of the base is measured at ss, and the
        slack the change needs is taken from a synthesis trial of the
        patched K colorant. No timing exception is added.
-     - loop records, steps 07 and 08; the ECO run record
+     - loop records, steps 07 and 08 (routed K slack +0.56 ns or more
+       before and after the ECO); run record 08
    * - E3
      - A combinational proof of the ECO netlist with ``RND`` at 0 against
        the base netlist fails: a K active weight code of 17, which the base
@@ -216,7 +218,8 @@ unsaid or unbudgeted.
      - low
      - That proof starts from the reset, and every base bench run is shown
        identical cycle for cycle on the patched RTL.
-     - the equivalence target for the base rule; the base-trace comparison
+     - ``make eco-base-rule``; ``tests/eco/compare_base.sh``: every base
+       bench run's trace identical on the base and the patched RTL
    * - E4
      - If ``COMMIT_PEND`` cleared as soon as lane 0 loaded, a staging write
        could reach lanes 2 and 3 before they load, and one band would be
@@ -224,18 +227,21 @@ unsaid or unbudgeted.
      - low
      - None needed: ``COMMIT_PEND`` clears only when the marker has passed
        the compare. The specification now says so next to ``RND``.
-     - ECO bench run with a staging write right after the commit
+     - ECO revision bench, ``+test=ahb_reset,round_commit``: staging
+       writes after the commit, commits swept across a band start
    * - E5
      - The plan did not say what a fabric reset alone does to ``RND``.
      - low
      - It keeps its value, like the whole register bank; an access in
        flight may or may not take effect, as for every register.
-     - ECO bench run with a fabric reset and a read of ``WEIGHT[3]``
+     - ECO revision bench, ``+test=ahb_reset,round_commit``: ``WEIGHT[3]``
+       read after a core reset and after a fabric reset; a write still in
+       the crossing at a fabric reset is not tested
    * - E6
      - The lane proof against the golden lane does not cover the encoder in
        the register bank: an encoder written as ``16 + wr`` for every
        ``wr`` would turn 16 into code 0, and the proof would still pass.
      - low
      - The encoder sends ``16 + wr`` only for ``wr`` of 1 to 15.
-     - ECO bench runs writing ``wr`` of 0, 1, 8, 15, 16 and 31 with
-       ``RND`` at 0 and 1
+     - ECO revision bench, ``+test=steady,rounding``: written ``wr`` of
+       0, 1, 2, 4, 8, 15, 16 and 31 with ``RND`` at 0 and 1
