@@ -93,3 +93,14 @@ check-macros-faults: $(ECO)/finish/final.odb
 	@echo "check-faults: PASS check-macros fails on a moved SRAM"
 
 endif
+
+# every base bench run, cycle for cycle, on the base RTL and on the patched
+# RTL with RND at its reset value; and a run that differs must be told apart
+.PHONY: eco-compare eco-compare-faults
+
+eco-compare:
+	tests/eco/compare_base.sh
+
+eco-compare-faults:
+	@if tests/eco/compare_base.sh faults; then echo "check-faults: PASS eco-compare tells a different run apart"; \
+	else echo "check-faults: FAIL eco-compare missed a different run"; exit 1; fi
