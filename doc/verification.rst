@@ -153,6 +153,34 @@ L with fill cells left out. ``make check-routed-faults`` connects the first
 SRAM's ``clk0`` to the clock port in the session and expects the SRAM
 failure.
 
+ECO revision
+------------
+
+The ECO revision's layout lies in ``build/hpv_eco``, with the base's folder
+layout, so the same checks run on it. A few more compare it with the base
+or prove the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``make eco-checks``
+     - scan shift and four-state reset on the ECO's routed netlist, with the
+       chain that gained the new flop, and the routed-layout check
+   * - ``make check-macros``
+     - the nine SRAMs keep their names, places and orientations
+       (``scripts/check_macros.py``, base DEF against the ECO's); its fault
+       target moves one SRAM by a site in a copy
+   * - ``make eco-equiv``
+     - the ECO's routed netlist equals the patched RTL
+   * - ``make eco-compare``
+     - every base bench run gives the same trace of records, row offsets
+       and register accesses, cycle for cycle, on the base RTL and on the
+       patched RTL with ``RND`` at its reset value
+       (``tests/eco/compare_base.sh``); its fault target runs one bench
+       0.1% slower, which must be told apart
+
 Continuous integration
 ----------------------
 
