@@ -11,10 +11,10 @@ differences, moves the scan window and requests a row offset from the host
 DMA.
 
 The block is one flat sky130hd design (top module ``hpv_top``) of about
-51,500 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
-The plan counted about 38,000 cells. Synthesis gives 51,548 with
-``ROWS_IN_FLIGHT`` at 4, the only value that meets the throughput (run 01 of
-the run records).
+52,300 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The plan counted about 38,000 cells. Synthesis gives 52,295 with
+``ROWS_IN_FLIGHT`` at 4, the only value that meets the throughput (run
+record 01).
 The core clock runs at 82 MHz (12.2 ns) and the AHB-Lite control port at
 50 MHz on its own clock. Ports, registers and records are defined in the
 interface specification (Biebrzan-HPV interface, all sections), which this
