@@ -279,9 +279,9 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 & late=$$!; \
-	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory eco-checks check-macros $(ECO_PROOFS) || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) || status=1; \
 	wait $$base || status=1; wait $$late || status=1; \
 	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
 	exit $$status
