@@ -7,7 +7,9 @@ set failures {}
 
 # endpoints, ports and clocks left without a constraint
 # the SRAMs' port 1 clock is tied low by design, so its pin is the one
-# unclocked register pin that is expected.
+# unclocked register pin that is expected. An input without an input delay
+# passes only if a bound such as set_max_delay times a path from it, as for
+# the asynchronous resets.
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $::env(STAGE_DIR)/check_setup.txt
 set report [open $::env(STAGE_DIR)/check_setup.txt]
 set heading ""
@@ -15,7 +17,10 @@ foreach line [split [read $report] \n] {
     if {[string match Warning* $line]} {
         set heading $line
     } elseif {[string trim $line] ne "" && $heading ne "" && ![string match */clk1 [string trim $line]]} {
-        lappend failures "timing: $heading [string trim $line]"
+        set name [string trim $line]
+        if {[string match "*missing set_input_delay*" $heading] && [llength [get_ports -quiet $name]] == 1
+            && [llength [find_timing_paths -from [get_ports $name] -path_delay max]] > 0} continue
+        lappend failures "timing: $heading $name"
     }
 }
 close $report
