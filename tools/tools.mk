@@ -4,3 +4,6 @@ ROUTER_RUN := laypnr -exit
 EQUIV_RUN := tools/equiv.sh
 EQUIV_FILES := tools/equiv.sh tools/drop_port.py
 ROUTER_HOOKS := tools/router_hooks.tcl
+NETLIST_EQUIV_RUN := tools/netlist_equiv.sh
+LANE_EQUIV_RUN := tools/lane_equiv.sh
+UNIT_EQUIV_RUN := tools/unit_equiv.sh
