@@ -6,7 +6,7 @@ ECO_BASE := build/hpv
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
-.PHONY: eco-source eco-synth eco-equiv eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
+.PHONY: eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
 
 # With BUILD=$(ECO) the base rules name the same files, so these rules stand
 # only in a normal call, and the checks there use what is built.
@@ -39,9 +39,86 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
 	$(SYNTH_RUN) $(ECO)/synth $(TOP) $(ECO)/synth/files.txt > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(ECO)/synth/cells.txt
 
+# a proof passes only when the checker says equivalent: a difference, no
+# answer within the budget and a refused input all fail
+# $(1) name, $(2) log, $(3) command
+proof = start=$$(date +%s); if $(3) > $(2) 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1): $$verdict in $$(( $$(date +%s) - start )) s, log $(2)"; [ $$verdict = PASS ]
+
+# the same, for a broken input that must not pass
+# $(1) name, $(2) log, $(3) command
+fault = start=$$(date +%s); if $(3) > $(2) 2>&1; then verdict=FAIL; else verdict=PASS; fi; \
+	echo "eco-proofs-faults: $$verdict $(1) in $$(( $$(date +%s) - start )) s, log $(2)"; [ $$verdict = PASS ]
+
 # equivalence of the changed layout's netlist with the patched RTL
 eco-equiv: $(ECO)/finish/final.odb $(ECO)/synth/$(TOP).v
-	$(EQUIV_RUN) $(ECO)/equiv/final $(ECO)/synth/files.txt $(ECO)/finish/final.v $(ECO)/synth/stages scan
+	@mkdir -p $(ECO)/proofs
+	@$(call proof,eco-equiv,$(ECO)/proofs/eco-equiv.log,$(EQUIV_RUN) $(ECO)/equiv/final $(ECO)/synth/files.txt $(ECO)/finish/final.v $(ECO)/synth/stages scan)
+
+# the base rule: with RND held at its reset value the changed netlist equals
+# the base's. Registers start free, so the proof runs from the reset, where
+# no K lane holds an in-row code of 17 to 31.
+eco-base-rule: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
+	@mkdir -p $(ECO)/proofs
+	python3 scripts/tie_register.py u_regs.weight_round $(ECO)/finish/final.v $(ECO)/proofs/rnd_tied.v
+	@$(call proof,eco-base-rule,$(ECO)/proofs/eco-base-rule.log,$(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule $(ECO_BASE)/finish/final.v $(ECO)/proofs/rnd_tied.v)
+
+# the base rule unit by unit, for the changed modules alone: the register
+# bank with RND tied to 0 against the base bank, register by register, and
+# the K and the C, M, Y lanes against the base lanes from the reset. The K
+# lanes are fed the in-row codes 0 to 16 alone, as the base bank's clamped
+# weights are, because with free inputs a code of 17 to 31 rounds.
+ECO_REGS := hpv_sync.v hpv_clock_gate.v hpv_regs.v
+ECO_LANE_BASE := rtl/hpv_spare_tie.v rtl/hpv_ed_lane.v eco/k_lane_base_codes.v
+ECO_LANE_PATCHED := rtl/hpv_spare_tie.v $(ECO)/source/rtl/hpv_ed_lane.v eco/k_lane_base_codes.v
+
+eco-base-rule-units: $(ECO)/source/design.json
+	@mkdir -p $(ECO)/proofs
+	@$(call proof,eco-base-rule-units register bank,$(ECO)/proofs/base-rule-regs.log,\
+	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs hpv_regs strict "$(addprefix rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round)
+	@$(call proof,eco-base-rule-units K lane,$(ECO)/proofs/base-rule-k-lane.log,\
+	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_k_lane hpv_ed_lane_base_codes reset "$(ECO_LANE_BASE)" "$(ECO_LANE_PATCHED)")
+	@$(call proof,eco-base-rule-units C M Y lane,$(ECO)/proofs/base-rule-cmy-lane.log,\
+	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_cmy_lane hpv_ed_lane reset "$(wordlist 1,2,$(ECO_LANE_BASE))" "$(wordlist 1,2,$(ECO_LANE_PATCHED))")
+
+# the patched K lane against the golden lane with rounding, in three steps
+# through an intermediate lane that reads its loop weights unregistered
+ECO_LANE := $(ECO)/source/rtl/hpv_ed_lane.v
+ECO_STEP := eco/k_lane_proof_step.v
+ECO_STEP_GOLDEN := GOLDEN_TOP=hpv_ed_lane GOLDEN_SOURCE="rtl/hpv_spare_tie.v $(ECO_STEP)" GOLDEN_PARAMS=IN_ROW_CARRY=1
+
+eco-lane-equiv: $(ECO)/source/design.json
+	@mkdir -p $(ECO)/proofs
+	@$(call proof,eco-lane-equiv golden to step netlist,$(ECO)/proofs/lane-golden.log,\
+	  GOLDEN_SOURCE=$(ECO)/source/rtl/hpv_ed_lane_golden.v GOLDEN_PARAMS=ROUNDING=1 LANE_SOURCE=$(ECO_STEP) LANE_PARAMS=IN_ROW_CARRY=1 \
+	  $(LANE_EQUIV_RUN) equiv eco-lane-golden)
+	@$(call proof,eco-lane-equiv step RTL to step netlist,$(ECO)/proofs/lane-step.log,\
+	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO_STEP) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv eco-lane-step)
+	@$(call proof,eco-lane-equiv step RTL to patched netlist,$(ECO)/proofs/lane-patched.log,\
+	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO_LANE) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv eco-lane-patched)
+
+# each proof must fail once on a broken input: the changed netlist with RND
+# tied to 0 against the patched RTL, a K lane whose rounding carry takes
+# product bit 2, the register bank with RND tied to 1, a K lane fed every
+# code, and the changed netlist with RND tied to 1 against the base
+eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/source/design.json
+	@mkdir -p $(ECO)/faults
+	python3 scripts/tie_register.py u_regs.weight_round $(ECO)/finish/final.v $(ECO)/faults/rnd_tied.v
+	python3 scripts/tie_register.py --value 1 u_regs.weight_round $(ECO)/finish/final.v $(ECO)/faults/rnd_set.v
+	sed 's/round_all\[slot\] & in_row_product\[3\]/round_all[slot] \& in_row_product[2]/' $(ECO_LANE) > $(ECO)/faults/hpv_ed_lane.v
+	@! cmp -s $(ECO_LANE) $(ECO)/faults/hpv_ed_lane.v
+	@status=0; \
+	$(call fault,eco-equiv fails with RND tied to 0,$(ECO)/faults/eco-equiv.log,\
+	  $(EQUIV_RUN) $(ECO)/equiv/fault $(ECO)/synth/files.txt $(ECO)/faults/rnd_tied.v $(ECO)/synth/stages scan) || status=1; \
+	$(call fault,eco-lane-equiv fails with the carry on product bit 2,$(ECO)/faults/eco-lane-equiv.log,\
+	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO)/faults/hpv_ed_lane.v LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv eco-lane-fault) || status=1; \
+	$(call fault,eco-base-rule-units fails on the register bank with RND tied to 1,$(ECO)/faults/base-rule-regs.log,\
+	  TIE_VALUE=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs_fault hpv_regs strict "$(addprefix rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round) || status=1; \
+	$(call fault,eco-base-rule-units fails on a K lane fed every code,$(ECO)/faults/base-rule-k-lane.log,\
+	  UNIT_PARAMS=IN_ROW_CARRY=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_k_lane_fault hpv_ed_lane reset "$(wordlist 1,2,$(ECO_LANE_BASE))" "$(wordlist 1,2,$(ECO_LANE_PATCHED))") || status=1; \
+	$(call fault,eco-base-rule fails with RND tied to 1,$(ECO)/faults/eco-base-rule.log,\
+	  $(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule_fault $(ECO_BASE)/finish/final.v $(ECO)/faults/rnd_set.v) || status=1; \
+	exit $$status
 
 # the SRAM views of the base, where the checks look for them
 $(ECO)/lib/%: $(ECO_BASE)/lib/%
