@@ -42,8 +42,8 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
-# the search for a register relation gets all but five minutes of the
-# budget: its default share ran out at 733 s of 2400 on the whole design
+# raise the relation search's share of the budget: on the whole design the
+# default share ran out at 733 s of 2400, and this one at 1643 s
 export EQCHECK_SEARCH_S=$(( ${EQUIV_BUDGET:-2400} - 300 ))
 cd "$work"
 eqcheck --config job.yaml
