@@ -273,7 +273,7 @@ views: $(BUILD)/gds/$(TOP).gds eco-views
 # database, the sign-off of each in the background (each to its own log),
 # and meanwhile the own checks and proofs of both.
 SIGNOFF_ARGS ?=
-ECO_PROOFS ?= eco-equiv eco-compare
+ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
