@@ -218,8 +218,11 @@ unsaid or unbudgeted.
      - low
      - That proof starts from the reset, and every base bench run is shown
        identical cycle for cycle on the patched RTL.
-     - ``make eco-base-rule``; ``tests/eco/compare_base.sh``: every base
-       bench run's trace identical on the base and the patched RTL
+     - ``make eco-base-rule-units`` (register bank; K lane fed the codes 0
+       to 16 that the base bank sends; C, M and Y lane). The whole-design
+       proof, ``make eco-base-rule``, is undecided and stands open in the
+       pending list. ``make eco-compare``: every base bench run's trace is
+       identical on the base and the patched RTL
    * - E4
      - If ``COMMIT_PEND`` cleared as soon as lane 0 loaded, a staging write
        could reach lanes 2 and 3 before they load, and one band would be
