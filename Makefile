@@ -270,19 +270,20 @@ views: $(BUILD)/gds/$(TOP).gds eco-views
 # whole sign-off of the routed layout, then the scan shift and reset checks
 # on its netlist
 # Both revisions: the base layout, the late change made on a copy of its
-# database, the sign-off of each in the background (each to its own log),
-# and meanwhile the own checks and proofs of both.
+# database, and the sign-off of each, one after the other since two side by
+# side need more memory than the machine has. The own checks and proofs of
+# both run while the base is signed off.
 SIGNOFF_ARGS ?=
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
-	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 & late=$$!; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) || status=1; \
-	wait $$base || status=1; wait $$late || status=1; \
+	wait $$base || status=1; \
+	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
 	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
 	exit $$status
 
