@@ -100,3 +100,50 @@ with a record of its own names it.
      - 4,986
      - 132 markers at the notch
      - 877,558
+   * - 10 regions with the lanes' gates, layer assignment to met4 and
+       met5 (``05-overflow-and-notch``)
+     - 1bca306
+     - GDS, ``--only slack,electrical,clocks,routing``
+     - +0.409
+     - 0.00
+     - +0.131
+     - 5
+     - 132 markers at the notch
+     - 821,943
+   * - 11 held reset trees, evened clock tree (``06-clock-and-reset``)
+     - 2dd7a7f
+     - GDS, ``--only slack,electrical,clocks,exceptions,crossings``
+     - +0.048
+     - 0.00
+     - +0.113
+     - 
+     - 132 markers at the notch
+     - 
+   * - 12 runs 10 and 11 joined with loop step 07 (``07-closed-base``)
+     - 5919dff
+     - GDS, flow extraction
+     - -0.525
+     - -23.70
+     - +0.13
+     - 3
+     - 132 markers at the notch
+     - 838,469
+   * - 13 registered up-right weight, eco stage's second pass without
+       setup repair, no evened tree (``07-closed-base``)
+     - 5d359fe
+     - GDS, whole sign-off (29 passed, record failed)
+     - +0.508
+     - 0.00
+     - +0.128
+     - 0
+     - 132 markers at the notch
+     - 832,018
+   * - 14 late change on run 13 (``08-late-change``)
+     - 5d359fe
+     - GDS, flow extraction; whole sign-off stopped out of memory
+     - +0.381
+     - 0.00
+     - +0.134
+     - 
+     - 
+     - 34 cells added
