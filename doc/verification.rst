@@ -189,7 +189,9 @@ need only the sources (lock, design, bench, coverage, mutants), the unit
 benches, synthesis through global placement with its own checks and the
 equivalence proof, the early sign-off on the placed DEF, and both netlist
 simulations with their broken copies. The aim is 20 minutes. The CI run
-on the landing of commit 5f2929f took 325 seconds.
+on the landing of commit 5f2929f took 325 seconds, and ``.ci/run`` on a
+clean clone of commit 0c03034 with an empty HOME took about 300 seconds
+while other runs shared the machine (5 of 5 steps passed).
 
 Results
 -------
