@@ -196,6 +196,18 @@ while other runs shared the machine (5 of 5 steps passed).
 Results
 -------
 
+In the release run (``make signoff`` on a clean clone of commit 3c842f9),
+the scan shift simulation passed on both routed netlists (13,011 flops on
+nine chains in the base, 13,012 in the ECO revision, whose chain 1 gained
+the new flop), and so did the four-state reset simulation (319 core cycles,
+no output unknown). ``check-macros``, ``eco-equiv``, ``eco-compare`` (12 of
+12 runs identical), ``eco-lane-equiv`` and ``eco-base-rule-units`` passed.
+The routed-layout check failed at ss on both revisions on the register
+clock spread (0.354 ns) and passed at ff, and ``eco-base-rule`` failed as
+undecided after 1,650 s; both stand in ``signoff/pending``. The results
+below are those of the earlier layout of commit 9e49a8b.
+
+
 On the placed netlist that CI builds (12,879 scan flops), both simulations
 pass and every broken copy fails. On the routed layout of commit 9e49a8b:
 

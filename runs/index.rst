@@ -147,3 +147,14 @@ with a record of its own names it.
      - 
      - 
      - 34 cells added
+   * - 15 release run, both revisions (``07-closed-base``,
+       ``08-late-change``)
+     - 3c842f9
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF PASS hpv
+       (28 passed) and hpv_eco (29 passed)
+     - +0.508
+     - 0.00
+     - +0.128
+     - 0
+     - 0 (sign-off); 132 router markers at the notch
+     - 832,018; ECO 832,289
