@@ -326,3 +326,25 @@ path-groups: $(BUILD)/finish/final.odb
 
 # late change
 include eco/eco.mk
+
+# power of a sign-off run by group: clock tree by cell and level, gated
+# groups with their enable duty, logic by unit, SRAMs by port activity
+POWER_RUN ?= build/signoff/hpv
+POWER_NETLIST ?= $(BUILD)/finish/final.v
+
+.PHONY: power-report power-report-faults
+
+power-report:
+	@mkdir -p build/power
+	python3 scripts/power_report.py $(POWER_RUN) $(POWER_NETLIST) > build/power/report.txt
+	@sed -n '2,10p' build/power/report.txt
+
+# it must stop on a power table with a line cut short
+power-report-faults:
+	@rm -rf build/power/fault && mkdir -p build/power/fault/power build/power/fault/activity
+	@cp $(POWER_RUN)/activity/activity.tcl build/power/fault/activity/
+	@sed '1000s/\t[^\t]*$$//' $(POWER_RUN)/power/instances.tsv > build/power/fault/power/instances.tsv
+	@if python3 scripts/power_report.py build/power/fault $(POWER_NETLIST) > build/power/fault/report.txt 2>&1; \
+	then echo "check-faults: FAIL power-report read a cut line"; exit 1; fi
+	@grep -q 'FAIL power table line 1000' build/power/fault/report.txt || { cat build/power/fault/report.txt; exit 1; }
+	@echo "check-faults: PASS power-report stops on a cut line"

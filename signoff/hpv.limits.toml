@@ -136,3 +136,9 @@ max = 2060
 figure = "die_area_um2"
 min = 9060000
 max = 9070000
+
+# power on the workload run at 82 MHz and the typical corner, each SRAM at
+# its view's power with 5 mW added: at most 150 mW
+[[goal]]
+figure = "power_mw"
+max = 150
