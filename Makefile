@@ -348,3 +348,14 @@ power-report-faults:
 	then echo "check-faults: FAIL power-report read a cut line"; exit 1; fi
 	@grep -q 'FAIL power table line 1000' build/power/fault/report.txt || { cat build/power/fault/report.txt; exit 1; }
 	@echo "check-faults: PASS power-report stops on a cut line"
+
+# every bench run on the RTL of release 1.0 and on this RTL: each output of
+# the design agrees cycle for cycle
+.PHONY: power-compare power-compare-faults
+
+power-compare:
+	tests/power/compare_release.sh
+
+power-compare-faults:
+	@if OUT=build/power/compare-faults tests/power/compare_release.sh faults; then echo "check-faults: PASS power-compare tells a different run apart"; \
+	else echo "check-faults: FAIL power-compare missed a different run"; exit 1; fi

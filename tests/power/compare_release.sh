@@ -1,0 +1,92 @@
+#!/bin/sh
+# Every bench run on the RTL of a release and on the RTL of this checkout, with this checkout's
+# bench: every output of the design must agree cycle for cycle (tests/power/port_trace.sv).
+#   tests/power/compare_release.sh          compare every run
+#   tests/power/compare_release.sh faults   the first run against a slightly different one, which must be told apart
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/power/compare}
+release=${RELEASE:-3c842f9}
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+mode=${1:-all}
+
+# the released tree
+rm -rf "$out"
+mkdir -p "$out/release-tree"
+git -C "$root" archive "$release" | tar -x -C "$out/release-tree"
+
+json() {
+  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); $2" "$1"
+}
+
+# the RTL of one tree with the bench of this checkout
+build() {
+  name=$1
+  tree=$2
+  rtl=$(json "$tree/design.json" "print(' '.join('$tree/' + f for f in d['files']))")
+  bench=$(json "$root/design.json" "print(' '.join('$root/' + f for f in d['bench']['files']))")
+  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module port_trace \
+    -Mdir "$out/$name" -I"$root/tb" -I"$root/model" -I"$tree/rtl" \
+    "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
+    "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" $rtl $bench "$root/tests/power/port_trace.sv" > "$out/$name.log" 2>&1 ||
+    { tail -30 "$out/$name.log"; exit 1; }
+}
+
+# one run: its trace, and its verdict in the log
+run() {
+  program=$1
+  log=$2
+  shift 2
+  "$program" "$@" +trace < /dev/null | grep -v " Reading \| Writing \|^- " > "$log" || true
+  grep "^TRACE " "$log" > "${log%.log}.trace" || true
+}
+
+build release "$out/release-tree" &
+build current "$root" &
+wait
+test -x "$out/release/Vport_trace" && test -x "$out/current/Vport_trace"
+
+period=$(json "$root/design.json" "print('%g' % d['clocks'][0]['period_ns'])")
+json "$root/design.json" "print('\n'.join(d['bench']['plusargs']))" > "$out/runs.txt"
+if [ "$mode" = faults ]; then
+  head -1 "$out/runs.txt" > "$out/runs.tmp" && mv "$out/runs.tmp" "$out/runs.txt"
+fi
+
+pass=0
+fail=0
+while read -r args; do
+  name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+  # shellcheck disable=SC2086
+  run "$out/release/Vport_trace" "$out/$name.release.log" $args +period_ns=$period
+  if [ "$mode" = faults ]; then
+    # a clock 0.1% slower moves the fabric edges against the core's
+    # shellcheck disable=SC2086
+    run "$out/current/Vport_trace" "$out/$name.current.log" +period_ns=$(echo "$period" | awk '{print $1 * 1.001}') $args
+  else
+    # shellcheck disable=SC2086
+    run "$out/current/Vport_trace" "$out/$name.current.log" $args +period_ns=$period
+  fi
+  lines=$(wc -l < "$out/$name.release.trace")
+  verdicts="$(tail -1 "$out/$name.release.log" | grep -c "^BENCH PASS" || true) $(tail -1 "$out/$name.current.log" | grep -c "^BENCH PASS" || true)"
+  if [ "$lines" -gt 0 ] && cmp -s "$out/$name.release.trace" "$out/$name.current.trace" && [ "$verdicts" = "1 1" ]; then
+    echo "$name: identical, $lines trace lines"
+    pass=$((pass + 1))
+  else
+    first=$(diff "$out/$name.release.trace" "$out/$name.current.trace" | grep -m1 "^[<>]" || true)
+    echo "$name: differs (BENCH PASS on release and current: $verdicts, $lines trace lines) ${first:+first: $first}"
+    fail=$((fail + 1))
+  fi
+done < "$out/runs.txt"
+
+if [ "$mode" = faults ]; then
+  if [ "$fail" -eq 1 ]; then
+    echo "the different run was told apart"
+  else
+    echo "the different run was not told apart"
+    exit 1
+  fi
+else
+  echo "$pass passed, $fail failed"
+  test "$fail" -eq 0
+fi
