@@ -4,7 +4,8 @@
 # MODE is strict (registers paired by name, from any state) or reset (registers
 # free, from 2 ticks of rst_n low). REGISTER is removed from the candidate's
 # netlist and its output tied to TIE_VALUE (default 0). UNIT_PARAMS (NAME=VALUE words) sets
-# parameters of both tops; EQUIV_BUDGET (s, default 1200) bounds the proof.
+# parameters of both tops; EQUIV_BUDGET (s, default 1200) bounds the proof. UNIT_CLOCK_GATES=as_enables
+# reads library clock gates as enables; UNIT_CONSTANTS ({name: 0}) holds inputs of both.
 set -euo pipefail
 work=$1
 top=$2
@@ -79,7 +80,9 @@ verilog_design2_top: '$top'
 liberty_files: ['$lib']
 $claim
 golden_x: free
-coarse_cells: true
+coarse_cells: true${UNIT_CLOCK_GATES:+
+clock_gates: $UNIT_CLOCK_GATES}${UNIT_CONSTANTS:+
+constants: $UNIT_CONSTANTS}
 clock: ['clk']
 hints: ['in/stages']
 threads: $threads
