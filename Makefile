@@ -356,6 +356,20 @@ power-report-faults:
 power-compare:
 	tests/power/compare_release.sh
 
+# it must tell a slower clock apart, and the release's SRAM clocks, which
+# run in cycles that select no SRAM, must fail the clock check
 power-compare-faults:
 	@if OUT=build/power/compare-faults tests/power/compare_release.sh faults; then echo "check-faults: PASS power-compare tells a different run apart"; \
 	else echo "check-faults: FAIL power-compare missed a different run"; exit 1; fi
+	@grep -q '^SRAMCLOCK FAIL' build/power/compare-faults/*.release.log && echo "check-faults: PASS the SRAM clock check fails on the release RTL" || \
+	{ echo "check-faults: FAIL the SRAM clock check passed the release RTL"; exit 1; }
+
+# the gated FIFOs against release 1.0's, clock gates read as enables
+.PHONY: power-equiv power-equiv-faults
+
+power-equiv:
+	tests/power/equiv_units.sh
+
+power-equiv-faults:
+	@if OUT=build/power/equiv-faults tests/power/equiv_units.sh faults; then echo "check-faults: FAIL power-equiv passed a FIFO writing the wrong entry"; exit 1; \
+	else echo "check-faults: PASS power-equiv fails on a FIFO writing the wrong entry"; fi

@@ -248,3 +248,107 @@ unsaid or unbudgeted.
      - The encoder sends ``16 + wr`` only for ``wr`` of 1 to 15.
      - ECO revision bench, ``+test=steady,rounding``: written ``wr`` of
        0, 1, 2, 4, 8, 15, 16 and 31 with ``RND`` at 0 and 1
+
+Finer clock gating
+------------------
+
+The plan of the finer clock gating (the specification's section on memories)
+was reviewed before its RTL was written. It put a clock gate in front of each
+SRAM's ``clk0``, in series behind the stage's gate and enabled by ``csb0``
+low, and one in front of every entry of ``u_cam_in``, ``u_ref_in`` and
+``u_rec_out``, enabled by the entry's write. Each mode was worked through
+with the change, cycle by cycle, and every reader of SRAM read data was
+traced back to its read. The power figures of the plan were recomputed from
+the views. The testbench was locked for this change, so no finding could be
+given a new bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate in series puts each macro's ``clk0`` one gate delay (0.25 to
+       0.4 ns at ss) behind its read register's clock, and one tree of the
+       release already left an SRAM clock pin 0.276 ns from the register
+       mean, over the 0.25 ns bound.
+     - medium
+     - Each SRAM's gate sits on the core clock, enabled by the stage's
+       advance with ``csb0`` low, so ``clk0`` is one gate deep like its read
+       register and still has an edge only on a stage edge. The
+       specification says so.
+     - ``make check-routed`` (nine ``clk0`` pins against the register mean);
+       sign-off timing at every corner
+   * - G2
+     - Clock-gate hold at an SRAM gate: the enable of
+       ``u_compare.u_sram_0``'s gate comes partly from ``col_3`` in the
+       descreen's gated group, while the gate's clock pin sits in the
+       compare's. An enable that changes before the latch closes drops a
+       read's edge, and ``read_z0`` then loads a stale word with no unknown
+       anywhere.
+     - medium
+     - None in the RTL. The clock-gating setup and hold of every gate are
+       timed at sign-off in ``func``.
+     - sign-off timing, ``func``, every corner; no simulation can see it,
+       since the gate models have no delay
+   * - G3
+     - Hold from ungated to gated registers: ``port_beat`` loads on every
+       edge and feeds 2,600 entry flops behind 20 new gates. An entry
+       clocked later than ``port_beat`` by more than its clock-to-output
+       less hold takes the next beat. Scan chains, stitched by location,
+       hop between such flops in shift.
+     - medium
+     - The tree balances the new groups against the port registers, and
+       hold repair covers these endpoints.
+     - sign-off hold at every corner in ``func`` and ``shift``;
+       ``make scan-sim`` cannot see it
+   * - G4
+     - The equivalence proof cannot show the SRAM gating: ``clk0`` differs
+       at the macro's pins, and an enable taken from another macro or of
+       the wrong polarity would pass a proof that leaves ``clk0`` out. With
+       ``dft_scan_en`` held at 0, no gate's test enable is proved either.
+       The argument rests on each SRAM's read data being read only in the
+       cycle after its read, which was checked by hand for all four readers
+       (``word_next``, ``read_z0``, ``read_z1``, ``kept_raw``), at band
+       edges and in drains too.
+     - medium
+     - A check in every bench run compares each macro's ``clk0``, one
+       nanosecond after each core edge, with its stage's gated clock and
+       its ``csb`` at the edge.
+     - ``make power-compare``: the SRAM clock check in all 12 runs (the
+       release RTL fails it, ``make power-compare-faults``). ``make
+       scan-sim`` covers the test enable of the 28 FIFO gates, whose flops
+       are on the chains. Nothing covers the test enable of the nine SRAM
+       gates
+   * - G5
+     - Registers are paired by name: entries rewritten as blocks of their
+       own would rename ``store[i]`` and leave them unpaired. The released
+       units also lack the new ``dft_scan_en`` ports.
+     - low
+     - ``store`` and ``flags`` stay arrays under their names, written from
+       per-entry clocks. The proof gives the released units the port as an
+       unused input and holds it at 0 on both sides.
+     - ``make power-equiv``: each FIFO equivalent to release 1.0's,
+       registers paired by name, clock gates read as enables
+   * - G6
+     - The saving follows from the figures, but about half of it is the
+       SRAM view's. The view charges 13.8 pJ on each edge of ``clk0``
+       whatever ``csb0`` is, so a gated SRAM saves in the figure what the
+       macro may only partly save in silicon. The three stores hold 3,120
+       flops, and the stores alone would reach about 153.7 mW.
+     - low
+     - The run record states the SRAM part as the sign-off figure's, with
+       this arithmetic and the store flop count.
+     - ``make power-report`` on the changed layout; the sign-off power goal
+
+No fault was found in scan shift (every new gate is open while
+``dft_scan_en`` is 1), in either reset, at band edges, in stalls on either
+input stream or on the record output, with both records pushed in one
+cycle, in a read followed by a write or a deselected cycle, in a table
+commit or in the enables, which are latched while the clock is low. Capture
+was not checked: the flow has no capture constraint or pattern run, before
+the change or after it.

@@ -463,9 +463,16 @@ Memories
 
 Only port 0 is used. Port 1 is tied off (``csb1`` high, ``clk1`` low). An
 SRAM's read data is registered at the next rising edge, whatever the advance
-enable does in that cycle: each SRAM's ``clk0`` and its read register share
-the clock gate of the stage that drives it. Timing figures that rest on the
-SRAM's typical-only Liberty are estimates.
+enable does in that cycle. Each SRAM has a clock gate of its own on the core
+clock, enabled by its stage's advance with ``csb0`` low, so ``clk0`` has an
+edge only in a stage cycle that reads or writes it. Its read data then holds
+through the cycles without an edge, and is never read later than the cycle
+after the read. Timing figures that rest on the SRAM's typical-only Liberty
+are estimates.
+
+The entries of the camera and reference FIFOs and of the record FIFO are
+clocked only when they are written: each entry has a clock gate enabled by
+its write. Pointers, fill counts and port registers run on the core clock.
 
 Floorplan
 ---------

@@ -441,23 +441,27 @@ module hpv_compare (
   wire [31:0] dout_1;
 
   hpv_sram_512x32 u_sram_0 (
-    .clk   (gclk),
-    .csb   (!(read_0 | write_0)),
-    .web   (!write_0),
-    .wmask (4'hf),
-    .addr  (read_0 ? next_index : write_index_0),
-    .din   ({z_new[1], z_new[0]}),
-    .dout  (dout_0)
+    .clk     (clk),
+    .advance (advance),
+    .test_en (dft_scan_en),
+    .csb     (!(read_0 | write_0)),
+    .web     (!write_0),
+    .wmask   (4'hf),
+    .addr    (read_0 ? next_index : write_index_0),
+    .din     ({z_new[1], z_new[0]}),
+    .dout    (dout_0)
   );
 
   hpv_sram_512x32 u_sram_1 (
-    .clk   (gclk),
-    .csb   (!(read_1 | write_1)),
-    .web   (!write_1),
-    .wmask (4'hf),
-    .addr  (read_1 ? cur_index : write_index_1),
-    .din   ({z_new[3], z_new[2]}),
-    .dout  (dout_1)
+    .clk     (clk),
+    .advance (advance),
+    .test_en (dft_scan_en),
+    .csb     (!(read_1 | write_1)),
+    .web     (!write_1),
+    .wmask   (4'hf),
+    .addr    (read_1 ? cur_index : write_index_1),
+    .din     ({z_new[3], z_new[2]}),
+    .dout    (dout_1)
   );
 
   always @(posedge gclk) begin

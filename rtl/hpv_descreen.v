@@ -361,33 +361,39 @@ module hpv_descreen (
   wire write_n  = !write_now;
 
   hpv_sram_512x32 u_sram_0 (
-    .clk   (gclk),
-    .csb   (select_n),
-    .web   (write_n),
-    .wmask (4'hf),
-    .addr  (address),
-    .din   (write_data[31:0]),
-    .dout  (read_data[31:0])
+    .clk     (clk),
+    .advance (advance),
+    .test_en (dft_scan_en),
+    .csb     (select_n),
+    .web     (write_n),
+    .wmask   (4'hf),
+    .addr    (address),
+    .din     (write_data[31:0]),
+    .dout    (read_data[31:0])
   );
 
   hpv_sram_512x32 u_sram_1 (
-    .clk   (gclk),
-    .csb   (select_n),
-    .web   (write_n),
-    .wmask (4'hf),
-    .addr  (address),
-    .din   (write_data[63:32]),
-    .dout  (read_data[63:32])
+    .clk     (clk),
+    .advance (advance),
+    .test_en (dft_scan_en),
+    .csb     (select_n),
+    .web     (write_n),
+    .wmask   (4'hf),
+    .addr    (address),
+    .din     (write_data[63:32]),
+    .dout    (read_data[63:32])
   );
 
   hpv_sram_512x32 u_sram_2 (
-    .clk   (gclk),
-    .csb   (select_n),
-    .web   (write_n),
-    .wmask (4'hf),
-    .addr  (address),
-    .din   (write_data[95:64]),
-    .dout  (read_data[95:64])
+    .clk     (clk),
+    .advance (advance),
+    .test_en (dft_scan_en),
+    .csb     (select_n),
+    .web     (write_n),
+    .wmask   (4'hf),
+    .addr    (address),
+    .din     (write_data[95:64]),
+    .dout    (read_data[95:64])
   );
 
   always @(posedge gclk)

@@ -27,6 +27,9 @@ module hpv_ed_colorant #(parameter ROWS_IN_FLIGHT = 4, parameter IN_ROW_CARRY = 
 
   hpv_err_store u_err_store (
     .clk(gated_clk),
+    .core_clk(clk),
+    .advance(advance),
+    .dft_scan_en(dft_scan_en),
     .rst_n(rst_n),
     .tag_in(tag[4:0]),
     .tag_out(level_tag[19:15]),

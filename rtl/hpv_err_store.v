@@ -1,5 +1,8 @@
 module hpv_err_store (
   input clk,
+  input core_clk,
+  input advance,
+  input dft_scan_en,
   input rst_n,
   input [4:0] tag_in,
   input [4:0] tag_out,
@@ -69,7 +72,9 @@ module hpv_err_store (
   wire [31:0] read_data;
 
   hpv_sram_512x32 u_sram (
-    .clk(clk),
+    .clk(core_clk),
+    .advance(advance),
+    .test_en(dft_scan_en),
     .csb(~(read_now | write_now)),
     .web(~write_now),
     .wmask(4'hf),

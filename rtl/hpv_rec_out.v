@@ -1,6 +1,7 @@
 module hpv_rec_out (
   input         clk,
   input         rst_n,
+  input         dft_scan_en,
   input         advance,
   input         rec_a_valid,
   input  [63:0] rec_a,
@@ -29,12 +30,25 @@ module hpv_rec_out (
   wire       take   = (fill != 4'd0) & !skid_valid;
   wire       xfer   = out_valid & rec_tready;
 
-  always @(posedge clk) begin
-    if (push_b)
-      store[wr_ptr] <= {1'b1, rec_b};
-    if (push_a)
-      store[wr_a] <= {1'b0, rec_a};
-  end
+  // record store, each entry clocked only when it is written
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+      wire entry_clk;
+      wire take_b = push_b & (wr_ptr == 3'(entry));
+      wire take_a = push_a & (wr_a == 3'(entry));
+
+      hpv_clock_gate u_clock_gate (
+        .clk     (clk),
+        .en      (take_b | take_a),
+        .test_en (dft_scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        store[entry] <= take_b ? {1'b1, rec_b} : {1'b0, rec_a};
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin

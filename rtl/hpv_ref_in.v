@@ -1,6 +1,7 @@
 module hpv_ref_in (
   input          clk,
   input          rst_n,
+  input          dft_scan_en,
   input          ref_tvalid,
   output         ref_tready,
   input  [127:0] ref_tdata,
@@ -44,12 +45,26 @@ module hpv_ref_in (
     else
       ready_q <= ({1'b0, fill_next} + {3'b000, ready_q}) <= 4'd3;
 
-  // beat store
-  always @(posedge clk)
-    if (port_valid) begin
-      store[wr_ptr] <= port_beat[127:0];
-      flags[wr_ptr] <= port_beat[129:128];
+  // beat store, each entry clocked only when it is written
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+      wire entry_clk;
+      wire write = port_valid & (wr_ptr == 2'(entry));
+
+      hpv_clock_gate u_clock_gate (
+        .clk     (clk),
+        .en      (write),
+        .test_en (dft_scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        store[entry] <= port_beat[127:0];
+        flags[entry] <= port_beat[129:128];
+      end
     end
+  endgenerate
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -168,37 +168,39 @@ module hpv_top #(
   wire         cam_pop;
 
   hpv_ref_in u_ref_in (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .ref_tvalid (ref_tvalid),
-    .ref_tready (ref_tready),
-    .ref_tdata  (ref_tdata),
-    .ref_tlast  (ref_tlast),
-    .ref_tuser  (ref_tuser),
-    .pop        (ref_pop),
-    .count      (ref_count),
-    .head_data  (ref_head_data),
-    .head_last  (ref_head_last),
-    .head_user  (ref_head_user),
-    .next_last  (ref_next_last),
-    .next_user  (ref_next_user)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .dft_scan_en (dft_scan_en),
+    .ref_tvalid  (ref_tvalid),
+    .ref_tready  (ref_tready),
+    .ref_tdata   (ref_tdata),
+    .ref_tlast   (ref_tlast),
+    .ref_tuser   (ref_tuser),
+    .pop         (ref_pop),
+    .count       (ref_count),
+    .head_data   (ref_head_data),
+    .head_last   (ref_head_last),
+    .head_user   (ref_head_user),
+    .next_last   (ref_next_last),
+    .next_user   (ref_next_user)
   );
 
   hpv_cam_in u_cam_in (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .cam_tvalid (cam_tvalid),
-    .cam_tready (cam_tready),
-    .cam_tdata  (cam_tdata),
-    .cam_tlast  (cam_tlast),
-    .cam_tuser  (cam_tuser),
-    .pop        (cam_pop),
-    .count      (cam_count),
-    .head_data  (cam_head_data),
-    .head_last  (cam_head_last),
-    .head_user  (cam_head_user),
-    .next_last  (cam_next_last),
-    .next_user  (cam_next_user)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .dft_scan_en (dft_scan_en),
+    .cam_tvalid  (cam_tvalid),
+    .cam_tready  (cam_tready),
+    .cam_tdata   (cam_tdata),
+    .cam_tlast   (cam_tlast),
+    .cam_tuser   (cam_tuser),
+    .pop         (cam_pop),
+    .count       (cam_count),
+    .head_data   (cam_head_data),
+    .head_last   (cam_head_last),
+    .head_user   (cam_head_user),
+    .next_last   (cam_next_last),
+    .next_user   (cam_next_user)
   );
 
   // band control and advance copies
@@ -504,6 +506,7 @@ module hpv_top #(
   hpv_rec_out u_rec_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .dft_scan_en (dft_scan_en),
     .advance     (advance[9]),
     .rec_a_valid (rec_a_valid),
     .rec_a       (rec_a),

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Every bench run on the RTL of a release and on the RTL of this checkout, with this checkout's
-# bench: every output of the design must agree cycle for cycle (tests/power/port_trace.sv).
+# bench: every output of the design must agree cycle for cycle, and each SRAM must be clocked exactly
+# in the cycles that select it (tests/power/port_trace.sv).
 #   tests/power/compare_release.sh          compare every run
 #   tests/power/compare_release.sh faults   the first run against a slightly different one, which must be told apart
 set -e
@@ -69,12 +70,14 @@ while read -r args; do
   fi
   lines=$(wc -l < "$out/$name.release.trace")
   verdicts="$(tail -1 "$out/$name.release.log" | grep -c "^BENCH PASS" || true) $(tail -1 "$out/$name.current.log" | grep -c "^BENCH PASS" || true)"
-  if [ "$lines" -gt 0 ] && cmp -s "$out/$name.release.trace" "$out/$name.current.trace" && [ "$verdicts" = "1 1" ]; then
-    echo "$name: identical, $lines trace lines"
+  sram_misses=$(grep -c "^SRAMCLOCK FAIL" "$out/$name.current.log" || true)
+  if [ "$lines" -gt 0 ] && cmp -s "$out/$name.release.trace" "$out/$name.current.trace" && [ "$verdicts" = "1 1" ] &&
+     [ "$sram_misses" -eq 0 ]; then
+    echo "$name: identical, $lines trace lines, SRAM clocks as selected"
     pass=$((pass + 1))
   else
     first=$(diff "$out/$name.release.trace" "$out/$name.current.trace" | grep -m1 "^[<>]" || true)
-    echo "$name: differs (BENCH PASS on release and current: $verdicts, $lines trace lines) ${first:+first: $first}"
+    echo "$name: differs (BENCH PASS on release and current: $verdicts, $lines trace lines, $sram_misses SRAM clock misses) ${first:+first: $first}"
     fail=$((fail + 1))
   fi
 done < "$out/runs.txt"

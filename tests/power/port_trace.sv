@@ -34,4 +34,31 @@ module port_trace;
     fabric_last <= fabric_outputs;
   end
 
+  // Each SRAM must get a clock edge exactly in the cycles in which its
+  // stage's gate is open and its chip select is low at the edge.
+  `define SRAM_CLOCK(sram, stage_clk, index) \
+    if (sram.u_macro.clk0 !== (stage_clk & !csb_at_edge[index])) \
+      $display("SRAMCLOCK FAIL cycle %0d: %s clk0 %b, stage clock %b, csb %b", core_cycle, `"sram`", \
+               sram.u_macro.clk0, stage_clk, csb_at_edge[index]);
+
+  reg [8:0] csb_at_edge;
+
+  always @(posedge bench.dut.clk) begin
+    csb_at_edge = {bench.dut.u_descreen.u_sram_2.csb, bench.dut.u_descreen.u_sram_1.csb,
+                   bench.dut.u_descreen.u_sram_0.csb, bench.dut.u_compare.u_sram_1.csb,
+                   bench.dut.u_compare.u_sram_0.csb, bench.dut.u_colorant_3.u_err_store.u_sram.csb,
+                   bench.dut.u_colorant_2.u_err_store.u_sram.csb, bench.dut.u_colorant_1.u_err_store.u_sram.csb,
+                   bench.dut.u_colorant_0.u_err_store.u_sram.csb};
+    #1;
+    `SRAM_CLOCK(bench.dut.u_colorant_0.u_err_store.u_sram, bench.dut.u_colorant_0.gated_clk, 0)
+    `SRAM_CLOCK(bench.dut.u_colorant_1.u_err_store.u_sram, bench.dut.u_colorant_1.gated_clk, 1)
+    `SRAM_CLOCK(bench.dut.u_colorant_2.u_err_store.u_sram, bench.dut.u_colorant_2.gated_clk, 2)
+    `SRAM_CLOCK(bench.dut.u_colorant_3.u_err_store.u_sram, bench.dut.u_colorant_3.gated_clk, 3)
+    `SRAM_CLOCK(bench.dut.u_compare.u_sram_0, bench.dut.u_compare.gclk, 4)
+    `SRAM_CLOCK(bench.dut.u_compare.u_sram_1, bench.dut.u_compare.gclk, 5)
+    `SRAM_CLOCK(bench.dut.u_descreen.u_sram_0, bench.dut.u_descreen.gclk, 6)
+    `SRAM_CLOCK(bench.dut.u_descreen.u_sram_1, bench.dut.u_descreen.gclk, 7)
+    `SRAM_CLOCK(bench.dut.u_descreen.u_sram_2, bench.dut.u_descreen.gclk, 8)
+  end
+
 endmodule
