@@ -1,6 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -39,11 +39,11 @@
+@@ -7,7 +7,6 @@
+     "rtl/hpv_reset_sync.v",
+     "rtl/hpv_ref_in.v",
+     "rtl/hpv_row_skew.v",
+-    "rtl/hpv_spare_tie.v",
+     "rtl/hpv_ed_lane.v",
+     "rtl/hpv_err_store.v",
+     "rtl/hpv_ed_colorant.v",
+@@ -39,11 +38,11 @@
        "+test=workload +seed=1",
        "+test=defects +seed=2",
        "+test=align +seed=3",

@@ -114,7 +114,7 @@ for port in clock_ports:
         net, level, group = stack.pop()
         for inst, pin in loads.get(net, []):
             cell, pins = instances[inst]
-            if cell == SRAM or (pin == "CLK" and re.match(PREFIX + r"s?e?df|" + PREFIX + "dl", cell) and "GCLK" not in pins):
+            if cell == SRAM or (pin == "CLK" and re.match(PREFIX + r"s?e?df|" + PREFIX + r"dl[xr]", cell) and "GCLK" not in pins):
                 sinks[inst] = (port, group, level)
             elif "GCLK" in pins and pin == "CLK":
                 network[inst] = ("gate", level + 1, port, group)
@@ -150,7 +150,7 @@ def group_of(inst):
         return "SRAMs"
     if inst in network:
         return "clock gates" if network[inst][0] == "gate" else "clock tree"
-    if re.match(PREFIX + r"s?e?df|" + PREFIX + "dl", cell):
+    if re.match(PREFIX + r"s?e?df|" + PREFIX + r"dl[xr]", cell):
         return "flip-flops"
     if re.search(r"__(tap|fill|decap|diode)", cell):
         return "physical cells"
