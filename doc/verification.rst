@@ -245,3 +245,412 @@ unknown, since bit 64 of the record port register has no reset. The port
 now drives ``rec_tlast`` only together with ``rec_tvalid``. The spread
 of ``core_clk`` at ss is listed in ``signoff/pending``, with the trees tried
 against it in the run record of commit 9e49a8b.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. With the default
+seed the released RTL gives 29 of 30 and 20 of 20. The mutants that have
+survived whole runs with the default seed are explained in
+``tb/README.rst``.
+
+Survivors in other draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six more draws were run on the released RTL (commit 96da027, whose RTL is
+that of 6b416a4), one at a time, with
+``signoff run signoff/hpv.toml --only mutants --seed N -j 4``. Each took
+4.5 to 6 minutes. Mutants that were proved equivalent or set aside by rule
+are replaced by the check and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - all modules
+     - control
+     - survivors
+   * - 2
+     - 24 of 30
+     - 16 of 20
+     - 10
+   * - 3
+     - 27 of 30
+     - 16 of 20
+     - 7
+   * - 4
+     - 27 of 30
+     - 18 of 20
+     - 5
+   * - 5
+     - 27 of 30
+     - 17 of 20
+     - 6
+   * - 6
+     - 27 of 30
+     - 16 of 20
+     - 7
+   * - 7
+     - 29 of 30
+     - 15 of 20
+     - 6
+
+Seed 2 falls below the bar of 26 for all modules, and the check fails with
+it. Every other draw passes both bars.
+
+To tell a change of timing from no change, every bench run was repeated for
+each survivor with all outputs of the top recorded at every core and fabric
+edge, and compared with the same run without the mutant. Six survivors change
+outputs in the twelve runs, but only in the cycle at which readies, records,
+row offsets or AHB responses appear. The bench checks the content and order
+of records and accesses but not their cycles, so it passes. The two reset
+synchroniser mutants of seed 2 act only with ``dft_test_mode`` high, and were
+run with a copy of the testbench that holds it high. All other survivors give
+identical traces. Where the table says that no output can change, this is
+reasoned and not proved.
+
+Several answers rest on a few properties of the design. The core reset is
+released through two flops, so every core register sees at least two core
+edges while the reset is asserted, and the gated units are clocked in reset
+because band control resets the advance to ones. After a reset the camera
+window numbers the columns from 0, and the first band to arrive is a page
+start. A band starts only at advance phase 0, so the advance phase equals the
+column modulo 4, and lane 3 writes the error-row store when lane 0 is at a
+column 4w + 1.
+
+Four survivors sit in the sorting of a colorant's three thresholds, which
+the specification lets come in any order. The bench loads unordered
+thresholds only for colorant 1 (100, 60, 200), and the sorting is repeated in
+every lane. The threshold test named in the table loads, at band starts
+inside a page, every colorant's thresholds in each of the six orders, with
+sets such as (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80), (0x80, 0x40, 0xC0) and
+(0x40, 0x80, 0x81), over content whose sums cover 0 to 255 in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - module and line
+     - mutation
+     - output change
+     - test that catches it
+   * - 2
+     - compare, ``hpv_compare.v:217``
+     - the constant 3 in ``c1 == 2'd3`` of ``s1_abandon`` read as 2
+     - Yes, seen in ``framing``. The abandoned-band record leaves one advance
+       early, so its ``rec_tvalid`` rises at core cycle 4,560 instead of
+       4,561, and ``rec_tdata`` differs while ``rec_tvalid`` is low. Content
+       and order are unchanged.
+     - ``framing``, with the cycle of each kind 3 record, counted from the
+       acceptance of the beat whose ``tuser`` disagrees, compared with the
+       released RTL's count while both streams flow
+   * - 2, 3
+     - row skew, ``hpv_row_skew.v:50``
+     - ``g_tag[0].tag_line`` not reset
+     - No, as given for the release draw in ``tb/README.rst``.
+     - none, ``short_reset`` and ``core_reset`` would show it
+   * - 2
+     - AHB bridge, ``hpv_ahb_bridge.v:99``
+     - ``state[0]`` taken as 0 in the decode of DONE for ``state_next``
+     - Yes. A transfer whose address phase falls in the last data cycle of
+       the one before (DONE) goes to IDLE. A read then ends at once with OKAY
+       and ``ahb_hrdata`` 0, and a write is lost. The bench's master leaves
+       an idle cycle after every transfer.
+     - ``commit``, with back-to-back NONSEQ transfers, for example a write of
+       ``IRQ_EN`` = 1 followed at once by a read of ``IRQ_EN``, which must
+       return 1
+   * - 2
+     - reset synchroniser, ``hpv_reset_sync.v:22`` (``u_core_reset``)
+     - ``rst_n_async`` inverted in the test-mode select
+     - Yes, with ``dft_test_mode`` high only, seen with the copy. The core is
+       held in reset while ``rst_n`` is high, and ``workload`` fails at core
+       cycle 5 on the core-reset check.
+     - a page with ``dft_test_mode`` high and ``dft_scan_en`` low, for
+       example at the end of ``short_reset``
+   * - 2
+     - reset synchroniser, ``hpv_reset_sync.v:22`` (``u_core_reset``)
+     - ``test_mode`` stuck at 0 in the same select
+     - Yes, with ``dft_test_mode`` high only, seen with the copy. The core
+       reset then passes the synchroniser, and ``ref_tready`` and
+       ``cam_tready`` rise at the fourth core edge after ``rst_n`` rises
+       instead of the third.
+     - the same test-mode page, with both readies required high at the third
+       core edge after ``rst_n`` rises
+   * - 2
+     - lane, ``hpv_ed_lane.v:170`` (colorant 3, lane 2)
+     - ``in_row_product[3]`` stuck at 1 in ``spare_low & in_row_product[3]``
+     - No. ``spare_low`` is the LO pin of a tie cell and holds the carry at
+       0. The proof cuts the cell out and leaves the pin free, so the mutant
+       stays undecided.
+     - none in the base revision
+   * - 2
+     - lane, ``hpv_ed_lane.v:57`` (colorant 2, lane 3)
+     - ``second_low[6]`` stuck at 1 in the compare that picks ``thresh_low``
+     - Yes. When t3 is the lowest threshold, has bit 6 clear and lies less
+       than 64 below the next, it is lost. (0x50, 0x90, 0x30) gives 0x50,
+       0x50 and 0x90, so row 3 sums of 48 to 79 get level 0 instead of 1.
+     - threshold test
+   * - 2
+     - error-row store, ``hpv_err_store.v:54`` (colorants 0 and 3, two
+       mutants)
+     - ``read_column[1:0] == 2'd0`` stuck at 1 in ``read_due``
+     - No. Word w + 1 is read at every beat of group w instead of once.
+       ``row_above`` takes ``word_next`` only at column 4w + 3 and at a band
+       start, and lane 3 rewrites word w + 1 only at its own column 4w + 7,
+       so every read returns the same word.
+     - none, ``workload``, ``stalls`` and ``gaps`` would show it
+   * - 2
+     - descreen, ``hpv_descreen.v:274``
+     - ``rise_ok_done`` not reset
+     - No. It is first loaded at the first group open after a reset, where
+       ``slot_exists`` takes ``mark_valid``, still 0, because column 2 comes
+       before column 3. ``slot_ok`` counts only with ``slot_exists``.
+     - none, ``core_reset`` and ``short_reset`` would show it
+   * - 3
+     - lane, ``hpv_ed_lane.v:82`` (colorant 2, lane 3)
+     - ``weight[11]`` (bit 1 of ``wu``) stuck at 0 on the load path of
+       ``weight_next``
+     - Yes. At column 0 of a band whose start marker loads a table, row 3
+       uses ``wu`` with bit 1 clear. With ``wu`` = 7 and e(2, 0) = 8 the up
+       term is 2 instead of 3, and the level and the errors along the row
+       can follow. The tables that the bench loads give colorant 2 a ``wu``
+       of 5, 4 or 0, all with bit 1 clear.
+     - ``commit``, loading colorant 2 with ``wu`` = 7 at a band start inside
+       a page, over content whose row 2 error at column 0 is at least 8 in
+       magnitude
+   * - 3
+     - reset synchroniser, ``hpv_reset_sync.v:11`` (``u_core_reset``)
+     - ``stage1`` not reset
+     - Yes, seen in every run. ``stage1`` is 1 from the first edge in reset,
+       so the core leaves reset one edge early. ``ref_tready`` and
+       ``cam_tready`` rise at the third core edge after ``rst_n`` rises
+       instead of the fourth.
+     - ``core_reset`` and ``short_reset``, with both readies required low at
+       the third core edge after every release
+   * - 3
+     - descreen, ``hpv_descreen.v:272``
+     - ``!abandon_pend`` stuck at 1 in ``begin_used``
+     - No. The abandon marker goes at phase 2, a group open, and the mark
+       column after it is at phase 3, always a filler. ``first_cell`` is
+       therefore 0 whenever ``abandon_pend`` is set at a group open.
+     - none, ``framing`` and ``core_reset`` would show it
+   * - 3
+     - register bank, ``hpv_regs.v:356``
+     - ``irq_en[1]`` stuck at 0 in the band-done interrupt
+     - Yes. ``ahb_irq`` stays low with ``IRQ_EN`` bit 2 and
+       ``STATUS.BAND_DONE`` set. No run enables this interrupt.
+     - ``workload`` with ``IRQ_EN`` = 0x4 written before the page, so that
+       the end check of ``ahb_irq`` against ``STATUS`` and ``IRQ_EN`` fails
+   * - 3
+     - register bank, ``hpv_regs.v:60``
+     - the constant 0 of ``req_low_seen`` in the access branch read as 1
+     - Yes. An access repeats at every core edge until the synchronised
+       request falls. A write of 0x4 to ``STATUS`` taken a few core cycles
+       before ``band_done`` then clears the new flag again, where the set
+       must win.
+     - ``bal_lim``, writing ``STATUS`` = 0x4 at each of the ten core cycles
+       before a band record in turn, and reading ``BAND_DONE`` as 1
+   * - 3
+     - band control, ``hpv_band_ctrl.v:140``
+     - ``drain - 6'd1`` read as ``drain - 6'd0``
+     - Yes, seen in ``align``, ``gaps`` and ``framing``. The fillers never
+       stop after a band, so the next band's first beats wait for phase 0.
+       In ``gaps`` the readies rise at core cycle 2,577 instead of 2,574.
+       Records are unchanged.
+     - ``gaps``, with the first beats of a band offered on both streams at
+       one edge after a gap longer than the drain, and taken after the
+       released RTL's number of cycles
+   * - 4
+     - synchroniser, ``hpv_sync.v:14`` (``u_ahb_bridge.u_irq_sync``)
+     - ``stage1`` not reset
+     - Yes. ``stage1`` follows the core's interrupt through a fabric reset,
+       so after the release ``ahb_irq`` rises one fabric edge early.
+     - ``ahb_reset``, with a fabric reset while ``FRAME_ERR`` and
+       ``IRQ_EN`` bit 0 are set, and the edge at which ``ahb_irq`` rises
+       compared with the released RTL's
+   * - 4
+     - lane, ``hpv_ed_lane.v:56`` (colorant 2, lane 2)
+     - ``thresh_3[3]`` inverted at the second input of ``second_low``
+     - Yes. When t3 is not the highest, ``second_low`` becomes t3 with bit 3
+       inverted. (0x40, 0xC0, 0x80) gives a middle threshold of 0x88, so row
+       2 sums of 128 to 135 get level 1 instead of 2.
+     - threshold test
+   * - 4
+     - descreen, ``hpv_descreen.v:182``
+     - ``rise_two`` not reset
+     - No. The descreen is clocked in reset with ``col_1`` at 0, so
+       ``rise_two`` takes 0xff, its reset value, at the first edge.
+     - none, ``core_reset`` and ``short_reset`` would show it
+   * - 4
+     - alignment, ``hpv_align.v:145``
+     - ``end_band`` inverted as the enable of ``band_o``
+     - No. ``band_o`` is used only in ``o_next`` at the advance after
+       ``end_band``. ``end_o`` is set one advance before ``end_band`` and
+       held, and the mutant loads it at every advance but that of
+       ``end_band``, so ``band_o`` has the same value when it is used.
+     - none, ``align`` and ``steady`` would show it
+   * - 4
+     - alignment, ``hpv_align.v:207``
+     - ``advance`` stuck at 1 in the row offset pulse
+     - Yes. If the advances stop while ``offsets_due`` is high, the pulse
+       lasts the whole stall and starts with the old offset. In every bench
+       run an advance follows the band end at once.
+     - ``stalls``, holding ``rec_tready`` low from each of the 40 core cycles
+       around a band's last beat in turn, so that the record store stops the
+       advances right after the band record, and still requiring a pulse of
+       one cycle
+   * - 5
+     - descreen, ``hpv_descreen.v:274``
+     - ``begin_pstart`` not reset
+     - No. It reaches only ``band_index`` and ``band_first``, under
+       ``s2_begin``, and a begin needs a band start, which loads
+       ``begin_pstart`` first.
+     - none, ``core_reset`` would show it
+   * - 5
+     - lane, ``hpv_ed_lane.v:54`` (colorant 2, lane 2)
+     - ``thresh_1 < thresh_2`` stuck at 1 in ``first_high``
+     - Yes. With t1 above t2 the higher of the pair is lost. (0x80, 0x40,
+       0xC0) gives 0x40, 0x40 and 0xC0, so row 2 sums of 128 to 191 get
+       level 1 instead of 2.
+     - threshold test
+   * - 5
+     - lane, ``hpv_ed_lane.v:55`` (colorant 2, lane 3)
+     - ``thresh_3[0]`` stuck at 0 in the compare that picks ``thresh_high``
+     - Yes. When t3 is odd and one above the higher of t1 and t2, it is lost.
+       (0x40, 0x80, 0x81) gives 0x40, 0x80 and 0x80, so a row 3 sum of 128
+       gets level 3 instead of 2.
+     - threshold test
+   * - 5
+     - compare, ``hpv_compare.v:160``
+     - the load condition of ``lim_active`` inverted
+     - Yes. The streak limits follow the staging copy one advance behind,
+       except at a load, so a staged ``STREAK_LIM`` that is never committed
+       is used at once.
+     - ``defects``, staging ``STREAK_LIM`` = 0xFFFF for the colorant of the
+       column streak without a commit, with the streak records still
+       required
+   * - 5
+     - compare, ``hpv_compare.v:113``
+     - ``cur_begin`` not reset
+     - No. ``cur_begin`` reaches ``s1_begin`` only in the cycle after a slot
+       step, and every slot step reloads it from ``next_begin``, which is
+       reset. There is no slot step in reset.
+     - none, ``core_reset`` and ``short_reset`` would show it
+   * - 5
+     - camera window, ``hpv_cam_window.v:84``
+     - ``!epoch`` read as ``epoch``, so the epoch never toggles
+     - Yes. When pages follow back to back, the last band of a page ends
+       after the next page start has flushed the window queue. Its entry is
+       then queued, and band 2 of the new page takes the old page's last
+       offsets instead of those from band 0. The bench drains between pages.
+     - ``align``, with the second page sent right behind the first under the
+       same ``ALIGN_INIT``, the first ending at w = +4 and the second
+       aligned, and band 2 of the second page required at ``ALIGN_INIT``
+       plus band 0's correction
+   * - 6
+     - band control, ``hpv_band_ctrl.v:103``
+     - ``frame_err`` not reset
+     - No. ``running`` is 0 in reset, so ``frame_bad`` is 0 and
+       ``frame_err`` takes 0 at the first edge in reset.
+     - none, ``framing`` and ``core_reset`` would show it
+   * - 6
+     - camera window, ``hpv_cam_window.v:62``
+     - ``row_offset`` not reset
+     - No. The first band start after a reset is a page start, which loads
+       ``row_offset``. It reaches only ``end_o``, which is used at a band's
+       last cell, after that page start.
+     - none, ``align`` and ``core_reset`` would show it
+   * - 6
+     - lane, ``hpv_ed_lane.v:187`` (colorant 3, lane 2)
+     - bit 7 of ``margin + in_row_term`` stuck at 1 for the lowest threshold
+     - Yes. It adds 128 when that sum lies in -256 to -129, which the
+       default table never reaches. A K table with thresholds (200, 220,
+       240), weights ``wr`` 0, ``wur`` 16, ``wu`` 0, ``wul`` 0 and drops (0,
+       85, 170, 255), over K at 0 in rows 0 and 2 and at 100 in row 1, gives
+       row 2 a sum of 100 and level 1 instead of 0.
+     - ``commit``, with that table and content on the first band of a page
+   * - 6
+     - error-row store, ``hpv_err_store.v:53`` (colorant 0)
+     - ``out_valid`` stuck at 1 in ``write_now``
+     - No. Extra writes come only at advances where lane 3 has no beat while
+       its column count stands at 4w + 3. Inside a band every advance has a
+       beat, and a whole band leaves the count at 0, so this happens only
+       after an abandoned band. The next band is a page's first, whose row
+       above is zero, and lane 3 rewrites every word before the band after
+       it reads them.
+     - none, ``framing`` would show it
+   * - 6
+     - compare, ``hpv_compare.v:113``
+     - ``next_exists`` not reset
+     - No. It holds through reset and reaches ``cur_exists`` at the first
+       slot step, where ``cur_ok`` takes the reset ``next_ok``. No record or
+       balance follows, and the streak store's word 0 is written back with
+       the value just read from it.
+     - none, ``core_reset`` and ``short_reset`` would show it
+   * - 6
+     - compare, ``hpv_compare.v:113``
+     - ``next_pstart`` not reset
+     - No. It moves with ``next_begin``, which is reset, and is used only
+       under ``s2_begin``.
+     - none, ``core_reset`` would show it
+   * - 6
+     - compare, ``hpv_compare.v:160``
+     - the load condition of ``lim_active`` stuck at 1
+     - Yes. The streak limits follow the staging copy at every advance.
+     - the ``defects`` test of seed 5's ``hpv_compare.v:160``
+   * - 7
+     - register bank, ``hpv_regs.v:261`` (colorant 2)
+     - ``tol23_q`` bit 0 (``TOL[2][2]`` bit 0) stuck at 0
+     - Yes. ``TOL23[2]`` reads back with bit 0 clear, and an odd tolerance
+       acts one lower once committed. The bench writes all ones to the
+       staged registers of colorant 3 only.
+     - ``commit``, with the all-ones write and read-back for the staged
+       registers of every colorant
+   * - 7
+     - AHB bridge, ``hpv_ahb_bridge.v:176``
+     - ``ack_sync`` inverted in the read data capture
+     - No. ``read_data`` is then taken in every WAIT cycle before the
+       synchronised acknowledge rises, the last time one fabric edge after
+       the acknowledge was first sampled. ``ack_rdata`` is held from before
+       the acknowledge rises, so that capture equals the released RTL's, and
+       ``ahb_hrdata`` shows ``read_data`` only in DONE.
+     - none, ``commit`` would show it
+   * - 7
+     - band control, ``hpv_band_ctrl.v:138``
+     - bit 5 of the held or decremented ``drain`` stuck at 1
+     - Yes, seen in 11 runs. ``drain`` never falls below 32, so fillers run
+       from reset on and band starts wait for phase 0. In ``workload``
+       ``ref_tready`` is low at core cycle 421, where the released RTL has
+       it high.
+     - the ``gaps`` test of seed 3's ``hpv_band_ctrl.v:140``
+   * - 7
+     - error-row store, ``hpv_err_store.v:54`` (colorant 1)
+     - ``read_late`` inverted in ``read_due``
+     - No. Reads go at every beat until one meets a write, then only at the
+       next column 4w. The read at column 4w always goes, and no write meets
+       it, so word w + 1 is fetched there as before.
+     - none, ``workload`` and ``stalls`` would show it
+   * - 7
+     - band control, ``hpv_band_ctrl.v:67``
+     - ``can_go`` stuck at 1 for fillers
+     - Yes, seen in ``stalls``. Fillers ignore the record store's fill, so
+       the drain goes on while records wait, and the row offset pulse comes
+       at core cycle 6,766 instead of 6,770. If the trailing records
+       outnumber the free entries of the eight-entry store, records are
+       lost.
+     - ``defects``, holding ``rec_tready`` low across a band end whose last
+       cells report in every colorant, with every record still required
+   * - 7
+     - AHB bridge, ``hpv_ahb_bridge.v:160``
+     - ``state == ERROR_END`` stuck at 1 in the clear of ``req``
+     - Yes, seen in every run. ``req`` falls one fabric cycle after it
+       rises, so the four-phase handshake becomes a pulse and accesses end
+       one or two fabric cycles sooner. At 12.2 ns every short acknowledge
+       still meets a fabric edge. With the core at 16 ns some do not, and
+       ``commit`` then hangs (tried).
+     - ``commit`` at a core period of 16 ns
+
+None of these survivors is dropped, set aside or taken as proved. The tests
+in the last column follow once the testbench may change. The bench already
+has its twelve runs, so each test goes into an existing run.
