@@ -14,10 +14,11 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Repair on the extracted routed layout, with the slow corner's maximum wire
 # values, then route again. Slew and capacitance are repaired with the margins
 # of the earlier stages, since sign-off's extraction reads up to 6% more slew
-# than the router's. The fast corner's hold keeps the margin of the
-# earlier stages.
+# than the router's. Hold at the fast corner is repaired to a wider margin
+# than before routing, because these wire values read up to 25 ps more hold
+# slack than sign-off's minimum ones.
 set started [clock seconds]
-repair_routed $routed_setup_margin $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
+repair_routed $routed_setup_margin $routed_hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
 puts "eco: repair on extracted wires took [expr {[clock seconds] - $started}] s"
 
 # a second pass with the scan enable free, as in the earlier stages: held at 0,
@@ -27,7 +28,7 @@ puts "eco: repair on extracted wires took [expr {[clock seconds] - $started}] s"
 # functional setup slack from +0.38 to -0.22 ns.
 set started [clock seconds]
 scan_enable_free
-repair_routed_limits [get_property [get_clocks core_clk] period] $hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
+repair_routed_limits [get_property [get_clocks core_clk] period] $routed_hold_margin $rc_rules_dir/rules.openrcx.sky130A.max.calibre $slew_margin $cap_margin
 function_mode
 puts "eco: repair with the scan enable free took [expr {[clock seconds] - $started}] s"
 

@@ -266,12 +266,14 @@ proc fanin_gates {registers} {
 
 # colorant cluster regions, K with room for the late change. Each holds the
 # colorant's registers and the gates that feed no other colorant, so that
-# the lanes' paths stay inside it.
+# the lanes' paths stay inside it. The SRAM's clock gate stays out: it goes
+# beside its macro after global placement.
 set owners [dict create]
 dict for {colorant box} $clusters {
     set registers {}
     foreach inst [$block getInsts] {
-        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"} {
+        if {[string match u_colorant_$colorant.* [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "NONE"
+            && ![string match *.u_sram.u_clock_gate.* [$inst getName]]} {
             lappend registers $inst
         }
     }

@@ -13,6 +13,39 @@ set started [clock seconds]
 global_placement -timing_driven -density $place_density
 puts "place: global placement took [expr {[clock seconds] - $started}] s"
 
+# Each SRAM's clock gate goes just outside its macro, level with the clock
+# pin, so that the gated branch is no longer than a register leaf.
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set pin [$macro findITerm clk0]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match *u_clock_gate* [$gate getName]]} {
+        puts "place: [$macro getName] clk0 is not driven by its clock gate"
+        exit 1
+    }
+    set pin_box [$pin getBBox]
+    set macro_box [$macro getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {round($sram_gate_gap * $dbu)}]
+    set edges [dict create \
+        left [expr {$x - [$macro_box xMin]}] right [expr {[$macro_box xMax] - $x}] \
+        bottom [expr {$y - [$macro_box yMin]}] top [expr {[$macro_box yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+    switch $edge {
+        left { set x [expr {[$macro_box xMin] - $gap - [[$gate getMaster] getWidth]}] }
+        right { set x [expr {[$macro_box xMax] + $gap}] }
+        bottom { set y [expr {[$macro_box yMin] - $gap - [[$gate getMaster] getHeight]}] }
+        top { set y [expr {[$macro_box yMax] + $gap}] }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "place: %s beside %s's %s edge at (%.1f, %.1f) um" [$gate getName] [$macro getName] $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 source flow/scan_stitch.tcl
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     write_db $::env(STAGE_DIR)/global.odb

@@ -61,6 +61,7 @@ set reset_fanout 20
 set reset_leaf_buffer sky130_fd_sc_hd__buf_4
 set reset_trunk_buffer sky130_fd_sc_hd__buf_12
 set max_fanout 24
+set sram_gate_gap 2.0
 
 # global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
@@ -75,7 +76,7 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25
-set clock_max_slew 0.15
+set clock_max_slew 0.17
 set fabric_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set port_buffer sky130_fd_sc_hd__buf_4
 set hold_margin 0.12
@@ -94,3 +95,4 @@ set layer_batch 150
 set priority_length_weight 0.001
 set priority_sink_weight 1.0
 set routed_setup_margin 0.05
+set routed_hold_margin 0.16
