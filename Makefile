@@ -142,7 +142,7 @@ check-faults:
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
 # continuous integration: every step runs, then the count of verdicts
-CI_STEPS := ci-function ci-unit ci-flow ci-early ci-netlist-checks
+CI_STEPS := ci-function ci-unit ci-power ci-flow ci-early ci-netlist-checks
 
 .PHONY: ci unit $(CI_STEPS)
 
@@ -168,6 +168,11 @@ unit:
 	tests/smoke/run
 
 ci-unit: unit
+
+# the gated FIFOs and every bench run against release 1.0, and both checks
+# on broken inputs
+ci-power:
+	$(MAKE) --no-print-directory power-equiv power-equiv-faults power-compare power-compare-faults
 
 # early sign-off and the own netlist checks on the design that ci-flow placed
 ci-early:
@@ -281,7 +286,7 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
 	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
