@@ -134,7 +134,7 @@ def mw(values):
 total = mw(p[4] for p in power.values())
 lines = []
 out = lines.append
-out(f"power-report: {run}, netlist {netlist_file}")
+out(f"power-report: written by scripts/power_report.py (make power-report) from {run} and {netlist_file}")
 try:
     figures = json.load(open(f"{run}/report.json"))["figures"]
     signed = figures["power_mw"]
