@@ -589,7 +589,11 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The nine SRAMs are taken at 5 mW each, as the requirements fix, so 45 mW.
-The logic's power comes from the workload run of the testbench. The block is
+The logic's power comes from the workload run of the testbench, at 82 MHz
+and the typical corner, and the whole block must stay at or under 150 mW
+with the SRAMs' 45 mW included. The SRAM clock gates and the FIFO entry
+gates (section on memories) keep clock edges off the SRAMs and registers
+that a cycle leaves unchanged. The block is
 fed from the ends of its met5 straps on the left and bottom edges, and the
 static drop of each rail must stay under 3% of the supply. The block is one
 level, so the whole 3% is its own.
