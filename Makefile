@@ -40,11 +40,19 @@ $(BUILD)/lib/inputs.sha: FORCE
 $(BUILD)/lib/$(SRAM).lib: $(BUILD)/lib/inputs.sha
 	sed '/max_transition *: *0.04 *;/d' $(SRAM_LIB) > $@
 
+# run-time copy of the cell LEF with the contacts that its layouts hold and
+# its abstracts leave out
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+$(BUILD)/lib/sky130_fd_sc_hd_merged.lef: $(CELL_LEF) scripts/cell_lef.py
+	mkdir -p $(@D)
+	python3 scripts/cell_lef.py $< $@
+
 # floorplan, pins, power grid and scan flops
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib FORCE
-	@$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(CONSTRAINTS))
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib $(BUILD)/lib/sky130_fd_sc_hd_merged.lef FORCE
+	@$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/lib/$(SRAM).lib $(BUILD)/lib/sky130_fd_sc_hd_merged.lef $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl $(CONSTRAINTS))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	$(STAGE_ENV) NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(@D) $(ROUTER_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }

@@ -120,7 +120,7 @@ eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/s
 	  $(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule_fault $(ECO_BASE)/finish/final.v $(ECO)/faults/rnd_set.v) || status=1; \
 	exit $$status
 
-# the SRAM views of the base, where the checks look for them
+# the SRAM and cell views of the base, where the checks look for them
 $(ECO)/lib/%: $(ECO_BASE)/lib/%
 	mkdir -p $(@D)
 	cp $< $@
@@ -132,7 +132,7 @@ $(ECO)/finish/inputs.sha: $(ECO_BASE)/finish/final.odb $(ECO)/synth/$(TOP).v FOR
 	@$(call stamp,$(ECO_BASE)/finish/final.odb $(foreach corner,$(VIEW_CORNERS),$(ECO_BASE)/finish/$(TOP).$(corner).spef) \
 	  $(ECO)/source/inputs.sha $(ECO)/synth/$(TOP).v $(LAYOUT_COMMON) flow/late_change.tcl)
 
-$(ECO)/finish/final.odb: $(ECO)/finish/inputs.sha $(ECO)/lib/$(SRAM).lib $(ECO)/lib/$(SRAM).lef
+$(ECO)/finish/final.odb: $(ECO)/finish/inputs.sha $(ECO)/lib/$(SRAM).lib $(ECO)/lib/$(SRAM).lef $(ECO)/lib/sky130_fd_sc_hd_merged.lef
 	HPV_BUILD=$(ECO) ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(ECO_BASE)/finish/final.odb BASE_SPEF_DIR=$(ECO_BASE)/finish \
 	  ECO_NETLIST=$(ECO)/synth/$(TOP).v ECO_CONSTRAINTS=$(ECO)/source/constraints STAGE_DIR=$(@D) $(ROUTER_RUN) flow/late_change.tcl > $(@D)/late_change.log 2>&1 || { tail -30 $(@D)/late_change.log; exit 1; }
 	grep '^late:' $(@D)/late_change.log

@@ -1,7 +1,7 @@
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef $::env(HPV_BUILD)/lib/sky130_fd_sc_hd_merged.lef
 set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_lib $::env(HPV_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
