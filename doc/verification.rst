@@ -181,12 +181,50 @@ or prove the change.
        (``tests/eco/compare_base.sh``); its fault target runs one bench
        0.1% slower, which must be told apart
 
+Finer clock gating
+------------------
+
+The SRAM and FIFO clock gates (the specification's section on memories)
+changed the RTL after release 1.0, which is held against it by two checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``make power-equiv``
+     - each of ``hpv_cam_in``, ``hpv_ref_in`` and ``hpv_rec_out`` equals
+       release 1.0's, registers paired by name and library clock gates read
+       as enables, with ``dft_scan_en`` held at 0
+       (``tests/power/equiv_units.sh``); its fault target writes the camera
+       FIFO's entry at the read pointer, which must fail
+   * - ``make power-compare``
+     - every bench run gives the same outputs in every cycle of their clock
+       on release 1.0's RTL and on this RTL, and each SRAM's ``clk0`` has an
+       edge exactly in the cycles in which its stage's gate is open and its
+       ``csb`` is low (``tests/power/compare_release.sh``, with
+       ``tests/power/port_trace.sv`` around the unchanged bench); its fault
+       target runs one bench 0.1% slower, which must be told apart, and
+       release 1.0's RTL, which clocks its SRAMs in every stage cycle, must
+       fail the SRAM clock check
+   * - ``make power-report``
+     - not a check: the power of a sign-off run split by clock network,
+       gated group, unit and SRAM (``scripts/power_report.py``); it stops on
+       a line it cannot read, and ``make power-report-faults`` cuts one line
+       of a copy to show it
+
+The SRAM gates' enables are not proved: the proof compares the SRAMs at
+their pins, where ``clk0`` now differs. Their test enable is covered by no
+check, since the SRAMs are on no scan chain. The FIFO gates' test enable is
+covered by the scan shift simulation, whose chains run through their flops.
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` runs ``make ci`` on a clean checkout: the sign-off groups that
 need only the sources (lock, design, bench, coverage, mutants), the unit
-benches, synthesis through global placement with its own checks and the
+benches, the two checks of the finer clock gating with their fault targets,
+synthesis through global placement with its own checks and the
 equivalence proof, the early sign-off on the placed DEF, and both netlist
 simulations with their broken copies. The aim is 20 minutes. The CI run
 on the landing of commit 5f2929f took 325 seconds, and ``.ci/run`` on a
