@@ -53,6 +53,19 @@ for layer_number in (67, 68, 69, 70, 71, 72):
     top.shapes(drawing).insert(shapes)
 print(f"gds: {copied} pin shapes copied to drawing")
 
+# The router can close a ring of one net's wires and via pads around a hole
+# smaller than the kit's least hole area (m1.7 to m5.7), which it does not
+# check. Such holes are filled with the same metal: the ring is one net, so
+# the fill joins nothing new. Holes up to twice the least area are filled.
+least_hole = {68: 0.14, 69: 0.14, 70: 0.2, 71: 0.2, 72: 0.14}
+dbu_area = layout.dbu * layout.dbu
+for layer_number, area in least_hole.items():
+    drawing = layout.layer(layer_number, 20)
+    metal = pya.Region(top.begin_shapes_rec(drawing))
+    holes = metal.holes().with_area(0, int(2 * area / dbu_area))
+    top.shapes(drawing).insert(holes)
+    print(f"gds: {holes.count()} holes under {2 * area:.2f} um2 filled on layer {layer_number}/20")
+
 # only the design's own tree goes out
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
