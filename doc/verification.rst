@@ -234,7 +234,20 @@ while other runs shared the machine (5 of 5 steps passed).
 Results
 -------
 
-In the release run (``make signoff`` on a clean clone of commit 3c842f9),
+In the release run of release 1.1 (``make signoff`` on a clean clone of
+commit bfead6c), the scan shift simulation passed on both routed netlists
+(13,011 flops in the base, 13,012 in the ECO revision), and so did the
+four-state reset simulation (319 core cycles, no output unknown).
+``check-macros``, ``eco-equiv``, ``eco-compare`` (12 of 12),
+``eco-lane-equiv``, ``eco-base-rule-units``, ``power-equiv`` (three FIFOs
+equivalent) and ``power-compare`` (12 of 12 runs identical, every SRAM
+clocked as selected) passed. The routed-layout check failed at ss on both
+revisions on the register clock spread (0.464 and 0.466 ns) and passed at
+ff, and ``eco-base-rule`` was again undecided (1,095 s); both stand in
+``signoff/pending``. ``make ci`` on a clean clone of commit 0440e45, with
+an empty HOME, passed 6 of 6 steps in 333 seconds.
+
+In the release run of release 1.0 (``make signoff`` on a clean clone of commit 3c842f9),
 the scan shift simulation passed on both routed netlists (13,011 flops on
 nine chains in the base, 13,012 in the ECO revision, whose chain 1 gained
 the new flop), and so did the four-state reset simulation (319 core cycles,
@@ -292,6 +305,47 @@ control logic, and the bench must catch 26 and 14 of them. With the default
 seed the released RTL gives 29 of 30 and 20 of 20. The mutants that have
 survived whole runs with the default seed are explained in
 ``tb/README.rst``.
+
+Default draw on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gating changed the RTL, so the default seed draws other mutants on
+release 1.1: the bench caught 28 of 30 and 18 of 20 in control (release
+run, commit bfead6c). The check could not try the survivors for
+equivalence, because the FIFO stores written from per-entry clocks are
+memories that its prover does not model. The four survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutation
+     - can an output change?
+     - test that would catch it
+   * - ``hpv_err_store.v:39``
+     - ``write_column_next`` is never reset
+     - No (reasoned): after a core reset the first beat out is a page
+       start, whose column is 0 whatever the register holds, and the
+       register is loaded from it
+     - none; a proof from the reset would settle it
+   * - ``hpv_clock_gate.v:8`` in ``u_regs.u_gate_bal_lim``
+     - the gate's clock inverted, so ``BAL_LIM`` loads on the falling edge
+     - Not analysed in full: the value lands half a cycle earlier, which
+       can change an output only where the balance is compared within
+       that half cycle of the write
+     - ``bal_lim`` with the write's last beat placed in the cycle of a
+       band's balance check
+   * - ``hpv_compare.v:203``
+     - ``s1_load`` is never reset
+     - No (reasoned): it is read only through ``s2_begin & s2_load``, and
+       ``s1_begin`` and ``s2_begin`` are reset and rise only at an edge
+       that also loads ``s1_load``
+     - none
+   * - ``hpv_descreen.v:274``
+     - ``abandon_load`` is never reset
+     - No (reasoned): it is read only while ``abandon_pend`` is set, which
+       is reset and is set at the edge that loads it
+     - none
 
 Survivors in other draws
 ~~~~~~~~~~~~~~~~~~~~~~~~
