@@ -6,7 +6,7 @@ ECO_BASE := build/hpv
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
-.PHONY: eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
+.PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
 
 # With BUILD=$(ECO) the base rules name the same files, so these rules stand
 # only in a normal call, and the checks there use what is built.
@@ -156,6 +156,11 @@ eco-checks: $(ECO)/finish/final.odb
 	$(MAKE) --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(ECO)/finish/final.v CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) --no-print-directory check-routed BUILD=$(ECO) -o $(ECO)/finish/final.odb || status=1; \
 	exit $$status
+
+# routed loop slack of the ECO's layout; -o keeps the base rules, which a
+# call with BUILD set to the ECO's folder also reaches, from building it anew
+eco-loop-slack: $(ECO)/finish/final.odb
+	@$(MAKE) --no-print-directory loop-slack BUILD=$(ECO) -o $(ECO)/finish/final.odb
 
 # the nine SRAMs keep their names, places and orientations
 check-macros: $(ECO)/finish/final.odb
