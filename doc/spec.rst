@@ -11,10 +11,11 @@ differences, moves the scan window and requests a row offset from the host
 DMA.
 
 The block is one flat sky130hd design (top module ``hpv_top``) of about
-52,300 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
-The plan counted about 38,000 cells. Synthesis gives 52,295 with
+48,500 standard cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The plan counted about 38,000 cells. Synthesis gives 48,457 with
 ``ROWS_IN_FLIGHT`` at 4, the only value that meets the throughput (run
-record 01).
+record 01); it gave 52,295 before the FIFO entries were clock gated (run
+record 09).
 The core clock runs at 82 MHz (12.2 ns) and the AHB-Lite control port at
 50 MHz on its own clock. Ports, registers and records are defined in the
 interface specification (Biebrzan-HPV interface, all sections), which this

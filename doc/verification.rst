@@ -243,7 +243,7 @@ four-state reset simulation (319 core cycles, no output unknown).
 equivalent) and ``power-compare`` (12 of 12 runs identical, every SRAM
 clocked as selected) passed. The routed-layout check failed at ss on both
 revisions on the register clock spread (0.464 and 0.466 ns) and passed at
-ff, and ``eco-base-rule`` was again undecided (1,095 s); both stand in
+ff, and ``eco-base-rule`` was again undecided (1,190 s); both stand in
 ``signoff/pending``. ``make ci`` on a clean clone of commit 0440e45, with
 an empty HOME, passed 6 of 6 steps in 333 seconds.
 

@@ -126,6 +126,22 @@ whose minimum wires it does not use: with the repair's margin of 0.12 ns,
 sign-off read +0.098 ns, under the +0.10 ns that this job keeps. The
 routed repair now aims at 0.16 ns.
 
+Sign-off of the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of commit 2716d42 failed DRC on two faults of the
+router, both new with this layout. At 28 set flops (``sdfstp``) the router
+reached ``SET_B`` through its li1 port and dropped a contact beside the one
+that the cell's layout holds there and its LEF leaves out; the two merged
+into a contact 0.295 um long (ct.1_b). The flow now routes with a run-time
+copy of the cell LEF that shows that contact as an obstruction
+(``scripts/cell_lef.py``). The next layout then failed m4.7 at two places,
+where the router had closed a ring of one net's met4 wires and via pads
+around a hole of 0.19 um2. A least hole area in a copy of the technology
+LEF did not stop it (four such holes remained), so that copy was dropped,
+and the GDS merge now fills every hole under twice the kit's least hole
+area with metal of the ring (five on met4 in the kept layout).
+
 Attempts
 --------
 
@@ -181,15 +197,24 @@ Register spread and insertion are ``make check-routed``'s at ss.
      - +0.419
      - +0.092
      - not measured
-   * - gating, aim 0.17, routed hold margin 0.16 (kept)
-     - see below
-     -
-     -
-     -
-     -
-     -
-     -
+   * - gating, aim 0.17, routed hold margin 0.16 (commit 2716d42)
+     - 138.06
+     - 54.95
+     - 35.82
+     - 22.56
+     - 24.68
+     - +0.403
+     - +0.131
      - 0.467
+   * - release 1.1 (commit bfead6c, clean clone)
+     - 138.05
+     - 54.95
+     - 35.83
+     - 22.56
+     - 24.72
+     - +0.408
+     - +0.131
+     - 0.464
 
 SRAMs include the 45 mW added. Power recovery after the tree
 (``repair_timing -recover_power`` keeping 0.6 ns of setup on estimates)
@@ -227,3 +252,103 @@ which made their branches slow. Three attempts, each on a routed layout:
 None reaches 0.25 ns, and the last costs the setup margin that this job
 keeps, so none was kept. Setup and hold pass at every corner and mode with
 the spread as it is.
+
+Release 1.1
+-----------
+
+``make signoff`` with ``--record`` on a clean clone of commit bfead6c
+rebuilt both revisions in 71 minutes and gave ``SIGNOFF PASS hpv: 28
+passed`` and ``SIGNOFF PASS hpv_eco: 29 passed`` (138.06 mW, setup
++0.410 ns, hold +0.131 ns, 35 cells added by sign-off's count). The make
+call itself ended with an error, because two own checks fail as listed in
+``signoff/pending``. An earlier clone of the same commit was spoiled by a
+``make loop-slack BUILD=build/hpv_eco`` call made in it during the run,
+which rebuilt the ECO's folder from the base RTL, and was discarded. From
+the base's whole sign-off (``runs/power/release-1.1.txt`` has the full report):
+
+.. code-block:: text
+
+   sign-off power 138.05 mW: the table's 93.05 mW and 45.00 mW added for 9 SRAMs
+   SRAMs                9.95   10.7%
+   flip-flops          35.83   38.5%
+   clock tree          22.25   23.9%
+   clock gates          0.31    0.3%
+   other logic         24.72   26.6%
+   figures: synth_cells=48457 cell_area_um2=8.3351e+05 power_mw=138.05 setup_slack_ns=0.4076 hold_slack_ns=0.13149
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.1
+   * - SRAMs, view's power
+     - 19.72 mW
+     - 9.95 mW
+   * - flip-flops
+     - 44.83 mW
+     - 35.83 mW
+   * - clock tree and gates
+     - 30.39 mW
+     - 22.56 mW
+   * - other logic
+     - 23.61 mW
+     - 24.72 mW
+   * - SRAMs, added
+     - 45.00 mW
+     - 45.00 mW
+   * - total
+     - 163.55 mW
+     - 138.05 mW
+
+The camera, reference and record FIFOs fell from 22.58 to 7.60 mW with
+their share of the tree, and their entries' clocks now run in 6% (camera),
+24% (reference) and 4% (record) of the cycles. Other logic rose by 1.1 mW:
+the FIFOs' own fell by 1.2 mW with their enable multiplexers, while that
+of the colorants, descreen and compare rose by 2.0 mW. That rise was not
+analysed; the layout differs from release 1.0's throughout, and it has
+236 hold cells where release 1.0 had 434.
+
+Timing margins, by the same sign-off and the flow's extraction of the same
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at ss (sign-off)
+     - +0.508 ns
+     - +0.408 ns
+   * - hold at ff (sign-off)
+     - +0.128 ns
+     - +0.131 ns
+   * - clock-pin slew at tt (sign-off)
+     - 109 ps
+     - 121 ps
+   * - core clock insertion at ss, ff
+     - 4.69 to 5.04 ns, not recorded
+     - 4.04 to 4.51, 1.47 to 1.62 ns
+   * - register spread at ss, ff
+     - 0.354, 0.112 ns
+     - 0.464, 0.147 ns
+   * - SRAM clocks from the register mean at ss
+     - -0.052 to +0.089 ns
+     - -0.156 to +0.080 ns
+   * - clock-gate setup at ss, hold at ff (flow)
+     - 
+     - at least +4.1 ns and +0.55 ns on every gate
+   * - K loop at ss (``make loop-slack``): in-row, lane to lane, in-row
+       weight
+     - +0.689, +0.564, +0.755 ns
+     - +0.504, +0.567, +0.505 ns
+
+The K lanes keep more than the 0.3 ns that the late change was planned
+with, and by the colorant trial of loop step 08 the change needs none of
+it. The late change on the new base added 36 cells by its own count (35 by
+sign-off's), removed the 4 spare
+ties, resized and moved none, rerouted 94 nets by its own count, and took
+8 ps of the K in-row slack (+0.504 to +0.496 ns by the flow's extraction;
+``make eco-loop-slack``).
+

@@ -158,3 +158,52 @@ with a record of its own names it.
      - 0
      - 0 (sign-off); 132 router markers at the notch
      - 832,018; ECO 832,289
+   * - 16 finer clock gating, slew aim 0.17 ns, power recovery after the
+       tree at 0.6 ns (``09-power``)
+     - 67f48d5 with the record's settings
+     - GDS, sign-off power and slack: 137.92 mW
+     - +0.335
+     - 0.00
+     - +0.103
+     - 
+     - not run
+     - 828,319
+   * - 17 as 16 without power recovery (``09-power``)
+     - 67f48d5 with the record's settings
+     - GDS, sign-off power and slack: 138.02 mW
+     - +0.403
+     - 0.00
+     - +0.098
+     - 
+     - not run
+     - 830,176
+   * - 18 as 16 with the slew aim of 0.15 ns, no power recovery
+       (``09-power``)
+     - 67f48d5 with the record's settings
+     - GDS, sign-off power and slack: 139.93 mW
+     - +0.419
+     - 0.00
+     - +0.092
+     - 
+     - not run
+     - 851,572
+   * - 19 as 17, routed hold margin 0.16 ns (``09-power``)
+     - 2716d42
+     - GDS, whole sign-off: 28 passed, DRC (ct.1_b, 28 merged contacts) and
+       record failed; 138.06 mW
+     - +0.403
+     - 0.00
+     - +0.131
+     - 0
+     - 28 ct.1_b; 132 router markers at the notch
+     - 833,467
+   * - 20 release 1.1, both revisions (``09-power``)
+     - bfead6c
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF PASS hpv
+       (28 passed) and hpv_eco (29 passed); 138.05 mW
+     - +0.408
+     - 0.00
+     - +0.131
+     - 0
+     - 0 (sign-off); 132 router markers at the notch
+     - 833,506; ECO 833,772
