@@ -245,7 +245,8 @@ clocked as selected) passed. The routed-layout check failed at ss on both
 revisions on the register clock spread (0.464 and 0.466 ns) and passed at
 ff, and ``eco-base-rule`` was again undecided (1,190 s); both stand in
 ``signoff/pending``. ``make ci`` on a clean clone of commit 0440e45, with
-an empty HOME, passed 6 of 6 steps in 333 seconds.
+an empty HOME, passed 6 of 6 steps in 333 seconds, and on a clean clone of
+the record commit 08a6ca4 in 327 seconds.
 
 In the release run of release 1.0 (``make signoff`` on a clean clone of commit 3c842f9),
 the scan shift simulation passed on both routed netlists (13,011 flops on
