@@ -386,3 +386,9 @@ power-equiv:
 power-equiv-faults:
 	@if OUT=build/power/equiv-faults tests/power/equiv_units.sh faults; then echo "check-faults: FAIL power-equiv passed a FIFO writing the wrong entry"; exit 1; \
 	else echo "check-faults: PASS power-equiv fails on a FIFO writing the wrong entry"; fi
+
+# the bench must fail on each broken copy of the RTL in tests/cases/bench_faults.json
+.PHONY: bench-faults
+
+bench-faults:
+	@tests/faults/bench_faults.sh

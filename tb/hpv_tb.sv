@@ -417,6 +417,7 @@ module hpv_tb;
     $finish;
   endtask
 
+  `include "hpv_tb_cycles.svh"
   `include "hpv_tb_tests.svh"
 
   // watchdog

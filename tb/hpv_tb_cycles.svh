@@ -1,0 +1,327 @@
+// output cycles, measured at the ports against the beats that cause them
+
+localparam int SPAN_CYCLES = WIDTH - 1;
+localparam int SYNC_CYCLES = 1;
+localparam int QUIET_CYCLES = 40;
+localparam int BAND_RECORD_CYCLES = 34;
+localparam int ABANDON_FIRST_CYCLES = 36;
+localparam int ABANDON_LAST_CYCLES = 40;
+localparam int RECORD_CLEAR_CYCLES = 64;
+
+// why the next page start pairs the streams again
+localparam int SYNC_NONE = 0;
+localparam int SYNC_RESET = 1;
+localparam int SYNC_ABANDON = 2;
+
+// checks behind the readings of the output cycles, each on by default
+bit check_band_span = 1;
+bit check_band_record = 1;
+bit check_abandon_record = 1;
+
+// a band as one stream delivered it, by the driver's burst id
+typedef struct {
+  longint offered;
+  longint first;
+  longint last;
+  longint prior;
+  int beats;
+  bit steady;
+  bit user;
+  bit done;
+} hpv_span_t;
+
+hpv_span_t span_of [2][int];
+longint accepted_at [2][int][$];
+int open_id [2];
+int skip_id [2];
+bit open_steady [2];
+longint open_offered [2];
+longint open_before [2];
+bit segment_open [2];
+longint last_transfer [2];
+
+// beats taken at the last edge, handled at the falling edge once the drivers have moved on
+bit taken [2];
+bit taken_last [2];
+bit taken_user [2];
+longint taken_cycle [2];
+
+longint record_stall_last;
+longint reset_last;
+longint single_last;
+int sync_pending;
+bit record_offered;
+
+// the pair of last beats that the next band record belongs to
+bit band_end_known;
+longint band_end_cycle;
+int band_end_id;
+
+// framing failures waiting for their abandoned-band record
+typedef struct {
+  int id;
+  int column;
+  int stream;
+  longint cycle;
+  longint reference;
+  bit resolved;
+} hpv_failure_t;
+
+hpv_failure_t failure_q [$];
+int spans_checked = 0;
+int band_records_checked = 0;
+int abandons_checked = 0;
+bit failed_id [int];
+longint pulse_last;
+
+function automatic string stream_name(int stream);
+  return stream == 0 ? "reference" : "camera";
+endfunction
+
+function automatic void cycles_forget();
+  for (int s = 0; s < 2; s++) begin
+    span_of[s].delete();
+    accepted_at[s].delete();
+    segment_open[s] = 0;
+    open_id[s] = -1;
+    taken[s] = 0;
+  end
+  failure_q.delete();
+  failed_id.delete();
+  band_end_known = 0;
+  sync_pending = SYNC_RESET;
+endfunction
+
+initial begin
+  record_stall_last = 0;
+  reset_last = 0;
+  single_last = 0;
+  pulse_last = -10;
+  record_offered = 0;
+  last_transfer = '{0, 0};
+  skip_id = '{-1, -1};
+  cycles_forget();
+end
+
+// port samples at the rising edge
+always @(posedge clk) begin
+  bit valid [2];
+  bit ready [2];
+  bit last [2];
+  bit user [2];
+  valid = '{ref_tvalid, cam_tvalid};
+  ready = '{ref_tready, cam_tready};
+  last = '{ref_tlast, cam_tlast};
+  user = '{ref_tuser, cam_tuser};
+  if (!rst_n) begin
+    reset_last = cycle;
+    last_transfer = '{cycle, cycle};
+    skip_id = '{u_ref.active_id, u_cam.active_id};
+    cycles_forget();
+  end else begin
+    if (!rec_tready)
+      record_stall_last = cycle;
+    if ((valid[0] && ready[0]) != (valid[1] && ready[1]))
+      single_last = cycle;
+    if (dma_row_offset_valid)
+      pulse_last = cycle;
+    for (int s = 0; s < 2; s++) begin
+      if (!segment_open[s] && valid[s]) begin
+        segment_open[s] = 1;
+        open_steady[s] = 1;
+        open_offered[s] = cycle;
+        open_before[s] = last_transfer[s];
+      end else if (segment_open[s] && !valid[s])
+        open_steady[s] = 0;
+      taken[s] = valid[s] && ready[s];
+      taken_last[s] = last[s];
+      taken_user[s] = user[s];
+      taken_cycle[s] = cycle;
+      if (taken[s]) begin
+        last_transfer[s] = cycle;
+        if (last[s])
+          segment_open[s] = 0;
+      end
+    end
+    if (rec_tvalid && !record_offered && rec_tdata[63:62] != KIND_CELL)
+      record_cycles(rec_tdata, cycle);
+    record_offered = rec_tvalid && !rec_tready;
+  end
+end
+
+// beat index and burst id from the drivers, after the edge
+always @(negedge clk) begin
+  int id;
+  for (int s = 0; s < 2; s++)
+    if (taken[s] && rst_n) begin
+      taken[s] = 0;
+      id = (s == 0) ? u_ref.start_id[u_ref.start_id.size() - 1] : u_cam.start_id[u_cam.start_id.size() - 1];
+      if (id != skip_id[s])
+        beat_taken(s, id);
+    end
+end
+
+function automatic void beat_taken(int s, int id);
+  hpv_span_t span;
+  int index;
+  index = (id == open_id[s]) ? accepted_at[s][id].size() : 0;
+  open_id[s] = id;
+  if (index == 0) begin
+    span.offered = open_offered[s];
+    span.first = taken_cycle[s];
+    span.prior = open_before[s];
+    span.beats = 0;
+    span.steady = 1;
+    span.user = taken_user[s];
+    span.done = 0;
+    span_of[s][id] = span;
+    accepted_at[s][id] = {};
+    if (span_of[s].exists(id - 8))
+      span_of[s].delete(id - 8);
+    if (accepted_at[s].exists(id - 8))
+      accepted_at[s].delete(id - 8);
+  end
+  if (!span_of[s].exists(id))
+    return;
+  accepted_at[s][id].push_back(taken_cycle[s]);
+  span_of[s][id].beats = index + 1;
+  span_of[s][id].steady &= open_steady[s] || taken_last[s];
+
+  // framing failures as the ingress sees them
+  if (taken_last[s] && index < WIDTH - 1)
+    framing_failure(s, id, index);
+  else if (!taken_last[s] && index == WIDTH - 1)
+    framing_failure(s, id, index);
+  else if (index == 0 && span_of[1 - s].exists(id) && span_of[1 - s][id].user != taken_user[s])
+    framing_failure(s, id, 0);
+  resolve_failures();
+
+  if (taken_last[s]) begin
+    span_of[s][id].last = taken_cycle[s];
+    span_of[s][id].done = 1;
+    if (span_of[1 - s].exists(id) && span_of[1 - s][id].done)
+      band_span(id);
+  end
+endfunction
+
+function automatic void framing_failure(int s, int id, int column);
+  hpv_failure_t failure;
+  if (failed_id.exists(id))
+    return;
+  failed_id[id] = 1;
+  failure.id = id;
+  failure.column = column;
+  failure.stream = s;
+  failure.cycle = taken_cycle[s];
+  failure.reference = taken_cycle[s];
+  failure.resolved = 0;
+  failure_q.push_back(failure);
+endfunction
+
+// the ingress sees a failing beat once the other stream has delivered the column before it
+function automatic void resolve_failures();
+  int other;
+  int needed;
+  foreach (failure_q[k])
+    if (!failure_q[k].resolved) begin
+      other = 1 - failure_q[k].stream;
+      needed = failure_q[k].column == 0 ? 0 : failure_q[k].column - 1;
+      if (accepted_at[other].exists(failure_q[k].id) && accepted_at[other][failure_q[k].id].size() > needed) begin
+        failure_q[k].reference = accepted_at[other][failure_q[k].id][needed];
+        if (failure_q[k].reference < failure_q[k].cycle)
+          failure_q[k].reference = failure_q[k].cycle;
+        failure_q[k].resolved = 1;
+      end
+    end
+endfunction
+
+// a band offered on both streams without a pause is taken in consecutive cycles
+function automatic void band_span(int id);
+  hpv_span_t both [2];
+  longint first;
+  longint last;
+  longint prior;
+  longint offered;
+  bit back_to_back;
+  bit quiet;
+  int expect_span;
+  int sync;
+  string how;
+  both[0] = span_of[0][id];
+  both[1] = span_of[1][id];
+  first = both[0].first > both[1].first ? both[0].first : both[1].first;
+  last = both[0].last > both[1].last ? both[0].last : both[1].last;
+  prior = both[0].prior > both[1].prior ? both[0].prior : both[1].prior;
+  offered = both[0].offered > both[1].offered ? both[0].offered : both[1].offered;
+  back_to_back = both[0].offered == both[0].prior + 1 && both[1].offered == both[1].prior + 1;
+  quiet = offered - prior > QUIET_CYCLES;
+
+  if (both[0].beats == WIDTH && both[1].beats == WIDTH && !failed_id.exists(id) && both[0].user == both[1].user) begin
+    band_end_known = 1;
+    band_end_cycle = last;
+    band_end_id = id;
+  end
+
+  sync = SYNC_NONE;
+  if (both[0].user && both[1].user) begin
+    sync = sync_pending;
+    sync_pending = SYNC_NONE;
+  end
+  expect_span = SPAN_CYCLES + (sync != SYNC_NONE ? SYNC_CYCLES : 0);
+  how = back_to_back ? "right behind the band before" : "after a quiet boundary";
+
+  // after an abandoned band the marker drains first, so only a quiet page start is timed
+  if (sync == SYNC_ABANDON && !quiet)
+    return;
+  if (!check_band_span || both[0].beats != WIDTH || both[1].beats != WIDTH || failed_id.exists(id)
+      || !both[0].steady || !both[1].steady || !(back_to_back || quiet) || record_stall_last >= prior
+      || reset_last > prior)
+    return;
+  spans_checked++;
+  if (board.trace)
+    $display("band id %0d: beats taken over %0d cycles", id, last - first);
+  if (last - first != expect_span)
+    fail($sformatf("band id %0d offered without a pause %s took %0d cycles from its first beats to its last, expected %0d",
+                   id, how, last - first, expect_span));
+endfunction
+
+// band and abandoned-band records against the beats
+function automatic void record_cycles(bit [63:0] word, longint at);
+  if (word[63:62] == KIND_BAND) begin
+    if (band_end_known && check_band_record && record_stall_last < band_end_cycle - RECORD_CLEAR_CYCLES
+        && single_last <= band_end_cycle && reset_last < band_end_cycle) begin
+      band_records_checked++;
+      if (at - band_end_cycle != BAND_RECORD_CYCLES)
+        fail($sformatf("band record of band id %0d offered %0d cycles after its last beats, expected %0d",
+                       band_end_id, at - band_end_cycle, BAND_RECORD_CYCLES));
+      if (pulse_last != at - 1)
+        fail($sformatf("band record of band id %0d offered without the row offset pulse in the cycle before",
+                       band_end_id));
+    end
+    band_end_known = 0;
+  end
+  if (word[63:62] == KIND_ABANDONED) begin
+    while (failure_q.size() != 0 && !failure_q[0].resolved)
+      void'(failure_q.pop_front());
+    if (failure_q.size() == 0)
+      return;
+    if (board.trace)
+      $display("abandoned band id %0d: %s beat %0d failed, record %0d cycles after the column", failure_q[0].id,
+               stream_name(failure_q[0].stream), failure_q[0].column, at - failure_q[0].reference);
+    if (check_abandon_record && record_stall_last < failure_q[0].reference - RECORD_CLEAR_CYCLES
+        && reset_last < failure_q[0].reference)
+      abandons_checked++;
+    if (check_abandon_record && record_stall_last < failure_q[0].reference - RECORD_CLEAR_CYCLES
+        && reset_last < failure_q[0].reference
+        && (at - failure_q[0].reference < ABANDON_FIRST_CYCLES || at - failure_q[0].reference > ABANDON_LAST_CYCLES))
+      fail($sformatf("abandoned-band record of band id %0d offered %0d cycles after the failing %s beat %0d, expected %0d to %0d",
+                     failure_q[0].id, at - failure_q[0].reference, stream_name(failure_q[0].stream),
+                     failure_q[0].column, ABANDON_FIRST_CYCLES, ABANDON_LAST_CYCLES));
+    void'(failure_q.pop_front());
+    sync_pending = SYNC_ABANDON;
+  end
+endfunction
+
+final
+  $display("output cycles checked: %0d band spans, %0d band records, %0d abandoned-band records", spans_checked,
+           band_records_checked, abandons_checked);

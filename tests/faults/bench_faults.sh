@@ -1,0 +1,53 @@
+#!/bin/sh
+# Each broken copy of the RTL in tests/cases/bench_faults.json, with the bench built as sign-off builds it:
+# the run named for the copy must fail or hang. Exits non-zero when one passes or cannot be built.
+#   tests/faults/bench_faults.sh [NAME ...]
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/bench-faults}
+cases=$root/tests/cases/bench_faults.json
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+names=${*:-$(python3 -c "import json, sys; print(' '.join(c['name'] for c in json.load(open(sys.argv[1]))))" "$cases")}
+period=$(python3 -c "import json; print('%g' % json.load(open('$root/design.json'))['clocks'][0]['period_ns'])")
+bench=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['bench']['files']))")
+rtl_names=$(python3 -c "import json; print(' '.join(f.split('/')[-1] for f in json.load(open('$root/design.json'))['files']))")
+
+mkdir -p "$out"
+caught=0
+missed=0
+for name in $names; do
+  dir=$out/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! python3 "$root/tests/faults/break_rtl.py" "$cases" "$name" "$root/rtl" "$dir/rtl" > "$dir/mutant.txt"; then
+    echo "$name: FAIL the broken copy could not be written"
+    missed=$((missed + 1))
+    continue
+  fi
+  files=""
+  for f in $rtl_names; do files="$files $dir/rtl/$f"; done
+  run=$(python3 -c "import json, sys; print(next(c['run'] for c in json.load(open(sys.argv[1])) if c['name'] == sys.argv[2]))" "$cases" "$name")
+  # shellcheck disable=SC2086
+  if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$dir/obj" --cc --main --exe --prefix Vbench \
+      --top-module hpv_tb -o bench --x-initial unique --x-assign unique -I"$root/tb" -I"$root/model" -I"$dir/rtl" \
+      "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
+      "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" $files $bench > "$dir/build.log" 2>&1 ||
+     ! make -s -C "$dir/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$dir/compile.log" 2>&1; then
+    echo "$name: FAIL the bench could not be built on the broken copy ($dir/build.log)"
+    missed=$((missed + 1))
+    continue
+  fi
+  # shellcheck disable=SC2086
+  (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $run +period_ns=$period > "$dir/run.log" 2>&1)
+  status=$?
+  first=$(grep -m1 "^ERROR" "$dir/run.log")
+  if [ "$(tail -n 1 "$dir/run.log")" = "BENCH PASS" ] || { grep -q "^BENCH PASS" "$dir/run.log" && [ $status -eq 0 ]; }; then
+    echo "$name: FAIL $run passed with $(cat "$dir/mutant.txt" | cut -d: -f2-)"
+    missed=$((missed + 1))
+  else
+    echo "$name: caught by $run (exit $status): ${first:-no error line, $(tail -n 1 "$dir/run.log")}"
+    caught=$((caught + 1))
+  fi
+done
+echo "bench-faults: $caught caught, $missed missed"
+test "$missed" -eq 0 && test "$caught" -gt 0
