@@ -4,6 +4,7 @@ localparam int SPAN_CYCLES = WIDTH - 1;
 localparam int SYNC_CYCLES = 1;
 localparam int QUIET_CYCLES = 40;
 localparam int BAND_RECORD_CYCLES = 34;
+localparam int PULSE_CYCLES = 33;
 localparam int ABANDON_FIRST_CYCLES = 36;
 localparam int ABANDON_LAST_CYCLES = 40;
 localparam int RECORD_CLEAR_CYCLES = 64;
@@ -47,6 +48,7 @@ bit taken_user [2];
 longint taken_cycle [2];
 
 longint record_stall_last;
+longint record_taken_last;
 longint reset_last;
 longint single_last;
 int sync_pending;
@@ -94,6 +96,7 @@ endfunction
 
 initial begin
   record_stall_last = 0;
+  record_taken_last = 0;
   reset_last = 0;
   single_last = 0;
   pulse_last = -10;
@@ -146,6 +149,8 @@ always @(posedge clk) begin
     if (rec_tvalid && !record_offered && rec_tdata[63:62] != KIND_CELL)
       record_cycles(rec_tdata, cycle);
     record_offered = rec_tvalid && !rec_tready;
+    if (rec_tvalid && rec_tready)
+      record_taken_last = cycle;
   end
 end
 
@@ -287,16 +292,20 @@ endfunction
 
 // band and abandoned-band records against the beats
 function automatic void record_cycles(bit [63:0] word, longint at);
+  longint expect_at;
   if (word[63:62] == KIND_BAND) begin
     if (band_end_known && check_band_record && record_stall_last < band_end_cycle - RECORD_CLEAR_CYCLES
         && single_last <= band_end_cycle && reset_last < band_end_cycle) begin
       band_records_checked++;
-      if (at - band_end_cycle != BAND_RECORD_CYCLES)
+      expect_at = band_end_cycle + BAND_RECORD_CYCLES;
+      if (record_taken_last + 1 > expect_at)
+        expect_at = record_taken_last + 1;
+      if (at != expect_at)
         fail($sformatf("band record of band id %0d offered %0d cycles after its last beats, expected %0d",
-                       band_end_id, at - band_end_cycle, BAND_RECORD_CYCLES));
-      if (pulse_last != at - 1)
-        fail($sformatf("band record of band id %0d offered without the row offset pulse in the cycle before",
-                       band_end_id));
+                       band_end_id, at - band_end_cycle, expect_at - band_end_cycle));
+      if (pulse_last != band_end_cycle + PULSE_CYCLES)
+        fail($sformatf("row offset pulse of band id %0d %0d cycles after its last beats, expected %0d", band_end_id,
+                       pulse_last - band_end_cycle, PULSE_CYCLES));
     end
     band_end_known = 0;
   end
@@ -325,3 +334,131 @@ endfunction
 final
   $display("output cycles checked: %0d band spans, %0d band records, %0d abandoned-band records", spans_checked,
            band_records_checked, abandons_checked);
+
+// contone ramps over 0 to 255 in every row and colorant, each row and colorant at its own phase
+function automatic void fill_ramps(hpv_page page, int first_pixel);
+  for (int y = 0; y < page.rows; y++)
+    for (int x = -MARGIN; x < WIDTH + MARGIN; x++)
+      for (int c = 0; c < COLORANTS; c++)
+        page.put(y, x, c, (x < 2) ? first_pixel : ((x >> 3) + 67 * c + 41 * y) % 256);
+endfunction
+
+// rec_tready held low from each of the 40 cycles after a band's last beat in turn, one band each, so that the full
+// record store stops the advances at every distance from the band's end in the compare
+task automatic record_hold_sweep();
+  localparam int BANDS = 40;
+  localparam int HOLD = 24;
+  hpv_table table_in;
+  hpv_page page;
+  hpv_plan plan;
+
+  // every colorant reports each cell at both ends of every band, and no cell in between; the offsets are frozen so
+  // that the defects move no window
+  set_align_init(32'h0001_0000);
+  table_in = new();
+  for (int c = 0; c < COLORANTS; c++)
+    table_in.tol[c] = '{0, 0, 0, 0};
+  load_table(table_in);
+  page = new(4 * BANDS);
+  fill_ramps(page, 100);
+  page.make_print(board.model, table_in);
+  plan = new(BANDS, table_in);
+  plan.align_init = board.align_init_now;
+  for (int n = 0; n < BANDS; n++)
+    for (int c = 0; c < COLORANTS; c++) begin
+      plan.defect(n, 0, 3, 0, 127, c, 255);
+      plan.defect(n, 0, 3, WIDTH - 128, WIDTH - 1, c, 255);
+    end
+  board.build_page(page, plan);
+  rec_ready_random = 0;
+  send(plan);
+
+  for (int n = 0; n < BANDS; n++) begin
+    while (u_ref.start_id.size() == 0 || u_ref.start_id[u_ref.start_id.size() - 1] < plan.ref_burst[n].id
+           || u_ref.active_id == plan.ref_burst[n].id)
+      @(posedge clk);
+    repeat (n)
+      @(posedge clk);
+    rec_ready_percent = 0;
+    rec_ready_random = 1;
+    repeat (HOLD)
+      @(posedge clk);
+    rec_ready_random = 0;
+  end
+  wait_drained();
+endtask
+
+// every colorant's thresholds in all six orders of four sets, one table a band, each loaded at a band start inside
+// the page; colorant 2 takes wu = 7 with every load
+task automatic threshold_orders();
+  localparam int BANDS = 24;
+  int sets [4][3];
+  int orders [6][3];
+  hpv_table tables [BANDS];
+  hpv_page page;
+  hpv_plan plan;
+  int combination;
+
+  sets = '{'{'h50, 'h90, 'h30}, '{'h40, 'hC0, 'h80}, '{'h80, 'h40, 'hC0}, '{'h40, 'h80, 'h81}};
+  orders = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+  for (int n = 0; n < BANDS; n++) begin
+    tables[n] = new();
+    for (int c = 0; c < COLORANTS; c++) begin
+      combination = (n + 6 * c) % BANDS;
+      for (int k = 0; k < 3; k++)
+        tables[n].thresh[c][k] = sets[combination / 6][orders[combination % 6][k]];
+      tables[n].tol[c] = '{0, 0, 0, 0};
+    end
+    if (n != 0)
+      tables[n].weight[2] = '{7, 3, 7, 1};
+  end
+
+  load_table(tables[0]);
+  page = new(4 * BANDS);
+  fill_ramps(page, 100);
+  page.make_print(board.model, tables[0]);
+  plan = new(BANDS, tables[0]);
+  for (int n = 1; n < BANDS; n++)
+    plan.table_of[n] = tables[n];
+  plan.noise = '{1, 1, 1, 1};
+  board.build_page(page, plan);
+  send(plan);
+
+  for (int n = 1; n < BANDS; n++) begin
+    wait_ref_beat(plan.ref_burst[n - 1].id, 200);
+    ahb.check(STATUS, 32'd0, 32'h0000_0002);
+    for (int c = 0; c < COLORANTS; c++)
+      ahb.write(THRESH + 12'(32 * c), tables[n].thresh_word(c));
+    if (n == 1)
+      ahb.write(WEIGHT + 12'h40, tables[n].weight_word(2));
+    ahb.write(CTRL, 32'd1);
+    board.table_now = tables[n];
+    if (u_ref.active_id != plan.ref_burst[n - 1].id)
+      fail($sformatf("the threshold commit for band %0d did not land within the band before", n));
+  end
+  wait_drained();
+endtask
+
+// K screened with only the up-right term on a page's first band: row 2's sum is 100 against thresholds of 200 and up
+task automatic k_up_right();
+  hpv_table table_in;
+  hpv_page page;
+  hpv_plan plan;
+
+  table_in = new();
+  table_in.thresh[3] = '{200, 220, 240};
+  table_in.weight[3] = '{0, 16, 0, 0};
+  table_in.drop[3] = '{0, 85, 170, 255};
+  table_in.tol[3] = '{0, 0, 0, 0};
+  load_table(table_in);
+  page = new(8);
+  fill_ramps(page, 100);
+  for (int y = 0; y < page.rows; y++)
+    for (int x = -MARGIN; x < WIDTH + MARGIN; x++)
+      page.put(y, x, 3, (y % 4 == 1) ? 100 : 0);
+  page.make_print(board.model, table_in);
+  plan = new(2, table_in);
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
+endtask

@@ -91,7 +91,9 @@ endtask
 task automatic test_align();
   hpv_table table_in;
   hpv_page page;
+  hpv_page behind;
   hpv_plan plan;
+  hpv_plan next;
   longint worst;
 
   table_in = new();
@@ -127,6 +129,31 @@ task automatic test_align();
   check_reaches(plan, -4, 0);
   send(plan);
   wait_drained();
+
+  // an aligned page right behind one that ends at w = +4, under the same ALIGN_INIT: its band 2 takes its own
+  // band 0's correction, never the offsets left from the page before
+  set_align_init({22'd0, 2'd1, 4'd0, 4'd2});
+  page = new(24);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(6, table_in);
+  plan.align_init = board.align_init_now;
+  plan.shift_x = 7;
+  plan.shift_y = 3;
+  board.build_page(page, plan);
+  if (plan.window[plan.bands] != 4)
+    fail($sformatf("the first of the two pages ends at w = %0d, not +4", plan.window[plan.bands]));
+  behind = new(16);
+  behind.fill_mixed(rng, 24, 6);
+  behind.make_print(board.model, table_in);
+  next = new(4, table_in);
+  next.align_init = board.align_init_now;
+  board.build_page(behind, next);
+  if (next.window[2] == plan.window[plan.bands])
+    fail($sformatf("band 2 of the second page has w = %0d in the model, as the first page ends", next.window[2]));
+  send(plan);
+  send(next);
+  wait_drained();
 endtask
 
 // scan one pixel behind: the window settles at 1 and stays there
@@ -154,6 +181,10 @@ task automatic test_steady();
                      plan.window[n], plan.offset[n], settled[n]));
   send(plan);
   wait_drained();
+
+  board.trace = 0;
+  threshold_orders();
+  k_up_right();
 endtask
 
 // register access, then a table commit in mid-band and a staging write while the marker is in the lanes
@@ -432,6 +463,8 @@ task automatic test_stalls();
     end
   send(plan);
   wait_drained();
+
+  record_hold_sweep();
 endtask
 
 // resets of either domain at every phase of an AHB write and read
