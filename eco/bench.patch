@@ -128,7 +128,7 @@
      table_in.streak_lim[0] = 150;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -71,6 +71,13 @@
+@@ -94,6 +94,13 @@
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,22 +142,29 @@
  Runs
  ----
  
-@@ -91,8 +98,9 @@
-      - two pages with the scan 7 columns and 3 rows behind, then 7 columns
-        ahead: the window reaches +4 and -4 and the row offset 3 and 0, each
-        change at band ``n + 2``; different content at the two tile edges
+@@ -117,7 +124,7 @@
+        then an aligned page sent right behind one that ends at w = +4, under
+        the same ``ALIGN_INIT``, whose band 2 must take its own band 0's
+        correction
 -   * - ``+test=steady +seed=4``
--     - scan one column behind: the window rises to 1 and stays there
 +   * - ``+test=steady,rounding +seed=4``
-+     - scan one column behind: the window rises to 1 and stays there; then
-+       the K rounding test (see Rounding on K)
+      - scan one column behind: the window rises to 1 and stays there; then a
+        page of 24 bands with a threshold commit in every band, so that each
+        colorant loads the sets (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80),
+@@ -127,7 +134,8 @@
+        at each of those band starts (100 at columns 0 and 1); then a page
+        whose first band has K at 100 in row 1 and 0 in rows 0 and 2, under
+        a K table of thresholds (200, 220, 240), weights ``wr`` 0, ``wur``
+-       16, ``wu`` 0, ``wul`` 0 and drops (0, 85, 170, 255)
++       16, ``wu`` 0, ``wul`` 0 and drops (0, 85, 170, 255); then the K
++       rounding test (see Rounding on K)
     * - ``+test=commit +seed=5``
       - register reset values, fields, reserved bits and the weight limit,
         unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -108,10 +116,11 @@
-    * - ``+test=stalls +seed=7``
-      - one-cycle stalls of each stream in each of the four slot phases,
-        random stalls, and random ``rec_tready``
+@@ -147,10 +155,11 @@
+        ``n``-th cycle after its last beat, with every colorant reporting each
+        cell in the first and last 128 columns of every band and the offsets
+        frozen
 -   * - ``+test=ahb_reset +seed=8``
 +   * - ``+test=ahb_reset,round_commit +seed=8``
       - a fabric reset at each of twelve phases of a write and a read while
@@ -168,7 +175,7 @@
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -134,6 +143,61 @@
+@@ -173,6 +182,61 @@
         bands), and each write is issued from a fabric edge in another fifth
         of the core period
  
@@ -230,7 +237,7 @@
  Readings of the specification
  -----------------------------
  
-@@ -150,6 +214,9 @@
+@@ -189,6 +253,9 @@
    those before an abandoned-band record included.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
@@ -238,8 +245,8 @@
 +  lane 0 may be taken by that band or by the next, but by every stage and
 +  every K lane with the same band.
  
- Mutants
- -------
+ The specification gives the cycle of few output events: one band per
+ 2,048 cycles back to back, with no band-boundary event stopping the
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
 @@ -111,6 +111,7 @@
@@ -291,15 +298,15 @@
                ahb_read_pending <= 0;
                ahb_idle();
                ahb_complete();
-@@ -418,6 +429,7 @@
-   endtask
+@@ -419,6 +430,7 @@
  
+   `include "hpv_tb_cycles.svh"
    `include "hpv_tb_tests.svh"
 +  `include "hpv_tb_round.svh"
  
    // watchdog
    initial begin
-@@ -427,6 +439,9 @@
+@@ -428,6 +440,9 @@
    end
  
    initial begin
@@ -309,7 +316,7 @@
      cycle = 0;
      rec_ready_random = 0;
      rec_ready_percent = 100;
-@@ -448,7 +463,8 @@
+@@ -449,7 +464,8 @@
        seed = 1;
      rng = new(seed);
      board = new(rng);
@@ -319,7 +326,7 @@
      ahb = new();
  
      if (self_test() != 0) begin
-@@ -471,21 +487,37 @@
+@@ -472,21 +488,37 @@
        @(posedge ahb_hclk);
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
