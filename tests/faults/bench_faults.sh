@@ -1,10 +1,10 @@
 #!/bin/sh
 # Each broken copy of the RTL in tests/cases/bench_faults.json, with the bench built as sign-off builds it:
 # the run named for the copy must fail or hang. Exits non-zero when one passes or cannot be built.
-#   tests/faults/bench_faults.sh [NAME ...]
+#   tests/faults/bench_faults.sh [NAME ...]     CASES=FILE takes the copies from another list
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/bench-faults}
-cases=$root/tests/cases/bench_faults.json
+cases=${CASES:-$root/tests/cases/bench_faults.json}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 names=${*:-$(python3 -c "import json, sys; print(' '.join(c['name'] for c in json.load(open(sys.argv[1]))))" "$cases")}
 period=$(python3 -c "import json; print('%g' % json.load(open('$root/design.json'))['clocks'][0]['period_ns'])")
@@ -42,7 +42,7 @@ for name in $names; do
   status=$?
   first=$(grep -m1 "^ERROR" "$dir/run.log")
   if [ "$(tail -n 1 "$dir/run.log")" = "BENCH PASS" ] || { grep -q "^BENCH PASS" "$dir/run.log" && [ $status -eq 0 ]; }; then
-    echo "$name: FAIL $run passed with $(cat "$dir/mutant.txt" | cut -d: -f2-)"
+    echo "$name: FAIL $run passed with $(sed 's/^[^:]*: //' "$dir/mutant.txt")"
     missed=$((missed + 1))
   else
     echo "$name: caught by $run (exit $status): ${first:-no error line, $(tail -n 1 "$dir/run.log")}"
