@@ -24,7 +24,7 @@ typedef struct {
   longint offered;
   longint first;
   longint last;
-  longint prior;
+  longint previous;
   int beats;
   bit steady;
   bit user;
@@ -37,7 +37,7 @@ int open_id [2];
 int skip_id [2];
 bit open_steady [2];
 longint open_offered [2];
-longint open_before [2];
+longint open_previous [2];
 bit segment_open [2];
 longint last_transfer [2];
 
@@ -133,7 +133,7 @@ always @(posedge clk) begin
         segment_open[s] = 1;
         open_steady[s] = 1;
         open_offered[s] = cycle;
-        open_before[s] = last_transfer[s];
+        open_previous[s] = last_transfer[s];
       end else if (segment_open[s] && !valid[s])
         open_steady[s] = 0;
       taken[s] = valid[s] && ready[s];
@@ -174,7 +174,7 @@ function automatic void beat_taken(int s, int id);
   if (index == 0) begin
     span.offered = open_offered[s];
     span.first = taken_cycle[s];
-    span.prior = open_before[s];
+    span.previous = open_previous[s];
     span.beats = 0;
     span.steady = 1;
     span.user = taken_user[s];
@@ -245,7 +245,7 @@ function automatic void band_span(int id);
   hpv_span_t both [2];
   longint first;
   longint last;
-  longint prior;
+  longint previous;
   longint offered;
   bit back_to_back;
   bit quiet;
@@ -256,10 +256,10 @@ function automatic void band_span(int id);
   both[1] = span_of[1][id];
   first = both[0].first > both[1].first ? both[0].first : both[1].first;
   last = both[0].last > both[1].last ? both[0].last : both[1].last;
-  prior = both[0].prior > both[1].prior ? both[0].prior : both[1].prior;
+  previous = both[0].previous > both[1].previous ? both[0].previous : both[1].previous;
   offered = both[0].offered > both[1].offered ? both[0].offered : both[1].offered;
-  back_to_back = both[0].offered == both[0].prior + 1 && both[1].offered == both[1].prior + 1;
-  quiet = offered - prior > QUIET_CYCLES;
+  back_to_back = both[0].offered == both[0].previous + 1 && both[1].offered == both[1].previous + 1;
+  quiet = offered - previous > QUIET_CYCLES;
 
   if (both[0].beats == WIDTH && both[1].beats == WIDTH && !failed_id.exists(id) && both[0].user == both[1].user) begin
     band_end_known = 1;
@@ -279,8 +279,8 @@ function automatic void band_span(int id);
   if (sync == SYNC_ABANDON && !quiet)
     return;
   if (!check_band_span || both[0].beats != WIDTH || both[1].beats != WIDTH || failed_id.exists(id)
-      || !both[0].steady || !both[1].steady || !(back_to_back || quiet) || record_stall_last >= prior
-      || reset_last > prior)
+      || !both[0].steady || !both[1].steady || !(back_to_back || quiet) || record_stall_last >= previous
+      || reset_last > previous)
     return;
   spans_checked++;
   if (board.trace)
