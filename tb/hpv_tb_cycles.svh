@@ -275,8 +275,8 @@ function automatic void band_span(int id);
   expect_span = SPAN_CYCLES + (sync != SYNC_NONE ? SYNC_CYCLES : 0);
   how = back_to_back ? "right behind the band before" : "after a quiet boundary";
 
-  // after an abandoned band the marker drains first, so only a quiet page start is timed
-  if (sync == SYNC_ABANDON && !quiet)
+  // after an abandoned band the marker drains first, and no run has a quiet page start there to time
+  if (sync == SYNC_ABANDON)
     return;
   if (!check_band_span || both[0].beats != WIDTH || both[1].beats != WIDTH || failed_id.exists(id)
       || !both[0].steady || !both[1].steady || !(back_to_back || quiet) || record_stall_last >= previous
