@@ -7,3 +7,4 @@ ROUTER_HOOKS := tools/router_hooks.tcl
 NETLIST_EQUIV_RUN := tools/netlist_equiv.sh
 LANE_EQUIV_RUN := tools/lane_equiv.sh
 UNIT_EQUIV_RUN := tools/unit_equiv.sh
+MODEL_CHECK_RUN := tools/model_check.sh
