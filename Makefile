@@ -180,7 +180,7 @@ ci-unit: unit
 # the gated FIFOs and every bench run against release 1.0, and both checks
 # on broken inputs
 ci-power:
-	$(MAKE) --no-print-directory power-equiv power-equiv-faults power-compare power-compare-faults
+	$(MAKE) --no-print-directory power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
 
 # early sign-off and the own netlist checks on the design that ci-flow placed
 ci-early:
@@ -376,6 +376,17 @@ power-compare-faults:
 	else echo "check-faults: FAIL power-compare missed a different run"; exit 1; fi
 	@grep -q '^SRAMCLOCK FAIL' build/power/compare-faults/*.release.log && echo "check-faults: PASS the SRAM clock check fails on the release RTL" || \
 	{ echo "check-faults: FAIL the SRAM clock check passed the release RTL"; exit 1; }
+
+# each SRAM's clk0 against the clock gate of the stage that owns it, on the
+# whole RTL; it must fail on a gate enabled by csb alone, on one enabled by
+# another stage's advance and on a gate cell without its latch
+.PHONY: sram-gate-proof sram-gate-proof-faults
+
+sram-gate-proof:
+	@tests/formal/sram_gate.sh
+
+sram-gate-proof-faults:
+	@OUT=build/sram-gate-faults tests/formal/sram_gate.sh faults
 
 # the gated FIFOs against release 1.0's, clock gates read as enables
 .PHONY: power-equiv power-equiv-faults

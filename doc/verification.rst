@@ -213,10 +213,78 @@ changed the RTL after release 1.0, which is held against it by two checks.
        a line it cannot read, and ``make power-report-faults`` cuts one line
        of a copy to show it
 
-The SRAM gates' enables are not proved: the proof compares the SRAMs at
-their pins, where ``clk0`` now differs. Their test enable is covered by no
-check, since the SRAMs are on no scan chain. The FIFO gates' test enable is
-covered by the scan shift simulation, whose chains run through their flops.
+The FIFO gates' test enable is covered by the scan shift simulation, whose
+chains run through their flops. The SRAM gates' test enable is covered by
+no check, since the SRAMs are on no scan chain.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``make sram-gate-proof`` proves on the RTL that, with ``dft_scan_en`` low,
+each SRAM's ``clk0`` rises at a core clock edge exactly when ``csb0`` was
+low and the stage that owns the SRAM advanced in the cycle that the edge
+ends, and rises at no other time. The comparison of two designs cannot
+state this, so the proof runs in the open model checker
+(``tests/formal/sram_gate.sh``). The owning stage is the clock gate whose
+output clocks the registers that write the SRAM's address and take its read
+data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - owning stage's clock gate
+     - advance copy
+   * - ``u_colorant_c.u_err_store.u_sram`` (c = 0 to 3)
+     - ``u_colorant_c.u_clock_gate``, the error-row store's clock
+     - ``advance[c + 1]``
+   * - ``u_descreen.u_sram_0`` to ``u_sram_2``
+     - ``u_descreen.u_clock_gate``
+     - ``advance[6]``
+   * - ``u_compare.u_sram_0`` and ``u_sram_1``
+     - ``u_compare.u_clock_gate``
+     - ``advance[7]``
+
+The proof reads the whole top (``tests/formal/hpv_sram_gate_proof.sv``).
+Each SRAM is reduced to its pins, with read data that may take any value at
+any time. Every clock gate is the kit's own functional model of
+``sdlclkp_1``, copied out of the kit's Verilog at run time, with its latch
+primitive written from the primitive's table (transparent while ``CLK`` is
+low). The band control's ten advance copies are cut to free inputs, so each
+stage may advance in any cycle independently of the others, and a wrapper
+wired to another stage's copy is told apart although the copies are equal
+in the design. Every input, both clocks among them, may change at every
+step, and registers start in any state with no reset.
+
+The checker (``tests/formal/hpv_sram_gate_check.v``) keeps each watched
+signal's value from the step before, which is its last value ahead of an
+edge. At every step it asserts the following:
+
+* ``clk0`` rises only where ``clk`` rises.
+* Where ``clk`` rises, ``clk0`` rises exactly when ``csb0`` was low and the
+  owning gate's enable was high.
+* Where ``clk`` rises, ``clk0`` rises exactly when ``csb0`` was low and the
+  owning stage's gated clock rises.
+
+``make sram-gate-proof-faults`` proves broken copies and expects each to
+fail an assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - assertion that fails
+   * - ``enable_csb``
+     - the wrapper's gate enabled by ``!csb`` alone
+     - the second: an edge without an advance
+   * - ``other_stage``
+     - ``u_compare.u_sram_1`` gated by the descreen's copy ``advance[6]``
+       through a port added to copies of ``hpv_compare`` and ``hpv_top``
+     - the second
+   * - ``no_latch``
+     - the kit's gate model with its latch replaced by a buffer
+     - the first: an edge while ``clk`` is high
 
 Continuous integration
 ----------------------
