@@ -6,7 +6,9 @@
 # Verilog with formal extensions ($anyseq, $global_clock), read before the
 # design; rtl: SystemVerilog elaborated together from the top; net: a
 # netlist. CHECK_CUT lists wires whose drivers are replaced by free values
-# after flattening; CHECK_BUDGET (s, default 1800) bounds the run.
+# after flattening; CHECK_DROP lists cell types that are deleted before the
+# hierarchy is checked (cells with no pins); CHECK_BUDGET (s, default 1800)
+# bounds the run.
 # Exit 0 on a proof, 1 where an assertion fails, 2 on anything else (no
 # answer within the depth, the budget running out, a design that does not
 # read).
@@ -45,6 +47,9 @@ mkdir -p "$work"
     printf '[options]\nmode prove\ndepth %s\nmulticlock on\ntimeout %s\n\n' "$depth" "$budget"
     printf '[engines]\nsmtbmc yices\n\n[script]\n'
     printf '%s\n' "${reads[@]}"
+    for cell in ${CHECK_DROP:-}; do
+        printf 'delete t:%s\n' "$cell"
+    done
     printf 'proc\nhierarchy -check -top %s\nflatten\n' "$top"
     [ ${#cuts[@]} -eq 0 ] || printf '%s\n' "${cuts[@]}"
     printf 'opt_clean\n'

@@ -2,7 +2,7 @@
 # usage: tools/netlist_equiv.sh WORK_DIR GOLDEN_NETLIST CANDIDATE_NETLIST
 # Proves two stitched netlists of hpv_top equal from the reset of both reset
 # ports, with the scan outputs removed and dft_scan_en held at 0.
-# EQUIV_BUDGET (s, default 2400) bounds the proof.
+# EQUIV_BUDGET (s, default 2400) bounds the proof, EQUIV_THREADS (default 8) its threads.
 set -euo pipefail
 work=$1
 golden=$2
@@ -36,7 +36,7 @@ clock: ['clk', 'ahb_hclk']
 control_rule: off
 constants: {dft_scan_en: 0}
 ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: ${EQUIV_BUDGET:-2400}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
