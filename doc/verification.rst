@@ -180,6 +180,67 @@ or prove the change.
        patched RTL with ``RND`` at its reset value
        (``tests/eco/compare_base.sh``); its fault target runs one bench
        0.1% slower, which must be told apart
+   * - ``make eco-base-rule``
+     - the ECO's routed netlist with ``RND`` tied to 0 equals the base's
+       routed netlist from the reset (below); ``make
+       eco-base-rule-faults`` ties ``RND`` to 1, which must fail
+
+Base rule
+~~~~~~~~~
+
+With ``RND`` at 0 the ECO revision must behave as the base. The claim is
+made on the two routed netlists, in a copy of the ECO's with the ``RND``
+register removed and its output tied to 0, with ``dft_scan_en`` held at 0,
+from a reset of both reset ports. Registers start in any state. Proved in
+one piece (``make eco-base-rule-direct``) it has not been decided: after
+1,190 s the proof still had 36 registers unknown, because the ECO's K lanes
+differ from the base's in states that hold an in-row code of 17 to 31, and
+the induction does not find that no such state is reached. The codes are
+the five low bits of ``weight_active`` in each of the four lanes of
+colorant 3, and the staged K code ``u_regs.g_ink[3].weight_q[4:0]`` that
+they load. A write clamps the staged code to 16 and the reset sets it to 7.
+
+``make eco-base-rule`` (``eco/base_rule.sh``) splits the claim in three
+steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - proved
+     - by
+   * - 1
+     - in the base netlist, from any state with ``rst_n`` low in the first
+       step, the four lane codes and the staged K code are at most 16 at
+       every step
+     - the model checker, by induction over 3 steps
+       (``eco/code_bound_check.v``)
+   * - 2
+     - the same in the ECO's netlist with ``RND`` tied to 0
+     - the model checker
+   * - 3
+     - copies of both netlists, in which the 20 code flops drive their loads
+       through a clamp to 16 (bit 4 passes, bits 0 to 3 are cleared while
+       bit 4 is set; ``scripts/clamp_codes.py``), are equal from the reset
+     - the equivalence checker, with the job of the one-piece proof
+
+A netlist and its clamped copy have the same registers, and the clamp
+changes a code only where it exceeds 16. Take one state and one input
+sequence that starts in the reset, as every run of step 3 does. As long as
+the netlist and its copy hold the same state, step 1 (or 2) bounds the
+codes, so the clamp passes them unchanged and both give the same outputs
+and the same next state. By induction over the steps both run alike, so
+step 3 holds for the netlists themselves. Steps 1 and 2 let every input
+and both clocks change at any step and leave ``ahb_hresetn`` free, so they
+cover every run that step 3 counts.
+
+The model checker reads each netlist with the functions of the cells from
+the slow Liberty, and the clock gates, which that lacks, from the kit's
+functional Verilog with its latch primitive written from the primitive's
+table. SRAM read data may take any value at any time. Tap cells have no
+pins and are left out, as in the equivalence jobs. With ``RND`` tied to 1
+the ECO's K lanes load codes of 17 to 31: step 2 then finds no proof, and
+step 3 finds the copies different.
 
 Finer clock gating
 ------------------

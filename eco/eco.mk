@@ -6,7 +6,7 @@ ECO_BASE := build/hpv
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
-.PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
+.PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-direct eco-base-rule-faults eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
 
 # With BUILD=$(ECO) the base rules name the same files, so these rules stand
 # only in a normal call, and the checks there use what is built.
@@ -56,12 +56,32 @@ eco-equiv: $(ECO)/finish/final.odb $(ECO)/synth/$(TOP).v
 	@$(call proof,eco-equiv,$(ECO)/proofs/eco-equiv.log,$(EQUIV_RUN) $(ECO)/equiv/final $(ECO)/synth/files.txt $(ECO)/finish/final.v $(ECO)/synth/stages scan)
 
 # the base rule: with RND held at its reset value the changed netlist equals
-# the base's. Registers start free, so the proof runs from the reset, where
-# no K lane holds an in-row code of 17 to 31.
+# the base's from the reset. Each netlist keeps the K lanes' in-row codes at
+# 16 or below from the reset, and copies of both that read those codes
+# through a clamp to 16 are equal (eco/base_rule.sh).
 eco-base-rule: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
 	@mkdir -p $(ECO)/proofs
+	@$(call proof,eco-base-rule,$(ECO)/proofs/eco-base-rule.log,eco/base_rule.sh $(ECO)/proofs/base_rule $(ECO_BASE)/finish/final.v $(ECO)/finish/final.v); \
+	status=$$?; grep '^base rule:' $(ECO)/proofs/eco-base-rule.log; exit $$status
+
+# with RND tied to 1 the ECO's netlist loads codes above 16 and its clamped
+# copy differs from the base's; both steps must say so
+eco_base_rule_fault = $(call fault,eco-base-rule fails with RND tied to 1,$(ECO)/faults/eco-base-rule.log,\
+	eco/base_rule.sh $(ECO)/faults/base_rule $(ECO_BASE)/finish/final.v $(ECO)/finish/final.v 1) && \
+	grep -q 'code bound in the eco netlist: FAIL' $(ECO)/faults/eco-base-rule.log && \
+	grep -q 'clamped copies equal from the reset: FAIL, the copies differ' $(ECO)/faults/eco-base-rule.log
+
+eco-base-rule-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
+	@mkdir -p $(ECO)/faults
+	@$(eco_base_rule_fault) || { grep '^base rule:' $(ECO)/faults/eco-base-rule.log; exit 1; }
+	@grep '^base rule:' $(ECO)/faults/eco-base-rule.log
+
+# the same claim proved in one piece, which has not been decided: the
+# induction does not find the bound on the K codes
+eco-base-rule-direct: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
+	@mkdir -p $(ECO)/proofs
 	python3 scripts/tie_register.py u_regs.weight_round $(ECO)/finish/final.v $(ECO)/proofs/rnd_tied.v
-	@$(call proof,eco-base-rule,$(ECO)/proofs/eco-base-rule.log,$(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule $(ECO_BASE)/finish/final.v $(ECO)/proofs/rnd_tied.v)
+	@$(call proof,eco-base-rule-direct,$(ECO)/proofs/eco-base-rule-direct.log,EQUIV_THREADS=4 $(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule $(ECO_BASE)/finish/final.v $(ECO)/proofs/rnd_tied.v)
 
 # the base rule unit by unit, for the changed modules alone: the register
 # bank with RND tied to 0 against the base bank, register by register, and
@@ -116,8 +136,7 @@ eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/s
 	  TIE_VALUE=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs_fault hpv_regs strict "$(addprefix rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round) || status=1; \
 	$(call fault,eco-base-rule-units fails on a K lane fed every code,$(ECO)/faults/base-rule-k-lane.log,\
 	  UNIT_PARAMS=IN_ROW_CARRY=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_k_lane_fault hpv_ed_lane reset "$(wordlist 1,2,$(ECO_LANE_BASE))" "$(wordlist 1,2,$(ECO_LANE_PATCHED))") || status=1; \
-	$(call fault,eco-base-rule fails with RND tied to 1,$(ECO)/faults/eco-base-rule.log,\
-	  $(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule_fault $(ECO_BASE)/finish/final.v $(ECO)/faults/rnd_set.v) || status=1; \
+	$(eco_base_rule_fault) || status=1; \
 	exit $$status
 
 # the SRAM and cell views of the base, where the checks look for them
