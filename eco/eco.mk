@@ -71,10 +71,18 @@ eco_base_rule_fault = $(call fault,eco-base-rule fails with RND tied to 1,$(ECO)
 	grep -q 'code bound in the eco netlist: FAIL' $(ECO)/faults/eco-base-rule.log && \
 	grep -q 'clamped copies equal from the reset: FAIL, the copies differ' $(ECO)/faults/eco-base-rule.log
 
+# the code bound must also fail at once on a base netlist whose staged K
+# code bit 4 is set by the reset, which then gives that code 23
 eco-base-rule-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
 	@mkdir -p $(ECO)/faults
 	@$(eco_base_rule_fault) || { grep '^base rule:' $(ECO)/faults/eco-base-rule.log; exit 1; }
 	@grep '^base rule:' $(ECO)/faults/eco-base-rule.log
+	python3 scripts/preset_register.py 'u_regs.g_ink[3].weight_q[4]' $(ECO_BASE)/finish/final.v $(ECO)/faults/staged_bit4.v
+	@$(call fault,eco-base-rule fails on a base staged K code of 23,$(ECO)/faults/eco-base-rule-staged.log,\
+	  eco/base_rule.sh $(ECO)/faults/base_rule_staged $(ECO)/faults/staged_bit4.v $(ECO)/finish/final.v) && \
+	grep -q 'code bound in the base netlist: FAIL, a code above 16' $(ECO)/faults/eco-base-rule-staged.log || \
+	{ grep '^base rule:' $(ECO)/faults/eco-base-rule-staged.log; exit 1; }
+	@grep '^base rule:' $(ECO)/faults/eco-base-rule-staged.log
 
 # the same claim proved in one piece, which has not been decided: the
 # induction does not find the bound on the K codes
