@@ -388,6 +388,18 @@ sram-gate-proof:
 sram-gate-proof-faults:
 	@OUT=build/sram-gate-faults tests/formal/sram_gate.sh faults
 
+# the same on a flat netlist, by default the routed one; its fault copy
+# enables the second streak store's gate by the descreen's advance copy
+GATE_NETLIST ?= $(BUILD)/finish/final.v
+
+.PHONY: sram-gate-netlist sram-gate-netlist-faults
+
+sram-gate-netlist:
+	@OUT=build/sram-gate-netlist tests/formal/sram_gate.sh netlist $(GATE_NETLIST)
+
+sram-gate-netlist-faults:
+	@OUT=build/sram-gate-netlist-faults tests/formal/sram_gate.sh netlist-faults $(GATE_NETLIST)
+
 # the gated FIFOs against release 1.0's, clock gates read as enables
 .PHONY: power-equiv power-equiv-faults
 

@@ -3,13 +3,13 @@ import re
 import sys
 
 # A checker instance is added inside a flat netlist's top, its ports tied to
-# top-level nets (@name) or to the Q nets of named registers, most significant
-# bit first.
+# top-level nets (@name), to the Q nets of named registers or to the nets on
+# instance pins (instance/pin), most significant bit first.
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("checker")
-parser.add_argument("ports", nargs="+", help="PORT=@net or PORT=register,register,...")
+parser.add_argument("ports", nargs="+", help="PORT=@net or PORT=item,item,... with items register or instance/pin")
 args = parser.parse_args()
 text = open(args.netlist).read()
 
@@ -27,13 +27,26 @@ def flop_q(register):
     return net + " " if net.startswith("\\") else net
 
 
+def pin_net(item):
+    name, pin = item.rsplit("/", 1)
+    instance = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);\n", re.M | re.S)
+    found = list(instance.finditer(text))
+    if len(found) != 1:
+        sys.exit(f"{name}: {len(found)} instances in {args.netlist}, not exactly one")
+    net = re.search(r"\." + re.escape(pin) + r"\(\s*(\\\S+\s|[\w\[\]]+)\s*\)", found[0].group(1))
+    if net is None:
+        sys.exit(f"{name}: no net on pin {pin}")
+    net = net.group(1).strip()
+    return net + " " if net.startswith("\\") else net
+
+
 connections = []
 for port in args.ports:
     name, _, value = port.partition("=")
     if value.startswith("@"):
         nets = [value[1:]]
     else:
-        nets = [flop_q(register) for register in value.split(",")]
+        nets = [pin_net(item) if "/" in item else flop_q(item) for item in value.split(",")]
     connections.append(f".{name}({{{', '.join(nets)}}})")
 
 tail = text.rfind("endmodule")

@@ -1,18 +1,21 @@
 #!/bin/bash
 # Each SRAM's clk0 against the clock gate of the stage that owns it, on the
-# whole RTL top with the SRAMs reduced to their pins.
-#   tests/formal/sram_gate.sh          prove it
-#   tests/formal/sram_gate.sh faults   every broken copy must fail an assertion
+# whole RTL top or on a flat netlist, with the SRAMs reduced to their pins.
+#   tests/formal/sram_gate.sh                          prove it on the RTL
+#   tests/formal/sram_gate.sh faults                   every broken copy must fail an assertion
+#   tests/formal/sram_gate.sh netlist NETLIST          prove it on the netlist
+#   tests/formal/sram_gate.sh netlist-faults NETLIST   a gate enabled by another stage's advance must fail
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/sram-gate}
 mode=${1:-proof}
+netlist=${2:-}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
 rm -rf "$out"
 mkdir -p "$out"
 cd "$root"
 
-python3 scripts/kit_cell_model.py "$cells/verilog/sky130_fd_sc_hd.v" "$out/kit_models.v" sdlclkp_1 > /dev/null || exit 1
+python3 scripts/kit_cell_model.py "$cells/verilog/sky130_fd_sc_hd.v" "$out/kit_models.v" sdlclkp_1 sdlclkp_2 sdlclkp_4 > /dev/null || exit 1
 mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 
 # $1 work folder, then the RTL files
@@ -29,6 +32,57 @@ prove() {
         model:tests/formal/kit_udp_dlatch.v "model:${KIT_MODELS:-$out/kit_models.v}" model:tests/formal/hpv_sram_gate_check.v \
         "${items[@]}" rtl:tests/formal/hpv_sram_gate_proof.sv > "$work.log" 2>&1
 }
+
+# the same checker inside the netlist's top, on the nets of the SRAM pins and
+# of the stage gates' pins
+if [ "$mode" = netlist ] || [ "$mode" = netlist-faults ]; then
+    sram_pins() {
+        local list=""
+        for sram in u_colorant_0.u_err_store.u_sram u_colorant_1.u_err_store.u_sram u_colorant_2.u_err_store.u_sram \
+            u_colorant_3.u_err_store.u_sram u_descreen.u_sram_0 u_descreen.u_sram_1 u_descreen.u_sram_2 \
+            u_compare.u_sram_0 u_compare.u_sram_1; do
+            list+="$sram.u_macro/$1,"
+        done
+        echo "${list%,}"
+    }
+    stage_pins() {
+        local list=""
+        for stage in u_colorant_0 u_colorant_1 u_colorant_2 u_colorant_3 u_descreen u_descreen u_descreen u_compare u_compare; do
+            list+="$stage.u_clock_gate.u_cell/$1,"
+        done
+        echo "${list%,}"
+    }
+    target=$netlist
+    if [ "$mode" = netlist-faults ]; then
+        mkdir -p "$out/faults"
+        target=$out/faults/other_stage.v
+        sed '/u_compare.u_sram_1.u_clock_gate.u_cell  (.GATE(/s/\.GATE([^)]*)/.GATE(\\u_band_ctrl.advance[6] )/' "$netlist" > "$target"
+        if cmp -s "$netlist" "$target"; then
+            echo "sram-gate-netlist-faults: FAIL the other_stage copy is unchanged"
+            exit 1
+        fi
+    fi
+    python3 scripts/attach_checker.py "$target" "$out/checked.v" hpv_sram_gate_check clk=@clk scan_en=@dft_scan_en \
+        "macro_clk=$(sram_pins clk0)" "macro_csb=$(sram_pins csb0)" \
+        "stage_advance=$(stage_pins GATE)" "stage_clk=$(stage_pins GCLK)" > /dev/null || exit 1
+    start=$(date +%s)
+    result=0
+    CHECK_BUDGET=${CHECK_BUDGET:-1200} CHECK_CUT="$(for copy in 0 1 2 3 4 5 6 7 8 9; do printf "u_band_ctrl.advance?%s? " $copy; done)" CHECK_DROP=sky130_fd_sc_hd__tapvpwrvgnd_1 \
+        tools/model_check.sh "$out/proof" hpv_top 4 \
+        "lib:$cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" model:tests/formal/sram_free.v \
+        model:tests/formal/kit_udp_dlatch.v "model:$out/kit_models.v" model:tests/formal/hpv_sram_gate_check.v \
+        "net:$out/checked.v" > "$out/proof.log" 2>&1 || result=$?
+    if [ "$mode" = netlist ]; then
+        [ $result -eq 0 ] && verdict=PASS || verdict=FAIL
+        echo "sram-gate-netlist: $verdict on $netlist in $(( $(date +%s) - start )) s, log $out/proof.log"
+        [ $result -eq 0 ]
+    else
+        [ $result -eq 1 ] && verdict=PASS || verdict=FAIL
+        echo "sram-gate-netlist-faults: $verdict, the second streak store gated by advance[6] $([ $result -eq 1 ] && echo fails || echo does not fail) in $(( $(date +%s) - start )) s, log $out/proof.log"
+        [ $result -eq 1 ]
+    fi
+    exit
+fi
 
 if [ "$mode" != faults ]; then
     start=$(date +%s)
