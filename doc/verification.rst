@@ -347,6 +347,24 @@ fail an assertion:
      - the kit's gate model with its latch replaced by a buffer
      - the first: an edge while ``clk`` is high
 
+``make sram-gate-netlist`` runs the same checker inside a flat netlist
+(``GATE_NETLIST``, by default the routed one), on the nets of the SRAMs'
+``clk0`` and ``csb0`` pins and of the stage gates' ``GATE`` and ``GCLK``
+pins, with the ten advance flops' outputs cut to free inputs and the cells
+read from the slow Liberty. Its fault target enables the second streak
+store's gate by the descreen's copy ``advance[6]`` in place of its own
+enable.
+
+On release 1.1, ``make sram-gate-proof`` passed in 6 s and each of its
+broken copies failed in 6 to 8 s. ``make sram-gate-netlist`` passed on the
+routed base netlist in 171 s and on the ECO's in 145 s, and its broken
+copy failed in 168 s. ``make eco-base-rule`` passed on release 1.1's
+routed netlists in 274 s (code bound 127 s and 134 s, clamped copies 3 s).
+With ``RND`` tied to 1 it failed in 354 s (no proof of the ECO's code
+bound, the clamped copies differ at ``ahb_hrdata[7]``), and on a base
+netlist whose staged K code resets to 23 the base's code bound failed at
+once (299 s in all).
+
 Continuous integration
 ----------------------
 
