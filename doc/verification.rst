@@ -180,6 +180,67 @@ or prove the change.
        patched RTL with ``RND`` at its reset value
        (``tests/eco/compare_base.sh``); its fault target runs one bench
        0.1% slower, which must be told apart
+   * - ``make eco-base-rule``
+     - the ECO's routed netlist with ``RND`` tied to 0 equals the base's
+       routed netlist from the reset (below); ``make
+       eco-base-rule-faults`` ties ``RND`` to 1, which must fail
+
+Base rule
+~~~~~~~~~
+
+With ``RND`` at 0 the ECO revision must behave as the base. The claim is
+made on the two routed netlists, in a copy of the ECO's with the ``RND``
+register removed and its output tied to 0, with ``dft_scan_en`` held at 0,
+from a reset of both reset ports. Registers start in any state. Proved in
+one piece (``make eco-base-rule-direct``) it has not been decided: after
+1,190 s the proof still had 36 registers unknown, because the ECO's K lanes
+differ from the base's in states that hold an in-row code of 17 to 31, and
+the induction does not find that no such state is reached. The codes are
+the five low bits of ``weight_active`` in each of the four lanes of
+colorant 3, and the staged K code ``u_regs.g_ink[3].weight_q[4:0]`` that
+they load. A write clamps the staged code to 16 and the reset sets it to 7.
+
+``make eco-base-rule`` (``eco/base_rule.sh``) splits the claim in three
+steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - proved
+     - by
+   * - 1
+     - in the base netlist, from any state with ``rst_n`` low in the first
+       step, the four lane codes and the staged K code are at most 16 at
+       every step
+     - the model checker, by induction over 3 steps
+       (``eco/code_bound_check.v``)
+   * - 2
+     - the same in the ECO's netlist with ``RND`` tied to 0
+     - the model checker
+   * - 3
+     - copies of both netlists, in which the 20 code flops drive their loads
+       through a clamp to 16 (bit 4 passes, bits 0 to 3 are cleared while
+       bit 4 is set; ``scripts/clamp_codes.py``), are equal from the reset
+     - the equivalence checker, with the job of the one-piece proof
+
+A netlist and its clamped copy have the same registers, and the clamp
+changes a code only where it exceeds 16. Take one state and one input
+sequence that starts in the reset, as every run of step 3 does. As long as
+the netlist and its copy hold the same state, step 1 (or 2) bounds the
+codes, so the clamp passes them unchanged and both give the same outputs
+and the same next state. By induction over the steps both run alike, so
+step 3 holds for the netlists themselves. Steps 1 and 2 let every input
+and both clocks change at any step and leave ``ahb_hresetn`` free, so they
+cover every run that step 3 counts.
+
+The model checker reads each netlist with the functions of the cells from
+the slow Liberty, and the clock gates, which that lacks, from the kit's
+functional Verilog with its latch primitive written from the primitive's
+table. SRAM read data may take any value at any time. Tap cells have no
+pins and are left out, as in the equivalence jobs. With ``RND`` tied to 1
+the ECO's K lanes load codes of 17 to 31: step 2 then finds no proof, and
+step 3 finds the copies different.
 
 Finer clock gating
 ------------------
@@ -213,10 +274,96 @@ changed the RTL after release 1.0, which is held against it by two checks.
        a line it cannot read, and ``make power-report-faults`` cuts one line
        of a copy to show it
 
-The SRAM gates' enables are not proved: the proof compares the SRAMs at
-their pins, where ``clk0`` now differs. Their test enable is covered by no
-check, since the SRAMs are on no scan chain. The FIFO gates' test enable is
-covered by the scan shift simulation, whose chains run through their flops.
+The FIFO gates' test enable is covered by the scan shift simulation, whose
+chains run through their flops. The SRAM gates' test enable is covered by
+no check, since the SRAMs are on no scan chain.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``make sram-gate-proof`` proves on the RTL that, with ``dft_scan_en`` low,
+each SRAM's ``clk0`` rises at a core clock edge exactly when ``csb0`` was
+low and the stage that owns the SRAM advanced in the cycle that the edge
+ends, and rises at no other time. The comparison of two designs cannot
+state this, so the proof runs in the open model checker
+(``tests/formal/sram_gate.sh``). The owning stage is the clock gate whose
+output clocks the registers that write the SRAM's address and take its read
+data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - owning stage's clock gate
+     - advance copy
+   * - ``u_colorant_c.u_err_store.u_sram`` (c = 0 to 3)
+     - ``u_colorant_c.u_clock_gate``, the error-row store's clock
+     - ``advance[c + 1]``
+   * - ``u_descreen.u_sram_0`` to ``u_sram_2``
+     - ``u_descreen.u_clock_gate``
+     - ``advance[6]``
+   * - ``u_compare.u_sram_0`` and ``u_sram_1``
+     - ``u_compare.u_clock_gate``
+     - ``advance[7]``
+
+The proof reads the whole top (``tests/formal/hpv_sram_gate_proof.sv``).
+Each SRAM is reduced to its pins, with read data that may take any value at
+any time. Every clock gate is the kit's own functional model of
+``sdlclkp_1``, copied out of the kit's Verilog at run time, with its latch
+primitive written from the primitive's table (transparent while ``CLK`` is
+low). The band control's ten advance copies are cut to free inputs, so each
+stage may advance in any cycle independently of the others, and a wrapper
+wired to another stage's copy is told apart although the copies are equal
+in the design. Every input, both clocks among them, may change at every
+step, and registers start in any state with no reset.
+
+The checker (``tests/formal/hpv_sram_gate_check.v``) keeps each watched
+signal's value from the step before, which is its last value ahead of an
+edge. At every step it asserts the following:
+
+* ``clk0`` rises only where ``clk`` rises.
+* Where ``clk`` rises, ``clk0`` rises exactly when ``csb0`` was low and the
+  owning gate's enable was high.
+* Where ``clk`` rises, ``clk0`` rises exactly when ``csb0`` was low and the
+  owning stage's gated clock rises.
+
+``make sram-gate-proof-faults`` proves broken copies and expects each to
+fail an assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - assertion that fails
+   * - ``enable_csb``
+     - the wrapper's gate enabled by ``!csb`` alone
+     - the second: an edge without an advance
+   * - ``other_stage``
+     - ``u_compare.u_sram_1`` gated by the descreen's copy ``advance[6]``
+       through a port added to copies of ``hpv_compare`` and ``hpv_top``
+     - the second
+   * - ``no_latch``
+     - the kit's gate model with its latch replaced by a buffer
+     - the first: an edge while ``clk`` is high
+
+``make sram-gate-netlist`` runs the same checker inside a flat netlist
+(``GATE_NETLIST``, by default the routed one), on the nets of the SRAMs'
+``clk0`` and ``csb0`` pins and of the stage gates' ``GATE`` and ``GCLK``
+pins, with the ten advance flops' outputs cut to free inputs and the cells
+read from the slow Liberty. Its fault target enables the second streak
+store's gate by the descreen's copy ``advance[6]`` in place of its own
+enable.
+
+On release 1.1, ``make sram-gate-proof`` passed in 6 s and each of its
+broken copies failed in 6 to 8 s. ``make sram-gate-netlist`` passed on the
+routed base netlist in 171 s and on the ECO's in 145 s, and its broken
+copy failed in 168 s. ``make eco-base-rule`` passed on release 1.1's
+routed netlists in 274 s (code bound 127 s and 134 s, clamped copies 3 s).
+With ``RND`` tied to 1 it failed in 354 s (no proof of the ECO's code
+bound, the clamped copies differ at ``ahb_hrdata[7]``), and on a base
+netlist whose staged K code resets to 23 the base's code bound failed at
+once (299 s in all).
 
 Continuous integration
 ----------------------
