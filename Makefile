@@ -340,6 +340,9 @@ path-groups: $(BUILD)/finish/final.odb
 # late change
 include eco/eco.mk
 
+# proofs of surviving mutants
+include tests/mutants/mutants.mk
+
 # power of a sign-off run by group: clock tree by cell and level, gated
 # groups with their enable duty, logic by unit, SRAMs by port activity
 POWER_RUN ?= build/signoff/hpv
