@@ -128,9 +128,30 @@ CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
 .PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups
+.PHONY: check-gates check-gates-faults
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
+
+# test enable of every clock gate and every flop on a chain
+check-gates:
+	@mkdir -p $(CHECKS)/gates
+	@python3 scripts/check_gates.py $(CHECK_NETLIST) $(CELL_LIB) > $(CHECKS)/gates/report.txt 2>&1; status=$$?; \
+	cat $(CHECKS)/gates/report.txt; grep -q '^check-gates: PASS' $(CHECKS)/gates/report.txt && [ $$status -eq 0 ]
+
+# a copy with each fault must fail for its own reason
+check-gates-faults:
+	@mkdir -p $(CHECKS)/gates-faults
+	@for fault in sce_low:'unit gate .* SCE tied low' sram_test_mode:'SRAM gate .* SCE comes from port dft_test_mode' \
+	    off_chain:'is on no chain'; do \
+	  copy=$(CHECKS)/gates-faults/$${fault%%:*}; \
+	  python3 scripts/check_gates.py $(CHECK_NETLIST) $(CELL_LIB) --inject $${fault%%:*} --copy $$copy.v || exit 1; \
+	  if python3 scripts/check_gates.py $$copy.v $(CELL_LIB) > $$copy.txt 2>&1; \
+	  then echo "check-faults: FAIL check-gates passed the copy $${fault%%:*}"; exit 1; fi; \
+	  grep -q "^check-gates: .*$${fault#*:}" $$copy.txt || { cat $$copy.txt; echo "check-faults: FAIL check-gates failed $${fault%%:*} for another reason"; exit 1; }; \
+	  grep "^check-gates: .*$${fault#*:}" $$copy.txt; \
+	done
+	@echo "check-faults: PASS check-gates fails on every broken copy"
 
 reset-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/reset_xcheck.sh $(CHECK_NETLIST) $(CHECKS)/xreset
@@ -187,7 +208,7 @@ ci-early:
 	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
 
 ci-netlist-checks:
-	$(MAKE) --no-print-directory scan-sim reset-sim check-faults CHECK_NETLIST=$(BUILD)/ci/global.v
+	$(MAKE) --no-print-directory scan-sim reset-sim check-faults check-gates check-gates-faults CHECK_NETLIST=$(BUILD)/ci/global.v
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
@@ -292,7 +313,7 @@ ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
-	$(MAKE) -k --no-print-directory scan-sim reset-sim CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim reset-sim check-gates CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare || status=1; \
 	wait $$base || status=1; \
