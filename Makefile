@@ -128,7 +128,7 @@ CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
 .PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups
-.PHONY: check-gates check-gates-faults
+.PHONY: check-gates check-gates-faults scan-capture scan-capture-faults
 
 scan-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan
@@ -152,6 +152,27 @@ check-gates-faults:
 	  grep "^check-gates: .*$${fault#*:}" $$copy.txt; \
 	done
 	@echo "check-faults: PASS check-gates fails on every broken copy"
+
+# Capture against the pre-scan netlist of the same build, which keeps the
+# flops' names: build/hpv/finish/final.v is held against build/hpv/synth.
+CAPTURE_REFERENCE ?= $(dir $(CHECK_NETLIST))../synth/$(TOP).v
+
+scan-capture:
+	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_capture.sh $(CHECK_NETLIST) $(CAPTURE_REFERENCE) $(CELL_LIB) $(CHECKS)/capture
+
+# The broken copies run the first four patterns only, which open every SRAM
+# gate, and each must fail for its own reason.
+scan-capture-faults:
+	@mkdir -p $(CHECKS)/capture-faults
+	@for fault in gate_low:'gate .* GCLK netlist 0 reference 1' d_swap:'capture flop'; do \
+	  copy=$(CHECKS)/capture-faults/$${fault%%:*}; \
+	  python3 scripts/scan_capture.py $(CHECK_NETLIST) $(CAPTURE_REFERENCE) $(CELL_LIB) $$copy --inject $${fault%%:*} --copy $$copy.v || exit 1; \
+	  if CHECK_SIM="$(CHECK_SIM)" scripts/scan_capture.sh $$copy.v $(CAPTURE_REFERENCE) $(CELL_LIB) $$copy --limit 4; \
+	  then echo "check-faults: FAIL scan-capture passed the copy $${fault%%:*}"; exit 1; fi; \
+	  grep -q "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/sim.log || { echo "check-faults: FAIL scan-capture failed $${fault%%:*} for another reason"; exit 1; }; \
+	  grep -m 1 "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/sim.log; \
+	done
+	@echo "check-faults: PASS scan-capture fails on every broken copy"
 
 reset-sim:
 	@CHECK_SIM="$(CHECK_SIM)" scripts/reset_xcheck.sh $(CHECK_NETLIST) $(CHECKS)/xreset
@@ -208,7 +229,7 @@ ci-early:
 	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
 
 ci-netlist-checks:
-	$(MAKE) --no-print-directory scan-sim reset-sim check-faults check-gates check-gates-faults CHECK_NETLIST=$(BUILD)/ci/global.v
+	$(MAKE) --no-print-directory scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults CHECK_NETLIST=$(BUILD)/ci/global.v
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
@@ -313,7 +334,7 @@ ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
-	$(MAKE) -k --no-print-directory scan-sim reset-sim check-gates CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare || status=1; \
 	wait $$base || status=1; \

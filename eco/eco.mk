@@ -153,7 +153,7 @@ eco-views: $(ECO)/gds/$(TOP).gds
 # the own checks on the changed layout; -o keeps make from rebuilding it by the base rules
 eco-checks: $(ECO)/finish/final.odb
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim reset-sim check-gates CHECK_NETLIST=$(ECO)/finish/final.v CHECKS=$(ECO)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(ECO)/finish/final.v CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) --no-print-directory check-routed BUILD=$(ECO) -o $(ECO)/finish/final.odb || status=1; \
 	exit $$status
 

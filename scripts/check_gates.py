@@ -71,6 +71,47 @@ def follow(net, target, cells, drivers, ports=()):
             return net, inversions, f"driven by {master} {name} pin {pin}"
 
 
+def classify_gates(cells, drivers, kinds):
+    # the gate of each SRAM, from its clk0 back through buffers
+    problems = []
+    macros = sorted(name for name, (master, _) in cells.items() if master == SRAM)
+    sram_gate = {}
+    for macro in macros:
+        net = cells[macro][1].get("clk0", "")
+        source = None
+        for _ in range(64):
+            if net not in drivers:
+                break
+            name, pin = drivers[net]
+            if name == "assign":
+                net = pin
+                continue
+            if kinds.get(cells[name][0]) == "clock gate" and pin == "GCLK":
+                source = name
+                break
+            if not BUFFER.match(cells[name][0]):
+                break
+            net = cells[name][1].get("A", "")
+        if source is None:
+            problems.append(f"SRAM {macro} clk0 comes from no clock gate")
+        elif source in sram_gate.values():
+            problems.append(f"SRAM {macro} shares clock gate {source}")
+        else:
+            sram_gate[macro] = source
+
+    kind_of = {}
+    for gate in (name for name, (master, _) in cells.items() if kinds.get(master) == "clock gate"):
+        if gate in sram_gate.values():
+            kind_of[gate] = "SRAM"
+        elif ".g_entry[" in gate:
+            kind_of[gate] = "FIFO entry"
+        elif UNIT_GATE.fullmatch(gate):
+            kind_of[gate] = "unit"
+        else:
+            kind_of[gate] = "other"
+    return kind_of, sram_gate, problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -100,52 +141,21 @@ def main():
     sequential = sorted(name for name, (master, _) in cells.items() if kinds.get(master) in ("flop", "latch"))
     macros = sorted(name for name, (master, _) in cells.items() if master == SRAM)
 
-    # the gate of each SRAM, from its clk0 back through buffers
-    sram_gate = {}
-    for macro in macros:
-        net = cells[macro][1].get("clk0", "")
-        source = None
-        for _ in range(64):
-            if net not in drivers:
-                break
-            name, pin = drivers[net]
-            if name == "assign":
-                net = pin
-                continue
-            if kinds.get(cells[name][0]) == "clock gate" and pin == "GCLK":
-                source = name
-                break
-            if not BUFFER.match(cells[name][0]):
-                break
-            net = cells[name][1].get("A", "")
-        if source is None:
-            problems.append(f"SRAM {macro} clk0 comes from no clock gate")
-        elif source in sram_gate.values():
-            problems.append(f"SRAM {macro} shares clock gate {source}")
-        else:
-            sram_gate[macro] = source
+    kind_of, sram_gate, found = classify_gates(cells, drivers, kinds)
+    problems += found
     if len(sram_gate) != args.sram_gates:
         problems.append(f"{len(sram_gate)} SRAM clock gates found, {args.sram_gates} expected")
-
-    def kind_of(gate):
-        if gate in sram_gate.values():
-            return "SRAM"
-        if ".g_entry[" in gate:
-            return "FIFO entry"
-        if UNIT_GATE.fullmatch(gate):
-            return "unit"
-        return "other"
 
     # test enable of every clock gate
     count = collections.Counter()
     inverted_paths = 0
     for gate in gates:
-        count[kind_of(gate)] += 1
+        count[kind_of[gate]] += 1
         source, inversions, problem = follow(cells[gate][1].get("SCE", "1'b0"), "dft_scan_en", cells, drivers, ports)
         if problem:
-            problems.append(f"{kind_of(gate)} gate {gate} SCE {problem}")
+            problems.append(f"{kind_of[gate]} gate {gate} SCE {problem}")
         elif inversions % 2:
-            problems.append(f"{kind_of(gate)} gate {gate} SCE is dft_scan_en inverted")
+            problems.append(f"{kind_of[gate]} gate {gate} SCE is dft_scan_en inverted")
         inverted_paths += inversions > 0
 
     # chains, and every flop and latch on one with its scan enable from the port
