@@ -216,7 +216,8 @@ def inject(args, cells, chains, sram_gate, gates):
     def reconnect(name, pin, net):
         start = text.index(" " + escaped(name) + " (")
         end = text.index(";", start)
-        statement, found = re.subn(r"\." + pin + r"\((\\\S+\s|[^()]*)\)", "." + pin + "(" + net + ")", text[start:end], count=1)
+        statement, found = re.subn(r"\." + pin + r"\((\\\S+\s|[^()]*)\)", lambda match: "." + pin + "(" + net + ")",
+                                   text[start:end], count=1)
         if not found:
             raise SystemExit(f"check-gates: no pin {pin} on {name}")
         return text[:start] + statement + text[end:]
