@@ -1,6 +1,7 @@
 #!/bin/sh
 # four-state simulation of a testbench on the kit's cell and SRAM models
-# usage: check_sim.sh TOP INCLUDE_DIR LOG FILE...
+# usage: check_sim.sh TOP INCLUDE_DIR LOG FILE..., with CHECK_SIM_THREADS
+# threads (4 unless set)
 set -u
 top=$1
 include_dir=$2
@@ -10,7 +11,8 @@ kit=$PDK_ROOT/sky130A/libs.ref
 
 # Flops get one unit of clock-to-output delay and gates none, so a clock
 # that passes more buffers than its neighbour never samples the new value.
-poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
+threads=${CHECK_SIM_THREADS:-4}
+poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps -nospecify \
   -DFUNCTIONAL '-DUNIT_DELAY=#1' +incdir+"$include_dir" --top "$top" \
   "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
   "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
