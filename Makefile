@@ -169,8 +169,9 @@ scan-capture-faults:
 	  python3 scripts/scan_capture.py $(CHECK_NETLIST) $(CAPTURE_REFERENCE) $(CELL_LIB) $$copy --inject $${fault%%:*} --copy $$copy.v || exit 1; \
 	  if CHECK_SIM="$(CHECK_SIM)" scripts/scan_capture.sh $$copy.v $(CAPTURE_REFERENCE) $(CELL_LIB) $$copy --limit 4; \
 	  then echo "check-faults: FAIL scan-capture passed the copy $${fault%%:*}"; exit 1; fi; \
-	  grep -q "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/sim.log || { echo "check-faults: FAIL scan-capture failed $${fault%%:*} for another reason"; exit 1; }; \
-	  grep -m 1 "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/sim.log; \
+	  cat $$copy/sim.log $$copy/part_*/sim.log > $$copy/all.log 2>/dev/null; \
+	  grep -q "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/all.log || { echo "check-faults: FAIL scan-capture failed $${fault%%:*} for another reason"; exit 1; }; \
+	  grep -m 1 "^CAPTURE MISMATCH .*$${fault#*:}" $$copy/all.log; \
 	done
 	@echo "check-faults: PASS scan-capture fails on every broken copy"
 

@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--batches", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--limit", type=int, help="simulate only the first patterns")
+    parser.add_argument("--parts", type=int, default=1)
     parser.add_argument("--inject", choices=["gate_low", "d_swap"])
     parser.add_argument("--copy")
     args = parser.parse_args()
@@ -276,10 +277,19 @@ def main():
         count = min(count, args.limit)
         patterns = patterns[:count]
         edges = edges[:count]
-    write_memories(args.out_dir, patterns, chains, index, input_bits, len(macros))
-    with open(f"{args.out_dir}/flops.txt", "w") as out:
-        out.write("".join(f"{name}\n" for name in flops))
-    write_includes(args.out_dir, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits, edges)
+
+    # Parts of the pattern list run side by side, each in a folder of its own
+    # with the same design include.
+    parts = min(args.parts, count)
+    for part in range(parts):
+        first, last = count * part // parts, count * (part + 1) // parts
+        folder = args.out_dir if parts == 1 else f"{args.out_dir}/part_{part}"
+        os.makedirs(folder, exist_ok=True)
+        write_memories(folder, patterns[first:last], chains, index, input_bits, len(macros))
+        with open(f"{folder}/flops.txt", "w") as out:
+            out.write("".join(f"{name}\n" for name in flops))
+        write_includes(folder, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits,
+                       edges[first:last], first)
     summary = {"netlist": args.netlist, "reference": args.reference, "flops": len(flops),
                "gates": len(gates), "patterns": count, "gate_patterns": len(fixed),
                "predicted_unopened": unopened, "planned": {gate: both[number] for gate, number in planned.items()}, "lengths": [chain["length"] for chain in chains]}
@@ -355,7 +365,7 @@ def write_memories(out_dir, patterns, chains, index, input_bits, srams):
                 out.write(f"{(into << 30) | (out_of << 29) | index[name]:08x}\n")
 
 
-def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits, kinds):
+def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits, kinds, first):
     longest = max(chain["length"] for chain in chains)
     with open(f"{out_dir}/hpv_capture_sizes.svh", "w") as out:
         out.write(f"localparam int CHAINS = {len(chains)};\n")
@@ -368,6 +378,7 @@ def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outpu
         out.write(f"localparam int INPUT_BITS = {input_bits};\n")
         out.write(f"localparam int OUTPUT_BITS = {output_bits};\n")
         out.write(f"localparam int PATTERNS = {len(kinds)};\n")
+        out.write(f"localparam int FIRST_PATTERN = {first};\n")
         out.write("localparam string GATE_KIND [GATES] = '{" + ", ".join(f'"{kind_of[gate]}"' for gate in gates) + "};\n")
         out.write("localparam string GATE_NAME [GATES] = '{" + ", ".join(f'"{gate}"' for gate in gates) + "};\n")
         out.write("localparam bit CORE_EDGE [PATTERNS] = '{" + ", ".join("0" if kind == "fabric" else "1" for kind in kinds) + "};\n")

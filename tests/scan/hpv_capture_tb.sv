@@ -91,7 +91,7 @@ module hpv_capture_tb;
           unloaded++;
           if (scan_out[chain] !== expected) begin
             unload_errors++;
-            report($sformatf("pattern %0d chain %0d shift %0d out %b, expected %b", pattern - 1, chain, cycle, scan_out[chain], expected));
+            report($sformatf("pattern %0d chain %0d shift %0d out %b, expected %b", FIRST_PATTERN + pattern - 1, chain, cycle, scan_out[chain], expected));
           end
         end
         if (pattern < PATTERNS && LONGEST - cycle <= LENGTH[chain]) begin
@@ -115,7 +115,7 @@ module hpv_capture_tb;
     for (int flop = 0; flop < FLOPS; flop++) begin
       if (routed_q[flop] !== state[flop] || reference_q[flop] !== state[flop]) begin
         load_errors++;
-        report($sformatf("pattern %0d load %s netlist %b reference %b, shifted %b", pattern, flop_name[flop], routed_q[flop], reference_q[flop], state[flop]));
+        report($sformatf("pattern %0d load %s netlist %b reference %b, shifted %b", FIRST_PATTERN + pattern, flop_name[flop], routed_q[flop], reference_q[flop], state[flop]));
       end
     end
 
@@ -125,7 +125,7 @@ module hpv_capture_tb;
     #20;
     if (dut_out !== reference_out) begin
       output_errors++;
-      report($sformatf("pattern %0d outputs differ, netlist %h reference %h", pattern, dut_out, reference_out));
+      report($sformatf("pattern %0d outputs differ, netlist %h reference %h", FIRST_PATTERN + pattern, dut_out, reference_out));
     end
 
     // capture edge; gates and SRAM pins just after it, flops once settled
@@ -141,14 +141,14 @@ module hpv_capture_tb;
       if (routed_gclk[gate] === 1'b1) opened[gate]++;
       if (routed_gclk[gate] !== reference_gclk[gate]) begin
         gate_errors++;
-        report($sformatf("pattern %0d gate %s GCLK netlist %b reference %b", pattern, GATE_NAME[gate], routed_gclk[gate], reference_gclk[gate]));
+        report($sformatf("pattern %0d gate %s GCLK netlist %b reference %b", FIRST_PATTERN + pattern, GATE_NAME[gate], routed_gclk[gate], reference_gclk[gate]));
       end
     end
     for (int sram = 0; sram < SRAMS; sram++) begin
       if (dut_sram_clock[sram] !== reference_sram_clock[sram] ||
           dut_sram_clock[sram] === 1'b1 && dut_sram_pins[sram] !== reference_sram_pins[sram]) begin
         sram_errors++;
-        report($sformatf("pattern %0d SRAM %0d clk0 %b/%b pins %h/%h", pattern, sram, dut_sram_clock[sram], reference_sram_clock[sram], dut_sram_pins[sram], reference_sram_pins[sram]));
+        report($sformatf("pattern %0d SRAM %0d clk0 %b/%b pins %h/%h", FIRST_PATTERN + pattern, sram, dut_sram_clock[sram], reference_sram_clock[sram], dut_sram_pins[sram], reference_sram_pins[sram]));
       end
     end
     #4.5;
@@ -158,7 +158,7 @@ module hpv_capture_tb;
       if ($isunknown(reference_q[flop])) unknown++;
       if (routed_q[flop] !== reference_q[flop]) begin
         capture_errors++;
-        report($sformatf("pattern %0d capture flop %s netlist %b reference %b", pattern, flop_name[flop], routed_q[flop], reference_q[flop]));
+        report($sformatf("pattern %0d capture flop %s netlist %b reference %b", FIRST_PATTERN + pattern, flop_name[flop], routed_q[flop], reference_q[flop]));
       end
     end
     #20;
@@ -175,6 +175,8 @@ module hpv_capture_tb;
     int kinds_total [string];
     string folder;
     int names;
+    bit part;
+    int gates_opened = 0;
 
     if (!$value$plusargs("capture_dir=%s", folder)) folder = ".";
     $readmemh({folder, "/chains.mem"}, chain_table);
@@ -197,22 +199,27 @@ module hpv_capture_tb;
       if (pattern < PATTERNS) capture(pattern);
     end
 
+    // a part of the patterns leaves the gates to the sum over all parts
+    part = $test$plusargs("capture_part");
     for (int gate = 0; gate < GATES; gate++) begin
+      $display("CAPTURE OPENED %0d %s %s", opened[gate], GATE_NAME[gate], GATE_KIND[gate]);
       if (!kinds_total.exists(GATE_KIND[gate])) begin
         kinds_total[GATE_KIND[gate]] = 0;
         kinds_opened[GATE_KIND[gate]] = 0;
       end
       kinds_total[GATE_KIND[gate]]++;
-      if (opened[gate] > 0) kinds_opened[GATE_KIND[gate]]++;
-      else $display("CAPTURE GATE never opened: %s %s", GATE_KIND[gate], GATE_NAME[gate]);
+      if (opened[gate] > 0) begin
+        kinds_opened[GATE_KIND[gate]]++;
+        gates_opened++;
+      end else if (!part) $display("CAPTURE GATE never opened: %s %s", GATE_KIND[gate], GATE_NAME[gate]);
     end
     foreach (kinds_total[kind]) $display("CAPTURE GATES %s: %0d of %0d opened", kind, kinds_opened[kind], kinds_total[kind]);
 
     failed = load_errors + capture_errors + unknown + unload_errors + gate_errors + sram_errors + output_errors;
-    foreach (opened[gate]) if (opened[gate] == 0) failed++;
+    if (!part) foreach (opened[gate]) if (opened[gate] == 0) failed++;
     if (failed == 0 && unloaded > 0) begin
       $display("CAPTURE PASS %0d patterns, %0d flops captured and shifted out, %0d of %0d gates opened",
-               PATTERNS, FLOPS, GATES, GATES);
+               PATTERNS, FLOPS, gates_opened, GATES);
     end else begin
       $display("CAPTURE FAIL %0d load, %0d capture, %0d unknown, %0d shift-out, %0d gate, %0d SRAM, %0d output mismatches, %0d gates never opened",
                load_errors, capture_errors, unknown, unload_errors, gate_errors, sram_errors, output_errors,
