@@ -5,6 +5,7 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import BUFFER, INVERTER, escaped, read_netlist, drivers_of, trace  # noqa: E402
 

@@ -7,6 +7,7 @@ import sys
 
 import numpy
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_gates import SRAM, classify_gates, sequential_cells  # noqa: E402
 from scan_shift import INSTANCE, PIN, clean, escaped, read_netlist, drivers_of, trace  # noqa: E402

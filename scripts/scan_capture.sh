@@ -71,12 +71,13 @@ never=${rest%%|*}
 rest=${rest#*|}
 kinds=${rest%%|*}
 unopened=${rest#*|}
+changed=$(cat $(for folder in $folders; do echo "$folder/sim.log"; done) | sed -n 's/^CAPTURE PASS .*, \([0-9]*\) flop values changed.*/\1/p' | awk '{ sum += $1 } END { print sum + 0 }')
 patterns=$(sed -n 's/^capture: .* \([0-9]*\) patterns, .*/\1/p' "$out/patterns.log")
 flops=$(sed -n 's/^capture: \([0-9]*\) flops on .*/\1/p' "$out/patterns.log")
 seconds=$(($(date +%s) - start))
 
 if [ $simulated -eq 0 ] && [ $failed -eq 0 ] && [ "${total:-0}" -gt 0 ] && [ "${never:-1}" -eq 0 ]; then
-  echo "scan-capture: PASS $patterns patterns in $(echo $folders | wc -w) parts, $flops flops captured and shifted out, $total of $total gates opened ($kinds) ($seconds s)"
+  echo "scan-capture: PASS $patterns patterns in $(echo $folders | wc -w) parts, $flops flops captured and shifted out, $changed flop values changed by the captures, $total of $total gates opened ($kinds) ($seconds s)"
   exit 0
 fi
 [ $simulated -eq 0 ] || results="$results; a simulation exited non-zero"

@@ -43,6 +43,7 @@ module hpv_capture_tb;
   int gate_errors = 0;
   int sram_errors = 0;
   int output_errors = 0;
+  int changed = 0;
   int reported = 0;
 
   `include "hpv_capture_design.svh"
@@ -155,6 +156,7 @@ module hpv_capture_tb;
     read_flops();
     for (int flop = 0; flop < FLOPS; flop++) begin
       captured[flop] = reference_q[flop];
+      if (reference_q[flop] !== state[flop]) changed++;
       if ($isunknown(reference_q[flop])) unknown++;
       if (routed_q[flop] !== reference_q[flop]) begin
         capture_errors++;
@@ -218,8 +220,8 @@ module hpv_capture_tb;
     failed = load_errors + capture_errors + unknown + unload_errors + gate_errors + sram_errors + output_errors;
     if (!part) foreach (opened[gate]) if (opened[gate] == 0) failed++;
     if (failed == 0 && unloaded > 0) begin
-      $display("CAPTURE PASS %0d patterns, %0d flops captured and shifted out, %0d of %0d gates opened",
-               PATTERNS, FLOPS, gates_opened, GATES);
+      $display("CAPTURE PASS %0d patterns, %0d flops captured and shifted out, %0d of %0d gates opened, %0d flop values changed by the captures",
+               PATTERNS, FLOPS, gates_opened, GATES, changed);
     end else begin
       $display("CAPTURE FAIL %0d load, %0d capture, %0d unknown, %0d shift-out, %0d gate, %0d SRAM, %0d output mismatches, %0d gates never opened",
                load_errors, capture_errors, unknown, unload_errors, gate_errors, sram_errors, output_errors,
