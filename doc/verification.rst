@@ -1,9 +1,11 @@
 Biebrzan-HPV verification checks
 ================================
 
-Three checks are not made by sign-off: a scan shift simulation through
-every chain, a short four-state simulation of reset, and the clock arrivals
-and utilization of the routed layout. The first two run in
+Five checks are not made by sign-off: a scan shift simulation through
+every chain, a short four-state simulation of reset, a netlist check of the
+clock gates' test enables and of the chains, a scan capture simulation
+against the pre-scan netlist, and the clock arrivals and utilization of the
+routed layout. The simulations run in
 the simulator on the kit's cell and SRAM models, with every flop given one
 time unit of clock-to-output delay and every gate none. A clock that passes
 more buffers than its neighbour therefore never samples the neighbour's new
@@ -28,6 +30,19 @@ value. The tools and their versions are listed in ``tools/README.rst``.
      - broken copies of ``CHECK_NETLIST``
      - both
      - ``build/checks/faults/``
+   * - ``make check-gates``
+     - ``CHECK_NETLIST``
+     - none
+     - ``build/checks/gates/``
+   * - ``make scan-capture``
+     - ``CHECK_NETLIST``, and the pre-scan netlist of the same build
+       (``CAPTURE_REFERENCE``)
+     - ``tests/scan/hpv_capture_tb.sv``
+     - ``build/checks/capture/``
+   * - ``make check-gates-faults``, ``make scan-capture-faults``
+     - broken copies of ``CHECK_NETLIST``
+     - none, and the capture testbench
+     - ``build/checks/gates-faults/``, ``build/checks/capture-faults/``
    * - ``make check-routed``
      - the final database with the flow's extraction at ss and ff
      - none
@@ -41,9 +56,10 @@ Each target prints one line that starts with PASS or FAIL and exits non-zero
 on failure. A missing netlist, a missing simulator or a log without a result
 line is a failure. The targets do not build the netlist, so the layout stage
 must have run first. The routed netlist is checked with
-``make scan-sim reset-sim CHECK_NETLIST=build/hpv/finish/final.v``, which
-``make signoff`` runs after the sign-off command, followed by
-``make check-routed``.
+``make scan-sim reset-sim check-gates scan-capture
+CHECK_NETLIST=build/hpv/finish/final.v``, which ``make signoff`` runs after
+the sign-off command, followed by ``make check-routed``. CI runs all four
+and their fault targets on the placed netlist of ``make ci-flow``.
 
 Scan shift
 ----------
@@ -140,6 +156,184 @@ A reset pin tied off is only seen where the flop holds its unknown value with
 quiet inputs. A pipeline flop takes a known value at the next edge, so a
 copy with the bridge state or an interrupt synchroniser untied still passes.
 
+Clock gates in test
+-------------------
+
+Every clock gate is a kit ``sdlclkp`` cell, whose test enable (``SCE``) must
+open it during shift. ``scripts/check_gates.py`` reads the netlist and the
+kit's Liberty at ss. A cell type with a flip-flop or latch group is
+sequential, and one marked as an integrated clock gate counts as a gate, not
+as a flop. The SRAMs are listed apart, since they are on no chain. A
+connected cell that neither the Liberty nor the SRAM view knows fails the
+check, so no flop can hide behind an unknown type.
+
+Each gate's test enable is followed back through buffers, clock buffers,
+delay cells and inverters, and must reach ``dft_scan_en`` through an even
+number of inverters. A tie cell, a constant, another port or any other cell
+fails. The repair of the placed netlist puts inverter pairs on this tree, so
+every gate's path passes some. Each flop's own scan enable is followed the
+same way. The chains are traced as in the scan shift check, and every flop
+must lie on exactly one of them.
+
+Gates are counted by kind. An SRAM gate is the one that each macro's
+``clk0`` reaches back through buffers, and there must be nine, one per SRAM.
+A FIFO entry gate lies in a ``g_entry`` block, a unit gate at the top of a
+unit (``u_align.u_clock_gate``), and the rest (the register bank's) are
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - gates (unit, SRAM, FIFO entry, other)
+     - flops
+     - run time
+   * - base, routed
+     - 74 (9, 9, 28, 28)
+     - 13,011 on 9 chains: ``sdfxtp`` 9,380, ``sdfrtp`` 2,840, ``sdfstp`` 791
+     - 2 s
+   * - ECO, routed
+     - 74 (9, 9, 28, 28)
+     - 13,012 on 9 chains
+     - 2 s
+   * - base, placed
+     - 74 (9, 9, 28, 28)
+     - 13,011 on 9 chains
+     - 2 s
+
+The check does not look at the gates' clock pins, at which clock reaches a
+flop, or at the scan data beyond the trace. ``make check-gates-faults``
+writes three copies, and each must fail for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - how the check fails
+   * - ``sce_low.v``
+     - the test enable of ``u_compare``'s unit gate is tied to 0
+     - ``unit gate u_compare.u_clock_gate.u_cell SCE tied low``
+   * - ``sram_test_mode.v``
+     - the test enable of the first SRAM gate (colorant 0's error-row
+       store) comes from ``dft_test_mode``
+     - ``SRAM gate ... SCE comes from port dft_test_mode``
+   * - ``off_chain.v``
+     - the middle flop of chain 2 is bypassed: the next flop's scan data pin
+       takes the bypassed flop's scan input
+     - ``... is on no chain``
+
+Scan capture
+------------
+
+The capture simulation checks one functional clock edge of the scan netlist
+against the pre-scan netlist of the same build, ``synth/hpv_top.v`` beside
+the netlist's stage folder (``CAPTURE_REFERENCE``). The scan netlists keep
+the synthesized flops' and gates' instance names, so the state is carried
+across by name. A flop or gate of one netlist missing from the other fails
+the check before simulation. The ECO revision's routed netlist is held
+against the ECO's own synthesis of the patched RTL.
+
+``scripts/scan_capture.py`` chooses the patterns. A pattern is a state of
+every flop, a value of every data input and a read word of each SRAM. For
+each clock gate in turn, the fan-in of its ``GATE`` pin in the reference is
+evaluated from the Liberty functions on 4,096 random values of its inputs
+at a time, with the inputs that an earlier pattern has set held. The first
+value that opens the gate is kept in that pattern, and a gate that fits no
+earlier pattern starts one. The 26 staging gates of the register bank each
+need a write to their own address, so 26 patterns carry all gates. The
+remaining bits of these states are random with even odds. Two more patterns
+follow, captured on one clock each, with one bit in four set in the first
+and three in four in the second. The choice only steers the stimulus. Which
+gates opened is read from the simulation.
+
+The testbench ``tests/scan/hpv_capture_tb.sv`` drives both netlists from the
+same inputs, with ``dft_test_mode`` high and both resets released throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - both netlists
+   * - shift
+     - ``dft_scan_en`` high, ``clk`` and ``ahb_hclk`` together at 50 ns for
+       the longest chain's length. The pattern enters every chain of the
+       scan netlist while the previous capture leaves. The reference's
+       clocks stay low.
+   * - load of the reference
+     - at the last shift edge, every reference flop takes its bit of the
+       pattern through its D pin, by name, while ``dft_scan_en`` holds every
+       gate open. Both netlists must then hold the pattern.
+   * - capture
+     - at the falling edge ``dft_scan_en`` falls and the pattern's inputs and
+       SRAM read words are applied. 20 ns later the outputs are compared,
+       and 25 ns later one rising edge is given on ``clk`` and ``ahb_hclk``
+       together (on ``clk`` alone in the last pattern but one, on
+       ``ahb_hclk`` alone in the last).
+   * - compare
+     - 0.5 ns after the edge, each gate's ``GCLK`` and each SRAM's ``clk0``
+       with ``csb0``, ``web0``, ``wmask0``, ``addr0`` and ``din0`` where it
+       rose. 5 ns after the edge, every flop by name. During the next shift,
+       every scan output bit against the reference's captured state.
+
+The SRAMs' read data (``dout0``) is forced on both sides to the pattern's
+word for the whole run, because shift writes the SRAMs at random. The check
+fails on any mismatch or unknown value, and on any gate whose ``GCLK`` never
+rose at a capture edge. It reports per kind how many gates opened, and how
+many flop values the captures changed.
+
+The patterns run in four parts side by side, each a simulation of its own
+with one thread, because the simulator keeps to about one core on this
+design whatever its thread count. Each part shifts its own patterns in and
+out, and the gates opened are summed over the parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - run time
+   * - base, routed
+     - pass, 28 patterns, 13,011 flops, 74 of 74 gates opened (9 unit,
+       9 SRAM, 28 FIFO entry, 28 other), 49,214 of 364,308 flop values
+       changed by the captures
+     - 98 s
+   * - ECO, routed
+     - pass, 28 patterns, 13,012 flops, 74 of 74 gates opened, 38,367 flop
+       values changed by the captures
+     - 100 s
+   * - base, placed
+     - pass, 28 patterns, 13,011 flops, 74 of 74 gates opened, 49,214 flop
+       values changed by the captures
+     - 75 s
+
+A single simulation of all 28 patterns took 277 s on the base routed
+netlist.
+
+The check covers the capture path of every flop, the gates' enables and the
+SRAMs' input pins at one edge. It does not cover a reset asserted at the
+capture edge, the SRAMs' contents or their read timing, two capture edges
+in a row, or timing of any kind, since every gate has zero delay.
+
+``make scan-capture-faults`` writes two copies and runs each with the first
+four patterns, which open every SRAM gate, in about 20 s. Each must fail for
+its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - how the check fails
+   * - ``gate_low.v``
+     - the ``GATE`` pin of the last SRAM gate by macro name
+       (``u_descreen.u_sram_2``) is tied to 0
+     - ``gate u_descreen.u_sram_2.u_clock_gate.u_cell GCLK netlist 0
+       reference 1`` in pattern 0, and that SRAM's ``clk0`` differs
+   * - ``d_swap.v``
+     - a flop in the middle of chain 4 takes its D from another flop's D net
+     - a capture mismatch at that flop
+
 Routed layout
 -------------
 
@@ -214,9 +408,11 @@ changed the RTL after release 1.0, which is held against it by two checks.
        of a copy to show it
 
 The SRAM gates' enables are not proved: the proof compares the SRAMs at
-their pins, where ``clk0`` now differs. Their test enable is covered by no
-check, since the SRAMs are on no scan chain. The FIFO gates' test enable is
-covered by the scan shift simulation, whose chains run through their flops.
+their pins, where ``clk0`` now differs. Their test enable is checked in the
+netlist by ``make check-gates``, and the capture simulation compares their
+``GATE`` and ``clk0`` with the pre-scan netlist at every capture edge. The
+FIFO gates' test enable is also covered by the scan shift simulation, whose
+chains run through their flops.
 
 Continuous integration
 ----------------------
@@ -225,8 +421,9 @@ Continuous integration
 need only the sources (lock, design, bench, coverage, mutants), the unit
 benches, the two checks of the finer clock gating with their fault targets,
 synthesis through global placement with its own checks and the
-equivalence proof, the early sign-off on the placed DEF, and both netlist
-simulations with their broken copies. The aim is 20 minutes. The CI run
+equivalence proof, the early sign-off on the placed DEF, and the netlist
+checks (scan shift, four-state reset, clock gates in test and scan capture)
+with their broken copies. The aim is 20 minutes. The CI run
 on the landing of commit 5f2929f took 325 seconds, and ``.ci/run`` on a
 clean clone of commit 0c03034 with an empty HOME took about 300 seconds
 while other runs shared the machine (5 of 5 steps passed).
