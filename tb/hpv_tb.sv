@@ -107,6 +107,7 @@ module hpv_tb;
   string test_name;
   int seed;
   real period_ns;
+  real core_period_ns;
   hpv_random rng;
   hpv_board board;
   hpv_ahb_client ahb;
@@ -116,8 +117,9 @@ module hpv_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.2;
+    core_period_ns = period_ns;
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(core_period_ns / 2.0) clk = ~clk;
   end
 
   // fabric clock at an odd phase
@@ -296,6 +298,8 @@ module hpv_tb;
     rdata = ahb.result_data;
     status = ahb.result_status;
   endtask
+
+  `include "hpv_tb_access.svh"
 
   task automatic load_table(hpv_table table_in);
     ahb.write_table(table_in);

@@ -740,6 +740,28 @@ task automatic test_short_reset();
   board.build_page(page, plan);
   send(plan);
   wait_drained();
+
+  // test mode bypasses the reset synchronisers, with scan enable low
+  core_reset_between(4, core_period_ns, 1);
+  load_table(table_in);
+  page = new(8);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(2, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_ref_beat(plan.ref_burst[1].id, 900);
+  core_reset_between(1, core_period_ns, 1);
+  load_table(table_in);
+  page = new(8);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(2, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
 endtask
 
 // BAL_LIM staged for every band just either side of that band's own balance, each write at another core phase

@@ -1,0 +1,276 @@
+// pipelined AHB-Lite transfers
+typedef struct {
+  bit sel;
+  bit [1:0] trans;
+  bit [2:0] burst;
+  bit write;
+  bit [11:0] address;
+  bit [2:0] size;
+  bit [31:0] wdata;
+  int expect_status;
+  bit [31:0] expect_rdata;
+} hpv_ahb_beat_t;
+
+hpv_ahb_beat_t pipe_queue [$];
+hpv_ahb_beat_t pipe_address;
+hpv_ahb_beat_t pipe_data;
+bit pipe_address_valid;
+bit pipe_data_valid;
+bit pipe_active;
+int pipe_index;
+int pipe_data_cycles;
+event pipe_done;
+string pipe_label;
+
+function automatic hpv_ahb_beat_t beat_write(bit [11:0] address, bit [31:0] data, int expect_status = OKAY);
+  hpv_ahb_beat_t beat;
+  beat.sel = 1;
+  beat.trans = NONSEQ;
+  beat.burst = 3'b000;
+  beat.write = 1;
+  beat.address = address;
+  beat.size = WORD;
+  beat.wdata = data;
+  beat.expect_status = expect_status;
+  beat.expect_rdata = '0;
+  return beat;
+endfunction
+
+function automatic hpv_ahb_beat_t beat_read(bit [11:0] address, bit [31:0] data, int expect_status = OKAY);
+  hpv_ahb_beat_t beat;
+  beat = beat_write(address, 32'd0, expect_status);
+  beat.write = 0;
+  beat.expect_rdata = (expect_status == OKAY) ? data : 32'd0;
+  return beat;
+endfunction
+
+function automatic hpv_ahb_beat_t beat_with(hpv_ahb_beat_t beat, bit [1:0] trans, bit [2:0] burst = 3'b001);
+  beat.trans = trans;
+  beat.burst = burst;
+  if (!trans[1]) begin
+    beat.expect_status = OKAY;
+    beat.expect_rdata = '0;
+  end
+  return beat;
+endfunction
+
+function automatic hpv_ahb_beat_t beat_idle();
+  return beat_with(beat_read(ID, 32'd0), IDLE, 3'b000);
+endfunction
+
+// a transfer for another slave: no effect, and this slave stays ready
+function automatic hpv_ahb_beat_t beat_deselected(hpv_ahb_beat_t beat);
+  beat.sel = 0;
+  beat.expect_status = OKAY;
+  beat.expect_rdata = '0;
+  return beat;
+endfunction
+
+task automatic pipe_address_phase(hpv_ahb_beat_t beat);
+  ahb_hsel <= beat.sel;
+  ahb_htrans <= beat.trans;
+  ahb_haddr <= beat.address;
+  ahb_hwrite <= beat.write;
+  ahb_hsize <= beat.size;
+  ahb_hburst <= beat.burst;
+endtask
+
+task automatic pipe_response(hpv_ahb_beat_t beat);
+  int status;
+  status = ahb_hresp ? ERROR : OKAY;
+  if (status != beat.expect_status)
+    fail($sformatf("%s transfer %0d (%s %h, htrans %0d): %s, expected %s", pipe_label, pipe_index,
+                   beat.write ? "write" : "read", beat.address, beat.trans, outcome_name(status),
+                   outcome_name(beat.expect_status)));
+  else if (!beat.write && ahb_hrdata != beat.expect_rdata)
+    fail($sformatf("%s transfer %0d (read %h, htrans %0d): data %h, expected %h", pipe_label, pipe_index,
+                   beat.address, beat.trans, ahb_hrdata, beat.expect_rdata));
+  if ((!beat.sel || !beat.trans[1]) && pipe_data_cycles != 1)
+    fail($sformatf("%s transfer %0d (htrans %0d, hsel %0d): %0d data cycles, expected none waited", pipe_label,
+                   pipe_index, beat.trans, beat.sel, pipe_data_cycles));
+  pipe_index++;
+endtask
+
+// Each address phase is driven in the cycle that ends the data phase before it, as AHB-Lite pipelines them.
+always @(posedge ahb_hclk) begin
+  if (pipe_active && ahb_hresetn) begin
+    pipe_data_cycles++;
+    if (ahb_hready) begin
+      if (pipe_data_valid)
+        pipe_response(pipe_data);
+      pipe_data = pipe_address;
+      pipe_data_valid = pipe_address_valid;
+      pipe_data_cycles = 0;
+      ahb_hwdata <= (pipe_data_valid && pipe_data.write) ? pipe_data.wdata : 32'd0;
+      ahb_read_pending <= pipe_data_valid && pipe_data.sel && !pipe_data.write && pipe_data.trans[1];
+      pipe_address_valid = pipe_queue.size() != 0;
+      if (pipe_address_valid) begin
+        pipe_address = pipe_queue.pop_front();
+        pipe_address_phase(pipe_address);
+      end else begin
+        ahb_hsel <= 0;
+        ahb_htrans <= IDLE;
+        ahb_haddr <= '0;
+        ahb_hwrite <= 0;
+        ahb_hburst <= '0;
+      end
+      if (!pipe_address_valid && !pipe_data_valid) begin
+        pipe_active = 0;
+        ->pipe_done;
+      end
+    end
+  end
+end
+
+// the beats in turn, each address phase in the last cycle of the data phase before it
+task automatic ahb_sequence(string label, hpv_ahb_beat_t beats [$]);
+  while (ahb_state != 0 || ahb.requests.size() != 0)
+    @(ahb.done);
+  @(posedge ahb_hclk);
+  #1.0;
+  pipe_label = label;
+  pipe_index = 0;
+  pipe_queue = beats;
+  pipe_address = pipe_queue.pop_front();
+  pipe_address_valid = 1;
+  pipe_data_valid = 0;
+  pipe_data_cycles = 0;
+  pipe_address_phase(pipe_address);
+  pipe_active = 1;
+  while (pipe_active)
+    @(pipe_done);
+  if (pipe_index != beats.size())
+    fail($sformatf("%s: %0d of %0d transfers answered", label, pipe_index, beats.size()));
+endtask
+
+// The bench ends a run whose bus stays stalled, since no later check could complete.
+int stalled_cycles;
+
+always @(posedge ahb_hclk) begin
+  if (ahb_hresetn && !ahb_hreadyout)
+    stalled_cycles++;
+  else
+    stalled_cycles = 0;
+  if (stalled_cycles == 100) begin
+    fail("ahb_hreadyout low for 100 fabric cycles");
+    finish_run(0);
+  end
+end
+
+// Stream readies after a core reset, by core edges after rst_n rises: low at edges 1 to 3 and high at edge 4, or
+// with dft_test_mode high, which bypasses the reset synchroniser, low at edge 1 and high at edge 2. A release that
+// the bench makes at a core edge may be taken by the synchroniser at that edge or at the next, so the edge before
+// the rise is not judged then.
+int edges_since_release;
+int ready_edge;
+bit release_on_edge;
+realtime release_time;
+realtime monitor_edge_time;
+
+initial begin
+  edges_since_release = -1;
+  monitor_edge_time = -1.0;
+end
+
+always @(rst_n)
+  if (rst_n === 1'b1) begin
+    edges_since_release = 0;
+    ready_edge = dft_test_mode ? 2 : 4;
+    release_time = $realtime;
+    release_on_edge = monitor_edge_time == $realtime;
+  end else
+    edges_since_release = -1;
+
+always @(posedge clk) begin
+  monitor_edge_time = $realtime;
+  if (edges_since_release >= 0) begin
+    if ($realtime == release_time)
+      release_on_edge = 1;
+    else begin
+      edges_since_release++;
+      if (edges_since_release < ready_edge - release_on_edge && (ref_tready || cam_tready))
+        fail($sformatf("ready at core edge %0d after rst_n rose (ref %0d cam %0d, test mode %0d)",
+                       edges_since_release, ref_tready, cam_tready, dft_test_mode));
+      if (edges_since_release == ready_edge) begin
+        if (!ref_tready || !cam_tready)
+          fail($sformatf("readies not both high at core edge %0d after rst_n rose (ref %0d cam %0d, test mode %0d)",
+                         edges_since_release, ref_tready, cam_tready, dft_test_mode));
+        edges_since_release = -1;
+      end
+    end
+  end
+end
+
+// core reset asserted and released a quarter period after a core edge, with the core clock period and
+// dft_test_mode changed while it is asserted
+task automatic core_reset_between(int cycles, real period, bit test_mode);
+  @(posedge clk);
+  #(core_period_ns / 4.0);
+  rst_n = 0;
+  board.forget_after_reset();
+  repeat (2)
+    @(posedge clk);
+  core_period_ns = period;
+  #(core_period_ns / 4.0);
+  dft_test_mode = test_mode;
+  repeat (cycles)
+    @(posedge clk);
+  #(core_period_ns / 4.0);
+  rst_n = 1;
+  repeat (10)
+    @(posedge clk);
+endtask
+
+// core edges counted here, with the edge and time of each band's last reference beat
+longint core_edges;
+realtime core_edge_time;
+longint last_beat_edge;
+
+initial begin
+  core_edges = 0;
+  last_beat_edge = -1;
+end
+
+always @(posedge clk) begin
+  core_edges++;
+  core_edge_time = $realtime;
+  if (ref_tvalid && ref_tready && ref_tlast)
+    last_beat_edge = core_edges;
+end
+
+// An access from a fabric edge E takes effect in the core at the third core edge after E + 40 ns: the bridge raises
+// its request at the second fabric edge, and the core's synchroniser takes two more edges before the access.
+function automatic longint access_edge(realtime fabric_edge);
+  realtime request;
+  longint edge_index;
+  request = fabric_edge + 40.0;
+  edge_index = core_edges + longint'($floor((request - core_edge_time) / core_period_ns + 1e-6));
+  return edge_index + 3;
+endfunction
+
+// time of the first fabric edge from which an access takes effect at the given core edge, or 0 if none does
+function automatic realtime fabric_edge_for(longint target, realtime after);
+  realtime fabric_edge;
+  fabric_edge = after;
+  while (access_edge(fabric_edge) < target)
+    fabric_edge += 20.0;
+  return (access_edge(fabric_edge) == target) ? fabric_edge : 0.0;
+endfunction
+
+// next fabric edge time after now
+function automatic realtime next_fabric_edge();
+  realtime since;
+  since = $realtime - 7.3 - 10.0;
+  return $realtime + 20.0 - (since - 20.0 * $floor(since / 20.0));
+endfunction
+
+// a write issued at the fabric edge at the given time, returning its outcome
+task automatic ahb_write_from(realtime fabric_edge, bit [11:0] address, bit [31:0] data, int expect_status = OKAY);
+  bit [31:0] unused;
+  int status;
+  #(fabric_edge - $realtime);
+  ahb_access_now(1, address, data, unused, status);
+  if (status != expect_status)
+    fail($sformatf("write of %h to %h: %s, expected %s", data, address, outcome_name(status),
+                   outcome_name(expect_status)));
+endtask
