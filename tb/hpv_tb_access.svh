@@ -274,3 +274,202 @@ task automatic ahb_write_from(realtime fabric_edge, bit [11:0] address, bit [31:
     fail($sformatf("write of %h to %h: %s, expected %s", data, address, outcome_name(status),
                    outcome_name(expect_status)));
 endtask
+
+// register reset values, fields and errors, then pipelined transfers
+task automatic check_registers();
+  hpv_table defaults;
+  bit [31:0] data;
+  int status;
+  bit [11:0] offset;
+  bit [11:0] alias_base [4];
+  bit [11:0] alias_offset [5];
+
+  defaults = new();
+  alias_base = '{12'h100, 12'h200, 12'h800, 12'hF00};
+  alias_offset = '{CTRL, IRQ_EN, ALIGN_INIT, EDGE_MIN, BAL_LIM};
+  ahb.check_reset_values();
+
+  // fields, masks and the weight limit
+  ahb.write(IRQ_EN, 32'hFFFF_FFFF);
+  ahb.check(IRQ_EN, 32'h0000_0005);
+  ahb.write(IRQ_EN, 32'd0);
+  ahb.write(ALIGN_INIT, 32'hFFFF_FFFF);
+  ahb.check(ALIGN_INIT, 32'h0001_030F);
+  ahb.write(ALIGN_INIT, 32'd0);
+  ahb.write(CTRL, 32'd0);
+  ahb.check(CTRL, 32'd0);
+  ahb.write(WEIGHT + 12'h20, 32'h1F1F_1F11);
+  ahb.check(WEIGHT + 12'h20, 32'h1010_1010);
+  ahb.write(WEIGHT + 12'h40, 32'h100F_0110);
+  ahb.check(WEIGHT + 12'h40, 32'h100F_0110);
+
+  // All ones in every staged register of every colorant. Bit 7 of WEIGHT[3] is left clear, since it is RND in the
+  // ECO revision, whose runs must read as the base's.
+  for (int c = 0; c < COLORANTS; c++) begin
+    offset = 12'(32 * c);
+    ahb.write(THRESH + offset, 32'hFFFF_FFFF);
+    ahb.check(THRESH + offset, 32'h00FF_FFFF);
+    ahb.write(DROP + offset, 32'hFFFF_FFFF);
+    ahb.check(DROP + offset, 32'hFFFF_FFFF);
+    ahb.write(WEIGHT + offset, 32'hFFFF_FF7F);
+    ahb.check(WEIGHT + offset, 32'h1010_1010);
+    ahb.write(TOL01 + offset, 32'hFFFF_FFFF);
+    ahb.check(TOL01 + offset, 32'h1FFF_1FFF);
+    ahb.write(TOL23 + offset, 32'hFFFF_FFFF);
+    ahb.check(TOL23 + offset, 32'h1FFF_1FFF);
+    ahb.write(STREAK_LIM + offset, 32'hFFFF_FFFF);
+    ahb.check(STREAK_LIM + offset, 32'h0000_FFFF);
+  end
+  ahb.write(EDGE_MIN, 32'hFFFF_FFFF);
+  ahb.check(EDGE_MIN, 32'h0000_1FFF);
+  ahb.write(BAL_LIM, 32'hFFFF_FFFF);
+  ahb.check(BAL_LIM, 32'h00FF_FFFF);
+  ahb.write(STATUS, 32'hFFFF_FFFF);
+  ahb.check(STATUS, 32'd0, 32'h0000_0007);
+
+  // addresses outside the map
+  ahb.write(12'h034, 32'h1234_5678);
+  ahb.check(12'h034, 32'd0);
+  ahb.write(12'h118, 32'h1234_5678);
+  ahb.check(12'h118, 32'd0);
+  ahb.check(12'h180, 32'd0);
+  ahb.write(12'hFFC, 32'hFFFF_FFFF);
+  ahb.check(12'hFFC, 32'd0);
+
+  // writes to the same word offsets in the colorant page and in unmapped pages leave page 0 alone
+  ahb.write(EDGE_MIN, 32'd77);
+  ahb.write(BAL_LIM, 32'd4321);
+  foreach (alias_base[b])
+    foreach (alias_offset[k]) begin
+      ahb.write(alias_base[b] + alias_offset[k], 32'h0001_0155);
+      if (alias_base[b] != 12'h100)
+        ahb.check(alias_base[b] + alias_offset[k], 32'd0);
+    end
+  ahb.check(CTRL, 32'd0);
+  ahb.check(STATUS, 32'd0, 32'h0000_0002);
+  ahb.check(IRQ_EN, 32'd0);
+  ahb.check(ALIGN_INIT, 32'd0);
+  ahb.check(EDGE_MIN, 32'd77);
+  ahb.check(BAL_LIM, 32'd4321);
+  ahb.write_table(defaults);
+
+  // size and alignment errors have no effect
+  ahb.access(1, THRESH, 32'h0011_2233, data, status, 3'b000);
+  if (status != ERROR)
+    fail("byte write not answered with ERROR");
+  ahb.access(1, DROP + 12'h2, 32'h0011_2233, data, status);
+  if (status != ERROR)
+    fail("misaligned write not answered with ERROR");
+  ahb.access(0, ID, 32'd0, data, status, 3'b001);
+  if (status != ERROR)
+    fail("halfword read not answered with ERROR");
+  ahb.access(0, ID + 12'h1, 32'd0, data, status);
+  if (status != ERROR)
+    fail("misaligned read not answered with ERROR");
+  ahb.check(THRESH, defaults.thresh_word(0));
+  ahb.check(DROP, defaults.drop_word(0));
+
+  // IDLE and BUSY get a zero-wait OKAY, SEQ is an access
+  ahb.access(0, ID, 32'd0, data, status, WORD, IDLE);
+  if (status != OKAY || ahb.data_cycles != 1)
+    fail("IDLE transfer not answered with a zero-wait OKAY");
+  ahb.access(1, THRESH, 32'h0055_6677, data, status, WORD, BUSY);
+  if (status != OKAY || ahb.data_cycles != 1)
+    fail("BUSY transfer not answered with a zero-wait OKAY");
+  ahb.check(THRESH, defaults.thresh_word(0));
+  ahb.access(0, ID, 32'd0, data, status, WORD, SEQ);
+  if (status != OKAY || data != 32'h4850_5601)
+    fail($sformatf("SEQ read of ID gave %h", data));
+  ahb.write_table(defaults);
+
+  check_pipelined();
+endtask
+
+// NONSEQ in the last data cycle of the transfer before, with and without an idle cycle, IDLE and BUSY cycles
+task automatic check_pipelined();
+  hpv_table defaults;
+  hpv_ahb_beat_t beats [$];
+  hpv_ahb_beat_t beat;
+
+  defaults = new();
+
+  // write then read of one register, read then write
+  beats.delete();
+  beats.push_back(beat_write(IRQ_EN, 32'h0000_0001));
+  beats.push_back(beat_read(IRQ_EN, 32'h0000_0001));
+  beats.push_back(beat_write(IRQ_EN, 32'h0000_0004));
+  beats.push_back(beat_read(IRQ_EN, 32'h0000_0004));
+  beats.push_back(beat_read(ALIGN_INIT, 32'd0));
+  beats.push_back(beat_write(ALIGN_INIT, 32'h0001_0203));
+  beats.push_back(beat_read(ALIGN_INIT, 32'h0001_0203));
+  beats.push_back(beat_write(EDGE_MIN, 32'h0000_0055));
+  beats.push_back(beat_read(EDGE_MIN, 32'h0000_0055));
+  beats.push_back(beat_read(ID, 32'h4850_5601));
+  beats.push_back(beat_read(ID, 32'h4850_5601));
+  beats.push_back(beat_write(ALIGN_INIT, 32'd0));
+  beats.push_back(beat_write(IRQ_EN, 32'd0));
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  beats.push_back(beat_read(ALIGN_INIT, 32'd0));
+  beats.push_back(beat_write(EDGE_MIN, 32'(defaults.edge_min)));
+  beats.push_back(beat_read(EDGE_MIN, 32'(defaults.edge_min)));
+  ahb_sequence("back-to-back", beats);
+
+  // an idle cycle between transfers, and a transfer for another slave
+  beats.delete();
+  beats.push_back(beat_write(IRQ_EN, 32'h0000_0005));
+  beats.push_back(beat_idle());
+  beats.push_back(beat_read(IRQ_EN, 32'h0000_0005));
+  beats.push_back(beat_idle());
+  beats.push_back(beat_write(IRQ_EN, 32'd0));
+  beats.push_back(beat_idle());
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  beats.push_back(beat_deselected(beat_write(IRQ_EN, 32'h0000_0001)));
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  beats.push_back(beat_deselected(beat_read(ID, 32'd0)));
+  beats.push_back(beat_idle());
+  beats.push_back(beat_read(ID, 32'h4850_5601));
+  ahb_sequence("idle between", beats);
+
+  // errors followed at once by an access
+  beats.delete();
+  beats.push_back(beat_write(IRQ_EN + 12'h2, 32'h0000_0001, ERROR));
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  beat = beat_write(IRQ_EN, 32'h0000_0001, ERROR);
+  beat.size = 3'b000;
+  beats.push_back(beat);
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  beats.push_back(beat_write(IRQ_EN, 32'h0000_0001));
+  beat = beat_read(IRQ_EN, 32'd0, ERROR);
+  beat.size = 3'b001;
+  beats.push_back(beat);
+  beats.push_back(beat_read(IRQ_EN, 32'h0000_0001));
+  beats.push_back(beat_write(IRQ_EN, 32'd0));
+  beats.push_back(beat_read(IRQ_EN, 32'd0));
+  ahb_sequence("after an error", beats);
+
+  // incrementing bursts with BUSY cycles
+  beats.delete();
+  beats.push_back(beat_with(beat_read(THRESH, defaults.thresh_word(0)), NONSEQ));
+  beats.push_back(beat_with(beat_read(DROP, 32'd0), BUSY));
+  beats.push_back(beat_with(beat_read(DROP, defaults.drop_word(0)), SEQ));
+  beats.push_back(beat_with(beat_read(WEIGHT, 32'd0), BUSY));
+  beats.push_back(beat_with(beat_read(WEIGHT, 32'd0), BUSY));
+  beats.push_back(beat_with(beat_read(WEIGHT, defaults.weight_word(0)), SEQ));
+  beats.push_back(beat_with(beat_read(TOL01, defaults.tol01_word(0)), SEQ));
+  beats.push_back(beat_with(beat_read(TOL23, 32'd0), BUSY));
+  beats.push_back(beat_with(beat_read(TOL23, defaults.tol23_word(0)), SEQ));
+  beats.push_back(beat_with(beat_read(STREAK_LIM, defaults.streak_word(0)), SEQ));
+  beats.push_back(beat_idle());
+  beats.push_back(beat_with(beat_write(THRESH + 12'h60, 32'h0012_3456), NONSEQ));
+  beats.push_back(beat_with(beat_write(DROP + 12'h60, 32'h89AB_CDEF), SEQ));
+  beats.push_back(beat_with(beat_write(WEIGHT + 12'h60, 32'd0), BUSY));
+  beats.push_back(beat_with(beat_write(WEIGHT + 12'h60, 32'h0A0B_0C0D), SEQ));
+  beats.push_back(beat_with(beat_read(THRESH + 12'h60, 32'h0012_3456), NONSEQ));
+  beats.push_back(beat_with(beat_read(DROP + 12'h60, 32'h89AB_CDEF), SEQ));
+  beats.push_back(beat_with(beat_read(WEIGHT + 12'h60, 32'h0A0B_0C0D), SEQ));
+  beats.push_back(beat_with(beat_write(THRESH + 12'h60, defaults.thresh_word(3)), NONSEQ));
+  beats.push_back(beat_with(beat_write(DROP + 12'h60, defaults.drop_word(3)), SEQ));
+  beats.push_back(beat_with(beat_write(WEIGHT + 12'h60, defaults.weight_word(3)), SEQ));
+  ahb_sequence("bursts", beats);
+  ahb.check_table(defaults);
+endtask

@@ -163,99 +163,15 @@ task automatic test_commit();
   hpv_table second;
   hpv_page page;
   hpv_plan plan;
-  bit [31:0] data;
-  int status;
   int edge_records;
-  bit [11:0] alias_base [4];
-  bit [11:0] alias_offset [5];
 
   defaults = new();
-  alias_base = '{12'h100, 12'h200, 12'h800, 12'hF00};
-  alias_offset = '{CTRL, IRQ_EN, ALIGN_INIT, EDGE_MIN, BAL_LIM};
-  ahb.check_reset_values();
 
-  // fields, masks and the weight limit
-  ahb.write(IRQ_EN, 32'hFFFF_FFFF);
-  ahb.check(IRQ_EN, 32'h0000_0005);
-  ahb.write(IRQ_EN, 32'd0);
-  ahb.write(ALIGN_INIT, 32'hFFFF_FFFF);
-  ahb.check(ALIGN_INIT, 32'h0001_030F);
-  ahb.write(ALIGN_INIT, 32'd0);
-  ahb.write(CTRL, 32'd0);
-  ahb.check(CTRL, 32'd0);
-  ahb.write(THRESH + 12'h20, 32'hFFFF_FFFF);
-  ahb.check(THRESH + 12'h20, 32'h00FF_FFFF);
-  ahb.write(WEIGHT + 12'h20, 32'h1F1F_1F11);
-  ahb.check(WEIGHT + 12'h20, 32'h1010_1010);
-  ahb.write(WEIGHT + 12'h40, 32'h100F_0110);
-  ahb.check(WEIGHT + 12'h40, 32'h100F_0110);
-  ahb.write(TOL01 + 12'h60, 32'hFFFF_FFFF);
-  ahb.check(TOL01 + 12'h60, 32'h1FFF_1FFF);
-  ahb.write(TOL23 + 12'h60, 32'hFFFF_FFFF);
-  ahb.check(TOL23 + 12'h60, 32'h1FFF_1FFF);
-  ahb.write(STREAK_LIM, 32'hFFFF_FFFF);
-  ahb.check(STREAK_LIM, 32'h0000_FFFF);
-  ahb.write(EDGE_MIN, 32'hFFFF_FFFF);
-  ahb.check(EDGE_MIN, 32'h0000_1FFF);
-  ahb.write(BAL_LIM, 32'hFFFF_FFFF);
-  ahb.check(BAL_LIM, 32'h00FF_FFFF);
-  ahb.write(STATUS, 32'hFFFF_FFFF);
-  ahb.check(STATUS, 32'd0, 32'h0000_0007);
-
-  // addresses outside the map
-  ahb.write(12'h034, 32'h1234_5678);
-  ahb.check(12'h034, 32'd0);
-  ahb.write(12'h118, 32'h1234_5678);
-  ahb.check(12'h118, 32'd0);
-  ahb.check(12'h180, 32'd0);
-  ahb.write(12'hFFC, 32'hFFFF_FFFF);
-  ahb.check(12'hFFC, 32'd0);
-
-  // writes to the same word offsets in the colorant page and in unmapped pages leave page 0 alone
-  ahb.write(EDGE_MIN, 32'd77);
-  ahb.write(BAL_LIM, 32'd4321);
-  foreach (alias_base[b])
-    foreach (alias_offset[k]) begin
-      ahb.write(alias_base[b] + alias_offset[k], 32'h0001_0155);
-      if (alias_base[b] != 12'h100)
-        ahb.check(alias_base[b] + alias_offset[k], 32'd0);
-    end
-  ahb.check(CTRL, 32'd0);
-  ahb.check(STATUS, 32'd0, 32'h0000_0002);
-  ahb.check(IRQ_EN, 32'd0);
-  ahb.check(ALIGN_INIT, 32'd0);
-  ahb.check(EDGE_MIN, 32'd77);
-  ahb.check(BAL_LIM, 32'd4321);
-  ahb.write_table(defaults);
-
-  // size and alignment errors have no effect
-  ahb.access(1, THRESH, 32'h0011_2233, data, status, 3'b000);
-  if (status != ERROR)
-    fail("byte write not answered with ERROR");
-  ahb.access(1, DROP + 12'h2, 32'h0011_2233, data, status);
-  if (status != ERROR)
-    fail("misaligned write not answered with ERROR");
-  ahb.access(0, ID, 32'd0, data, status, 3'b001);
-  if (status != ERROR)
-    fail("halfword read not answered with ERROR");
-  ahb.access(0, ID + 12'h1, 32'd0, data, status);
-  if (status != ERROR)
-    fail("misaligned read not answered with ERROR");
-  ahb.check(THRESH, defaults.thresh_word(0));
-  ahb.check(DROP, defaults.drop_word(0));
-
-  // IDLE and BUSY get a zero-wait OKAY, SEQ is an access
-  ahb.access(0, ID, 32'd0, data, status, WORD, IDLE);
-  if (status != OKAY || ahb.data_cycles != 1)
-    fail("IDLE transfer not answered with a zero-wait OKAY");
-  ahb.access(1, THRESH, 32'h0055_6677, data, status, WORD, BUSY);
-  if (status != OKAY || ahb.data_cycles != 1)
-    fail("BUSY transfer not answered with a zero-wait OKAY");
-  ahb.check(THRESH, defaults.thresh_word(0));
-  ahb.access(0, ID, 32'd0, data, status, WORD, SEQ);
-  if (status != OKAY || data != 32'h4850_5601)
-    fail($sformatf("SEQ read of ID gave %h", data));
-  ahb.write_table(defaults);
+  // register access at the core's period and at 16 ns, switched across a core reset
+  check_registers();
+  core_reset_between(4, 16.0, 0);
+  check_registers();
+  core_reset_between(4, period_ns, 0);
 
   // a commit with no traffic stays pending, and staging writes are refused
   first = new();
