@@ -473,3 +473,25 @@ task automatic check_pipelined();
   ahb_sequence("bursts", beats);
   ahb.check_table(defaults);
 endtask
+
+// A fabric reset released between fabric edges while the core's interrupt is up: ahb_irq is low in the reset and
+// rises with the fourth fabric edge after ahb_hresetn, two for the reset synchroniser and two for the interrupt's.
+task automatic check_irq_after_fabric_reset();
+  @(posedge ahb_hclk);
+  #3.1;
+  ahb_hresetn = 0;
+  repeat (3)
+    @(posedge ahb_hclk);
+  #1.0;
+  if (ahb_irq)
+    fail("ahb_irq high in a fabric reset");
+  #2.1;
+  ahb_hresetn = 1;
+  for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+    @(posedge ahb_hclk);
+    #1.0;
+    if (ahb_irq != (edge_index >= 4))
+      fail($sformatf("ahb_irq %0d after fabric edge %0d from the end of a fabric reset, expected %0d", ahb_irq,
+                     edge_index, edge_index >= 4));
+  end
+endtask

@@ -459,6 +459,39 @@ task automatic test_ahb_reset();
                      data));
   end
   ahb.check_reset_values();
+
+  // a fabric reset while FRAME_ERR and its interrupt are set
+  load_table(table_in);
+  ahb.write(IRQ_EN, 32'h0000_0001);
+  page = new(4);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(1, table_in);
+  plan.noise[3] = 2;
+  plan.abandon(0, CAM_TLAST_EARLY);
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
+  ahb.read(STATUS, data);
+  repeat (4)
+    @(posedge ahb_hclk);
+  if (!data[0] || !ahb_irq)
+    fail($sformatf("after a framing error STATUS is %h and ahb_irq %0d", data, ahb_irq));
+  check_irq_after_fabric_reset();
+  ahb.check(STATUS, 32'h0000_0001, 32'h0000_0001);
+  ahb.write(STATUS, 32'h0000_0001);
+  board.frame_error_expect = 0;
+  ahb.write(IRQ_EN, 32'd0);
+
+  // The counters take an abandoned band's cell records with the next band record, so a band follows.
+  page = new(4);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(1, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
 endtask
 
 // core resets in mid-traffic with different camera FIFO fill, the camera ahead into the next band
