@@ -34,6 +34,7 @@ task automatic test_defects();
   hpv_plan plan;
   int streak_cells;
   int defect_cells;
+  bit [3:0] last_colorants;
 
   table_in = new();
   table_in.tol[0] = '{40, 40, 40, 40};
@@ -57,20 +58,49 @@ task automatic test_defects();
   plan.defect(2, 2, 2, 900, 901, 3, 0);
   plan.defect(0, 0, 3, 1500, 1507, 2, 255);
   plan.defect(3, 0, 0, 2044, 2047, 0, 0);
+
+  // the last cells of band 3 report in every colorant
+  for (int c = 0; c < COLORANTS; c++)
+    plan.defect(3, 0, 3, 1984, 2047, c, page.at(12, 2000, c) > 127 ? 0 : 255);
   board.build_page(page, plan);
 
   streak_cells = 0;
   defect_cells = 0;
+  last_colorants = 0;
   foreach (board.expect_q[k])
     if (board.expect_q[k].data[63:62] == KIND_CELL) begin
       streak_cells += board.expect_q[k].data[60];
       defect_cells += board.expect_q[k].data[61];
+      if (board.expect_q[k].band_id == plan.ref_burst[3].id && board.expect_q[k].data[57:49] >= 505)
+        last_colorants[board.expect_q[k].data[59:58]] = 1;
     end
   $display("expected %0d defect and %0d streak records", defect_cells, streak_cells);
   if (streak_cells == 0 || defect_cells == 0)
     fail("the page gives no defect or no streak");
+  if (last_colorants != 4'b1111)
+    fail($sformatf("the last cells of band 3 report only in colorants %b", last_colorants));
 
   send(plan);
+
+  // a streak limit staged and never committed must not be used
+  wait_ref_beat(plan.ref_burst[0].id, 600);
+  ahb.check(STATUS, 32'd0, 32'h0000_0002);
+  ahb.write(STREAK_LIM + 12'h20, 32'h0000_FFFF);
+
+  // The record stream stops right after band 3's last beat and stays stopped across the band end, so its trailing
+  // records must wait for room in the record store.
+  wait_ref_beat(plan.ref_burst[3].id, 1800);
+  rec_ready_random = 0;
+  wait_ref_beat(plan.ref_burst[3].id, WIDTH - 1);
+  while (u_ref.active_id == plan.ref_burst[3].id)
+    @(posedge clk);
+  repeat (4)
+    @(posedge clk);
+  rec_ready_random = 1;
+  rec_ready_percent = 0;
+  repeat (300)
+    @(posedge clk);
+  rec_ready_percent = 70;
   wait_drained();
 endtask
 
