@@ -225,10 +225,12 @@ endtask
 longint core_edges;
 realtime core_edge_time;
 longint last_beat_edge;
+longint band_record_edge;
 
 initial begin
   core_edges = 0;
   last_beat_edge = -1;
+  band_record_edge = -1;
 end
 
 always @(posedge clk) begin
@@ -236,6 +238,8 @@ always @(posedge clk) begin
   core_edge_time = $realtime;
   if (ref_tvalid && ref_tready && ref_tlast)
     last_beat_edge = core_edges;
+  if (rec_tvalid && rec_tready && rec_tdata[63:62] == KIND_BAND)
+    band_record_edge = core_edges;
 end
 
 // An access from a fabric edge E takes effect in the core at the third core edge after E + 40 ns: the bridge raises
@@ -494,4 +498,85 @@ task automatic check_irq_after_fabric_reset();
       fail($sformatf("ahb_irq %0d after fabric edge %0d from the end of a fabric reset, expected %0d", ahb_irq,
                      edge_index, edge_index >= 4));
   end
+endtask
+
+// While both streams flow and records are taken, BAND_DONE is set 33 core edges after a band's last reference beat
+// and the band record is taken at the edge after that.
+localparam int DONE_AFTER_LAST_BEAT = 33;
+
+task automatic wait_last_beat(int id);
+  wait_ref_beat(id, WIDTH - 1);
+  while (u_ref.active_id == id)
+    @(posedge clk);
+  #1.0;
+  if (last_beat_edge < core_edges - 1)
+    fail($sformatf("last beat of band id %0d not seen", id));
+endtask
+
+// the first core edge of the targets not yet covered that a write from a fabric edge can reach
+task automatic pick_target(longint targets [], inout bit [15:0] covered, output int chosen,
+                           output realtime fabric_edge);
+  chosen = -1;
+  fabric_edge = 0.0;
+  foreach (targets[k])
+    if (!covered[k] && chosen < 0) begin
+      fabric_edge = fabric_edge_for(targets[k], next_fabric_edge());
+      if (fabric_edge != 0.0)
+        chosen = k;
+    end
+  if (chosen >= 0)
+    covered[chosen] = 1;
+endtask
+
+// After band id's last beat, a write of BAND_DONE to STATUS that lands k core edges before the band's BAND_DONE
+// is set, for the first k of 0 to 10 not yet covered; set wins, and the interrupt follows. Once every k is covered,
+// a staged BAL_LIM of 0, never committed, lands 3, 2 or 1 edges before instead, around the band's balance check.
+task automatic band_end_writes(int id, inout bit [15:0] done_covered, inout bit [15:0] limit_covered);
+  longint done_edge;
+  longint targets [];
+  int chosen;
+  realtime fabric_edge;
+  bit [31:0] data;
+
+  wait_last_beat(id);
+  done_edge = last_beat_edge + DONE_AFTER_LAST_BEAT;
+  if (done_covered != 16'h07FF) begin
+    targets = new[11];
+    foreach (targets[k])
+      targets[k] = done_edge - k;
+    pick_target(targets, done_covered, chosen, fabric_edge);
+    if (chosen >= 0)
+      ahb_write_from(fabric_edge, STATUS, 32'h0000_0004);
+  end else begin
+    targets = new[3];
+    foreach (targets[k])
+      targets[k] = done_edge - 3 + k;
+    pick_target(targets, limit_covered, chosen, fabric_edge);
+    if (chosen >= 0)
+      ahb_write_from(fabric_edge, BAL_LIM, 32'd0);
+  end
+
+  while (band_record_edge < last_beat_edge)
+    @(posedge clk);
+  if (band_record_edge != done_edge + 1)
+    fail($sformatf("band record of band id %0d taken %0d core edges after its last beat, where the bench places the writes for %0d",
+                   id, band_record_edge - last_beat_edge, DONE_AFTER_LAST_BEAT + 1));
+  ahb.read(STATUS, data);
+  if (!data[2])
+    fail($sformatf("STATUS %h after band id %0d: BAND_DONE clear", data, id));
+  repeat (4)
+    @(posedge ahb_hclk);
+  if (!ahb_irq)
+    fail($sformatf("ahb_irq low with BAND_DONE set and IRQ_EN %h", 32'h0000_0004));
+endtask
+
+// BAND_DONE cleared in mid-band, and the interrupt with it
+task automatic clear_band_done();
+  ahb.write(STATUS, 32'h0000_0004);
+  board.band_done_expect = 0;
+  ahb.check(STATUS, 32'd0, 32'h0000_0004);
+  repeat (6)
+    @(posedge ahb_hclk);
+  if (ahb_irq)
+    fail("ahb_irq high after BAND_DONE was cleared");
 endtask

@@ -746,6 +746,7 @@ endtask
 // BAL_LIM staged for every band just either side of that band's own balance, each write at another core phase
 task automatic test_bal_lim();
   localparam int BANDS = 6;
+  localparam int MORE_BANDS = 8;
   hpv_table tables [BANDS];
   hpv_page page;
   hpv_plan plan;
@@ -756,7 +757,11 @@ task automatic test_bal_lim();
   longint balance;
   longint other;
   bit [31:0] align_init;
+  bit [15:0] done_covered;
+  bit [15:0] limit_covered;
 
+  done_covered = 0;
+  limit_covered = 0;
   align_init = {22'd0, 2'd1, 4'd0, 4'd0};
   set_align_init(align_init);
   page = new(4 * BANDS);
@@ -792,6 +797,7 @@ task automatic test_bal_lim();
     $display("band %0d: balance %0d, BAL_LIM %0d", n, balance, tables[n].bal_lim);
   end
 
+  ahb.write(IRQ_EN, 32'h0000_0004);
   load_table(tables[0]);
   plan = new(BANDS, tables[0]);
   for (int n = 1; n < BANDS; n++)
@@ -818,6 +824,31 @@ task automatic test_bal_lim();
     board.table_now = tables[n];
     if (u_ref.active_id != plan.ref_burst[n - 1].id)
       fail($sformatf("the BAL_LIM commit did not land within band %0d", n - 1));
+    band_end_writes(plan.ref_burst[n - 1].id, done_covered, limit_covered);
+    wait_ref_beat(plan.ref_burst[n].id, 300);
+    clear_band_done();
+  end
+  band_end_writes(plan.ref_burst[BANDS - 1].id, done_covered, limit_covered);
+  wait_drained();
+
+  // a second page for the writes at the band ends that the first could not place
+  page = new(4 * MORE_BANDS);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, tables[BANDS - 1]);
+  plan = new(MORE_BANDS, tables[BANDS - 1]);
+  plan.align_init = align_init;
+  plan.noise = '{1, 1, 1, 2};
+  board.build_page(page, plan);
+  send(plan);
+  for (int n = 0; n < MORE_BANDS; n++) begin
+    if (n != 0) begin
+      wait_ref_beat(plan.ref_burst[n].id, 300);
+      clear_band_done();
+    end
+    band_end_writes(plan.ref_burst[n].id, done_covered, limit_covered);
   end
   wait_drained();
+  if (done_covered != 16'h07FF || limit_covered != 16'h0007)
+    fail($sformatf("writes placed at edges %b before BAND_DONE and %b around the balance check", done_covered,
+                   limit_covered));
 endtask
