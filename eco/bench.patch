@@ -128,7 +128,7 @@
      table_in.streak_lim[0] = 150;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -71,6 +71,13 @@
+@@ -86,6 +86,13 @@
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,7 +142,7 @@
  Runs
  ----
  
-@@ -91,8 +98,9 @@
+@@ -109,8 +116,9 @@
       - two pages with the scan 7 columns and 3 rows behind, then 7 columns
         ahead: the window reaches +4 and -4 and the row offset 3 and 0, each
         change at band ``n + 2``; different content at the two tile edges
@@ -154,7 +154,7 @@
     * - ``+test=commit +seed=5``
       - register reset values, fields, reserved bits and the weight limit,
         unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -108,10 +116,11 @@
+@@ -131,13 +139,14 @@
     * - ``+test=stalls +seed=7``
       - one-cycle stalls of each stream in each of the four slot phases,
         random stalls, and random ``rec_tready``
@@ -162,15 +162,18 @@
 +   * - ``+test=ahb_reset,round_commit +seed=8``
       - a fabric reset at each of twelve phases of a write and a read while
         a page streams, and a core reset at each phase with no traffic, each
--       followed by an access in the first fabric cycle after the reset
-+       followed by an access in the first fabric cycle after the reset; then
-+       the ``RND`` commit and reset test (see Rounding on K)
+        followed by an access in the first fabric cycle after the reset; a
+        fabric reset released between fabric edges while ``FRAME_ERR`` and
+        ``IRQ_EN`` bit 0 are set, with ``ahb_irq`` low up to the third fabric
+-       edge after ``ahb_hresetn`` rises and high from the fourth
++       edge after ``ahb_hresetn`` rises and high from the fourth; then the
++       ``RND`` commit and reset test (see Rounding on K)
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -134,6 +143,61 @@
-        bands), and each write is issued from a fabric edge in another fifth
-        of the core period
+@@ -172,6 +181,61 @@
+        record is not taken at the edge after the one the writes were placed
+        against, or if a placement was not made
  
 +Rounding on K
 +-------------
@@ -230,7 +233,7 @@
  Readings of the specification
  -----------------------------
  
-@@ -150,6 +214,9 @@
+@@ -188,6 +252,9 @@
    those before an abandoned-band record included.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
