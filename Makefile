@@ -386,3 +386,10 @@ power-equiv:
 power-equiv-faults:
 	@if OUT=build/power/equiv-faults tests/power/equiv_units.sh faults; then echo "check-faults: FAIL power-equiv passed a FIFO writing the wrong entry"; exit 1; \
 	else echo "check-faults: PASS power-equiv fails on a FIFO writing the wrong entry"; fi
+
+# the bench on a copy of the RTL with faults built in, each switched on alone:
+# every fault must fail its run
+.PHONY: bench-faults
+
+bench-faults:
+	tests/bench/faults.sh
