@@ -456,8 +456,11 @@ power-equiv-faults:
 	@if OUT=build/power/equiv-faults tests/power/equiv_units.sh faults; then echo "check-faults: FAIL power-equiv passed a FIFO writing the wrong entry"; exit 1; \
 	else echo "check-faults: PASS power-equiv fails on a FIFO writing the wrong entry"; fi
 
-# the bench must fail on each broken copy of the RTL in tests/cases/bench_faults.json
+# the bench must fail on each broken copy of the RTL: one copy a fault in
+# tests/cases/bench_faults.json, and one copy with every fault of
+# tests/cases/bench_faults_switched.json built in, each switched on alone
 .PHONY: bench-faults
 
 bench-faults:
 	@tests/faults/bench_faults.sh
+	tests/bench/faults.sh

@@ -24,7 +24,7 @@
        "+test=short_reset +seed=11",
 --- a/model/hpv_model.sv
 +++ b/model/hpv_model.sv
-@@ -43,6 +43,11 @@
+@@ -43,6 +43,11 @@ package hpv_model_pkg;
      return (weight * error) >>> 4;
    endfunction
  
@@ -36,7 +36,7 @@
    // q(H) = floor((H + 8) / 16)
    function automatic int scale(int half_sum);
      return (half_sum + 8) >>> 4;
-@@ -96,6 +101,7 @@
+@@ -96,6 +101,7 @@ package hpv_model_pkg;
      int thresh [COLORANTS][3];
      int drop [COLORANTS][4];
      int weight [COLORANTS][4];  // wr, wur, wu, wul
@@ -44,7 +44,7 @@
      int tol [COLORANTS][4];
      int streak_lim [COLORANTS];
      int edge_min;
-@@ -118,6 +124,7 @@
+@@ -118,6 +124,7 @@ package hpv_model_pkg;
            tol[c][k] = 'h100;
          streak_lim[c] = 'h1000;
        end
@@ -52,7 +52,7 @@
        edge_min = 64;
        bal_lim = 256;
      endfunction
-@@ -128,6 +135,7 @@
+@@ -128,6 +135,7 @@ package hpv_model_pkg;
        other.thresh = thresh;
        other.drop = drop;
        other.weight = weight;
@@ -60,7 +60,7 @@
        other.tol = tol;
        other.streak_lim = streak_lim;
        other.edge_min = edge_min;
-@@ -145,7 +153,8 @@
+@@ -145,7 +153,8 @@ package hpv_model_pkg;
      endfunction
  
      function bit [31:0] weight_word(int c);
@@ -70,7 +70,7 @@
      endfunction
  
      function bit [31:0] tol01_word(int c);
-@@ -241,13 +250,18 @@
+@@ -241,13 +250,18 @@ package hpv_model_pkg;
        int left;
        int up_right;
        int up_left;
@@ -90,7 +90,7 @@
              + term(table_in.weight[c][2], row_above[x]) + term(table_in.weight[c][3], up_left);
          lvl = 0;
          for (int k = 0; k < 3; k++)
-@@ -477,6 +491,35 @@
+@@ -477,6 +491,35 @@ package hpv_model_pkg;
        failures++;
      end
  
@@ -128,7 +128,7 @@
      table_in.streak_lim[0] = 150;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -94,6 +94,13 @@
+@@ -109,6 +109,13 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,7 +142,7 @@
  Runs
  ----
  
-@@ -117,7 +124,7 @@
+@@ -135,7 +142,7 @@ Runs
         then an aligned page sent right behind one that ends at w = +4, under
         the same ``ALIGN_INIT``, whose band 2 must take its own band 0's
         correction
@@ -151,7 +151,7 @@
       - scan one column behind: the window rises to 1 and stays there; then a
         page of 24 bands with a threshold commit in every band, so that each
         colorant loads the sets (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80),
-@@ -127,7 +134,8 @@
+@@ -145,7 +152,8 @@ Runs
         at each of those band starts (100 at columns 0 and 1); then a page
         whose first band has K at 100 in row 1 and 0 in rows 0 and 2, under
         a K table of thresholds (200, 220, 240), weights ``wr`` 0, ``wur``
@@ -161,7 +161,7 @@
     * - ``+test=commit +seed=5``
       - register reset values, fields, reserved bits and the weight limit,
         unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -147,10 +155,11 @@
+@@ -170,13 +178,14 @@ Runs
         ``n``-th cycle after its last beat, with every colorant reporting each
         cell in the first and last 128 columns of every band and the offsets
         frozen
@@ -169,15 +169,18 @@
 +   * - ``+test=ahb_reset,round_commit +seed=8``
       - a fabric reset at each of twelve phases of a write and a read while
         a page streams, and a core reset at each phase with no traffic, each
--       followed by an access in the first fabric cycle after the reset
-+       followed by an access in the first fabric cycle after the reset; then
-+       the ``RND`` commit and reset test (see Rounding on K)
+        followed by an access in the first fabric cycle after the reset; a
+        fabric reset released between fabric edges while ``FRAME_ERR`` and
+        ``IRQ_EN`` bit 0 are set, with ``ahb_irq`` low up to the third fabric
+-       edge after ``ahb_hresetn`` rises and high from the fourth
++       edge after ``ahb_hresetn`` rises and high from the fourth; then the
++       ``RND`` commit and reset test (see Rounding on K)
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -173,6 +182,61 @@
-        bands), and each write is issued from a fabric edge in another fifth
-        of the core period
+@@ -211,6 +220,61 @@ Runs
+        record is not taken at the edge after the one the writes were placed
+        against, or if a placement was not made
  
 +Rounding on K
 +-------------
@@ -237,7 +240,7 @@
  Readings of the specification
  -----------------------------
  
-@@ -189,6 +253,9 @@
+@@ -227,6 +291,9 @@ readings:
    those before an abandoned-band record included.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
@@ -249,7 +252,7 @@
  2,048 cycles back to back, with no band-boundary event stopping the
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
-@@ -111,6 +111,7 @@
+@@ -112,6 +112,7 @@ module hpv_tb;
    hpv_board board;
    hpv_ahb_client ahb;
    longint cycle;
@@ -257,7 +260,7 @@
  
    // clocks
    initial begin
-@@ -146,6 +147,8 @@
+@@ -148,6 +149,8 @@ module hpv_tb;
    int rec_ready_percent;
  
    always @(posedge clk) begin
@@ -266,7 +269,7 @@
      if (rst_n && rec_tvalid && rec_tready)
        board.check_record(rec_tdata, rec_tlast);
  
-@@ -163,6 +166,8 @@
+@@ -165,6 +168,8 @@ module hpv_tb;
    bit pulse_before;
  
    always @(posedge clk) begin
@@ -275,7 +278,7 @@
      if (rst_n && dma_row_offset_valid) begin
        if (pulse_before)
          fail("dma_row_offset_valid high for two cycles");
-@@ -240,8 +245,11 @@
+@@ -242,8 +247,11 @@ module hpv_tb;
    always @(posedge ahb_hclk) begin
      if (ahb != null) begin
        if (!ahb_hresetn) begin
@@ -288,7 +291,7 @@
          ahb_read_pending <= 0;
          ahb_idle();
        end else begin
-@@ -260,6 +268,9 @@
+@@ -262,6 +270,9 @@ module hpv_tb;
              if (ahb_hready) begin
                ahb.result_status = ahb_hresp ? ERROR : OKAY;
                ahb.result_data = ahb_hrdata;
@@ -298,7 +301,7 @@
                ahb_read_pending <= 0;
                ahb_idle();
                ahb_complete();
-@@ -419,6 +430,7 @@
+@@ -423,6 +434,7 @@ module hpv_tb;
  
    `include "hpv_tb_cycles.svh"
    `include "hpv_tb_tests.svh"
@@ -306,7 +309,7 @@
  
    // watchdog
    initial begin
-@@ -428,6 +440,9 @@
+@@ -432,6 +444,9 @@ module hpv_tb;
    end
  
    initial begin
@@ -316,7 +319,7 @@
      cycle = 0;
      rec_ready_random = 0;
      rec_ready_percent = 100;
-@@ -449,7 +464,8 @@
+@@ -453,7 +468,8 @@ module hpv_tb;
        seed = 1;
      rng = new(seed);
      board = new(rng);
@@ -326,7 +329,7 @@
      ahb = new();
  
      if (self_test() != 0) begin
-@@ -472,21 +488,37 @@
+@@ -476,21 +492,37 @@ module hpv_tb;
        @(posedge ahb_hclk);
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
@@ -381,7 +384,7 @@
  
 --- a/tb/hpv_tb_pkg.sv
 +++ b/tb/hpv_tb_pkg.sv
-@@ -471,6 +471,11 @@
+@@ -471,6 +471,11 @@ package hpv_tb_pkg;
      int burst_count;
      bit trace;
  
@@ -393,7 +396,7 @@
      int band_records_seen;
      int abandoned_seen;
      int records_seen;
-@@ -495,6 +500,7 @@
+@@ -495,6 +500,7 @@ package hpv_tb_pkg;
        model = new();
        burst_count = 0;
        trace = 0;
@@ -401,7 +404,7 @@
        band_records_seen = 0;
        abandoned_seen = 0;
        records_seen = 0;
-@@ -506,6 +512,8 @@
+@@ -506,6 +512,8 @@ package hpv_tb_pkg;
      function void forget_after_reset();
        expect_q.delete();
        pulse_q.delete();
@@ -410,7 +413,7 @@
        seen_bands = 0;
        seen_defects = 0;
        seen_streaks = 0;
-@@ -558,7 +566,35 @@
+@@ -558,7 +566,35 @@ package hpv_tb_pkg;
        return 0;
      endfunction
  
@@ -446,7 +449,7 @@
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -576,9 +612,18 @@
+@@ -576,9 +612,18 @@ package hpv_tb_pkg;
          band_defects = 0;
          band_streaks = 0;
        end
@@ -466,7 +469,7 @@
          hpv_log::fail($sformatf("record of band id %0d: got %h (%s) last=%0d, expected %h (%s)%s",
                                  expect_q[0].band_id, word, describe(word), last, expect_q[0].data,
                                  describe(expect_q[0].data), expect_q[0].mode != 0 ? " or a cell record" : ""));
---- a/tb/hpv_tb_round.svh
+--- /dev/null
 +++ b/tb/hpv_tb_round.svh
 @@ -0,0 +1,517 @@
 +// K dithered over a ramp, kept below full ink so that a full-ink scan makes every K cell a defect

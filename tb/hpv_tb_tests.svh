@@ -34,6 +34,7 @@ task automatic test_defects();
   hpv_plan plan;
   int streak_cells;
   int defect_cells;
+  bit [3:0] last_colorants;
 
   table_in = new();
   table_in.tol[0] = '{40, 40, 40, 40};
@@ -57,20 +58,49 @@ task automatic test_defects();
   plan.defect(2, 2, 2, 900, 901, 3, 0);
   plan.defect(0, 0, 3, 1500, 1507, 2, 255);
   plan.defect(3, 0, 0, 2044, 2047, 0, 0);
+
+  // the last cells of band 3 report in every colorant
+  for (int c = 0; c < COLORANTS; c++)
+    plan.defect(3, 0, 3, 1984, 2047, c, page.at(12, 2000, c) > 127 ? 0 : 255);
   board.build_page(page, plan);
 
   streak_cells = 0;
   defect_cells = 0;
+  last_colorants = 0;
   foreach (board.expect_q[k])
     if (board.expect_q[k].data[63:62] == KIND_CELL) begin
       streak_cells += board.expect_q[k].data[60];
       defect_cells += board.expect_q[k].data[61];
+      if (board.expect_q[k].band_id == plan.ref_burst[3].id && board.expect_q[k].data[57:49] >= 505)
+        last_colorants[board.expect_q[k].data[59:58]] = 1;
     end
   $display("expected %0d defect and %0d streak records", defect_cells, streak_cells);
   if (streak_cells == 0 || defect_cells == 0)
     fail("the page gives no defect or no streak");
+  if (last_colorants != 4'b1111)
+    fail($sformatf("the last cells of band 3 report only in colorants %b", last_colorants));
 
   send(plan);
+
+  // a streak limit staged and never committed must not be used
+  wait_ref_beat(plan.ref_burst[0].id, 600);
+  ahb.check(STATUS, 32'd0, 32'h0000_0002);
+  ahb.write(STREAK_LIM + 12'h20, 32'h0000_FFFF);
+
+  // The record stream stops right after band 3's last beat and stays stopped across the band end, so its trailing
+  // records must wait for room in the record store.
+  wait_ref_beat(plan.ref_burst[3].id, 1800);
+  rec_ready_random = 0;
+  wait_ref_beat(plan.ref_burst[3].id, WIDTH - 1);
+  while (u_ref.active_id == plan.ref_burst[3].id)
+    @(posedge clk);
+  repeat (4)
+    @(posedge clk);
+  rec_ready_random = 1;
+  rec_ready_percent = 0;
+  repeat (300)
+    @(posedge clk);
+  rec_ready_percent = 70;
   wait_drained();
 endtask
 
@@ -194,99 +224,15 @@ task automatic test_commit();
   hpv_table second;
   hpv_page page;
   hpv_plan plan;
-  bit [31:0] data;
-  int status;
   int edge_records;
-  bit [11:0] alias_base [4];
-  bit [11:0] alias_offset [5];
 
   defaults = new();
-  alias_base = '{12'h100, 12'h200, 12'h800, 12'hF00};
-  alias_offset = '{CTRL, IRQ_EN, ALIGN_INIT, EDGE_MIN, BAL_LIM};
-  ahb.check_reset_values();
 
-  // fields, masks and the weight limit
-  ahb.write(IRQ_EN, 32'hFFFF_FFFF);
-  ahb.check(IRQ_EN, 32'h0000_0005);
-  ahb.write(IRQ_EN, 32'd0);
-  ahb.write(ALIGN_INIT, 32'hFFFF_FFFF);
-  ahb.check(ALIGN_INIT, 32'h0001_030F);
-  ahb.write(ALIGN_INIT, 32'd0);
-  ahb.write(CTRL, 32'd0);
-  ahb.check(CTRL, 32'd0);
-  ahb.write(THRESH + 12'h20, 32'hFFFF_FFFF);
-  ahb.check(THRESH + 12'h20, 32'h00FF_FFFF);
-  ahb.write(WEIGHT + 12'h20, 32'h1F1F_1F11);
-  ahb.check(WEIGHT + 12'h20, 32'h1010_1010);
-  ahb.write(WEIGHT + 12'h40, 32'h100F_0110);
-  ahb.check(WEIGHT + 12'h40, 32'h100F_0110);
-  ahb.write(TOL01 + 12'h60, 32'hFFFF_FFFF);
-  ahb.check(TOL01 + 12'h60, 32'h1FFF_1FFF);
-  ahb.write(TOL23 + 12'h60, 32'hFFFF_FFFF);
-  ahb.check(TOL23 + 12'h60, 32'h1FFF_1FFF);
-  ahb.write(STREAK_LIM, 32'hFFFF_FFFF);
-  ahb.check(STREAK_LIM, 32'h0000_FFFF);
-  ahb.write(EDGE_MIN, 32'hFFFF_FFFF);
-  ahb.check(EDGE_MIN, 32'h0000_1FFF);
-  ahb.write(BAL_LIM, 32'hFFFF_FFFF);
-  ahb.check(BAL_LIM, 32'h00FF_FFFF);
-  ahb.write(STATUS, 32'hFFFF_FFFF);
-  ahb.check(STATUS, 32'd0, 32'h0000_0007);
-
-  // addresses outside the map
-  ahb.write(12'h034, 32'h1234_5678);
-  ahb.check(12'h034, 32'd0);
-  ahb.write(12'h118, 32'h1234_5678);
-  ahb.check(12'h118, 32'd0);
-  ahb.check(12'h180, 32'd0);
-  ahb.write(12'hFFC, 32'hFFFF_FFFF);
-  ahb.check(12'hFFC, 32'd0);
-
-  // writes to the same word offsets in the colorant page and in unmapped pages leave page 0 alone
-  ahb.write(EDGE_MIN, 32'd77);
-  ahb.write(BAL_LIM, 32'd4321);
-  foreach (alias_base[b])
-    foreach (alias_offset[k]) begin
-      ahb.write(alias_base[b] + alias_offset[k], 32'h0001_0155);
-      if (alias_base[b] != 12'h100)
-        ahb.check(alias_base[b] + alias_offset[k], 32'd0);
-    end
-  ahb.check(CTRL, 32'd0);
-  ahb.check(STATUS, 32'd0, 32'h0000_0002);
-  ahb.check(IRQ_EN, 32'd0);
-  ahb.check(ALIGN_INIT, 32'd0);
-  ahb.check(EDGE_MIN, 32'd77);
-  ahb.check(BAL_LIM, 32'd4321);
-  ahb.write_table(defaults);
-
-  // size and alignment errors have no effect
-  ahb.access(1, THRESH, 32'h0011_2233, data, status, 3'b000);
-  if (status != ERROR)
-    fail("byte write not answered with ERROR");
-  ahb.access(1, DROP + 12'h2, 32'h0011_2233, data, status);
-  if (status != ERROR)
-    fail("misaligned write not answered with ERROR");
-  ahb.access(0, ID, 32'd0, data, status, 3'b001);
-  if (status != ERROR)
-    fail("halfword read not answered with ERROR");
-  ahb.access(0, ID + 12'h1, 32'd0, data, status);
-  if (status != ERROR)
-    fail("misaligned read not answered with ERROR");
-  ahb.check(THRESH, defaults.thresh_word(0));
-  ahb.check(DROP, defaults.drop_word(0));
-
-  // IDLE and BUSY get a zero-wait OKAY, SEQ is an access
-  ahb.access(0, ID, 32'd0, data, status, WORD, IDLE);
-  if (status != OKAY || ahb.data_cycles != 1)
-    fail("IDLE transfer not answered with a zero-wait OKAY");
-  ahb.access(1, THRESH, 32'h0055_6677, data, status, WORD, BUSY);
-  if (status != OKAY || ahb.data_cycles != 1)
-    fail("BUSY transfer not answered with a zero-wait OKAY");
-  ahb.check(THRESH, defaults.thresh_word(0));
-  ahb.access(0, ID, 32'd0, data, status, WORD, SEQ);
-  if (status != OKAY || data != 32'h4850_5601)
-    fail($sformatf("SEQ read of ID gave %h", data));
-  ahb.write_table(defaults);
+  // register access at the core's period and at 16 ns, switched across a core reset
+  check_registers();
+  core_reset_between(4, 16.0, 0);
+  check_registers();
+  core_reset_between(4, period_ns, 0);
 
   // a commit with no traffic stays pending, and staging writes are refused
   first = new();
@@ -576,6 +522,39 @@ task automatic test_ahb_reset();
                      data));
   end
   ahb.check_reset_values();
+
+  // a fabric reset while FRAME_ERR and its interrupt are set
+  load_table(table_in);
+  ahb.write(IRQ_EN, 32'h0000_0001);
+  page = new(4);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(1, table_in);
+  plan.noise[3] = 2;
+  plan.abandon(0, CAM_TLAST_EARLY);
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
+  ahb.read(STATUS, data);
+  repeat (4)
+    @(posedge ahb_hclk);
+  if (!data[0] || !ahb_irq)
+    fail($sformatf("after a framing error STATUS is %h and ahb_irq %0d", data, ahb_irq));
+  check_irq_after_fabric_reset();
+  ahb.check(STATUS, 32'h0000_0001, 32'h0000_0001);
+  ahb.write(STATUS, 32'h0000_0001);
+  board.frame_error_expect = 0;
+  ahb.write(IRQ_EN, 32'd0);
+
+  // The counters take an abandoned band's cell records with the next band record, so a band follows.
+  page = new(4);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(1, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
 endtask
 
 // core resets in mid-traffic with different camera FIFO fill, the camera ahead into the next band
@@ -773,11 +752,34 @@ task automatic test_short_reset();
   board.build_page(page, plan);
   send(plan);
   wait_drained();
+
+  // test mode bypasses the reset synchronisers, with scan enable low
+  core_reset_between(4, core_period_ns, 1);
+  load_table(table_in);
+  page = new(8);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(2, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_ref_beat(plan.ref_burst[1].id, 900);
+  core_reset_between(1, core_period_ns, 1);
+  load_table(table_in);
+  page = new(8);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, table_in);
+  plan = new(2, table_in);
+  plan.noise[3] = 2;
+  board.build_page(page, plan);
+  send(plan);
+  wait_drained();
 endtask
 
 // BAL_LIM staged for every band just either side of that band's own balance, each write at another core phase
 task automatic test_bal_lim();
   localparam int BANDS = 6;
+  localparam int MORE_BANDS = 8;
   hpv_table tables [BANDS];
   hpv_page page;
   hpv_plan plan;
@@ -788,7 +790,11 @@ task automatic test_bal_lim();
   longint balance;
   longint other;
   bit [31:0] align_init;
+  bit [15:0] done_covered;
+  bit [15:0] limit_covered;
 
+  done_covered = 0;
+  limit_covered = 0;
   align_init = {22'd0, 2'd1, 4'd0, 4'd0};
   set_align_init(align_init);
   page = new(4 * BANDS);
@@ -824,6 +830,7 @@ task automatic test_bal_lim();
     $display("band %0d: balance %0d, BAL_LIM %0d", n, balance, tables[n].bal_lim);
   end
 
+  ahb.write(IRQ_EN, 32'h0000_0004);
   load_table(tables[0]);
   plan = new(BANDS, tables[0]);
   for (int n = 1; n < BANDS; n++)
@@ -850,6 +857,31 @@ task automatic test_bal_lim();
     board.table_now = tables[n];
     if (u_ref.active_id != plan.ref_burst[n - 1].id)
       fail($sformatf("the BAL_LIM commit did not land within band %0d", n - 1));
+    band_end_writes(plan.ref_burst[n - 1].id, done_covered, limit_covered);
+    wait_ref_beat(plan.ref_burst[n].id, 300);
+    clear_band_done();
+  end
+  band_end_writes(plan.ref_burst[BANDS - 1].id, done_covered, limit_covered);
+  wait_drained();
+
+  // a second page for the writes at the band ends that the first could not place
+  page = new(4 * MORE_BANDS);
+  page.fill_mixed(rng, 24, 6);
+  page.make_print(board.model, tables[BANDS - 1]);
+  plan = new(MORE_BANDS, tables[BANDS - 1]);
+  plan.align_init = align_init;
+  plan.noise = '{1, 1, 1, 2};
+  board.build_page(page, plan);
+  send(plan);
+  for (int n = 0; n < MORE_BANDS; n++) begin
+    if (n != 0) begin
+      wait_ref_beat(plan.ref_burst[n].id, 300);
+      clear_band_done();
+    end
+    band_end_writes(plan.ref_burst[n].id, done_covered, limit_covered);
   end
   wait_drained();
+  if (done_covered != 16'h07FF || limit_covered != 16'h0007)
+    fail($sformatf("writes placed at edges %b before BAND_DONE and %b around the balance check", done_covered,
+                   limit_covered));
 endtask
