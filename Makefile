@@ -337,7 +337,8 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare sram-gate-proof sram-gate-netlist || status=1; \
+	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
 	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
@@ -441,7 +442,7 @@ GATE_NETLIST ?= $(BUILD)/finish/final.v
 .PHONY: sram-gate-netlist sram-gate-netlist-faults
 
 sram-gate-netlist:
-	@OUT=build/sram-gate-netlist tests/formal/sram_gate.sh netlist $(GATE_NETLIST)
+	@OUT=build/sram-gate-netlist$(GATE_SUFFIX) tests/formal/sram_gate.sh netlist $(GATE_NETLIST)
 
 sram-gate-netlist-faults:
 	@OUT=build/sram-gate-netlist-faults tests/formal/sram_gate.sh netlist-faults $(GATE_NETLIST)

@@ -128,6 +128,40 @@ later stages. Each stage loads its active table and restarts its SRAM
 addresses when the band-start marker reaches it. Two bands are in the
 pipeline at once around every boundary.
 
+Latency
+~~~~~~~
+
+While ``rec_tready`` stays high, the ports follow fixed cycles, counted in
+core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last beat of a band
+     - 2,047 cycles after its first beat on the later stream, when both
+       streams offer every beat and the band's first beats come right
+       behind the band before or more than 40 cycles after it; 2,048 for
+       the first band after a core reset
+   * - band record (kind 2) of band ``n``
+     - 34 cycles after the later of the band's last beats is taken, or in
+       the cycle after the record ahead of it is taken if that is later
+   * - ``dma_row_offset_valid`` for band ``n``
+     - 33 cycles after the later of band ``n``'s last beats is taken
+   * - abandoned-band record (kind 3)
+     - 36 to 40 cycles after the failing column is complete at the ports,
+       that is after the later of the failing beat and the other stream's
+       beat of the column before it (for ``tuser``, the later of the two
+       first beats)
+   * - ``ref_tready`` and ``cam_tready`` after a core reset
+     - low at the first three core edges after ``rst_n`` rises and high at
+       the fourth when a page start is offered; with ``dft_test_mode``
+       high, low at the first and high at the second
+
+Cell records, bands whose first beats come 1 to 40 cycles after the band
+before, and the first band after an abandoned band have no fixed cycle.
+
 Page synchronisation and framing
 --------------------------------
 
