@@ -156,7 +156,7 @@ core cycles:
        first beats)
    * - ``ref_tready`` and ``cam_tready`` after a core reset
      - low at the first three core edges after ``rst_n`` rises and high at
-       the fourth when a page start is offered; with ``dft_test_mode``
+       the fourth; with ``dft_test_mode``
        high, low at the first and high at the second
 
 Cell records, bands whose first beats come 1 to 40 cycles after the band
