@@ -193,7 +193,7 @@ check-faults:
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
 # continuous integration: every step runs, then the count of verdicts
-CI_STEPS := ci-function ci-unit ci-power ci-flow ci-early ci-netlist-checks
+CI_STEPS := ci-function ci-faults ci-unit ci-power ci-flow ci-early ci-netlist-checks
 
 .PHONY: ci unit $(CI_STEPS)
 
@@ -211,6 +211,11 @@ ci:
 # sign-off groups that need only the sources
 ci-function:
 	signoff run signoff/hpv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# the bench on broken copies of the RTL, and the mutant proofs' set-up on
+# mutants that change an output
+ci-faults:
+	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ
 
 # unit benches of the colorant, the control plane and the whole top
 unit:

@@ -321,9 +321,12 @@ given a new bench test.
        its ``csb`` at the edge.
      - ``make power-compare``: the SRAM clock check in all 12 runs (the
        release RTL fails it, ``make power-compare-faults``). ``make
-       scan-sim`` covers the test enable of the 28 FIFO gates, whose flops
-       are on the chains. Nothing covers the test enable of the nine SRAM
-       gates
+       sram-gate-proof`` proves on the RTL, and ``make sram-gate-netlist``
+       on both routed netlists, that each ``clk0`` rises exactly at the
+       core edges that end a cycle of its stage's advance with ``csb0``
+       low. ``make check-gates`` traces every gate's test enable, the nine
+       SRAM gates' included, to ``dft_scan_en``, and ``make scan-capture``
+       compares every gate's clock with the pre-scan netlist at capture
    * - G5
      - Registers are paired by name: entries rewritten as blocks of their
        own would rename ``store[i]`` and leave them unpaired. The released
@@ -350,5 +353,7 @@ No fault was found in scan shift (every new gate is open while
 input stream or on the record output, with both records pushed in one
 cycle, in a read followed by a write or a deselected cycle, in a table
 commit or in the enables, which are latched while the clock is low. Capture
-was not checked: the flow has no capture constraint or pattern run, before
-the change or after it.
+was not checked when the change was made. ``make scan-capture`` now loads
+random states through the chains of each routed netlist, gives one
+functional edge and compares the captured state with the pre-scan netlist,
+over patterns that open every gate.
