@@ -318,8 +318,10 @@ page is processed takes effect at a page start, and which page first sees it
 is not specified.
 
 ``DEFECT_COUNT`` and ``STREAK_COUNT`` count every cell record written,
-including those of an abandoned band. ``BAND_COUNT`` counts band records of
-kind 2 only.
+including those of an abandoned band. The counts are added at band records:
+an abandoned band's cell records are added with the next band record, so a
+page that ends with an abandoned band leaves them out until a band
+completes. ``BAND_COUNT`` counts band records of kind 2 only.
 
 AHB-Lite transfers
 ------------------
