@@ -65,6 +65,12 @@ if [ "$mode" = faults ]; then
   head -1 "$out/runs.txt" > "$out/runs.tmp" && mv "$out/runs.tmp" "$out/runs.txt"
 fi
 
+# a run passes with one BENCH PASS line and no BENCH FAIL; the bench prints
+# its output-cycle counts after the verdict
+verdict() {
+  if [ "$(grep -c "^BENCH PASS" "$1")" -eq 1 ] && ! grep -q "^BENCH FAIL" "$1"; then echo 1; else echo 0; fi
+}
+
 pass=0
 fail=0
 while read -r args; do
@@ -80,7 +86,7 @@ while read -r args; do
     run "$out/eco/Vhpv_tb" "$out/$name.eco.log" $args +period_ns=$period
   fi
   lines=$(wc -l < "$out/$name.base.trace")
-  verdicts="$(tail -1 "$out/$name.base.log" | grep -c "^BENCH PASS" || true) $(tail -1 "$out/$name.eco.log" | grep -c "^BENCH PASS" || true)"
+  verdicts="$(verdict "$out/$name.base.log") $(verdict "$out/$name.eco.log")"
   if [ "$lines" -gt 0 ] && cmp -s "$out/$name.base.trace" "$out/$name.eco.trace" && [ "$verdicts" = "1 1" ]; then
     echo "$name: identical, $lines trace lines"
     pass=$((pass + 1))

@@ -54,6 +54,12 @@ if [ "$mode" = faults ]; then
   head -1 "$out/runs.txt" > "$out/runs.tmp" && mv "$out/runs.tmp" "$out/runs.txt"
 fi
 
+# a run passes with one BENCH PASS line and no BENCH FAIL; the bench prints
+# its output-cycle counts after the verdict
+verdict() {
+  if [ "$(grep -c "^BENCH PASS" "$1")" -eq 1 ] && ! grep -q "^BENCH FAIL" "$1"; then echo 1; else echo 0; fi
+}
+
 pass=0
 fail=0
 while read -r args; do
@@ -69,7 +75,7 @@ while read -r args; do
     run "$out/current/Vport_trace" "$out/$name.current.log" $args +period_ns=$period
   fi
   lines=$(wc -l < "$out/$name.release.trace")
-  verdicts="$(tail -1 "$out/$name.release.log" | grep -c "^BENCH PASS" || true) $(tail -1 "$out/$name.current.log" | grep -c "^BENCH PASS" || true)"
+  verdicts="$(verdict "$out/$name.release.log") $(verdict "$out/$name.current.log")"
   sram_misses=$(grep -c "^SRAMCLOCK FAIL" "$out/$name.current.log" || true)
   if [ "$lines" -gt 0 ] && cmp -s "$out/$name.release.trace" "$out/$name.current.trace" && [ "$verdicts" = "1 1" ] &&
      [ "$sram_misses" -eq 0 ]; then
