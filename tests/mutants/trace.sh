@@ -37,7 +37,7 @@ bench=$(json "$root/design.json" "print(' '.join('$root/' + f for f in d['bench'
 # the bench on one tree, single-threaded so that several build side by side
 build() {
   local tree=$1 folder=$2
-  local rtl
+  local rtl status
   rtl=$(for file in $files; do printf '%s ' "$tree/$file"; done)
   # shellcheck disable=SC2086
   verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -45,7 +45,12 @@ build() {
     -Mdir "$folder/obj" -I"$root/tb" -I"$root/model" -I"$tree/rtl" \
     "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
     "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" $rtl $bench \
-    "$root/tests/power/port_trace.sv" > "$folder/build.log" 2>&1 && test -x "$folder/obj/Vport_trace"
+    "$root/tests/power/port_trace.sv" > "$folder/build.log" 2>&1
+  status=$?
+
+  # the precompiled headers take some 180 MB of every build and are not needed to run it
+  rm -f "$folder"/obj/*.gch
+  [ $status -eq 0 ] && test -x "$folder/obj/Vport_trace"
 }
 
 # every run of one build; a run counts only if it gives the bench's verdict and leaves a trace
@@ -57,9 +62,11 @@ run_all() {
     name=$(echo "$args" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
     timeout "$run_limit" "$folder/obj/Vport_trace" $args +period_ns=$period +trace < /dev/null 2>&1 |
-      grep -v " Reading \| Writing \|^- " > "$folder/runs/$name.log"
+      grep -v " Reading \| Writing \|^- " > "$folder/runs/$name.out"
     status=${PIPESTATUS[0]}
-    grep "^TRACE " "$folder/runs/$name.log" > "$folder/runs/$name.trace"
+    grep "^TRACE " "$folder/runs/$name.out" > "$folder/runs/$name.trace"
+    grep -v "^TRACE " "$folder/runs/$name.out" > "$folder/runs/$name.log"
+    rm -f "$folder/runs/$name.out"
     if [ "$status" -ne 0 ] || [ "$(grep -c "^BENCH \(PASS\|FAIL\)$" "$folder/runs/$name.log")" -ne 1 ] ||
        [ ! -s "$folder/runs/$name.trace" ]; then
       echo "run $name did not complete (exit $status)"
@@ -106,6 +113,10 @@ trace_mutant() {
   # the bench's verdicts and the SRAM clock check, for the record
   grep -c "^BENCH PASS$" "$work"/runs/*.log > "$work/bench_pass.txt" 2>/dev/null
   grep -c "^SRAMCLOCK FAIL" "$work"/runs/*.log > "$work/sram_clock.txt" 2>/dev/null
+  rm -rf "$work/obj" "$work/source"
+  if [ "$verdict" = IDENTICAL ]; then
+    rm -f "$work"/runs/*.trace
+  fi
   echo "$name: $verdict ($(( $(date +%s) - start )) s)" > "$work/verdict"
 }
 
