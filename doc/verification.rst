@@ -646,448 +646,337 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic, and the bench must catch 26 and 14 of them. With the default
-seed the released RTL gives 29 of 30 and 20 of 20. The mutants that have
-survived whole runs with the default seed are explained in
-``tb/README.rst``.
+control logic, and the bench must catch 26 and 14 of them. Its own prover,
+which replaces a mutant that changes no output, does not model the FIFO
+stores written from per-entry clocks, so on this RTL it tries no survivor.
+Each survivor is answered here in one of three ways:
 
-Default draw on release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- a test that catches it, seen to fail on a copy of the RTL with the mutant
+  (``make bench-faults``, in CI);
+- a proof with the equivalence checker that the mutated RTL equals the
+  unmutated RTL from the reset (``make mutant-proofs``, ``tests/mutants``);
+- a trace of every output of the design in every cycle of all twelve bench
+  runs, compared with the unmutated RTL's (``make mutant-traces``). An
+  identical trace shows that the bench cannot see the mutant. It proves
+  nothing about other inputs, and registers without reset start at zero in
+  it.
 
-The gating changed the RTL, so the default seed draws other mutants on
-release 1.1: the bench caught 28 of 30 and 18 of 20 in control (release
-run, commit bfead6c). The check could not try the survivors for
-equivalence, because the FIFO stores written from per-entry clocks are
-memories that its prover does not model. The four survivors:
+Both own targets are seen to fail on mutants that change an output
+(``make mutant-proofs-faults``, ``mutant-proofs-differ`` and
+``mutant-traces-faults``).
 
-.. list-table::
-   :header-rows: 1
+Draws on release 1.2
+~~~~~~~~~~~~~~~~~~~~
 
-   * - place
-     - mutation
-     - can an output change?
-     - test that would catch it
-   * - ``hpv_err_store.v:39``
-     - ``write_column_next`` is never reset
-     - No (reasoned): after a core reset the first beat out is a page
-       start, whose column is 0 whatever the register holds, and the
-       register is loaded from it
-     - none; a proof from the reset would settle it
-   * - ``hpv_clock_gate.v:8`` in ``u_regs.u_gate_bal_lim``
-     - the gate's clock inverted, so ``BAL_LIM`` loads on the falling edge
-     - Not analysed in full: the value lands half a cycle earlier, which
-       can change an output only where the balance is compared within
-       that half cycle of the write
-     - ``bal_lim`` with the write's last beat placed in the cycle of a
-       band's balance check
-   * - ``hpv_compare.v:203``
-     - ``s1_load`` is never reset
-     - No (reasoned): it is read only through ``s2_begin & s2_load``, and
-       ``s1_begin`` and ``s2_begin`` are reset and rise only at an edge
-       that also loads ``s1_load``
-     - none
-   * - ``hpv_descreen.v:274``
-     - ``abandon_load`` is never reset
-     - No (reasoned): it is read only while ``abandon_pend`` is set, which
-       is reset and is set at the edge that loads it
-     - none
-
-Survivors in other draws
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Six more draws were run on the released RTL (commit 96da027, whose RTL is
-that of 6b416a4), one at a time, with
-``signoff run signoff/hpv.toml --only mutants --seed N -j 4``. Each took
-4.5 to 6 minutes. Mutants that were proved equivalent or set aside by rule
-are replaced by the check and are not counted.
+The RTL of release 1.2 is that of release 1.1. The draws below were run on
+commit 3ab16ed with ``signoff run signoff/hpv.toml --only mutants --seed N
+-j 4`` (about a minute each), and with release 1.1's bench for comparison.
+The default draw is the sign-off's own.
 
 .. list-table::
    :header-rows: 1
 
    * - seed
-     - all modules
-     - control
+     - release 1.1 bench, all
+     - release 1.1 bench, control
+     - release 1.2 bench, all
+     - release 1.2 bench, control
      - survivors
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+     - 4
+   * - 1
+     - 24 of 30
+     - 12 of 20
+     - 25 of 30
+     - 13 of 20
+     - 12
    * - 2
      - 24 of 30
      - 16 of 20
-     - 10
+     - 28 of 30
+     - 17 of 20
+     - 5
    * - 3
-     - 27 of 30
+     - 26 of 30
      - 16 of 20
-     - 7
+     - 28 of 30
+     - 18 of 20
+     - 4
    * - 4
      - 27 of 30
      - 18 of 20
-     - 5
+     - 29 of 30
+     - 18 of 20
+     - 3
    * - 5
-     - 27 of 30
+     - 28 of 30
      - 17 of 20
-     - 6
+     - 29 of 30
+     - 19 of 20
+     - 2
    * - 6
      - 27 of 30
      - 16 of 20
-     - 7
+     - 28 of 30
+     - 17 of 20
+     - 5
    * - 7
+     - 28 of 30
+     - 16 of 20
      - 29 of 30
-     - 15 of 20
-     - 6
+     - 18 of 20
+     - 3
 
-Seed 2 falls below the bar of 26 for all modules, and the check fails with
-it. Every other draw passes both bars.
+Every draw but seed 1 is at or above both bars. Seed 1 stays under both
+(25 of 30 against 26, and 13 of 20 against 14): of its twelve survivors two
+are proved, two are bits of FIFO fill sums that no reachable fill sets, and
+the other eight give identical traces but are neither proved nor caught.
 
-To tell a change of timing from no change, every bench run was repeated for
-each survivor with all outputs of the top recorded at every core and fabric
-edge, and compared with the same run without the mutant. Six survivors change
-outputs in the twelve runs, but only in the cycle at which readies, records,
-row offsets or AHB responses appear. The bench checks the content and order
-of records and accesses but not their cycles, so it passes. The two reset
-synchroniser mutants of seed 2 act only with ``dft_test_mode`` high, and were
-run with a copy of the testbench that holds it high. All other survivors give
-identical traces. Where the table says that no output can change, this is
-reasoned and not proved.
+Survivors on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Several answers rest on a few properties of the design. The core reset is
-released through two flops, so every core register sees at least two core
-edges while the reset is asserted, and the gated units are clocked in reset
-because band control resets the advance to ones. After a reset the camera
-window numbers the columns from 0, and the first band to arrive is a page
-start. A band starts only at advance phase 0, so the advance phase equals the
-column modulo 4, and lane 3 writes the error-row store when lane 0 is at a
-column 4w + 1.
-
-Four survivors sit in the sorting of a colorant's three thresholds, which
-the specification lets come in any order. The bench loads unordered
-thresholds only for colorant 1 (100, 60, 200), and the sorting is repeated in
-every lane. The threshold test named in the table loads, at band starts
-inside a page, every colorant's thresholds in each of the six orders, with
-sets such as (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80), (0x80, 0x40, 0xC0) and
-(0x40, 0x80, 0x81), over content whose sums cover 0 to 255 in every row.
+Every survivor of the eight draws gives traces identical to the unmutated
+RTL's in all twelve runs, so the bench cannot see any of them. Proofs are
+given with their result. UNDECIDED means the checker found no answer in its
+budget (90 s a proof at the top): its relation search pairs registers of the
+two designs and finds no relation that holds only under a condition, such as
+a register that may differ until the first page start, on which most of
+these arguments rest. NOT EQUIVALENT at an SRAM pin means the checker, which
+compares the SRAMs' pins in every cycle whether selected or not, found a
+pin that differs. Whether an output then changes is not shown. These
+survivors stay open with the reasoning given.
 
 .. list-table::
    :header-rows: 1
 
-   * - seed
-     - module and line
-     - mutation
-     - output change
-     - test that catches it
-   * - 2
-     - compare, ``hpv_compare.v:217``
-     - the constant 3 in ``c1 == 2'd3`` of ``s1_abandon`` read as 2
-     - Yes, seen in ``framing``. The abandoned-band record leaves one advance
-       early, so its ``rec_tvalid`` rises at core cycle 4,560 instead of
-       4,561, and ``rec_tdata`` differs while ``rec_tvalid`` is low. Content
-       and order are unchanged.
-     - ``framing``, with the cycle of each kind 3 record, counted from the
-       acceptance of the beat whose ``tuser`` disagrees, compared with the
-       released RTL's count while both streams flow
-   * - 2, 3
-     - row skew, ``hpv_row_skew.v:50``
-     - ``g_tag[0].tag_line`` not reset
-     - No, as given for the release draw in ``tb/README.rst``.
-     - none, ``short_reset`` and ``core_reset`` would show it
-   * - 2
-     - AHB bridge, ``hpv_ahb_bridge.v:99``
-     - ``state[0]`` taken as 0 in the decode of DONE for ``state_next``
-     - Yes. A transfer whose address phase falls in the last data cycle of
-       the one before (DONE) goes to IDLE. A read then ends at once with OKAY
-       and ``ahb_hrdata`` 0, and a write is lost. The bench's master leaves
-       an idle cycle after every transfer.
-     - ``commit``, with back-to-back NONSEQ transfers, for example a write of
-       ``IRQ_EN`` = 1 followed at once by a read of ``IRQ_EN``, which must
-       return 1
-   * - 2
-     - reset synchroniser, ``hpv_reset_sync.v:22`` (``u_core_reset``)
-     - ``rst_n_async`` inverted in the test-mode select
-     - Yes, with ``dft_test_mode`` high only, seen with the copy. The core is
-       held in reset while ``rst_n`` is high, and ``workload`` fails at core
-       cycle 5 on the core-reset check.
-     - a page with ``dft_test_mode`` high and ``dft_scan_en`` low, for
-       example at the end of ``short_reset``
-   * - 2
-     - reset synchroniser, ``hpv_reset_sync.v:22`` (``u_core_reset``)
-     - ``test_mode`` stuck at 0 in the same select
-     - Yes, with ``dft_test_mode`` high only, seen with the copy. The core
-       reset then passes the synchroniser, and ``ref_tready`` and
-       ``cam_tready`` rise at the fourth core edge after ``rst_n`` rises
-       instead of the third.
-     - the same test-mode page, with both readies required high at the third
-       core edge after ``rst_n`` rises
-   * - 2
-     - lane, ``hpv_ed_lane.v:170`` (colorant 3, lane 2)
-     - ``in_row_product[3]`` stuck at 1 in ``spare_low & in_row_product[3]``
-     - No. ``spare_low`` is the LO pin of a tie cell and holds the carry at
-       0. The proof cuts the cell out and leaves the pin free, so the mutant
-       stays undecided.
-     - none in the base revision
-   * - 2
-     - lane, ``hpv_ed_lane.v:57`` (colorant 2, lane 3)
-     - ``second_low[6]`` stuck at 1 in the compare that picks ``thresh_low``
-     - Yes. When t3 is the lowest threshold, has bit 6 clear and lies less
-       than 64 below the next, it is lost. (0x50, 0x90, 0x30) gives 0x50,
-       0x50 and 0x90, so row 3 sums of 48 to 79 get level 0 instead of 1.
-     - threshold test
-   * - 2
-     - error-row store, ``hpv_err_store.v:54`` (colorants 0 and 3, two
-       mutants)
-     - ``read_column[1:0] == 2'd0`` stuck at 1 in ``read_due``
-     - No. Word w + 1 is read at every beat of group w instead of once.
-       ``row_above`` takes ``word_next`` only at column 4w + 3 and at a band
-       start, and lane 3 rewrites word w + 1 only at its own column 4w + 7,
-       so every read returns the same word.
-     - none, ``workload``, ``stalls`` and ``gaps`` would show it
-   * - 2
-     - descreen, ``hpv_descreen.v:274``
-     - ``rise_ok_done`` not reset
-     - No. It is first loaded at the first group open after a reset, where
-       ``slot_exists`` takes ``mark_valid``, still 0, because column 2 comes
-       before column 3. ``slot_ok`` counts only with ``slot_exists``.
-     - none, ``core_reset`` and ``short_reset`` would show it
-   * - 3
-     - lane, ``hpv_ed_lane.v:82`` (colorant 2, lane 3)
-     - ``weight[11]`` (bit 1 of ``wu``) stuck at 0 on the load path of
-       ``weight_next``
-     - Yes. At column 0 of a band whose start marker loads a table, row 3
-       uses ``wu`` with bit 1 clear. With ``wu`` = 7 and e(2, 0) = 8 the up
-       term is 2 instead of 3, and the level and the errors along the row
-       can follow. The tables that the bench loads give colorant 2 a ``wu``
-       of 5, 4 or 0, all with bit 1 clear.
-     - ``commit``, loading colorant 2 with ``wu`` = 7 at a band start inside
-       a page, over content whose row 2 error at column 0 is at least 8 in
-       magnitude
-   * - 3
-     - reset synchroniser, ``hpv_reset_sync.v:11`` (``u_core_reset``)
-     - ``stage1`` not reset
-     - Yes, seen in every run. ``stage1`` is 1 from the first edge in reset,
-       so the core leaves reset one edge early. ``ref_tready`` and
-       ``cam_tready`` rise at the third core edge after ``rst_n`` rises
-       instead of the fourth.
-     - ``core_reset`` and ``short_reset``, with both readies required low at
-       the third core edge after every release
-   * - 3
-     - descreen, ``hpv_descreen.v:272``
-     - ``!abandon_pend`` stuck at 1 in ``begin_used``
-     - No. The abandon marker goes at phase 2, a group open, and the mark
-       column after it is at phase 3, always a filler. ``first_cell`` is
-       therefore 0 whenever ``abandon_pend`` is set at a group open.
-     - none, ``framing`` and ``core_reset`` would show it
-   * - 3
-     - register bank, ``hpv_regs.v:356``
-     - ``irq_en[1]`` stuck at 0 in the band-done interrupt
-     - Yes. ``ahb_irq`` stays low with ``IRQ_EN`` bit 2 and
-       ``STATUS.BAND_DONE`` set. No run enables this interrupt.
-     - ``workload`` with ``IRQ_EN`` = 0x4 written before the page, so that
-       the end check of ``ahb_irq`` against ``STATUS`` and ``IRQ_EN`` fails
-   * - 3
-     - register bank, ``hpv_regs.v:60``
-     - the constant 0 of ``req_low_seen`` in the access branch read as 1
-     - Yes. An access repeats at every core edge until the synchronised
-       request falls. A write of 0x4 to ``STATUS`` taken a few core cycles
-       before ``band_done`` then clears the new flag again, where the set
-       must win.
-     - ``bal_lim``, writing ``STATUS`` = 0x4 at each of the ten core cycles
-       before a band record in turn, and reading ``BAND_DONE`` as 1
-   * - 3
-     - band control, ``hpv_band_ctrl.v:140``
-     - ``drain - 6'd1`` read as ``drain - 6'd0``
-     - Yes, seen in ``align``, ``gaps`` and ``framing``. The fillers never
-       stop after a band, so the next band's first beats wait for phase 0.
-       In ``gaps`` the readies rise at core cycle 2,577 instead of 2,574.
-       Records are unchanged.
-     - ``gaps``, with the first beats of a band offered on both streams at
-       one edge after a gap longer than the drain, and taken after the
-       released RTL's number of cycles
-   * - 4
-     - synchroniser, ``hpv_sync.v:14`` (``u_ahb_bridge.u_irq_sync``)
-     - ``stage1`` not reset
-     - Yes. ``stage1`` follows the core's interrupt through a fabric reset,
-       so after the release ``ahb_irq`` rises one fabric edge early.
-     - ``ahb_reset``, with a fabric reset while ``FRAME_ERR`` and
-       ``IRQ_EN`` bit 0 are set, and the edge at which ``ahb_irq`` rises
-       compared with the released RTL's
-   * - 4
-     - lane, ``hpv_ed_lane.v:56`` (colorant 2, lane 2)
-     - ``thresh_3[3]`` inverted at the second input of ``second_low``
-     - Yes. When t3 is not the highest, ``second_low`` becomes t3 with bit 3
-       inverted. (0x40, 0xC0, 0x80) gives a middle threshold of 0x88, so row
-       2 sums of 128 to 135 get level 1 instead of 2.
-     - threshold test
-   * - 4
-     - descreen, ``hpv_descreen.v:182``
-     - ``rise_two`` not reset
-     - No. The descreen is clocked in reset with ``col_1`` at 0, so
-       ``rise_two`` takes 0xff, its reset value, at the first edge.
-     - none, ``core_reset`` and ``short_reset`` would show it
-   * - 4
-     - alignment, ``hpv_align.v:145``
-     - ``end_band`` inverted as the enable of ``band_o``
-     - No. ``band_o`` is used only in ``o_next`` at the advance after
-       ``end_band``. ``end_o`` is set one advance before ``end_band`` and
-       held, and the mutant loads it at every advance but that of
-       ``end_band``, so ``band_o`` has the same value when it is used.
-     - none, ``align`` and ``steady`` would show it
-   * - 4
-     - alignment, ``hpv_align.v:207``
-     - ``advance`` stuck at 1 in the row offset pulse
-     - Yes. If the advances stop while ``offsets_due`` is high, the pulse
-       lasts the whole stall and starts with the old offset. In every bench
-       run an advance follows the band end at once.
-     - ``stalls``, holding ``rec_tready`` low from each of the 40 core cycles
-       around a band's last beat in turn, so that the record store stops the
-       advances right after the band record, and still requiring a pulse of
-       one cycle
-   * - 5
-     - descreen, ``hpv_descreen.v:274``
-     - ``begin_pstart`` not reset
-     - No. It reaches only ``band_index`` and ``band_first``, under
-       ``s2_begin``, and a begin needs a band start, which loads
-       ``begin_pstart`` first.
-     - none, ``core_reset`` would show it
-   * - 5
-     - lane, ``hpv_ed_lane.v:54`` (colorant 2, lane 2)
-     - ``thresh_1 < thresh_2`` stuck at 1 in ``first_high``
-     - Yes. With t1 above t2 the higher of the pair is lost. (0x80, 0x40,
-       0xC0) gives 0x40, 0x40 and 0xC0, so row 2 sums of 128 to 191 get
-       level 1 instead of 2.
-     - threshold test
-   * - 5
-     - lane, ``hpv_ed_lane.v:55`` (colorant 2, lane 3)
-     - ``thresh_3[0]`` stuck at 0 in the compare that picks ``thresh_high``
-     - Yes. When t3 is odd and one above the higher of t1 and t2, it is lost.
-       (0x40, 0x80, 0x81) gives 0x40, 0x80 and 0x80, so a row 3 sum of 128
-       gets level 3 instead of 2.
-     - threshold test
-   * - 5
-     - compare, ``hpv_compare.v:160``
-     - the load condition of ``lim_active`` inverted
-     - Yes. The streak limits follow the staging copy one advance behind,
-       except at a load, so a staged ``STREAK_LIM`` that is never committed
-       is used at once.
-     - ``defects``, staging ``STREAK_LIM`` = 0xFFFF for the colorant of the
-       column streak without a commit, with the streak records still
-       required
-   * - 5
-     - compare, ``hpv_compare.v:113``
-     - ``cur_begin`` not reset
-     - No. ``cur_begin`` reaches ``s1_begin`` only in the cycle after a slot
-       step, and every slot step reloads it from ``next_begin``, which is
-       reset. There is no slot step in reset.
-     - none, ``core_reset`` and ``short_reset`` would show it
-   * - 5
-     - camera window, ``hpv_cam_window.v:84``
-     - ``!epoch`` read as ``epoch``, so the epoch never toggles
-     - Yes. When pages follow back to back, the last band of a page ends
-       after the next page start has flushed the window queue. Its entry is
-       then queued, and band 2 of the new page takes the old page's last
-       offsets instead of those from band 0. The bench drains between pages.
-     - ``align``, with the second page sent right behind the first under the
-       same ``ALIGN_INIT``, the first ending at w = +4 and the second
-       aligned, and band 2 of the second page required at ``ALIGN_INIT``
-       plus band 0's correction
-   * - 6
-     - band control, ``hpv_band_ctrl.v:103``
-     - ``frame_err`` not reset
-     - No. ``running`` is 0 in reset, so ``frame_bad`` is 0 and
-       ``frame_err`` takes 0 at the first edge in reset.
-     - none, ``framing`` and ``core_reset`` would show it
-   * - 6
-     - camera window, ``hpv_cam_window.v:62``
-     - ``row_offset`` not reset
-     - No. The first band start after a reset is a page start, which loads
-       ``row_offset``. It reaches only ``end_o``, which is used at a band's
-       last cell, after that page start.
-     - none, ``align`` and ``core_reset`` would show it
-   * - 6
-     - lane, ``hpv_ed_lane.v:187`` (colorant 3, lane 2)
-     - bit 7 of ``margin + in_row_term`` stuck at 1 for the lowest threshold
-     - Yes. It adds 128 when that sum lies in -256 to -129, which the
-       default table never reaches. A K table with thresholds (200, 220,
-       240), weights ``wr`` 0, ``wur`` 16, ``wu`` 0, ``wul`` 0 and drops (0,
-       85, 170, 255), over K at 0 in rows 0 and 2 and at 100 in row 1, gives
-       row 2 a sum of 100 and level 1 instead of 0.
-     - ``commit``, with that table and content on the first band of a page
-   * - 6
-     - error-row store, ``hpv_err_store.v:53`` (colorant 0)
-     - ``out_valid`` stuck at 1 in ``write_now``
-     - No. Extra writes come only at advances where lane 3 has no beat while
-       its column count stands at 4w + 3. Inside a band every advance has a
-       beat, and a whole band leaves the count at 0, so this happens only
-       after an abandoned band. The next band is a page's first, whose row
-       above is zero, and lane 3 rewrites every word before the band after
-       it reads them.
-     - none, ``framing`` would show it
-   * - 6
-     - compare, ``hpv_compare.v:113``
-     - ``next_exists`` not reset
-     - No. It holds through reset and reaches ``cur_exists`` at the first
-       slot step, where ``cur_ok`` takes the reset ``next_ok``. No record or
-       balance follows, and the streak store's word 0 is written back with
-       the value just read from it.
-     - none, ``core_reset`` and ``short_reset`` would show it
-   * - 6
-     - compare, ``hpv_compare.v:113``
-     - ``next_pstart`` not reset
-     - No. It moves with ``next_begin``, which is reset, and is used only
-       under ``s2_begin``.
-     - none, ``core_reset`` would show it
-   * - 6
-     - compare, ``hpv_compare.v:160``
-     - the load condition of ``lim_active`` stuck at 1
-     - Yes. The streak limits follow the staging copy at every advance.
-     - the ``defects`` test of seed 5's ``hpv_compare.v:160``
-   * - 7
-     - register bank, ``hpv_regs.v:261`` (colorant 2)
-     - ``tol23_q`` bit 0 (``TOL[2][2]`` bit 0) stuck at 0
-     - Yes. ``TOL23[2]`` reads back with bit 0 clear, and an odd tolerance
-       acts one lower once committed. The bench writes all ones to the
-       staged registers of colorant 3 only.
-     - ``commit``, with the all-ones write and read-back for the staged
-       registers of every colorant
-   * - 7
-     - AHB bridge, ``hpv_ahb_bridge.v:176``
-     - ``ack_sync`` inverted in the read data capture
-     - No. ``read_data`` is then taken in every WAIT cycle before the
-       synchronised acknowledge rises, the last time one fabric edge after
-       the acknowledge was first sampled. ``ack_rdata`` is held from before
-       the acknowledge rises, so that capture equals the released RTL's, and
-       ``ahb_hrdata`` shows ``read_data`` only in DONE.
-     - none, ``commit`` would show it
-   * - 7
-     - band control, ``hpv_band_ctrl.v:138``
-     - bit 5 of the held or decremented ``drain`` stuck at 1
-     - Yes, seen in 11 runs. ``drain`` never falls below 32, so fillers run
-       from reset on and band starts wait for phase 0. In ``workload``
-       ``ref_tready`` is low at core cycle 421, where the released RTL has
-       it high.
-     - the ``gaps`` test of seed 3's ``hpv_band_ctrl.v:140``
-   * - 7
-     - error-row store, ``hpv_err_store.v:54`` (colorant 1)
-     - ``read_late`` inverted in ``read_due``
-     - No. Reads go at every beat until one meets a write, then only at the
-       next column 4w. The read at column 4w always goes, and no write meets
-       it, so word w + 1 is fetched there as before.
-     - none, ``workload`` and ``stalls`` would show it
-   * - 7
-     - band control, ``hpv_band_ctrl.v:67``
-     - ``can_go`` stuck at 1 for fillers
-     - Yes, seen in ``stalls``. Fillers ignore the record store's fill, so
-       the drain goes on while records wait, and the row offset pulse comes
-       at core cycle 6,766 instead of 6,770. If the trailing records
-       outnumber the free entries of the eight-entry store, records are
-       lost.
-     - ``defects``, holding ``rec_tready`` low across a band end whose last
-       cells report in every colorant, with every record still required
-   * - 7
-     - AHB bridge, ``hpv_ahb_bridge.v:160``
-     - ``state == ERROR_END`` stuck at 1 in the clear of ``req``
-     - Yes, seen in every run. ``req`` falls one fabric cycle after it
-       rises, so the four-phase handshake becomes a pulse and accesses end
-       one or two fabric cycles sooner. At 12.2 ns every short acknowledge
-       still meets a fabric edge. With the core at 16 ns some do not, and
-       ``commit`` then hangs (tried).
-     - ``commit`` at a core period of 16 ns
+   * - draw and number
+     - place and mutation
+     - proof
+     - why no output changes (reasoned where not proved)
+   * - default 2
+     - ``hpv_err_store.v:39``, ``write_column_next`` never reset
+     - UNDECIDED (top)
+     - After a core reset the first beat out is a page start, whose column
+       is 0 whatever the register holds, and the register is loaded from it
+   * - default 13
+     - ``hpv_clock_gate.v:8``, the clock of ``u_regs.u_gate_bal_lim``
+       inverted
+     - not tried
+     - ``BAL_LIM`` loads at the falling edge inside the write cycle. The
+       staging copy is read only at rising edges, by a register read after
+       the acknowledge and by the load at a band start, which needs a
+       pending commit that refuses staging writes. ``bal_lim`` lands staged
+       writes 3, 2 and 1 core edges before ``BAND_DONE``
+   * - default 91
+     - ``hpv_compare.v:203``, ``s1_load`` never reset
+     - UNDECIDED (top)
+     - It is read only through ``s2_begin & s2_load``, and ``s1_begin`` and
+       ``s2_begin`` are reset and rise only at an edge that loads it
+   * - default 102
+     - ``hpv_descreen.v:274``, ``abandon_load`` never reset
+     - UNDECIDED (top)
+     - It is read only while ``abandon_pend`` is set, which is reset and is
+       set at the edge that loads it
+   * - 1: 7
+     - ``hpv_ref_in.v:46``, bit 3 of the fill sum stuck at 0
+     - UNDECIDED (top)
+     - The FIFO holds four beats, so fill plus ready stays below 8 and bit
+       3 is always 0
+   * - 1: 15
+     - ``hpv_cam_in.v:46``, bit 5 of the fill sum stuck at 0
+     - UNDECIDED (top)
+     - The FIFO holds 16 beats, so fill plus ready stays below 32 and bit
+       5 is always 0
+   * - 1: 12
+     - the test enable of ``u_descreen.u_sram_1``'s gate stuck at 0
+     - PASS (descreen, 5 s)
+     - proved; the test enable is held at 0 in functional operation
+   * - 1: 20
+     - ``hpv_ed_lane.v:125``, ``up_right_weight`` never reset (colorant 2,
+       lane 0)
+     - PASS (lane, 68 s)
+     - proved
+   * - 1: 28, 96; 3: 94
+     - ``hpv_descreen.v:313``, ``group_open`` inverted or stuck at 1 for
+       ``slot_abandon`` and ``slot_load``, ``slot_pstart`` inverted in its hold
+     - UNDECIDED (top)
+     - not analysed in full
+   * - 1: 93
+     - ``hpv_compare.v:133``, ``slot_step`` inverted for ``next_band``
+     - UNDECIDED (top)
+     - not analysed in full
+   * - 1: 95; 4: 24
+     - ``hpv_descreen.v:182``, ``edge_2`` and ``band_2`` never reset
+     - UNDECIDED (top)
+     - The descreen is clocked in reset, and both take their reset values
+       at the first edge from inputs that are reset
+   * - 1: 98; 5: 1
+     - ``hpv_descreen.v:274``, ``begin_load`` and ``begin_pstart`` never
+       reset
+     - UNDECIDED (top)
+     - Both are used only under ``s2_begin``, and a begin needs a band
+       start, which loads them first
+   * - 1: 101; 6: 101
+     - ``hpv_compare.v:113``, ``next_exists`` inverted, or never reset
+     - NOT EQUIVALENT (streak store ``csb0``, frame 39)
+     - Never reset: it reaches ``cur_exists`` at the first slot step, where
+       ``cur_ok`` takes the reset ``next_ok``, so no record or balance
+       follows and the streak word is written back as read. The inverted
+       form was not analysed in full
+   * - 1: 102; 7: 6
+     - ``hpv_err_store.v:48`` and ``:25``, the shift of ``collect`` and the
+       step of ``read_column_next`` with their condition stuck at 1
+     - NOT EQUIVALENT (error-row store data and address pins)
+     - not analysed in full
+   * - 1: 107; 2: 102, 109; 6: 90; 7: 100
+     - ``hpv_err_store.v:56`` to ``:67``, the read and write conditions of
+       the error-row store (``read_due``, ``read_late``, ``write_now``)
+     - NOT EQUIVALENT (error-row store ``csb0`` or address)
+     - The store is read or written at extra cycles, and every word that
+       ``row_above`` takes is the same word: it loads only at column
+       ``4w + 3`` and at a band start, and lane 3 rewrites word ``w + 1``
+       only at its column ``4w + 7``
+   * - 2: 3; 3: 15
+     - ``hpv_row_skew.v:50``, one stage of ``tag_line`` never reset (stages
+       3 and 4 of the line of colorant 0, read from the mutated netlist)
+     - NOT EQUIVALENT (SRAM write data, all six stages unreset)
+     - A core reset leaves old beats in the line, which no column of the new
+       band uses. With all six stages unreset, ``short_reset`` fails; with
+       one stage, the traces are identical
+   * - 2: 18
+     - ``hpv_ed_lane.v:170``, ``in_row_product[3]`` stuck at 1 in
+       ``spare_low & in_row_product[3]`` (colorant 3, lane 2)
+     - PASS (lane, 2 s)
+     - proved, with the tie cell's ``LO`` as 0
+   * - 2: 107
+     - ``hpv_align.v:145``, ``end_band`` stuck at 1 for ``corr_x_band``
+     - PASS (align, 3 s)
+     - proved
+   * - 3: 8
+     - ``hpv_err_store.v:98``, bit 31 of ``{8'd0, word_next[31:8]}``
+       inverted (colorant 2)
+     - UNDECIDED (colorant)
+     - Bits 24 to 31 of ``row_above`` are shifted out before they are used
+   * - 3: 90
+     - ``hpv_descreen.v:272``, ``!abandon_pend`` stuck at 1 in
+       ``begin_used``
+     - UNDECIDED (top)
+     - The mark column after an abandon marker is a filler, so
+       ``first_cell`` is 0 whenever ``abandon_pend`` is set at a group open
+   * - 4: 91
+     - ``hpv_align.v:145``, ``end_band`` inverted as the enable of
+       ``band_o``
+     - UNDECIDED (top)
+     - ``band_o`` is used only at the advance after ``end_band``, and holds
+       the same value then
+   * - 4: 102
+     - ``hpv_compare.v:390``, ``s2_last | s2_abandon`` stuck at 1 for
+       ``end_first``
+     - UNDECIDED (top)
+     - not analysed in full
+   * - 5: 102; 6: 103
+     - ``hpv_compare.v:113``, ``cur_begin`` and ``next_pstart`` never reset
+     - UNDECIDED (top)
+     - Every slot step reloads them from registers that are reset, and they
+       are used only after a slot step or under ``s2_begin``
+   * - 6: 5
+     - ``hpv_band_ctrl.v:103``, ``frame_err`` never reset
+     - UNDECIDED (top)
+     - ``running`` is 0 in reset, so ``frame_err`` takes 0 at the first
+       edge in reset. The unit proof differs only in a reset asserted
+       between edges
+   * - 6: 6
+     - ``hpv_cam_window.v:62``, ``row_offset`` never reset
+     - UNDECIDED (top)
+     - The first band start after a reset is a page start, which loads it
+   * - 7: 92
+     - ``hpv_ahb_bridge.v:176``, ``ack_sync`` inverted in the read data
+       capture
+     - UNDECIDED (top)
+     - The last capture equals the released one, and ``ahb_hrdata`` shows
+       ``read_data`` only in DONE
 
-None of these survivors is dropped, set aside or taken as proved. The tests
-in the last column follow once the testbench may change. The bench already
-has its twelve runs, so each test goes into an existing run.
+Survivors of earlier draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws of release 1.0's RTL (seeds 2 to 7) and the default draw of
+release 1.1 listed 45 survivors. Those that change an output are now caught,
+each by the run below, on a copy of the RTL with the mutant
+(``make bench-faults``; faults in ``tests/cases/bench_faults.json`` and
+``tests/cases/bench_faults_switched.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (seed)
+     - run that fails
+   * - ``c1 == 2'd3`` of ``s1_abandon`` read as 2 (2)
+     - ``framing``: the abandoned-band record one cycle early
+   * - the bridge's DONE decode without ``state[0]`` (2)
+     - ``commit``: a pipelined read of ``IRQ_EN`` returns 0
+   * - the core reset synchroniser's test-mode select inverted, or
+       ``test_mode`` stuck at 0 (2)
+     - ``short_reset``: the test-mode page
+   * - ``second_low[6]``, ``thresh_3[3]``, ``thresh_1 < thresh_2`` and
+       ``thresh_3[0]`` in the threshold sorting (2, 4, 5, 5)
+     - ``steady``: the threshold page
+   * - bit 1 of ``wu`` on the load path (3)
+     - ``steady``
+   * - the core reset synchroniser's ``stage1`` without reset (3)
+     - every run: the readies after ``rst_n`` rises
+   * - ``irq_en[1]`` stuck at 0, and ``req_low_seen``'s constant (3)
+     - ``bal_lim``
+   * - ``drain - 6'd1`` read as ``drain - 6'd0`` (3), ``drain`` bit 5 stuck
+       at 1 (7)
+     - ``gaps`` and ``workload``: the band span
+   * - the interrupt synchroniser's ``stage1`` without reset (4)
+     - ``ahb_reset``
+   * - ``advance`` stuck at 1 in the row offset pulse (4)
+     - ``stalls``: the pulse lasts two cycles
+   * - ``lim_active``'s load condition inverted or stuck at 1 (5, 6)
+     - ``defects``
+   * - ``!epoch`` read as ``epoch`` (5)
+     - ``align``: the page sent right behind the first
+   * - bit 7 of ``margin + in_row_term`` stuck at 1 (6)
+     - ``steady``: the K table page
+   * - ``TOL23[2]`` bit 0 stuck at 0 (7)
+     - ``commit``: the all-ones read-back
+   * - the clear of ``req`` stuck at ``ERROR_END`` (7)
+     - ``commit``: the part at a core period of 16 ns
+   * - ``can_go`` stuck at 1 for fillers (7)
+     - ``defects``: records held across a band end
+
+The others that the release 1.2 draws no longer draw are answered as
+follows. ``rise_ok_done`` and ``rise_two`` without reset (2, 4) were tried
+for proof at the top: ``rise_two`` differs when a second reset is asserted
+between edges (the unmutated register is preset at once, the mutant at the
+next edge), and ``rise_ok_done`` is undecided. Neither was drawn on release
+1.2's RTL, so neither was traced. The rest of the earlier survivors are the
+ones in the table above, under the same names.
+
+Bench faults and CI
+~~~~~~~~~~~~~~~~~~~
+
+``make bench-faults`` (CI step ``ci-faults``) took about 5 minutes on
+commit 3ab16ed: 11 copies of the RTL, one fault each, and one copy with 12
+faults switched by plusargs, all caught, with every run passing without a
+fault. ``make mutant-proofs`` proved 4 of 39 patches, found 11 not
+equivalent and left 24 undecided in 2,740 s, so it is not in CI and fails.
+``make mutant-traces`` gave identical traces for every survivor of the
+eight draws (64 patches in 1,142 s, four builds side by side).
+
+A record counter finding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first form of the new ``ahb_reset`` page ended on an abandoned band and
+read ``DEFECT_COUNT`` as 0 where the bench expected 0x1fc (core cycle
+10,572). The compare unit adds an abandoned band's cell records to the
+counters with the next band record, by design, and the interface
+specification now says so (section on registers). No run ends a page on an
+abandoned band. A page that does leaves those records out of the counters
+until a band completes. This is listed as open: a change would be a
+functional ECO.
