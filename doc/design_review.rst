@@ -220,8 +220,9 @@ unsaid or unbudgeted.
        identical cycle for cycle on the patched RTL.
      - ``make eco-base-rule-units`` (register bank; K lane fed the codes 0
        to 16 that the base bank sends; C, M and Y lane). The whole-design
-       proof, ``make eco-base-rule``, is undecided and stands open in the
-       pending list. ``make eco-compare``: every base bench run's trace is
+       proof, ``make eco-base-rule``, passes in three steps: the K codes stay
+       at 16 or below from the reset in each routed netlist, and copies that
+       read them through a clamp to 16 are equal (release 1.2 run, 200 s). ``make eco-compare``: every base bench run's trace is
        identical on the base and the patched RTL
    * - E4
      - If ``COMMIT_PEND`` cleared as soon as lane 0 loaded, a staging write

@@ -578,6 +578,21 @@ while other runs shared the machine (5 of 5 steps passed).
 Results
 -------
 
+In the release run of release 1.2 (``make signoff`` on a clean clone of
+commit 3ab16ed), the scan shift simulation, the four-state reset
+simulation, ``check-gates`` and ``scan-capture`` passed on both routed
+netlists (13,011 and 13,012 flops, 74 of 74 gates opened in 28 patterns),
+and ``check-macros``, ``eco-equiv``, ``eco-lane-equiv``,
+``eco-base-rule-units``, ``eco-base-rule`` (200 s), ``power-equiv`` and
+``sram-gate-proof`` passed. ``sram-gate-netlist`` failed on both netlists
+when the disk filled, and ``eco-compare`` and ``power-compare`` failed in
+every run because their scripts read the verdict from the last line, which
+the bench now prints after it. Run again in the same clone and build with
+the scripts of commit 3ec7c78, ``sram-gate-netlist`` passed on both
+netlists and the two comparisons gave 12 of 12 runs identical. The
+routed-layout check failed at ss on the register clock spread, as in
+release 1.1 (0.464 and 0.466 ns).
+
 In the release run of release 1.1 (``make signoff`` on a clean clone of
 commit bfead6c), the scan shift simulation passed on both routed netlists
 (13,011 flops in the base, 13,012 in the ECO revision), and so did the

@@ -207,3 +207,13 @@ with a record of its own names it.
      - 0
      - 0 (sign-off); 132 router markers at the notch
      - 833,506; ECO 833,772
+   * - 21 release 1.2, both revisions (``10-verification``)
+     - 3ab16ed
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF PASS hpv
+       (28 passed) and hpv_eco (29 passed); 138.05 mW
+     - +0.408
+     - 0.00
+     - +0.131
+     - 0
+     - 0 (sign-off); 132 router markers at the notch
+     - 833,506; ECO 833,772
