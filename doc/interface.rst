@@ -318,10 +318,24 @@ page is processed takes effect at a page start, and which page first sees it
 is not specified.
 
 ``DEFECT_COUNT`` and ``STREAK_COUNT`` count every cell record written,
-including those of an abandoned band. The counts are added at band records:
-an abandoned band's cell records are added with the next band record, so a
-page that ends with an abandoned band leaves them out until a band
-completes. ``BAND_COUNT`` counts band records of kind 2 only.
+including those of an abandoned band. A band's cell records are added with
+that band's own record: its band record (kind 2), or its abandoned-band
+record (kind 3) when it is abandoned. An abandoned-band record written while
+no band had begun adds nothing. ``BAND_COUNT`` counts band records of kind 2
+only.
+
+The three counters take a record's counts at one core edge: the edge at
+which ``rec_tvalid`` rises with that record when ``rec_tready`` has been
+high, which for a band record is also the edge that sets ``BAND_DONE``.
+While ``rec_tready`` holds records back, the counts come at that edge all
+the same, ahead of the record at the port, never after it. A read whose
+data the register bank takes at a later core edge returns the new counts;
+one taken at that edge or before returns the old.
+
+In the frozen base, release 1.2's RTL, the compare unit hands an abandoned
+band's counts on to the next band record, so ``DEFECT_COUNT`` and
+``STREAK_COUNT`` read short after a kind 3 record until a band completes.
+This is an erratum of that RTL; both delivered revisions count as above.
 
 AHB-Lite transfers
 ------------------
