@@ -1,43 +1,63 @@
-# late change: the patched sources, their synthesis, and the change made on
-# the signed-off base layout
+# Two revisions are made on routed layouts: the counter fix on the frozen
+# base, and the K rounding on the fixed revision, so that both delivered
+# revisions carry the fix.
 
+FIX := build/hpv_fix
 ECO := build/hpv_eco
-ECO_BASE := build/hpv
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FROZEN := build/hpv
+FIX_PATCHES := eco/counts.patch
+ECO_PATCHES := eco/counts.patch eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
-.PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-direct eco-base-rule-faults eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
+# the rounding change is made on the fixed revision, and its base rule holds
+# against it
+ECO_BASE := $(FIX)
 
-# With BUILD=$(ECO) the base rules name the same files, so these rules stand
-# only in a normal call, and the checks there use what is built.
-ifneq ($(BUILD),$(ECO))
+.PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-direct eco-base-rule-faults eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
+.PHONY: fix-source fix-synth fix-layout fix-gds fix-views fix-equiv fix-checks fix-loop-slack
+
+# With BUILD set to a revision's folder the base rules name the same files,
+# so these rules stand only in a normal call, and the checks there use what
+# is built.
+ifeq ($(filter $(BUILD),$(ECO) $(FIX)),)
 
 # patched copy of the sources, with a design file and constraints that point
-# into it
-eco-source: $(ECO)/source/design.json
+# into it, and its synthesis with the base's script and options
+# $(1) folder, $(2) patches
+define revision_source
+$(1)/source/inputs.sha: FORCE
+	@$$(call stamp,$$(ECO_SOURCES) $(2) scripts/source_design.py)
 
-$(ECO)/source/inputs.sha: FORCE
-	@$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/source_design.py)
-
-$(ECO)/source/design.json: $(ECO)/source/inputs.sha
-	rm -rf $(addprefix $(ECO)/source/,rtl model tb tests constraints design.json)
-	cp -r rtl model tb tests constraints design.json $(ECO)/source/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: $$patch"; patch -d $(ECO)/source -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+$(1)/source/design.json: $(1)/source/inputs.sha
+	rm -rf $$(addprefix $(1)/source/,rtl model tb tests constraints design.json)
+	cp -r rtl model tb tests constraints design.json $(1)/source/
+	for patch in $(2); do \
+	  echo "patch: $$$$patch"; patch -d $(1)/source -p1 --no-backup-if-mismatch -s < $$$$patch || exit 1; \
 	done
-	sed -i 's#^source constraints/#source $(ECO)/source/constraints/#' $(ECO)/source/constraints/*.sdc
-	python3 scripts/source_design.py $@ $(ECO)/source
+	sed -i 's#^source constraints/#source $(1)/source/constraints/#' $(1)/source/constraints/*.sdc
+	python3 scripts/source_design.py $$@ $(1)/source
 
-# synthesis of the patched RTL, with the base's script and options
+$(1)/synth/inputs.sha: $(1)/source/design.json FORCE
+	@$$(call stamp,$(1)/source/inputs.sha $$(SYNTH_FILES) $$(CONSTRAINTS))
+
+$(1)/synth/$$(TOP).v: $(1)/synth/inputs.sha
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $(1)/source/design.json > $(1)/synth/files.txt
+	$$(SYNTH_RUN) $(1)/synth $$(TOP) $(1)/synth/files.txt > $(1)/synth/synth.log 2>&1 || { tail -30 $(1)/synth/synth.log; exit 1; }
+	python3 scripts/cell_count.py $$@ $$(CELL_LIB) $$(SRAM) | tee $(1)/synth/cells.txt
+
+# the SRAM and cell views of the frozen base, where the checks look for them
+$(1)/lib/%: $$(FROZEN)/lib/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call revision_source,$(FIX),$(FIX_PATCHES)))
+$(eval $(call revision_source,$(ECO),$(ECO_PATCHES)))
+
+fix-source: $(FIX)/source/design.json
+fix-synth: $(FIX)/synth/$(TOP).v
+eco-source: $(ECO)/source/design.json
 eco-synth: $(ECO)/synth/$(TOP).v
-
-$(ECO)/synth/inputs.sha: $(ECO)/source/design.json FORCE
-	@$(call stamp,$(ECO)/source/inputs.sha $(SYNTH_FILES) $(CONSTRAINTS))
-
-$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha
-	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $(ECO)/source/design.json > $(ECO)/synth/files.txt
-	$(SYNTH_RUN) $(ECO)/synth $(TOP) $(ECO)/synth/files.txt > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
-	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(ECO)/synth/cells.txt
 
 # a proof passes only when the checker says equivalent: a difference, no
 # answer within the budget and a refused input all fail
@@ -54,6 +74,11 @@ fault = start=$$(date +%s); if $(3) > $(2) 2>&1; then verdict=FAIL; else verdict
 eco-equiv: $(ECO)/finish/final.odb $(ECO)/synth/$(TOP).v
 	@mkdir -p $(ECO)/proofs
 	@$(call proof,eco-equiv,$(ECO)/proofs/eco-equiv.log,$(EQUIV_RUN) $(ECO)/equiv/final $(ECO)/synth/files.txt $(ECO)/finish/final.v $(ECO)/synth/stages scan)
+
+# equivalence of the fixed revision's routed netlist with its patched RTL
+fix-equiv: $(FIX)/finish/final.odb $(FIX)/synth/$(TOP).v
+	@mkdir -p $(FIX)/proofs
+	@$(call proof,fix-equiv,$(FIX)/proofs/fix-equiv.log,$(EQUIV_RUN) $(FIX)/equiv/final $(FIX)/synth/files.txt $(FIX)/finish/final.v $(FIX)/synth/stages scan)
 
 # the base rule: with RND held at its reset value the changed netlist equals
 # the base's from the reset. Each netlist keeps the K lanes' in-row codes at
@@ -147,12 +172,35 @@ eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/s
 	$(eco_base_rule_fault) || status=1; \
 	exit $$status
 
-# the SRAM and cell views of the base, where the checks look for them
-$(ECO)/lib/%: $(ECO_BASE)/lib/%
-	mkdir -p $(@D)
-	cp $< $@
+# the counter change on the routed frozen base: the patched cones carried in,
+# dead cells swept, then fill, netlist and parasitics per corner
+fix-layout: $(FIX)/finish/final.odb
 
-# the change on the routed base, then fill, netlist and parasitics per corner
+$(FIX)/finish/inputs.sha: $(FROZEN)/finish/final.odb $(FIX)/synth/$(TOP).v FORCE
+	@$(call stamp,$(FROZEN)/finish/final.odb $(foreach corner,$(VIEW_CORNERS),$(FROZEN)/finish/$(TOP).$(corner).spef) \
+	  $(FIX)/source/inputs.sha $(FIX)/synth/$(TOP).v $(LAYOUT_COMMON) flow/counts_change.tcl scripts/eco_cones.py eco/counts.cones)
+
+$(FIX)/finish/final.odb: $(FIX)/finish/inputs.sha $(FIX)/lib/$(SRAM).lib $(FIX)/lib/$(SRAM).lef $(FIX)/lib/sky130_fd_sc_hd_merged.lef
+	python3 scripts/eco_cones.py --prefix eco_counts $(FIX)/synth/$(TOP).v $(FROZEN)/finish/final.v eco/counts.cones $(CELL_LIB) $(SRAM_LIB) \
+	  > $(@D)/edits.tcl 2> $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	cat $(@D)/cones.log
+	HPV_BUILD=$(FIX) ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(FROZEN)/finish/final.odb BASE_SPEF_DIR=$(FROZEN)/finish \
+	  CONE_EDITS=$(@D)/edits.tcl ECO_CONSTRAINTS=$(FIX)/source/constraints STAGE_DIR=$(@D) $(ROUTER_RUN) flow/counts_change.tcl > $(@D)/counts_change.log 2>&1 || { tail -30 $(@D)/counts_change.log; exit 1; }
+	grep '^late:' $(@D)/counts_change.log
+
+fix-gds: $(FIX)/gds/$(TOP).gds
+
+$(FIX)/gds/$(TOP).gds: $(FIX)/finish/final.odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def_file=$(FIX)/finish/final.def -rd gds_file=$@ -rd lyt_file=$(PLATFORM)/sky130hd.lyt \
+		-rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	grep '^gds:' $(@D)/gds.log
+
+fix-views: $(FIX)/gds/$(TOP).gds
+	$(call handoff_views,$(FIX),$(FIX)/source/constraints)
+
+# the rounding change on the routed fixed revision, then fill, netlist and
+# parasitics per corner
 eco-layout: $(ECO)/finish/final.odb
 
 $(ECO)/finish/inputs.sha: $(ECO_BASE)/finish/final.odb $(ECO)/synth/$(TOP).v FORCE
