@@ -325,28 +325,28 @@ define handoff_views
 	done
 endef
 
-views: $(BUILD)/gds/$(TOP).gds eco-views
-	$(call handoff_views,$(BUILD),constraints)
+views: fix-views eco-views
 
-# whole sign-off of the routed layout, then the scan shift and reset checks
-# on its netlist
-# Both revisions: the base layout, the late change made on a copy of its
-# database, and the sign-off of each, one after the other since two side by
-# side need more memory than the machine has. The own checks and proofs of
-# both run while the base is signed off.
+# Sign-off of the three layouts, one after the other since two side by side
+# need more memory than the machine has: the frozen base, which is open on
+# the counter erratum alone, then the fixed and the ECO revision. The own
+# checks and proofs of both delivered revisions run while the base is signed
+# off; the frozen base's own checks are release 1.2's, on the same layout.
 SIGNOFF_ARGS ?=
+FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 
-signoff: $(BUILD)/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
+signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
-	$(MAKE) -k --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(BUILD)/finish/final.v || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks check-macros $(ECO_PROOFS) power-equiv power-compare sram-gate-proof sram-gate-netlist || status=1; \
+	$(MAKE) -k --no-print-directory fix-checks eco-checks check-macros $(FIX_PROOFS) $(ECO_PROOFS) power-equiv power-compare sram-gate-proof || status=1; \
+	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v GATE_SUFFIX=-fix || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
 	wait $$base || status=1; \
+	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
-	cat build/signoff/hpv.log build/signoff/hpv_eco.log; \
+	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log; \
 	exit $$status
 
 # clock arrivals, SRAM clocks among them, and utilization of the routed layout

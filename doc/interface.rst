@@ -324,13 +324,15 @@ record (kind 3) when it is abandoned. An abandoned-band record written while
 no band had begun adds nothing. ``BAND_COUNT`` counts band records of kind 2
 only.
 
-The three counters take a record's counts at one core edge: the edge at
-which ``rec_tvalid`` rises with that record when ``rec_tready`` has been
-high, which for a band record is also the edge that sets ``BAND_DONE``.
-While ``rec_tready`` holds records back, the counts come at that edge all
-the same, ahead of the record at the port, never after it. A read whose
-data the register bank takes at a later core edge returns the new counts;
-one taken at that edge or before returns the old.
+The three counters take a record's counts at one core edge, when the
+record leaves the compare unit for the record FIFO. For a band record this
+is the edge that sets ``BAND_DONE``. The record is on ``rec_tdata`` from
+that edge on when the FIFO is empty and ``rec_tready`` has been high, and
+later when records ahead of it (a band's last cell record, or records that
+``rec_tready`` held back) are still to be taken, so the counts never come
+after the record at the port. A read whose data the register bank takes at
+a later core edge returns the new counts, and one taken at that edge or
+before returns the old. The counters wrap modulo 2^32.
 
 In the frozen base, release 1.2's RTL, the compare unit hands an abandoned
 band's counts on to the next band record, so ``DEFECT_COUNT`` and

@@ -117,7 +117,7 @@ eco-base-rule-direct: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb
 	@$(call proof,eco-base-rule-direct,$(ECO)/proofs/eco-base-rule-direct.log,EQUIV_THREADS=4 $(NETLIST_EQUIV_RUN) $(ECO)/equiv/base_rule $(ECO_BASE)/finish/final.v $(ECO)/proofs/rnd_tied.v)
 
 # the base rule unit by unit, for the changed modules alone: the register
-# bank with RND tied to 0 against the base bank, register by register, and
+# bank with RND tied to 0 against the fixed revision's bank, register by register, and
 # the K and the C, M, Y lanes against the base lanes from the reset. The K
 # lanes are fed the in-row codes 0 to 16 alone, as the base bank's clamped
 # weights are, because with free inputs a code of 17 to 31 rounds.
@@ -125,10 +125,10 @@ ECO_REGS := hpv_sync.v hpv_clock_gate.v hpv_regs.v
 ECO_LANE_BASE := rtl/hpv_spare_tie.v rtl/hpv_ed_lane.v eco/k_lane_base_codes.v
 ECO_LANE_PATCHED := rtl/hpv_spare_tie.v $(ECO)/source/rtl/hpv_ed_lane.v eco/k_lane_base_codes.v
 
-eco-base-rule-units: $(ECO)/source/design.json
+eco-base-rule-units: $(ECO)/source/design.json $(FIX)/source/design.json
 	@mkdir -p $(ECO)/proofs
 	@$(call proof,eco-base-rule-units register bank,$(ECO)/proofs/base-rule-regs.log,\
-	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs hpv_regs strict "$(addprefix rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round)
+	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs hpv_regs strict "$(addprefix $(FIX)/source/rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round)
 	@$(call proof,eco-base-rule-units K lane,$(ECO)/proofs/base-rule-k-lane.log,\
 	  $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_k_lane hpv_ed_lane_base_codes reset "$(ECO_LANE_BASE)" "$(ECO_LANE_PATCHED)")
 	@$(call proof,eco-base-rule-units C M Y lane,$(ECO)/proofs/base-rule-cmy-lane.log,\
@@ -154,7 +154,7 @@ eco-lane-equiv: $(ECO)/source/design.json
 # tied to 0 against the patched RTL, a K lane whose rounding carry takes
 # product bit 2, the register bank with RND tied to 1, a K lane fed every
 # code, and the changed netlist with RND tied to 1 against the base
-eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/source/design.json
+eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/source/design.json $(FIX)/source/design.json
 	@mkdir -p $(ECO)/faults
 	python3 scripts/tie_register.py u_regs.weight_round $(ECO)/finish/final.v $(ECO)/faults/rnd_tied.v
 	python3 scripts/tie_register.py --value 1 u_regs.weight_round $(ECO)/finish/final.v $(ECO)/faults/rnd_set.v
@@ -166,7 +166,7 @@ eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/s
 	$(call fault,eco-lane-equiv fails with the carry on product bit 2,$(ECO)/faults/eco-lane-equiv.log,\
 	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO)/faults/hpv_ed_lane.v LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv eco-lane-fault) || status=1; \
 	$(call fault,eco-base-rule-units fails on the register bank with RND tied to 1,$(ECO)/faults/base-rule-regs.log,\
-	  TIE_VALUE=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs_fault hpv_regs strict "$(addprefix rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round) || status=1; \
+	  TIE_VALUE=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_regs_fault hpv_regs strict "$(addprefix $(FIX)/source/rtl/,$(ECO_REGS))" "$(addprefix $(ECO)/source/rtl/,$(ECO_REGS))" weight_round) || status=1; \
 	$(call fault,eco-base-rule-units fails on a K lane fed every code,$(ECO)/faults/base-rule-k-lane.log,\
 	  UNIT_PARAMS=IN_ROW_CARRY=1 $(UNIT_EQUIV_RUN) $(ECO)/equiv/base_rule_k_lane_fault hpv_ed_lane reset "$(wordlist 1,2,$(ECO_LANE_BASE))" "$(wordlist 1,2,$(ECO_LANE_PATCHED))") || status=1; \
 	$(eco_base_rule_fault) || status=1; \
@@ -225,27 +225,39 @@ $(ECO)/gds/$(TOP).gds: $(ECO)/finish/final.odb flow/gds.py
 eco-views: $(ECO)/gds/$(TOP).gds
 	$(call handoff_views,$(ECO),$(ECO)/source/constraints)
 
-# the own checks on the changed layout; -o keeps make from rebuilding it by the base rules
-eco-checks: $(ECO)/finish/final.odb
+# the own checks on a changed layout; -o keeps make from rebuilding it by the base rules
+# $(1) the revision's folder
+define revision_checks
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(ECO)/finish/final.v CHECKS=$(ECO)/checks || status=1; \
-	$(MAKE) --no-print-directory check-routed BUILD=$(ECO) -o $(ECO)/finish/final.odb || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(1)/finish/final.v CHECKS=$(1)/checks || status=1; \
+	$(MAKE) --no-print-directory check-routed BUILD=$(1) -o $(1)/finish/final.odb || status=1; \
+	exit $$$$status
+endef
 
-# routed loop slack of the ECO's layout; -o keeps the base rules, which a
-# call with BUILD set to the ECO's folder also reaches, from building it anew
+eco-checks: $(ECO)/finish/final.odb
+	$(call revision_checks,$(ECO))
+
+fix-checks: $(FIX)/finish/final.odb
+	$(call revision_checks,$(FIX))
+
+# routed loop slack of a changed layout; -o keeps the base rules, which a
+# call with BUILD set to its folder also reaches, from building it anew
 eco-loop-slack: $(ECO)/finish/final.odb
 	@$(MAKE) --no-print-directory loop-slack BUILD=$(ECO) -o $(ECO)/finish/final.odb
 
-# the nine SRAMs keep their names, places and orientations
-check-macros: $(ECO)/finish/final.odb
-	python3 scripts/check_macros.py $(ECO_BASE)/finish/final.def $(ECO)/finish/final.def
+fix-loop-slack: $(FIX)/finish/final.odb
+	@$(MAKE) --no-print-directory loop-slack BUILD=$(FIX) -o $(FIX)/finish/final.odb
+
+# the nine SRAMs keep the frozen base's names, places and orientations in both revisions
+check-macros: $(FIX)/finish/final.odb $(ECO)/finish/final.odb
+	python3 scripts/check_macros.py $(FROZEN)/finish/final.def $(FIX)/finish/final.def
+	python3 scripts/check_macros.py $(FROZEN)/finish/final.def $(ECO)/finish/final.def
 
 # it must fail on a copy with one SRAM moved by a site
 check-macros-faults: $(ECO)/finish/final.odb
 	@mkdir -p $(ECO)/faults
 	@python3 scripts/check_macros.py --inject move $(ECO)/finish/final.def $(ECO)/faults/sram_moved.def
-	@if python3 scripts/check_macros.py $(ECO_BASE)/finish/final.def $(ECO)/faults/sram_moved.def; \
+	@if python3 scripts/check_macros.py $(FROZEN)/finish/final.def $(ECO)/faults/sram_moved.def; \
 	then echo "check-faults: FAIL check-macros passed a moved SRAM"; exit 1; fi
 	@echo "check-faults: PASS check-macros fails on a moved SRAM"
 
@@ -253,7 +265,7 @@ endif
 
 # every base bench run, cycle for cycle, on the base RTL and on the patched
 # RTL with RND at its reset value; and a run that differs must be told apart
-.PHONY: eco-compare eco-compare-faults
+.PHONY: eco-compare eco-compare-faults counts-compare counts-compare-faults counts-equiv counts-equiv-faults
 
 eco-compare:
 	tests/eco/compare_base.sh
@@ -261,3 +273,22 @@ eco-compare:
 eco-compare-faults:
 	@if tests/eco/compare_base.sh faults; then echo "check-faults: PASS eco-compare tells a different run apart"; \
 	else echo "check-faults: FAIL eco-compare missed a different run"; exit 1; fi
+
+# every bench run on the frozen and the counter-patched RTL: equal cycle for
+# cycle but for the counters' read data, which only the new counter reads
+# show; a copy whose BAND_COUNT also counts kind 3 records must be told apart
+counts-compare:
+	tests/eco/compare_counts.sh
+
+counts-compare-faults:
+	@if OUT=build/eco/compare-counts-faults tests/eco/compare_counts.sh faults; then echo "check-faults: PASS counts-compare tells a different run apart"; \
+	else echo "check-faults: FAIL counts-compare missed a different run"; exit 1; fi
+
+# the frozen and the counter-patched RTL proved equal from the reset at every
+# output, the counters' read data set aside; kept, they must be shown to differ
+counts-equiv:
+	tests/eco/counts_equiv.sh
+
+counts-equiv-faults:
+	@if OUT=build/eco/counts-equiv-faults tests/eco/counts_equiv.sh faults; then echo "check-faults: PASS counts-equiv shows the counters' read data differ"; \
+	else echo "check-faults: FAIL counts-equiv did not show the counters' read data differ"; exit 1; fi

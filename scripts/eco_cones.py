@@ -118,10 +118,11 @@ class Netlist:
                     self.loads[net].append((name, pin))
 
     def family(self, name):
-        return re.sub(r"_\d+$", "", self.masters[name])
+        family = re.sub(r"_\d+$", "", self.masters[name])
+        return {"sky130_fd_sc_hd__clkinv": "sky130_fd_sc_hd__inv", "sky130_fd_sc_hd__clkinvlp": "sky130_fd_sc_hd__inv"}.get(family, family)
 
     def is_buffer(self, name):
-        return re.search(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", self.masters[name]) is not None
+        return re.search(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", self.masters[name]) is not None
 
     def is_sequential(self, name):
         master = self.masters[name]

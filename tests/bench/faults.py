@@ -4,6 +4,7 @@ time by +fault=NAME, and list the faults with the run that must catch each."""
 import json
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -11,8 +12,10 @@ root = Path(__file__).resolve().parents[2]
 out = Path(sys.argv[1])
 faults = json.loads((root / "tests/cases/bench_faults_switched.json").read_text())
 
+# the faults are built into the fixed RTL, the frozen RTL with the counter patch
 shutil.rmtree(out / "rtl", ignore_errors=True)
 shutil.copytree(root / "rtl", out / "rtl")
+subprocess.run(["patch", "-s", "-p1", "-d", str(out)], stdin=open(root / "eco/counts.patch"), check=True)
 declared = {}
 for fault in faults:
     signal = "fault_" + fault["name"]

@@ -12,13 +12,19 @@ bench=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(
 rtl_names=$(python3 -c "import json; print(' '.join(f.split('/')[-1] for f in json.load(open('$root/design.json'))['files']))")
 
 mkdir -p "$out"
+
+# the faults are built into the fixed RTL, the frozen RTL with the counter patch
+rm -rf "$out/fixed"
+mkdir -p "$out/fixed"
+cp -r "$root/rtl" "$out/fixed/"
+patch -s -p1 -d "$out/fixed" < "$root/eco/counts.patch"
 caught=0
 missed=0
 for name in $names; do
   dir=$out/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  if ! python3 "$root/tests/faults/break_rtl.py" "$cases" "$name" "$root/rtl" "$dir/rtl" > "$dir/mutant.txt"; then
+  if ! python3 "$root/tests/faults/break_rtl.py" "$cases" "$name" "$out/fixed/rtl" "$dir/rtl" > "$dir/mutant.txt"; then
     echo "$name: FAIL the broken copy could not be written"
     missed=$((missed + 1))
     continue
