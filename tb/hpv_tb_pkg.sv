@@ -482,6 +482,8 @@ package hpv_tb_pkg;
     int seen_streaks;
     int band_defects;
     int band_streaks;
+    int abandoned_defects;
+    int abandoned_streaks;
     bit frame_error_expect;
     bit band_done_expect;
     bit [31:0] align_state_expect;
@@ -511,6 +513,8 @@ package hpv_tb_pkg;
       seen_streaks = 0;
       band_defects = 0;
       band_streaks = 0;
+      abandoned_defects = 0;
+      abandoned_streaks = 0;
       frame_error_expect = 0;
       band_done_expect = 0;
       align_state_expect = 0;
@@ -563,12 +567,20 @@ package hpv_tb_pkg;
       if (word[63:62] == KIND_CELL) begin
         band_defects += word[61];
         band_streaks += word[60];
-        seen_defects += word[61];
-        seen_streaks += word[60];
       end
       if (word[63:62] == KIND_BAND) begin
         seen_bands++;
         band_done_expect = 1;
+      end
+      if (word[63:62] == KIND_ABANDONED) begin
+        abandoned_defects = band_defects;
+        abandoned_streaks = band_streaks;
+      end
+
+      // a band's cell records count with its own record, kind 2 or 3
+      if (word[63:62] == KIND_BAND || word[63:62] == KIND_ABANDONED) begin
+        seen_defects += band_defects;
+        seen_streaks += band_streaks;
       end
       if (word[63:62] != KIND_CELL && trace)
         $display("record %s after %0d defect and %0d streak records", describe(word), band_defects, band_streaks);
