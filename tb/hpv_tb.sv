@@ -383,6 +383,40 @@ module hpv_tb;
       @(posedge clk);
   endtask
 
+  // until the board takes the next band record (kind 2) or abandoned-band record (kind 3)
+  task automatic wait_band_end(bit [1:0] kind, int limit = 8000);
+    int taken;
+    int waited;
+    taken = (kind == KIND_BAND) ? board.seen_bands : board.abandoned_seen;
+    waited = 0;
+    while (((kind == KIND_BAND) ? board.seen_bands : board.abandoned_seen) == taken && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("no record of kind %0d within %0d cycles", kind, limit));
+    else
+      $display("record of kind %0d taken at core cycle %0d", kind, cycle);
+  endtask
+
+  // A counter that reads wrong fails the run but changes nothing that follows, so that runs on two RTL revisions
+  // stay comparable cycle for cycle.
+  task automatic check_counters(string label);
+    bit [11:0] address [3];
+    string name [3];
+    bit [31:0] data;
+    int expect_value;
+    address = '{BAND_COUNT, DEFECT_COUNT, STREAK_COUNT};
+    name = '{"BAND_COUNT", "DEFECT_COUNT", "STREAK_COUNT"};
+    foreach (address[k]) begin
+      ahb.read(address[k], data);
+      expect_value = (k == 0) ? board.seen_bands : (k == 1) ? board.seen_defects : board.seen_streaks;
+      $display("%s %s: %0d at core cycle %0d, expected %0d", name[k], label, data, cycle, expect_value);
+      if (data != 32'(expect_value))
+        fail($sformatf("%s %s reads %0d, expected %0d", name[k], label, data, expect_value));
+    end
+  endtask
+
   // counters and status
   task automatic check_status_registers();
     bit [31:0] status;

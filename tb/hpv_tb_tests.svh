@@ -413,11 +413,23 @@ task automatic test_stalls();
   record_hold_sweep();
 endtask
 
+// counters read as soon as an abandoned band's record is taken
+task automatic counters_after_abandon(string label);
+  wait_band_end(KIND_ABANDONED);
+  $display("abandoned band: %0d defect and %0d streak records", board.abandoned_defects, board.abandoned_streaks);
+  if (board.abandoned_defects == 0 || board.abandoned_streaks == 0)
+    fail("the abandoned band gave no defect or no streak record, so its counts would not show");
+  check_counters(label);
+endtask
+
 // resets of either domain at every phase of an AHB write and read
 task automatic test_ahb_reset();
   hpv_table table_in;
   hpv_page page;
   hpv_plan plan;
+  hpv_table counting;
+  hpv_page next_page;
+  hpv_plan next_plan;
   bit [31:0] staged;
   bit [31:0] value;
   bit [31:0] data;
@@ -523,17 +535,22 @@ task automatic test_ahb_reset();
   end
   ahb.check_reset_values();
 
-  // a fabric reset while FRAME_ERR and its interrupt are set
-  load_table(table_in);
+  // A fabric reset while FRAME_ERR and its interrupt are set. The page ends on its abandoned band, whose defects and
+  // streaks must be counted by the time its record is out.
+  counting = table_in.copy();
+  counting.streak_lim[1] = 300;
+  load_table(counting);
   ahb.write(IRQ_EN, 32'h0000_0001);
   page = new(4);
   page.fill_mixed(rng, 24, 6);
-  page.make_print(board.model, table_in);
-  plan = new(1, table_in);
+  page.make_print(board.model, counting);
+  plan = new(1, counting);
   plan.noise[3] = 2;
+  plan.defect(0, 0, 3, 1200, 1215, 1, 255);
   plan.abandon(0, CAM_TLAST_EARLY);
   board.build_page(page, plan);
   send(plan);
+  counters_after_abandon("after the abandoned-band record that ends a page");
   wait_drained();
   ahb.read(STATUS, data);
   repeat (4)
@@ -546,14 +563,26 @@ task automatic test_ahb_reset();
   board.frame_error_expect = 0;
   ahb.write(IRQ_EN, 32'd0);
 
-  // The counters take an abandoned band's cell records with the next band record, so a band follows.
-  page = new(4);
+  // an abandoned band in mid-page, and the next page's band right behind it
+  page = new(8);
   page.fill_mixed(rng, 24, 6);
-  page.make_print(board.model, table_in);
-  plan = new(1, table_in);
+  page.make_print(board.model, counting);
+  plan = new(2, counting);
   plan.noise[3] = 2;
+  plan.defect(1, 0, 3, 600, 615, 1, 255);
+  plan.abandon(1, REF_TLAST_LATE);
   board.build_page(page, plan);
+  next_page = new(4);
+  next_page.fill_mixed(rng, 24, 6);
+  next_page.make_print(board.model, counting);
+  next_plan = new(1, counting);
+  next_plan.noise[3] = 2;
+  board.build_page(next_page, next_plan);
   send(plan);
+  send(next_plan);
+  counters_after_abandon("after an abandoned-band record in mid-page");
+  wait_band_end(KIND_BAND);
+  check_counters("after the next band record");
   wait_drained();
 endtask
 
