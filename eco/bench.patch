@@ -128,7 +128,7 @@
      table_in.streak_lim[0] = 150;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -109,6 +109,13 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
+@@ -115,6 +115,13 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,7 +142,7 @@
  Runs
  ----
  
-@@ -135,7 +142,7 @@ Runs
+@@ -141,7 +148,7 @@ Runs
         then an aligned page sent right behind one that ends at w = +4, under
         the same ``ALIGN_INIT``, whose band 2 must take its own band 0's
         correction
@@ -151,7 +151,7 @@
       - scan one column behind: the window rises to 1 and stays there; then a
         page of 24 bands with a threshold commit in every band, so that each
         colorant loads the sets (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80),
-@@ -145,7 +152,8 @@ Runs
+@@ -151,7 +158,8 @@ Runs
         at each of those band starts (100 at columns 0 and 1); then a page
         whose first band has K at 100 in row 1 and 0 in rows 0 and 2, under
         a K table of thresholds (200, 220, 240), weights ``wr`` 0, ``wur``
@@ -161,7 +161,7 @@
     * - ``+test=commit +seed=5``
       - register reset values, fields, reserved bits and the weight limit,
         unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -170,13 +178,14 @@ Runs
+@@ -176,7 +184,7 @@ Runs
         ``n``-th cycle after its last beat, with every colorant reporting each
         cell in the first and last 128 columns of every band and the offsets
         frozen
@@ -170,15 +170,17 @@
       - a fabric reset at each of twelve phases of a write and a read while
         a page streams, and a core reset at each phase with no traffic, each
         followed by an access in the first fabric cycle after the reset; a
-        fabric reset released between fabric edges while ``FRAME_ERR`` and
-        ``IRQ_EN`` bit 0 are set, with ``ahb_irq`` low up to the third fabric
--       edge after ``ahb_hresetn`` rises and high from the fourth
-+       edge after ``ahb_hresetn`` rises and high from the fourth; then the
-+       ``RND`` commit and reset test (see Rounding on K)
+@@ -190,7 +198,8 @@ Runs
+        record and after the next band record. On the frozen base, which
+        counts an abandoned band's records with the next band record, the run
+        fails with four errors, at the reads of ``DEFECT_COUNT`` and
+-       ``STREAK_COUNT`` after each abandoned-band record
++       ``STREAK_COUNT`` after each abandoned-band record; then the ``RND``
++       commit and reset test (see Rounding on K)
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -211,6 +220,61 @@ Runs
+@@ -225,6 +234,61 @@ Runs
         record is not taken at the edge after the one the writes were placed
         against, or if a placement was not made
  
@@ -240,8 +242,8 @@
  Readings of the specification
  -----------------------------
  
-@@ -227,6 +291,9 @@ readings:
-   those before an abandoned-band record included.
+@@ -243,6 +307,9 @@ readings:
+   taken before its abandoned-band record.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
 +- A commit that lands while a band-start marker is between the ingress and
@@ -301,7 +303,7 @@
                ahb_read_pending <= 0;
                ahb_idle();
                ahb_complete();
-@@ -423,6 +434,7 @@ module hpv_tb;
+@@ -457,6 +468,7 @@ module hpv_tb;
  
    `include "hpv_tb_cycles.svh"
    `include "hpv_tb_tests.svh"
@@ -309,7 +311,7 @@
  
    // watchdog
    initial begin
-@@ -432,6 +444,9 @@ module hpv_tb;
+@@ -466,6 +478,9 @@ module hpv_tb;
    end
  
    initial begin
@@ -319,7 +321,7 @@
      cycle = 0;
      rec_ready_random = 0;
      rec_ready_percent = 100;
-@@ -453,7 +468,8 @@ module hpv_tb;
+@@ -487,7 +502,8 @@ module hpv_tb;
        seed = 1;
      rng = new(seed);
      board = new(rng);
@@ -329,7 +331,7 @@
      ahb = new();
  
      if (self_test() != 0) begin
-@@ -476,21 +492,37 @@ module hpv_tb;
+@@ -510,21 +526,37 @@ module hpv_tb;
        @(posedge ahb_hclk);
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
@@ -396,7 +398,7 @@
      int band_records_seen;
      int abandoned_seen;
      int records_seen;
-@@ -495,6 +500,7 @@ package hpv_tb_pkg;
+@@ -497,6 +502,7 @@ package hpv_tb_pkg;
        model = new();
        burst_count = 0;
        trace = 0;
@@ -404,7 +406,7 @@
        band_records_seen = 0;
        abandoned_seen = 0;
        records_seen = 0;
-@@ -506,6 +512,8 @@ package hpv_tb_pkg;
+@@ -508,6 +514,8 @@ package hpv_tb_pkg;
      function void forget_after_reset();
        expect_q.delete();
        pulse_q.delete();
@@ -413,7 +415,7 @@
        seen_bands = 0;
        seen_defects = 0;
        seen_streaks = 0;
-@@ -558,7 +566,35 @@ package hpv_tb_pkg;
+@@ -562,7 +570,35 @@ package hpv_tb_pkg;
        return 0;
      endfunction
  
@@ -449,7 +451,7 @@
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -576,9 +612,18 @@ package hpv_tb_pkg;
+@@ -588,9 +624,18 @@ package hpv_tb_pkg;
          band_defects = 0;
          band_streaks = 0;
        end
