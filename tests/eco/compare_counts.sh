@@ -52,9 +52,9 @@ verdict() {
   if [ "$(grep -c "^BENCH PASS" "$1")" -eq 1 ] && ! grep -q "^BENCH FAIL" "$1"; then echo 1; else echo 0; fi
 }
 
-# the trace with the read data blanked in the data phases of counter reads
+# the trace without the counters' read data
 blank() {
-  sed -E 's/^(TRACE fabric [0-9]+ [0-9a-f]{1})[0-9a-f]{8} 1$/\1-------- 1/' "$1"
+  grep -v "^TRACE counter " "$1" || true
 }
 
 mkdir -p "$out"

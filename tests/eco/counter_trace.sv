@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
 // the bench as it is, with every output of the design printed in each
-// cycle of its own clock in which one of them changed; a fabric line ends in
-// 1 while the data phase is a read of DEFECT_COUNT or STREAK_COUNT
+// cycle of its own clock in which one of them changed; while the data phase
+// is a read of DEFECT_COUNT or STREAK_COUNT, ahb_hrdata goes on a counter
+// line of its own and reads as 0 on the fabric line
 module counter_trace;
 
   hpv_tb bench ();
@@ -20,6 +21,7 @@ module counter_trace;
   reg [34:0] fabric_last = '0;
   reg [8:0] scan_last = '0;
   reg counter_read = 1'b0;
+  wire [34:0] fabric_shown = counter_read ? {fabric_outputs[34:32], 32'd0} : fabric_outputs;
 
   always @(posedge bench.dut.clk) begin
     core_cycle <= core_cycle + 1;
@@ -37,9 +39,11 @@ module counter_trace;
 
   always @(posedge bench.dut.ahb_hclk) begin
     fabric_cycle <= fabric_cycle + 1;
-    if (fabric_outputs !== fabric_last)
-      $display("TRACE fabric %0d %h %0d", fabric_cycle, fabric_outputs, counter_read);
-    fabric_last <= fabric_outputs;
+    if (fabric_shown !== fabric_last)
+      $display("TRACE fabric %0d %h", fabric_cycle, fabric_shown);
+    if (counter_read)
+      $display("TRACE counter %0d %h", fabric_cycle, bench.dut.ahb_hrdata);
+    fabric_last <= fabric_shown;
   end
 
 endmodule

@@ -3,8 +3,8 @@
 # every output, with the read data of DEFECT_COUNT and STREAK_COUNT set aside
 # in both: the read mux returns 0 for those two addresses in each copy.
 #   tests/eco/counts_equiv.sh          the proof
-#   tests/eco/counts_equiv.sh faults   the same with the counters' read data
-#                                      kept, which must be shown to differ
+#   tests/eco/counts_equiv.sh faults   the patched copy's DEFECT_COUNT reads 1
+#                                      in place of 0, which must be shown to differ
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/eco/counts-equiv}
@@ -18,12 +18,14 @@ mkdir -p "$out/frozen" "$out/patched"
 patch -s -p1 -d "$out/patched" < "$patch" || { echo "counts-equiv: FAIL the patch does not apply"; exit 1; }
 
 # the two counters' read data set aside
-if [ "$mode" = all ]; then
-  for tree in frozen patched; do
-    sed -i -e "s/^\( *6'd9: *top_data = \)defect_count;/\132'd0;/" -e "s/^\( *6'd10: *top_data = \)streak_count;/\132'd0;/" \
-      "$out/$tree/rtl/hpv_regs.v"
-    [ "$(grep -c "6'd1\?[09]: *top_data = 32'd0;" "$out/$tree/rtl/hpv_regs.v")" -eq 2 ] || { echo "counts-equiv: FAIL the read data was not set aside in $tree"; exit 1; }
-  done
+for tree in frozen patched; do
+  sed -i -e "s/^\( *6'd9: *top_data = \)defect_count;/\132'd0;/" -e "s/^\( *6'd10: *top_data = \)streak_count;/\132'd0;/" \
+    "$out/$tree/rtl/hpv_regs.v"
+  [ "$(grep -c "6'd1\?[09]: *top_data = 32'd0;" "$out/$tree/rtl/hpv_regs.v")" -eq 2 ] || { echo "counts-equiv: FAIL the read data was not set aside in $tree"; exit 1; }
+done
+if [ "$mode" = faults ]; then
+  sed -i "s/^\( *6'd9: *top_data = \)32'd0;/\132'd1;/" "$out/patched/rtl/hpv_regs.v"
+  grep -q "6'd9: *top_data = 32'd1;" "$out/patched/rtl/hpv_regs.v" || { echo "counts-equiv: FAIL the fault was not made"; exit 1; }
 fi
 
 golden=$(for file in $rtl; do printf '%s ' "$out/frozen/$file"; done)
