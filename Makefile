@@ -208,14 +208,18 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources, on the frozen base (open on
+# the counter erratum alone) and on both delivered revisions' patched sources
 ci-function:
 	signoff run signoff/hpv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory fix-source eco-source
+	signoff run signoff/hpv_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-fix
+	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-function-eco
 
-# the bench on broken copies of the RTL, and the mutant proofs' set-up on
-# mutants that change an output
+# the bench on broken copies of the RTL, the mutant proofs' set-up on
+# mutants that change an output, and the frozen and fixed RTL compared
 ci-faults:
-	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ
+	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:

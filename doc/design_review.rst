@@ -358,3 +358,111 @@ was not checked when the change was made. ``make scan-capture`` now loads
 random states through the chains of each routed netlist, gives one
 functional edge and compares the captured state with the pre-scan netlist,
 over patterns that open every gate.
+
+Counter fix
+-----------
+
+The plan of the counter fix (the RTL patch and the steps of the change on
+the frozen base's routed database) was read by a reviewer who had no part
+in it. The reviewer worked the modes through the patched RTL with a probe
+on every core edge in copies of the bench, and wrote a scratch test that
+reads the counters right after each abandoned-band record under four kinds
+of abandon, with ``rec_tready`` high, random and held low. The patched RTL
+counted as specified in every mode simulated: resets alone in mid-band
+(the core reset clears the counts, the new flops and the counters, the
+fabric reset leaves them), bands back to back and with a gap (203 count
+pulses, each adding its own record's counts, ``BAND_COUNT`` on kind 2
+alone), abandons at a page start, at a page end and with no band begun,
+input stalls, back-pressure across a kind 3 record and a table commit
+around an abandon. The frozen RTL failed 10 of the scratch test's reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - In the steady run a band whose cells are all defects pushes its
+       band record behind a cell record, so the counters and
+       ``BAND_DONE`` move one edge before the record reaches the port
+       with ``rec_tready`` high. The first wording of the update edge
+       (the edge at which ``rec_tvalid`` rises with the record) was
+       wrong there. The RTL timing is the frozen base's.
+     - medium
+     - The interface specification names the edge at which the record
+       leaves the compare unit (the edge that sets ``BAND_DONE``) and
+       states that the record reaches the port then or later.
+     - reading only; the bench reads the counters 12 to 42 cycles after
+       the record and does not pin the edge (open)
+   * - C2
+     - The ECO revision's register-bank proof still took the frozen bank
+       as its base, and was rejected on the new ``count_done`` port, so
+       its fault copy would have failed for the wrong reason.
+     - medium
+     - Both the proof and its fault copy take the fixed revision's bank.
+     - ``make eco-base-rule-units`` and ``make eco-proofs-faults``
+   * - C3
+     - 31 of the 32 carry flops sit on core chain 2, up to 11 in a row,
+       so the chain has to be restitched one removed flop at a time.
+       Chain 2 ends 30 flops shorter than the others (1,584 against
+       1,613 and 1,614), which the placed design's balance rule would
+       not allow. The longest chain, and so the shift length, is
+       unchanged.
+     - low
+     - The change restitches each removed flop's successor to its scan
+       input on the updated database. The imbalance is kept and listed:
+       moving chain tails between chains would reroute long scan nets for
+       no gain in shift length.
+     - ``make fix-checks`` and ``make eco-checks`` (scan shift through
+       every chain of the routed netlists); the sign-off's shift mode
+   * - C4
+     - The restitched scan inputs (about 14 nets) lie outside a hold
+       repair limited to the new cells' nets.
+     - low
+     - The change script checks hold through the new cells and every
+       moved pin, restitched scan inputs included, at both corners.
+     - the change's repair rounds; the sign-off's slack in mode ``shift``
+   * - C5
+     - The bench read the counters only at the end of each run, after a
+       good band, so it gave the same reads on both RTLs.
+     - high
+     - The ahb_reset run reads the three counters right after two
+       abandoned-band records (one ending a page, one in mid-page) and
+       after the band record that follows.
+     - ``+test=ahb_reset``: fails on the frozen base at four reads, passes
+       on both delivered revisions; ``make counts-compare``
+   * - C6
+     - The first layout of the change copied the counter gate's whole
+       enable cone and hung a new inverter on the root of the core reset
+       tree; only the band-done input of the existing OR gate had to
+       change. An equivalence proof would not see the reset term lost,
+       since the counters also have an asynchronous reset.
+     - low
+     - The cone copy looks through every buffer kind and takes clock
+       inverters for inverters, so the new OR gate reuses the existing
+       inverter on the reset tree's leaf, as the base's does.
+     - ``make fix-layout`` (its edit list); the sign-off's recovery and
+       removal slack
+   * - C7
+     - The counters wrap modulo 2^32, which the interface did not say.
+     - low
+     - The interface specification states it.
+     - reading only
+   * - C8
+     - A proof of the frozen against the patched RTL cannot pair registers
+       that differ only under a condition (the carry registers,
+       ``band_defects`` and the counters).
+     - low
+     - The proof reads the two counters' read data as 0 in copies of
+       both RTLs, so that those registers drop out of every output's cone.
+     - ``make counts-equiv`` (undecided on the whole top, listed);
+       ``make counts-compare`` stands for it
+
+Not simulated by the review: a band abandoned at beat 1 right after a band
+record, a no-band abandon at a page start taken by ``tlast`` on beat 0, and
+kind 3 records under back-pressure together with input stalls. The bench
+does not read the counters while a kind 3 record is held at the port.

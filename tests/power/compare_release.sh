@@ -1,7 +1,7 @@
 #!/bin/sh
-# Every bench run on the RTL of a release and on the RTL of this checkout, with this checkout's
-# bench: every output of the design must agree cycle for cycle, and each SRAM must be clocked exactly
-# in the cycles that select it (tests/power/port_trace.sv).
+# Every bench run on the RTL of a release and on the RTL of this checkout, each with the counter fix
+# (eco/counts.patch), with this checkout's bench: every output of the design must agree cycle for
+# cycle, and each SRAM must be clocked exactly in the cycles that select it (tests/power/port_trace.sv).
 #   tests/power/compare_release.sh          compare every run
 #   tests/power/compare_release.sh faults   the first run against a slightly different one, which must be told apart
 set -e
@@ -11,10 +11,15 @@ release=${RELEASE:-3c842f9}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 mode=${1:-all}
 
-# the released tree
+# the released tree and this one, both with the counter fix, since the
+# bench reads the counters after abandoned bands
 rm -rf "$out"
-mkdir -p "$out/release-tree"
+mkdir -p "$out/release-tree" "$out/current-tree"
 git -C "$root" archive "$release" | tar -x -C "$out/release-tree"
+git -C "$root" archive HEAD | tar -x -C "$out/current-tree"
+for tree in release-tree current-tree; do
+  patch -s -p1 -d "$out/$tree" < "$root/eco/counts.patch"
+done
 
 json() {
   python3 -c "import json, sys; d = json.load(open(sys.argv[1])); $2" "$1"
@@ -44,7 +49,7 @@ run() {
 }
 
 build release "$out/release-tree" &
-build current "$root" &
+build current "$out/current-tree" &
 wait
 test -x "$out/release/Vport_trace" && test -x "$out/current/Vport_trace"
 
