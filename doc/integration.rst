@@ -10,17 +10,22 @@ Revisions and views
 -------------------
 
 Two revisions share the outline, the pins, the SRAM placement and the clock
-tree. The base revision truncates every in-row error term. The ECO
-revision adds ``WEIGHT[3].RND``, which makes the K colorant's in-row term
-round to nearest once the host sets it; at its reset value the ECO
-revision behaves exactly as the base. The chip level chooses the revision
-by the views it instantiates; both carry the cell name ``hpv_top``, so only
-one can be used in a chip. Choose the ECO revision when the press's K
-screen is the rounding one, or when that choice should be left to software.
+tree. Both are made by scripted ECOs on the routed database of the frozen
+base (release 1.2's layout), which is no longer delivered because its record
+counters read short after an abandoned band (an erratum, see the interface
+specification's section on registers). The base revision (``hpv_fix``)
+carries the counter fix and truncates every in-row error term. The ECO
+revision (``hpv_eco``) is made on the base revision's database and adds
+``WEIGHT[3].RND``, which makes the K colorant's in-row term round to
+nearest once the host sets it; at its reset value the ECO revision behaves
+exactly as the base revision. The chip level chooses the revision by the
+views it instantiates; both carry the cell name ``hpv_top``, so only one
+can be used in a chip. Choose the ECO revision when the press's K screen is
+the rounding one, or when that choice should be left to software.
 
 ``make views`` writes each revision's views under its layout folder
-(``build/hpv/views`` for the base, ``build/hpv_eco/views`` for the ECO
-revision):
+(``build/hpv_fix/views`` for the base revision, ``build/hpv_eco/views`` for
+the ECO revision):
 
 .. list-table::
    :header-rows: 1

@@ -231,7 +231,7 @@ define revision_checks
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(1)/finish/final.v CHECKS=$(1)/checks || status=1; \
 	$(MAKE) --no-print-directory check-routed BUILD=$(1) -o $(1)/finish/final.odb || status=1; \
-	exit $$$$status
+	exit $$status
 endef
 
 eco-checks: $(ECO)/finish/final.odb
@@ -285,10 +285,11 @@ counts-compare-faults:
 	else echo "check-faults: FAIL counts-compare missed a different run"; exit 1; fi
 
 # the frozen and the counter-patched RTL proved equal from the reset at every
-# output, the counters' read data set aside; kept, they must be shown to differ
+# output, the counters' read data set aside; a patched copy whose DEFECT_COUNT
+# reads 1 there must be shown to differ
 counts-equiv:
 	tests/eco/counts_equiv.sh
 
 counts-equiv-faults:
-	@if OUT=build/eco/counts-equiv-faults tests/eco/counts_equiv.sh faults; then echo "check-faults: PASS counts-equiv shows the counters' read data differ"; \
-	else echo "check-faults: FAIL counts-equiv did not show the counters' read data differ"; exit 1; fi
+	@if OUT=build/eco/counts-equiv-faults tests/eco/counts_equiv.sh faults; then echo "check-faults: PASS counts-equiv shows a changed read differ"; \
+	else echo "check-faults: FAIL counts-equiv did not show a changed read differ"; exit 1; fi

@@ -4,6 +4,7 @@ import json
 import os
 import re
 import sys
+from collections import defaultdict
 
 import numpy
 
@@ -165,8 +166,25 @@ def main():
     with open(args.reference) as handle:
         reference_text = handle.read()
     reference_cells, reference_assigns = read_netlist(args.reference)
+
+    # A change on a routed layout keeps its flops' names, while synthesis of
+    # the patched RTL may give a changed flop another suffix ($_DFFE_ for
+    # $_DFF_): such a pair, alone under its name without the suffix, is one flop.
+    def sequential_names(cells):
+        return {name for name, (master, _) in cells.items() if kinds.get(master) in ("flop", "latch")}
+    unpaired = defaultdict(list)
+    for name in sequential_names(reference_cells) - set(index):
+        unpaired[name.split("$")[0]].append(name)
+    alias = {}
+    for name in set(index) - sequential_names(reference_cells):
+        found = unpaired.get(name.split("$")[0], [])
+        if len(found) == 1:
+            alias[found[0]] = name
+    if alias:
+        print(f"capture: {len(alias)} flops paired by name without the synthesis suffix")
+    reference_cells = {alias.get(name, name): cell for name, cell in reference_cells.items()}
     reference_drivers = drivers_of(reference_cells, reference_assigns)
-    reference_sequential = {name for name, (master, _) in reference_cells.items() if kinds.get(master) in ("flop", "latch")}
+    reference_sequential = sequential_names(reference_cells)
     for name in sorted(reference_sequential - set(index))[:20]:
         problems.append(f"reference flop {name} is not in the netlist")
     for name in sorted(set(index) - reference_sequential)[:20]:
@@ -188,9 +206,9 @@ def main():
     loads = []
     for number, statement in enumerate(statements):
         match = INSTANCE.match(statement.strip() + ";")
-        if not match or clean(match.group(2)) not in index:
+        if not match or alias.get(clean(match.group(2)), clean(match.group(2))) not in index:
             continue
-        flop = index[clean(match.group(2))]
+        flop = index[alias.get(clean(match.group(2)), clean(match.group(2)))]
         source = dict(PIN.findall(statement)).get("D")
         if source is None:
             print(f"capture: FAIL reference flop {clean(match.group(2))} has no D pin")
@@ -290,7 +308,8 @@ def main():
         with open(f"{folder}/flops.txt", "w") as out:
             out.write("".join(f"{name}\n" for name in flops))
         write_includes(folder, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits,
-                       edges[first:last], first)
+                       edges[first:last], first,
+                       {name: reference for reference, name in alias.items()})
     summary = {"netlist": args.netlist, "reference": args.reference, "flops": len(flops),
                "gates": len(gates), "patterns": count, "gate_patterns": len(fixed),
                "predicted_unopened": unopened, "planned": {gate: both[number] for gate, number in planned.items()}, "lengths": [chain["length"] for chain in chains]}
@@ -366,7 +385,8 @@ def write_memories(out_dir, patterns, chains, index, input_bits, srams):
                 out.write(f"{(into << 30) | (out_of << 29) | index[name]:08x}\n")
 
 
-def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits, kinds, first):
+def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outputs, input_bits, output_bits, kinds, first,
+                   reference_names):
     longest = max(chain["length"] for chain in chains)
     with open(f"{out_dir}/hpv_capture_sizes.svh", "w") as out:
         out.write(f"localparam int CHAINS = {len(chains)};\n")
@@ -412,7 +432,7 @@ def write_includes(out_dir, chains, flops, gates, kind_of, macros, inputs, outpu
         out.write("endtask\n\ntask automatic read_flops();\n")
         for flop, name in enumerate(flops):
             out.write(f"  routed_q[{flop}] = dut.{escaped(name)}.Q;\n")
-            out.write(f"  reference_q[{flop}] = reference.{escaped(name)}.Q;\n")
+            out.write(f"  reference_q[{flop}] = reference.{escaped(reference_names.get(name, name))}.Q;\n")
         out.write("endtask\n\ntask automatic read_gates();\n")
         for gate, name in enumerate(gates):
             out.write(f"  routed_gclk[{gate}] = dut.{escaped(name)}.GCLK;\n")
