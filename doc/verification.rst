@@ -347,12 +347,52 @@ L with fill cells left out. ``make check-routed-faults`` connects the first
 SRAM's ``clk0`` to the clock port in the session and expects the SRAM
 failure.
 
+Counter fix
+-----------
+
+The base revision's layout lies in ``build/hpv_fix``. It is the frozen
+base's routed database with the counter fix carried in: the patched RTL is
+synthesized with the base's script, ``scripts/eco_cones.py`` copies the
+fan-in cones of the end points listed in ``eco/counts.cones`` from that
+netlist (reusing a base gate of the same function on the same nets), and
+``flow/counts_change.tcl`` makes the edits, puts each new flop on its
+neighbour's clock leaf and before it on its chain, removes the 32 carry
+flops with their chains restitched, sweeps the cells left without a load,
+and routes, repairs and fills as the rounding change does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``make fix-equiv``
+     - the base revision's routed netlist equals the patched RTL
+   * - ``make fix-checks``
+     - scan shift, four-state reset, clock gates in test and scan capture
+       on its routed netlist, and the routed-layout check
+   * - ``make counts-compare``
+     - every bench run on the frozen and the patched RTL gives the same
+       outputs in every cycle but the read data of ``DEFECT_COUNT`` and
+       ``STREAK_COUNT``, which ``tests/eco/counter_trace.sv`` prints on
+       lines of their own; runs that differ there must pass on the patched
+       RTL. ``make counts-compare-faults`` gives the patched copy a
+       ``BAND_COUNT`` that also counts kind 3 records, which must be told
+       apart
+   * - ``make counts-equiv``
+     - the frozen and the patched RTL equal from the reset at every output,
+       with both counters' read data set to 0 in copies of both; ``make
+       counts-equiv-faults`` reads 1 for ``DEFECT_COUNT`` in the patched
+       copy, which must be shown to differ
+   * - ``make sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v``
+     - the SRAM clock gate proof on its routed netlist
+
 ECO revision
 ------------
 
-The ECO revision's layout lies in ``build/hpv_eco``, with the base's folder
-layout, so the same checks run on it. A few more compare it with the base
-or prove the change.
+The ECO revision's layout lies in ``build/hpv_eco``, made on the base
+revision's routed database, with the same folder layout, so the same
+checks run on it. A few more compare it with the base revision or prove
+the change.
 
 .. list-table::
    :header-rows: 1
@@ -364,19 +404,19 @@ or prove the change.
        chain that gained the new flop, and the routed-layout check
    * - ``make check-macros``
      - the nine SRAMs keep their names, places and orientations
-       (``scripts/check_macros.py``, base DEF against the ECO's); its fault
-       target moves one SRAM by a site in a copy
+       (``scripts/check_macros.py``, the frozen base's DEF against each
+       revision's); its fault target moves one SRAM by a site in a copy
    * - ``make eco-equiv``
      - the ECO's routed netlist equals the patched RTL
    * - ``make eco-compare``
      - every base bench run gives the same trace of records, row offsets
-       and register accesses, cycle for cycle, on the base RTL and on the
-       patched RTL with ``RND`` at its reset value
+       and register accesses, cycle for cycle, on the fixed RTL and on the
+       ECO's patched RTL with ``RND`` at its reset value
        (``tests/eco/compare_base.sh``); its fault target runs one bench
        0.1% slower, which must be told apart
    * - ``make eco-base-rule``
-     - the ECO's routed netlist with ``RND`` tied to 0 equals the base's
-       routed netlist from the reset (below); ``make
+     - the ECO's routed netlist with ``RND`` tied to 0 equals the base
+       revision's routed netlist from the reset (below); ``make
        eco-base-rule-faults`` ties ``RND`` to 1, which must fail
 
 Base rule
@@ -565,8 +605,10 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` runs ``make ci`` on a clean checkout: the sign-off groups that
-need only the sources (lock, design, bench, coverage, mutants), the unit
-benches, the two checks of the finer clock gating with their fault targets,
+need only the sources (lock, design, bench, coverage, mutants) on the
+frozen base and on both delivered revisions' patched sources, the bench on
+its broken copies, the comparison and the masked proof's fault target of
+the frozen against the fixed RTL, the unit benches, the two checks of the finer clock gating with their fault targets,
 synthesis through global placement with its own checks and the
 equivalence proof, the early sign-off on the placed DEF, and the netlist
 checks (scan shift, four-state reset, clock gates in test and scan capture)
@@ -990,9 +1032,12 @@ A record counter finding
 
 A first form of the new ``ahb_reset`` page ended on an abandoned band and
 read ``DEFECT_COUNT`` as 0 where the bench expected 0x1fc (core cycle
-10,572). The compare unit adds an abandoned band's cell records to the
-counters with the next band record, by design, and the interface
-specification now says so (section on registers). No run ends a page on an
-abandoned band. A page that does leaves those records out of the counters
-until a band completes. This is listed as open: a change would be a
-functional ECO.
+10,572). The frozen base's compare unit adds an abandoned band's cell
+records to the counters with the next band record, while the register
+table promises the records since reset. This is an erratum of the frozen
+base, fixed in both delivered revisions by the counter fix (run record 11).
+The ``ahb_reset`` run now ends a page on an abandoned band and abandons a
+band in mid-page, reads the three counters after each abandoned-band record
+and after the band record that follows, and fails on the frozen base at
+four reads (core cycles 10,454, 10,469, 14,731 and 14,746), where it stands
+in ``signoff/pending``.
