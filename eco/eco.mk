@@ -14,7 +14,7 @@ ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl m
 ECO_BASE := $(FIX)
 
 .PHONY: eco-loop-slack eco-source eco-synth eco-equiv eco-base-rule eco-base-rule-direct eco-base-rule-faults eco-base-rule-units eco-lane-equiv eco-proofs-faults eco-layout eco-gds eco-views eco-checks check-macros check-macros-faults
-.PHONY: fix-source fix-synth fix-layout fix-gds fix-views fix-equiv fix-checks fix-loop-slack
+.PHONY: fix-source fix-synth fix-layout fix-gds fix-views fix-equiv fix-equiv-faults fix-checks fix-loop-slack
 
 # With BUILD set to a revision's folder the base rules name the same files,
 # so these rules stand only in a normal call, and the checks there use what
@@ -79,6 +79,14 @@ eco-equiv: $(ECO)/finish/final.odb $(ECO)/synth/$(TOP).v
 fix-equiv: $(FIX)/finish/final.odb $(FIX)/synth/$(TOP).v
 	@mkdir -p $(FIX)/proofs
 	@$(call proof,fix-equiv,$(FIX)/proofs/fix-equiv.log,$(EQUIV_RUN) $(FIX)/equiv/final $(FIX)/synth/files.txt $(FIX)/finish/final.v $(FIX)/synth/stages scan)
+
+# it must fail on the routed netlist with count_done tied to 0, which drops
+# an abandoned band's counts
+fix-equiv-faults: $(FIX)/finish/final.odb $(FIX)/synth/$(TOP).v
+	@mkdir -p $(FIX)/faults
+	python3 scripts/tie_register.py u_compare.count_done $(FIX)/finish/final.v $(FIX)/faults/count_done_tied.v
+	@$(call fault,fix-equiv fails with count_done tied to 0,$(FIX)/faults/fix-equiv.log,\
+	  $(EQUIV_RUN) $(FIX)/equiv/fault $(FIX)/synth/files.txt $(FIX)/faults/count_done_tied.v $(FIX)/synth/stages scan)
 
 # the base rule: with RND held at its reset value the changed netlist equals
 # the base's from the reset. Each netlist keeps the K lanes' in-row codes at
