@@ -370,10 +370,13 @@ check-routed-faults: $(BUILD)/finish/final.odb
 	@grep '^check: FAIL .*clk0 arrives' $(BUILD)/finish/check_routed.fault.log || { echo "check-faults: FAIL check-routed failed for another reason"; exit 1; }
 	@echo "check-faults: PASS check-routed fails on an SRAM clocked from the port"
 
-# doc/layout.png is generated here from the final DEF, at 4 um a pixel
-layout-picture: $(BUILD)/finish/final.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
-		openroad -no_init -exit scripts/picture.tcl > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+# doc/layout.png is generated here from the delivered base revision's final
+# DEF, at 4 um a pixel
+PICTURE_LAYOUT ?= build/hpv_fix
+
+layout-picture: $(PICTURE_LAYOUT)/finish/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
+		openroad -no_init -exit scripts/picture.tcl > $(PICTURE_LAYOUT)/finish/picture.log 2>&1 || { tail -20 $(PICTURE_LAYOUT)/finish/picture.log; exit 1; }
 
 # routed loop slack at ss for every lane, and the free sites of the K region
 loop-slack: $(BUILD)/finish/final.odb
