@@ -620,6 +620,28 @@ while other runs shared the machine (5 of 5 steps passed).
 Results
 -------
 
+In the release run of release 1.3 (``make signoff`` on a clean clone of
+commit a532422), on both delivered revisions' routed netlists, the scan
+shift simulation (chains of 1,613 to 1,614 flops and chain 2 of 1,584 in
+``hpv_fix``, 1,585 in ``hpv_eco``, 1,870 shift cycles), the four-state reset
+simulation, ``check-gates`` (74 gates, 12,981 and 12,982 flops on 9
+chains), ``scan-capture`` (28 patterns, 74 of 74 gates opened) and
+``sram-gate-netlist`` (117 s and 115 s) passed, and so did
+``check-macros``, ``fix-equiv`` (28 s), ``counts-compare`` (11 runs
+identical, ``ahb_reset`` equal but for its four counter reads),
+``eco-equiv``, ``eco-compare`` (12 of 12), ``eco-lane-equiv``,
+``eco-base-rule-units``, ``eco-base-rule`` (236 s, against the base
+revision), ``power-equiv``, ``power-compare`` (12 of 12, both RTLs with the
+counter fix) and ``sram-gate-proof``. ``counts-equiv`` was undecided after
+867 s. The routed-layout check failed at ss on the register clock spread
+on all three layouts (0.463 ns in ``hpv_fix``, 0.464 ns in the others).
+Each new check was seen to fail on a broken input before the run:
+``fix-equiv-faults`` (count_done tied to 0, 74 s), ``counts-compare-faults``
+(two runs told apart), ``counts-equiv-faults`` (shown to differ in 105 s),
+``scan-capture-faults`` on the base revision's netlist, and
+``eco-proofs-faults`` and ``eco-base-rule-faults`` against the base
+revision.
+
 In the release run of release 1.2 (``make signoff`` on a clean clone of
 commit 3ab16ed), the scan shift simulation, the four-state reset
 simulation, ``check-gates`` and ``scan-capture`` passed on both routed

@@ -81,11 +81,14 @@ The disk filled during the run, while the own checks ran, and
 ``sram-gate-netlist`` failed on both netlists with it. ``eco-compare`` and
 ``power-compare`` failed in every run for another cause: their scripts
 judged a run by its last line, which the bench now prints after its
-verdict. With the scripts fixed (commit 3ec7c78) the three were run again in
-the same clone and build: ``sram-gate-netlist`` passed on the base (105 s)
-and ECO (102 s) netlists, ``eco-compare`` and ``power-compare`` gave 12 of
-12 runs identical, and ``power-compare-faults`` told its slower run apart.
-The sign-off itself was not affected.
+verdict. The three were run again in the same clone and build.
+``sram-gate-netlist``, whose script 3ab16ed already had, passed on the base
+(105 s) and ECO (102 s) netlists. ``eco-compare`` and ``power-compare``
+passed only with the scripts of the later commit 3ec7c78, which judge a
+run by its one ``BENCH PASS`` line: 12 of 12 runs identical, and
+``power-compare-faults`` told its slower run apart. The release commit's
+own ``make signoff`` was therefore not clean. The sign-off itself was not
+affected.
 
 Not done
 --------

@@ -217,3 +217,15 @@ with a record of its own names it.
      - 0
      - 0 (sign-off); 132 router markers at the notch
      - 833,506; ECO 833,772
+   * - 22 release 1.3, frozen base and both delivered revisions
+       (``11-counter-fix``)
+     - a532422
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF OPEN hpv
+       (24 passed, the erratum alone), SIGNOFF PASS hpv_fix (29 passed)
+       and hpv_eco (29 passed); 137.92 mW
+     - +0.408
+     - 0.00
+     - +0.125
+     - 0
+     - 0 (sign-off); 132 router markers at the notch
+     - 831,451; ECO 831,720

@@ -14,17 +14,32 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_eco,bench_band_cycles,2049
-hpv_eco,cell_area_um2,833772
+hpv_eco,cell_area_um2,831720
 hpv_eco,core_area_um2,8.93897e+06
 hpv_eco,die_area_um2,9.06676e+06
-hpv_eco,excepted_endpoints,10222
+hpv_eco,excepted_endpoints,10162
 hpv_eco,exceptions,12
-hpv_eco,hold_slack_ns,0.130983
-hpv_eco,late_change_cells,35
+hpv_eco,hold_slack_ns,0.125208
+hpv_eco,late_change_cells,188
 hpv_eco,max_delays_ns,12.2
 hpv_eco,period_ns,12.2
-hpv_eco,power_mw,138.059
-hpv_eco,setup_slack_ns,0.409976
-hpv_eco,synth_cells,48358
-hpv_eco,timed_endpoints,60446
-hpv_eco,wire_length_um,3.59828e+06
+hpv_eco,power_mw,137.919
+hpv_eco,setup_slack_ns,0.409617
+hpv_eco,synth_cells,48272
+hpv_eco,timed_endpoints,60266
+hpv_eco,wire_length_um,3.60127e+06
+hpv_fix,bench_band_cycles,2049
+hpv_fix,cell_area_um2,831451
+hpv_fix,core_area_um2,8.93897e+06
+hpv_fix,counter_change_cells,152
+hpv_fix,die_area_um2,9.06676e+06
+hpv_fix,excepted_endpoints,10156
+hpv_fix,exceptions,13
+hpv_fix,hold_slack_ns,0.12521
+hpv_fix,max_delays_ns,12.2
+hpv_fix,period_ns,12.2
+hpv_fix,power_mw,137.916
+hpv_fix,setup_slack_ns,0.407599
+hpv_fix,synth_cells,47963
+hpv_fix,timed_endpoints,60260
+hpv_fix,wire_length_um,3.59727e+06
