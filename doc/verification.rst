@@ -667,7 +667,8 @@ equivalent) and ``power-compare`` (12 of 12 runs identical, every SRAM
 clocked as selected) passed. The routed-layout check failed at ss on both
 revisions on the register clock spread (0.464 and 0.466 ns) and passed at
 ff, and ``eco-base-rule`` was again undecided (1,190 s); both stand in
-``signoff/pending``. ``make ci`` on a clean clone of the release 1.2 record commit d98e78e,
+``signoff/pending``. ``make ci`` on a clean clone of the release 1.3 record commit 938e208, with
+an empty HOME, passed 7 of 7 steps in 1,643 seconds. ``make ci`` on a clean clone of the release 1.2 record commit d98e78e,
 with an empty HOME, passed 7 of 7 steps in 870 seconds. ``make ci`` on a clean clone of commit 0440e45, with
 an empty HOME, passed 6 of 6 steps in 333 seconds, and on a clean clone of
 the record commit 08a6ca4 in 327 seconds.

@@ -176,4 +176,6 @@ The bench does not pin the core edge at which the counters change, nor
 read them while a kind 3 record is held at the port. Core chain 2 is 30
 flops shorter than the others. The masked proof of the two RTLs is not
 decided. ``make ci`` ran on commit 31d1561, which differs from the release
-commit only in ``tools/README.rst``.
+commit only in ``tools/README.rst`` (7 of 7 steps, 1,510 s), and on the
+record commit 938e208 (7 of 7, 1,643 s), both on clean clones with an empty
+HOME.
