@@ -28,7 +28,9 @@ foreach line [split [read $list] \n] {
 close $list
 read_rtl -top $top {*}$files
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set constraints constraints
+if {[info exists ::env(HPV_CONSTRAINTS)] && $::env(HPV_CONSTRAINTS) ne ""} { set constraints $::env(HPV_CONSTRAINTS) }
+read_sdc -read_dir /opt/signoff $constraints/func.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
 
 # the spare tie cells stay, with the logic they feed, for the late change
