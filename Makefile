@@ -2,13 +2,16 @@ include tools/tools.mk
 
 BUILD := build/hpv
 TOP := hpv_top
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN ?= design.json
+RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN))
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
-STAGE_ENV := HPV_BUILD=$(BUILD)
+CONSTRAINTS_DIR ?= constraints
+CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+GRADE_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
+STAGE_ENV := HPV_BUILD=$(BUILD) HPV_CONSTRAINTS=$(CONSTRAINTS_DIR) HPV_SETTINGS=$(GRADE_SETTINGS)
 
 # a stage runs again only when the content of its inputs changes. Each stamp
 # holds their hashes and is rewritten only when those differ.
@@ -30,7 +33,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth/source
 	cp --parents $(RTL) $(BUILD)/synth/source/
 	printf '$(BUILD)/synth/source/%s\n' $(RTL) > $(BUILD)/synth/files.txt
-	$(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	HPV_CONSTRAINTS=$(CONSTRAINTS_DIR) $(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(BUILD)/synth/cells.txt
 
 # run-time copy of the SRAM view without its 0.04 ns input slew limit
@@ -373,9 +376,10 @@ check-routed-faults: $(BUILD)/finish/final.odb
 # doc/layout.png is generated here from the delivered base revision's final
 # DEF, at 4 um a pixel
 PICTURE_LAYOUT ?= build/hpv_fix
+PICTURE_PNG ?= doc/layout.png
 
 layout-picture: $(PICTURE_LAYOUT)/finish/final.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/finish/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/finish/final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=4 \
 		openroad -no_init -exit scripts/picture.tcl > $(PICTURE_LAYOUT)/finish/picture.log 2>&1 || { tail -20 $(PICTURE_LAYOUT)/finish/picture.log; exit 1; }
 
 # routed loop slack at ss for every lane, and the free sites of the K region
@@ -395,6 +399,9 @@ path-groups: $(BUILD)/finish/final.odb
 
 # late change
 include eco/eco.mk
+
+# the 90 MHz grade
+include grade90/grade90.mk
 
 # proofs of surviving mutants
 include tests/mutants/mutants.mk

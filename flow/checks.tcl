@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(CHECK_ODB)
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set block [ord::get_db_block]
 set failures {}
 

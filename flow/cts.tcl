@@ -3,7 +3,7 @@ source flow/corners.tcl
 source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(PLACE_ODB)
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]

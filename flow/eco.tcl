@@ -4,7 +4,7 @@ source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(ROUTE_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]

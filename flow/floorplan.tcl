@@ -3,7 +3,7 @@ source flow/libraries.tcl
 source flow/scan.tcl
 read_verilog $::env(NETLIST)
 link_design hpv_top
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]

@@ -7,6 +7,6 @@ proc scan_enable_free {} {
 }
 
 proc function_mode {} {
-    read_sdc constraints/func.sdc
+    read_sdc $::constraints_dir/func.sdc
     set_propagated_clock [all_clocks]
 }

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(FLOORPLAN_ODB)
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -96,3 +96,9 @@ set priority_length_weight 0.001
 set priority_sink_weight 1.0
 set routed_setup_margin 0.05
 set routed_hold_margin 0.16
+
+# constraints folder and a speed grade's own settings, which follow and may
+# override the above
+set constraints_dir constraints
+if {[info exists ::env(HPV_CONSTRAINTS)] && $::env(HPV_CONSTRAINTS) ne ""} { set constraints_dir $::env(HPV_CONSTRAINTS) }
+if {[info exists ::env(HPV_SETTINGS)] && $::env(HPV_SETTINGS) ne ""} { source $::env(HPV_SETTINGS) }

@@ -3,7 +3,7 @@ set corners [list $slow_corner]
 source flow/corners.tcl
 read_db $::env(LOOP_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(LOOP_SPEF)
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ set corners [list $corner]
 source flow/corners.tcl
 read_db $::env(PATH_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(PATH_SPEF)
 set kind [expr {$corner eq $slow_corner ? "max" : "min"}]

@@ -1,0 +1,1 @@
+# the 90 MHz grade's settings, over the 82 MHz grade's
