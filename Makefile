@@ -130,7 +130,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(BUILD)/place/placed.v
 
-.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups
+.PHONY: scan-sim reset-sim check-faults check-routed check-routed-faults loop-slack path-groups budget
 .PHONY: check-gates check-gates-faults scan-capture scan-capture-faults
 
 scan-sim:
@@ -387,6 +387,18 @@ loop-slack: $(BUILD)/finish/final.odb
 	@$(STAGE_ENV) LOOP_ODB=$(BUILD)/finish/final.odb LOOP_SPEF=$(BUILD)/finish/$(TOP).ss_100C_1v60.spef \
 		$(ROUTER_RUN) scripts/loop_slack.tcl > $(BUILD)/finish/loop_slack.log 2>&1 || { tail -20 $(BUILD)/finish/loop_slack.log; exit 1; }
 	@grep '^loop:' $(BUILD)/finish/loop_slack.log
+
+# slack at ss by group, loops by lane kind, with the logic's and the
+# placement's share of each loop path, utilization over the L and the
+# density of each lane region: on the placement or, with BUDGET_STAGE=finish,
+# on the routed layout with its parasitics
+BUDGET_STAGE ?= place
+budget_odb = $(if $(filter finish,$(BUDGET_STAGE)),$(BUILD)/finish/final.odb,$(BUILD)/place/place.odb)
+
+budget: $(budget_odb)
+	@$(STAGE_ENV) BUDGET_ODB=$(budget_odb) $(if $(filter finish,$(BUDGET_STAGE)),BUDGET_SPEF=$(BUILD)/finish/$(TOP).ss_100C_1v60.spef) \
+		$(ROUTER_RUN) scripts/budget.tcl > $(BUILD)/$(BUDGET_STAGE)/budget.log 2>&1 || { tail -20 $(BUILD)/$(BUDGET_STAGE)/budget.log; exit 1; }
+	@grep '^budget:' $(BUILD)/$(BUDGET_STAGE)/budget.log
 
 # worst setup (ss) and hold (ff) path of each group: loop, streams, AHB,
 # outputs, SRAMs, crossings and resets

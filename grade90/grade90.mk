@@ -9,7 +9,7 @@ G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
 .PHONY: g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
-.PHONY: g90-checks g90-equiv g90-loop-slack g90-path-groups
+.PHONY: g90-checks g90-equiv g90-loop-slack g90-path-groups g90-budget
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
 
@@ -60,6 +60,9 @@ g90-equiv: g90-layout
 
 g90-loop-slack: g90-layout
 	@$(G90_MAKE) loop-slack
+
+g90-budget: g90-place
+	@$(G90_MAKE) budget
 
 g90-path-groups: g90-layout
 	@$(G90_MAKE) path-groups
