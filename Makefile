@@ -297,6 +297,19 @@ $(BUILD)/finish/final.odb: $(BUILD)/finish/inputs.sha
 	$(LAYOUT_ENV) ECO_ODB=$(BUILD)/eco/eco.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	grep '^finish:\|^worst slack\|^tns' $(@D)/finish.log
 
+# The routed layout extracted from its DEF by the same extractor, rules and
+# cut resistances as sign-off, whose parasitics then replace the router's
+# own, and timed on them. The router reads 15 to 18% more wire capacitance,
+# so its repairs keep that as a setup guard band (run record 12).
+.PHONY: finish-timing
+finish-timing: $(BUILD)/finish/timing.log
+
+$(BUILD)/finish/timing.log: $(BUILD)/finish/final.odb flow/extract.tcl flow/finish_timing.tcl
+	$(STAGE_ENV) FINAL_DEF=$(@D)/final.def STAGE_DIR=$(@D) openroad -no_init -threads 4 -exit flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
+	$(LAYOUT_ENV) STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish_timing.tcl > $(@D)/timing.log.new 2>&1 || { tail -30 $(@D)/timing.log.new; exit 1; }
+	mv $(@D)/timing.log.new $@
+	grep '^worst slack\|^tns' $@
+
 # GDS from the final DEF, the kit's cell layouts and the SRAM layout
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 GDS_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
@@ -381,6 +394,13 @@ PICTURE_PNG ?= doc/layout.png
 layout-picture: $(PICTURE_LAYOUT)/finish/final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/finish/final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=4 \
 		openroad -no_init -exit scripts/picture.tcl > $(PICTURE_LAYOUT)/finish/picture.log 2>&1 || { tail -20 $(PICTURE_LAYOUT)/finish/picture.log; exit 1; }
+
+# digests of each level's final DEF and GDS, the GDS's write times blanked,
+# to compare a rebuild with a recorded run
+.PHONY: digests
+digests:
+	@sha256sum build/hpv/finish/final.def build/hpv_fix/finish/final.def build/hpv_eco/finish/final.def build/hpv_90/finish/final.def
+	@python3 scripts/gds_digest.py build/hpv/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds build/hpv_90/gds/$(TOP).gds
 
 # routed loop slack at ss for every lane, and the free sites of the K region
 loop-slack: $(BUILD)/finish/final.odb

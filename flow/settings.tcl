@@ -73,6 +73,7 @@ set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 set typical_corner tt_025C_1v80
 set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.25

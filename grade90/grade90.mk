@@ -40,9 +40,9 @@ g90-route: g90-source
 	@$(G90_MAKE) route
 
 g90-layout: g90-source
-	@$(G90_MAKE) finish
+	@$(G90_MAKE) finish finish-timing
 
-g90-gds: g90-source
+g90-gds: g90-layout
 	@$(G90_MAKE) gds
 
 g90-views: g90-gds
