@@ -41,6 +41,12 @@ proc repair_routed_limits {period hold_margin rules slew_margin cap_margin} {
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
+# the routed tree evened out to a skew limit, each round rerouted, extracted
+# and kept only where the worst slack holds
+proc even_routed_tree {max_skew rules} {
+    repair_clock_tree -max_skew $max_skew -rounds 4 -more_rounds -extract_args [list -ext_model_file $rules]
+}
+
 # estimates that foretell extraction by the given rules, and back to the
 # plain wire values of the platform
 proc estimate_as_extracted {rules} {
