@@ -32,6 +32,14 @@ repair_routed_limits [get_property [get_clocks core_clk] period] $routed_hold_ma
 function_mode
 puts "eco: repair with the scan enable free took [expr {[clock seconds] - $started}] s"
 
+# a grade may even out the routed tree on extracted wires, since the tree
+# builder balanced its gated groups on wire estimates
+if {$routed_tree_skew > 0} {
+    set started [clock seconds]
+    even_routed_tree $routed_tree_skew $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+    puts "eco: tree evened to [format %.2f $routed_tree_skew] ns in [expr {[clock seconds] - $started}] s"
+}
+
 # a last route restores the patches that extraction drops
 set started [clock seconds]
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1

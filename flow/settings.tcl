@@ -97,6 +97,7 @@ set priority_length_weight 0.001
 set priority_sink_weight 1.0
 set routed_setup_margin 0.05
 set routed_hold_margin 0.16
+set routed_tree_skew 0
 
 # constraints folder and a speed grade's own settings, which follow and may
 # override the above
