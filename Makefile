@@ -218,11 +218,15 @@ ci-function:
 	$(MAKE) --no-print-directory fix-source eco-source
 	signoff run signoff/hpv_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-fix
 	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-function-eco
+	$(MAKE) --no-print-directory g90-source
+	signoff run signoff/hpv_90.toml --only lock,design,bench,coverage --out build/signoff/ci-function-90
 
 # the bench on broken copies of the RTL, the mutant proofs' set-up on
-# mutants that change an output, and the frozen and fixed RTL compared
+# mutants that change an output, the frozen and fixed RTL compared, and the
+# 90 MHz grade's lane proofs and its RTL against hpv_eco's
 ci-faults:
-	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults
+	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
+	  g90-lane-equiv g90-compare g90-compare-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -345,28 +349,33 @@ define handoff_views
 	done
 endef
 
-views: fix-views eco-views
+views: fix-views eco-views g90-views
 
-# Sign-off of the three layouts, one after the other since two side by side
+# Sign-off of the four levels, one after the other since two side by side
 # need more memory than the machine has: the frozen base, which is open on
-# the counter erratum alone, then the fixed and the ECO revision. The own
-# checks and proofs of both delivered revisions run while the base is signed
-# off; the frozen base's own checks are release 1.2's, on the same layout.
+# the counter erratum alone, the fixed and the ECO revision, and the 90 MHz
+# grade. The own checks and proofs of the delivered revisions and of the
+# grade run while the base is signed off; the frozen base's own checks are
+# release 1.2's, on the same layout.
 SIGNOFF_ARGS ?=
 FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
+G90_PROOFS ?= g90-equiv g90-lane-equiv g90-compare
 
-signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds
+signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) -k --no-print-directory fix-checks eco-checks check-macros $(FIX_PROOFS) $(ECO_PROOFS) power-equiv power-compare sram-gate-proof || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v GATE_SUFFIX=-fix || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
+	$(MAKE) -k --no-print-directory g90-checks g90-macros $(G90_PROOFS) || status=1; \
+	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90/finish/final.v GATE_SUFFIX=-90 || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
-	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log; \
+	signoff run signoff/hpv_90.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90.log 2>&1 || status=1; \
+	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log build/signoff/hpv_90.log; \
 	exit $$status
 
 # clock arrivals, SRAM clocks among them, and utilization of the routed layout

@@ -9,7 +9,7 @@ G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
 .PHONY: g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
-.PHONY: g90-checks g90-equiv g90-loop-slack g90-path-groups g90-budget
+.PHONY: g90-checks g90-equiv g90-macros g90-loop-slack g90-path-groups g90-budget
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
 
@@ -58,6 +58,11 @@ g90-equiv: g90-layout
 	@mkdir -p $(G90)/proofs
 	@$(call proof,g90-equiv,$(G90)/proofs/g90-equiv.log,$(EQUIV_RUN) $(G90)/equiv/final $(G90)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
 
+# the nine SRAMs keep the delivered base revision's names, places and
+# orientations, since the grade keeps its floorplan
+g90-macros: g90-layout
+	python3 scripts/check_macros.py $(FIX)/finish/final.def $(G90)/finish/final.def
+
 g90-loop-slack: g90-layout
 	@$(G90_MAKE) loop-slack
 
@@ -66,6 +71,20 @@ g90-budget: g90-place
 
 g90-path-groups: g90-layout
 	@$(G90_MAKE) path-groups
+
+# the grade's K lane against the golden lane with rounding, in the three
+# steps of eco-lane-equiv
+G90_LANE := $(G90)/source/rtl/hpv_ed_lane.v
+
+g90-lane-equiv: g90-source
+	@mkdir -p $(G90)/proofs
+	@$(call proof,g90-lane-equiv golden to step netlist,$(G90)/proofs/lane-golden.log,\
+	  GOLDEN_SOURCE=$(G90)/source/rtl/hpv_ed_lane_golden.v GOLDEN_PARAMS=ROUNDING=1 LANE_SOURCE=$(ECO_STEP) LANE_PARAMS=IN_ROW_CARRY=1 \
+	  $(LANE_EQUIV_RUN) equiv g90-lane-golden)
+	@$(call proof,g90-lane-equiv step RTL to step netlist,$(G90)/proofs/lane-step.log,\
+	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO_STEP) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-step)
+	@$(call proof,g90-lane-equiv step RTL to patched netlist,$(G90)/proofs/lane-patched.log,\
+	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(G90_LANE) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-patched)
 
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
@@ -76,3 +95,14 @@ endif
 .PHONY: grade-views
 grade-views:
 	$(call handoff_views,$(BUILD),$(CONSTRAINTS_DIR))
+
+# every bench run on hpv_eco's and hpv_90's RTL, every output in every cycle;
+# a hpv_90 copy with a wrong K rounding carry must be told apart
+.PHONY: g90-compare g90-compare-faults g90-lane-equiv
+
+g90-compare:
+	ECO_PATCHES="$(ECO_PATCHES)" G90_PATCHES="$(G90_PATCHES)" tests/grade90/compare_grade.sh
+
+g90-compare-faults:
+	@if ECO_PATCHES="$(ECO_PATCHES)" G90_PATCHES="$(G90_PATCHES)" tests/grade90/compare_grade.sh faults; then echo "check-faults: PASS g90-compare tells a planted rounding difference apart"; \
+	else echo "check-faults: FAIL g90-compare missed a planted rounding difference"; exit 1; fi
