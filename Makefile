@@ -404,6 +404,17 @@ layout-picture: $(PICTURE_LAYOUT)/finish/final.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT)/finish/final.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=4 \
 		openroad -no_init -exit scripts/picture.tcl > $(PICTURE_LAYOUT)/finish/picture.log 2>&1 || { tail -20 $(PICTURE_LAYOUT)/finish/picture.log; exit 1; }
 
+# the flow's 100 worst setup (ss) and hold (ff) endpoints against a sign-off
+# run's timing reports of the same layout
+CORRELATE_SIGNOFF ?= build/signoff/$(notdir $(BUILD))/timing
+
+.PHONY: correlate
+correlate: $(BUILD)/finish/final.odb
+	@$(STAGE_ENV) SLACK_SDC=$(CONSTRAINTS_DIR)/func.sdc SLACK_TSV=$(BUILD)/finish/slack_endpoints.tsv \
+		$(ROUTER_RUN) scripts/slack_endpoints.tcl > $(BUILD)/finish/slack_endpoints.log 2>&1 || { tail -20 $(BUILD)/finish/slack_endpoints.log; exit 1; }
+	@python3 scripts/slack_compare.py --flow $(BUILD)/finish/slack_endpoints.tsv --signoff $(CORRELATE_SIGNOFF) > $(BUILD)/finish/correlate.txt
+	@grep '^worst\|^gap over' $(BUILD)/finish/correlate.txt
+
 # digests of each level's final DEF and GDS, the GDS's write times blanked,
 # to compare a rebuild with a recorded run
 .PHONY: digests

@@ -23,9 +23,17 @@ views it instantiates; both carry the cell name ``hpv_top``, so only one
 can be used in a chip. Choose the ECO revision when the press's K screen is
 the rounding one, or when that choice should be left to software.
 
+A faster grade of the same block (``hpv_90``) runs the core clock at
+90 MHz (11.1 ns) for a faster press line, a band every 22.9 us instead of
+25.1 us. It carries the ECO revision's function, the counter fix and
+``WEIGHT[3].RND`` included, and has the same outline, ports, pin shapes and
+pin order as the base revision, so it drops into the same place. It is
+synthesized, placed and routed anew, with its own clock tree, and it has
+the cell name ``hpv_top`` too.
+
 ``make views`` writes each revision's views under its layout folder
 (``build/hpv_fix/views`` for the base revision, ``build/hpv_eco/views`` for
-the ECO revision):
+the ECO revision, ``build/hpv_90/views`` for the 90 MHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +71,8 @@ Clocks and resets
    * - port
      - requirement
    * - ``clk``
-     - 82 MHz core clock, 20 MHz in scan shift; enters on the bottom edge
-       under the corner
+     - 82 MHz core clock (90 MHz in the 90 MHz grade), 20 MHz in scan
+       shift; enters on the bottom edge under the corner
    * - ``ahb_hclk``
      - 50 MHz fabric clock, asynchronous to ``clk``; 20 MHz in scan shift
    * - ``rst_n``
@@ -87,21 +95,32 @@ registers. Every stream input is registered at the port.
    * - interface
      - edge
      - input and output delay, functional mode
+     - the same in the 90 MHz grade
    * - ``ref_*``, ``dma_*``
      - left
      - 6.1 ns of 12.2 ns
+     - 5.55 ns of 11.1 ns
    * - ``cam_*``
      - notch, lower inner edge
      - 4.3 ns of 12.2 ns
+     - 3.91 ns of 11.1 ns
    * - ``rec_*``
      - bottom
      - 5.5 ns of 12.2 ns
+     - 5.0 ns of 11.1 ns
    * - ``ahb_*``
      - bottom
      - 9.0 ns of 20 ns, against ``ahb_hclk``
+     - the same
    * - ``dft_*``
      - bottom
      - 20 ns of 50 ns in scan shift
+     - the same
+
+The 90 MHz grade keeps each core-clock interface's share of the period,
+since the host DMA, the camera front end and the record sink run on the
+same clock. Its crossings and reset inputs are bounded by one core period,
+11.1 ns.
 
 Inputs are characterised with a ``sky130_fd_sc_hd__buf_4`` driver and
 outputs with a 10 fF load.

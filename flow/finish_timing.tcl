@@ -12,9 +12,9 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 
 # setup and hold per corner on the extracted wires
-report_worst_slack -max
+report_worst_slack -max -digits 3
 report_tns -max
-report_worst_slack -min
+report_worst_slack -min -digits 3
 report_tns -min
 foreach corner [list $slow_corner $fast_corner] {
     puts "finish: setup and hold at $corner"

@@ -9,7 +9,7 @@ G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
 .PHONY: g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
-.PHONY: g90-checks g90-equiv g90-macros g90-loop-slack g90-path-groups g90-budget
+.PHONY: g90-checks g90-equiv g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
 
@@ -85,6 +85,9 @@ g90-lane-equiv: g90-source
 	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(ECO_STEP) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-step)
 	@$(call proof,g90-lane-equiv step RTL to patched netlist,$(G90)/proofs/lane-patched.log,\
 	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(G90_LANE) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-patched)
+
+g90-correlate: g90-layout
+	@$(G90_MAKE) correlate
 
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
