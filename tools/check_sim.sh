@@ -11,9 +11,11 @@ kit=$PDK_ROOT/sky130A/libs.ref
 
 # Flops get one unit of clock-to-output delay and gates none, so a clock
 # that passes more buffers than its neighbour never samples the new value.
+# CHECK_SIM_DEFINES adds the bench's own defines (-DNAME=VALUE words).
 threads=${CHECK_SIM_THREADS:-4}
+# shellcheck disable=SC2086
 poppy sim --threads "$threads" --build-threads "$threads" --timescale 1ns/1ps -nospecify \
-  -DFUNCTIONAL '-DUNIT_DELAY=#1' +incdir+"$include_dir" --top "$top" \
+  -DFUNCTIONAL '-DUNIT_DELAY=#1' ${CHECK_SIM_DEFINES:-} +incdir+"$include_dir" --top "$top" \
   "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
   "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
   "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
