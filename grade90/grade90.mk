@@ -48,9 +48,11 @@ g90-gds: g90-layout
 g90-views: g90-gds
 	@$(G90_MAKE) grade-views
 
+# the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim reset-sim check-gates scan-capture CHECK_NETLIST=$(G90)/finish/final.v CHECKS=$(G90)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90)/finish/final.v CHECKS=$(G90)/checks || status=1; \
+	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90)/finish/final.v CHECKS=$(G90)/checks || status=1; \
 	$(G90_MAKE) check-routed || status=1; \
 	exit $$status
 

@@ -51,6 +51,9 @@ foreach pin [get_pins -of_objects $srams] {
     if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} { lappend sram_inputs $pin }
     if {[get_property $pin direction] eq "output"} { lappend sram_outputs $pin }
 }
+set staging [get_cells -quiet -filter "is_sequential == true" u_regs.*]
+set active [lib_pins [get_cells -quiet -filter "is_sequential == true" "u_colorant_*.*active*"] D]
+lappend groups [list "commit" [list $staging $active]]
 lappend groups [list "stream input" [list [get_ports {ref_t* cam_t* rec_tready}] {}]]
 lappend groups [list "output" [list {} [all_outputs]]]
 lappend groups [list "SRAM inputs" [list {} $sram_inputs]]

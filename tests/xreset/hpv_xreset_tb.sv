@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
+`ifndef CORE_HALF_NS
+`define CORE_HALF_NS 6.1
+`endif
+
 module hpv_xreset_tb;
 
-  localparam real CORE_HALF = 6.1;
+  // half the core period, 5.55 for the 90 MHz grade
+  localparam real CORE_HALF = `CORE_HALF_NS;
   localparam real FABRIC_HALF = 10.0;
   localparam int SETTLE_CYCLES = 8;
   localparam int RESET_CYCLES = 24;
