@@ -33,7 +33,7 @@ reason = "request and acknowledge levels of the four-phase register handshake, a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.req_addr", "u_ahb_bridge.req_wdata", "u_ahb_bridge.req_write"]
-reason = "held by the bridge from before the request rises until the acknowledge is seen; the core samples them only on the synchronised request's rise"
+reason = "loaded on the fabric edge that raises the request and held until the acknowledge is seen; the core samples them only on the synchronised request's rise, two core edges or more after the request is captured"
 
 [[crossing]]
 scheme = "qualified"
