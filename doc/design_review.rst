@@ -466,3 +466,163 @@ Not simulated by the review: a band abandoned at beat 1 right after a band
 record, a no-band abandon at a page start taken by ``tlast`` on beat 0, and
 kind 3 records under back-pressure together with input stalls. The bench
 does not read the counters while a kind 3 record is held at the port.
+
+Speed grade
+-----------
+
+The plan of the 90 MHz grade (the delivered function with the core clock at
+11.1 ns, the constraints scaled to the grade's limits, synthesis, placement
+and routing made anew inside the same outline, and the loop kept) was read
+by a reviewer who had no part in it, with the first layout's sign-off
+timing at hand. The reviewer compared the grade's sources with the ECO
+revision's, worked the modes through the RTL and the constraints, ran all
+twelve bench runs at 11.1 and 12.2 ns on a copy of the bench, and checked
+the plan's slack budget group by group against the sign-off paths. Nothing
+in the function can differ from the ECO revision: the RTL, bench and model
+are the same text, and every sequence is counted in core cycles. Eleven of
+the twelve runs pass at 11.1 ns, with the same record, band and abandon
+counts as at 12.2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ``bal_lim`` run fails at 11.1 ns (``writes placed at edges
+       0000011111111111 before BAND_DONE and 0000000000000011 around the
+       balance check``) for seeds 1 to 8, and passes at 12.2 ns. It sends
+       14 bands for 14 write placements, one a band, and at 1.80 core
+       cycles a fabric cycle no fabric edge reaches the last target edge
+       (one before ``BAND_DONE``) in band 13. A copy with nine more bands
+       passed at both periods.
+     - high
+     - None in the design. The testbench is held as released for the
+       grade, so the run stands in ``signoff/pending`` with the checks
+       that need every run to pass (gatesim, coverage, mutants), and the
+       grade's sign-off is open on it. Coverage and the mutant draw are
+       judged on the same RTL at 12.2 ns in the ECO revision.
+     - the grade's sign-off (bench, open); ``make g90-compare`` (the same
+       outputs on both RTLs in every cycle, ``bal_lim`` failing on both)
+   * - G2
+     - Scan shift, each reset alone in mid-band, ``RND`` and the tables
+       committed between bands, bands back to back and with gaps,
+       abandoned bands and stalls on every stream were worked through.
+       Only events timed by the fabric clock move: in ``round_commit``
+       six of twelve commits are taken with the next band instead of
+       five, and the ``ahb_reset`` counter reads land at other core
+       cycles, still reading right.
+     - low
+     - None needed.
+     - the bench at 11.1 ns; ``make g90-compare``
+   * - G3
+     - The band-cycle figure is counted in core clock edges and the
+       workload has no AHB traffic during bands, so it does not depend on
+       the period: 2,049 at 11.1 and at 12.2 ns.
+     - low
+     - None needed.
+     - sign-off's bench (workload run)
+   * - G4
+     - The request's held fields (``req_addr``, ``req_write``,
+       ``req_wdata``) load on the fabric edge that raises the request, not
+       before it as the crossing's reason said. The core reads them at
+       least two core periods after it captures the request, so the
+       11.1 ns bound keeps a period in hand; the synchronisers' first
+       stages settle with +9.36 ns at ss, and the bridge's hold limit
+       needs 93.3 ns of its 100 ns.
+     - low
+     - The reason in the crossing list was corrected.
+     - sign-off's timing and crossings; runs ``ahb_reset``, ``commit``,
+       ``core_reset``
+   * - G5
+     - The commit path from the register bank's staging registers into
+       the lanes' active registers was in no group of the budget, though
+       it is the worst routed path on the router's extraction and 13 ps
+       from the worst at sign-off (+0.469 ns).
+     - medium
+     - ``make budget`` has a commit group (+0.711 ns placed, +0.468 ns
+       routed on sign-off's extraction).
+     - ``make g90-budget``; sign-off's setup at ss
+   * - G6
+     - The constraints are scaled as the limits say. ``dft_scan_in[8]``
+       and ``dft_scan_out[8]`` keep 6.1 ns on the fabric clock, which is
+       unchanged and tighter than the 5.55 ns that the limits ask of core
+       ports.
+     - low
+     - None needed.
+     - sign-off's sdc and exceptions
+   * - G7
+     - Every reset bound has a large margin: the reset pins into their
+       synchronisers +11.2 ns at ss, the core reset tree's recovery
+       +6.09 ns, removal +0.154 ns at ff, and recovery in shift mode
+       +7.16 ns.
+     - low
+     - None needed.
+     - sign-off's slack (recovery and removal, both modes)
+   * - G8
+     - Hold at ff is +0.130 ns in both modes, on a scan path of the
+       register bank, 0.03 ns over the +0.10 ns aim, and the plan had no
+       hold by group. Evening the routed tree took it to +0.08 ns.
+     - medium
+     - The routed hold margin stays at 0.16 ns, the tree evening was not
+       kept, and run record 12 gives hold by group.
+     - sign-off's hold at ff; ``make g90-path-groups``
+   * - G9
+     - The grade's register spread at ss fails the routed-layout check
+       (0.496 ns on the router's extraction), and the pending row gave
+       only the 82 MHz figures.
+     - medium
+     - The pending row gives the grade's figures (0.610 ns on sign-off's
+       extraction) and what was tried on its tree.
+     - ``make g90-checks`` (routed-layout check, open)
+   * - G10
+     - The SRAMs launch read data on the falling edge, so their read
+       paths lose the whole 1.1 ns of the shorter period, and their timing
+       comes from the typical view with a 10% derate. Sign-off reads
+       +2.31 ns out of and +1.54 ns into them, as estimates.
+     - medium
+     - Stated in the integration notes and the README.
+     - none (open)
+   * - G11
+     - The router's extraction reads setup 0.21 ns (K loop), 0.33 ns
+       (C pre-stage) and 0.35 ns (commit path) below sign-off, so its
+       margin depends on the path.
+     - low
+     - Closure is judged on the sign-off-like extraction of ``make
+       finish-timing`` and on sign-off alone.
+     - ``make g90-correlate``
+   * - G12
+     - The stream input group loses 0.8 ns from placement to sign-off
+       (``rec_tready`` to ``u_rec_out.skid_data[31]``, a net of high
+       fanout) and keeps +1.4 ns.
+     - low
+     - None needed.
+     - sign-off's setup at ss
+   * - G13
+     - The four-state reset bench fixed the core half period at 6.1 ns,
+       so it ran the grade's netlist at 12.2 ns.
+     - low
+     - The bench takes ``CORE_HALF_NS``, 5.55 for the grade.
+     - ``make g90-checks`` (four-state reset)
+   * - G14
+     - The own checks, the netlist proof, power and the whole sign-off
+       had not yet been run on the grade's layout.
+     - medium
+     - All run in the release run.
+     - ``make signoff``
+   * - G15
+     - No document described the grade: the specification, the interface
+       and the integration notes gave the 82 MHz clock and budgets alone.
+     - medium
+     - The specification has a section on the 90 MHz grade, and the
+       interface and integration notes give its clock and budgets.
+     - reading only
+
+The reviewer found every group of the plan's budget positive at placement
+and at sign-off, with about 0.36 ns of setup over the +0.10 ns aim, and
+asked for the commit path, clock-gate enables, reset recovery and removal,
+shift mode and hold by group to be shown as well (run record 12).

@@ -24,7 +24,7 @@ at the port, and no input reaches deeper logic in the cycle it arrives.
      - in
      - 1
      - 
-     - core clock, 82 MHz
+     - core clock, 82 MHz (90 MHz in the 90 MHz grade)
    * - ``rst_n``
      - in
      - 1

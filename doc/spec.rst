@@ -17,7 +17,8 @@ The plan counted about 38,000 cells. Synthesis gives 48,457 with
 record 01); it gave 52,295 before the FIFO entries were clock gated (run
 record 09).
 The core clock runs at 82 MHz (12.2 ns) and the AHB-Lite control port at
-50 MHz on its own clock. Ports, registers and records are defined in the
+50 MHz on its own clock. A faster grade of the same block runs the core
+clock at 90 MHz (section 90 MHz grade). Ports, registers and records are defined in the
 interface specification (Biebrzan-HPV interface, all sections), which this
 document does not repeat.
 
@@ -632,3 +633,52 @@ that a cycle leaves unchanged. The block is
 fed from the ends of its met5 straps on the left and bottom edges, and the
 static drop of each rail must stay under 3% of the supply. The block is one
 level, so the whole 3% is its own.
+
+90 MHz grade
+------------
+
+The 90 MHz grade serves a faster press line. It has the function of the
+ECO revision, the outline, ports, pin shapes and pin order of the base
+revision and the same SRAMs, and differs only in its core clock and what
+follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 82 MHz
+     - 90 MHz grade
+   * - core clock, functional
+     - 12.2 ns
+     - 11.1 ns
+   * - a band at 2,060 cycles
+     - 25.1 us, 404 m/min of web
+     - 22.9 us, 443 m/min of web
+   * - ``ref_*`` and ``dma_*``, other core ports
+     - 6.1 ns
+     - 5.55 ns
+   * - ``cam_*``
+     - 4.3 ns
+     - 3.91 ns
+   * - ``rec_*``
+     - 5.5 ns
+     - 5.0 ns
+   * - crossings and reset inputs, ``set_max_delay``
+     - 12.2 ns
+     - 11.1 ns
+   * - power on the workload at tt, SRAMs at 5 mW each
+     - at most 150 mW
+     - at most 164 mW, the same energy per band
+
+The fabric clock, scan shift at 50 ns, the uncertainties and the ports'
+driver and load are those of the 82 MHz grade. Every sequence of the block
+is counted in core cycles, so a band still takes 2,048 cycles back to back
+and the 12 spare cycles stay.
+
+At ss 1.60 V 100 C the loop has 11.1 ns less 0.35 ns of uncertainty and
+about 0.47 ns of the scan flop's setup, so a loop path must arrive within
+about 10.3 ns of its clock edge, clock-to-output and the 5% late derate
+included, against 11.4 ns at 82 MHz. The loop of the ECO revision is kept.
+Synthesized for 11.1 ns and placed on the 82 MHz floorplan, its worst paths
+arrive 8.7 to 9.0 ns after the edge without wires, and the lanes'
+pre-stage 9.2 to 9.4 ns; placement adds 0.6 to 1.2 ns (run record 12).
