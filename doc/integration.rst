@@ -60,7 +60,11 @@ Each Liberty view is written in a session with its corner alone and from
 constraints without the ports' driving cells, so that no arc carries a
 driver that the chip level supplies. The SRAMs have a typical view only,
 so every timing figure that runs through an SRAM, in the views and in the
-sign-off, is an estimate.
+sign-off, is an estimate. The SRAMs launch read data on the falling edge of
+``clk``, so the 90 MHz grade's read paths lose the whole 1.1 ns of its
+shorter period; its sign-off reads +2.31 ns out of the SRAMs and +1.54 ns
+into them, and that is the room a read slower than the typical view at ss
+would have.
 
 Clocks and resets
 -----------------
