@@ -161,6 +161,19 @@ with nothing else running, 108 minutes::
      - 12,981, 1,584
      - 12,982, 1,585
 
+The change script's log counts 153 cells added and sign-off 152. The one
+cell between them is an antenna diode, ``ANTENNA_167``
+(``sky130_fd_sc_hd__diode_2`` on ``net541``), which the router put in
+during the first reroute after the edits (``GRT-0015 Inserted 1 diodes``);
+the script's own antenna rounds found no net over the ratio. The script
+leaves only fill cells out of its count, and sign-off's lists of the two
+layouts give 153 new cells of which the diode is the only physical-only
+one, so sign-off leaves such cells out of the cells added (its help says so
+for fill, decap and taps; for diodes this is read off its lists). The 152
+of sign-off is the count of logic cells added against the frozen base, and
+it is the one the goal reads. The two also differ on nets rerouted (363 by
+the script, 692 by sign-off), which was not looked into.
+
 Power falls by 0.13 mW with the 32 carry flops and their adders gone. The
 worst hold path is now a restitched scan path, from ``band_streaks[12]``
 to the scan input of ``u_align.term_x[19]``, at +0.125 ns at ff in both
