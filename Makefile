@@ -360,7 +360,7 @@ views: fix-views eco-views g90-views
 SIGNOFF_ARGS ?=
 FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
-G90_PROOFS ?= g90-equiv g90-lane-equiv g90-compare
+G90_PROOFS ?= g90-equiv g90-eco-equiv g90-lane-equiv g90-compare
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds
 	@status=0; mkdir -p build/signoff; \

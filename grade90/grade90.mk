@@ -9,7 +9,7 @@ G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
 .PHONY: g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
-.PHONY: g90-checks g90-equiv g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
+.PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
 
@@ -59,6 +59,18 @@ g90-checks: g90-layout
 g90-equiv: g90-layout
 	@mkdir -p $(G90)/proofs
 	@$(call proof,g90-equiv,$(G90)/proofs/g90-equiv.log,$(EQUIV_RUN) $(G90)/equiv/final $(G90)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
+
+# the grade's routed netlist against hpv_eco's patched RTL, the whole design
+# with its registers matched; it must fail on a copy with RND tied to 0
+g90-eco-equiv: g90-layout $(ECO)/synth/$(TOP).v
+	@mkdir -p $(G90)/proofs
+	@$(call proof,g90-eco-equiv,$(G90)/proofs/g90-eco-equiv.log,$(EQUIV_RUN) $(G90)/equiv/eco $(ECO)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
+
+g90-equiv-faults: g90-layout $(ECO)/synth/$(TOP).v
+	@mkdir -p $(G90)/faults
+	python3 scripts/tie_register.py u_regs.weight_round $(G90)/finish/final.v $(G90)/faults/rnd_tied.v
+	@$(call fault,g90-eco-equiv fails with RND tied to 0,$(G90)/faults/g90-eco-equiv.log,\
+	  $(EQUIV_RUN) $(G90)/equiv/fault $(ECO)/synth/files.txt $(G90)/faults/rnd_tied.v $(G90)/synth/stages scan)
 
 # the nine SRAMs keep the delivered base revision's names, places and
 # orientations, since the grade keeps its floorplan
