@@ -13,9 +13,10 @@ dict for {layer ohms} $cut_resistance {
     [$tech findLayer $layer] setResistance $ohms
 }
 
-# parasitics by OpenRCX and the kit's rules: maximum for the slow corner, minimum for the fast one
+# parasitics by OpenRCX and the kit's rules: maximum for the slow corner,
+# minimum for the fast one, nominal for the typical one
 define_process_corner -ext_model_index 0 X
-foreach corner [list $slow_corner $fast_corner] rules {max min} {
+foreach corner [list $slow_corner $fast_corner $typical_corner] rules {max min nom} {
     extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
     write_spef $::env(STAGE_DIR)/hpv_top.$corner.spef
 }

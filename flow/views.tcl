@@ -7,9 +7,10 @@ set views $::env(STAGE_DIR)
 set finish $::env(FINISH_DIR)
 
 # the typical corner's parasitics are extracted here with the kit's nominal
-# rules; the finish stage wrote the slow and fast ones
+# rules unless the finish stage wrote them too, as it does the slow and fast
+# ones
 set spef $views/hpv_top.$corner.spef
-if {$corner eq $typical_corner} {
+if {$corner eq $typical_corner && ![file exists $finish/hpv_top.$corner.spef]} {
     extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
     write_spef $spef
 } else {
