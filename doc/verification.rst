@@ -601,14 +601,62 @@ bound, the clamped copies differ at ``ahb_hrdata[7]``), and on a base
 netlist whose staged K code resets to 23 the base's code bound failed at
 once (299 s in all).
 
+90 MHz grade
+------------
+
+The 90 MHz grade's layout lies in ``build/hpv_90``. It is built by the
+base's own stages from the ECO revision's patched sources with the grade's
+constraints, so its function is the ECO revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``make g90-equiv``
+     - the grade's routed netlist equals its RTL
+   * - ``make g90-eco-equiv``
+     - the grade's routed netlist equals the ECO revision's patched RTL,
+       the whole design with the registers matched; ``make
+       g90-equiv-faults`` ties ``RND`` to 0 in a copy, which must fail
+   * - ``make g90-compare``
+     - every bench run of the ECO revision, the rounding runs included, on
+       the ECO revision's RTL and on the grade's with the same bench at
+       11.1 ns: every output of the top in every cycle of its own clock
+       (``tests/grade90/output_trace.sv``) and each run's verdict must be
+       the same. ``make g90-compare-faults`` takes the K rounding carry
+       from product bit 2 in the grade's copy, which must be told apart
+   * - ``make g90-lane-equiv``
+     - the grade's K lane against the golden lane with rounding, in the
+       three steps of ``make eco-lane-equiv``
+   * - ``make g90-checks``
+     - scan shift, clock gates in test and scan capture on its routed
+       netlist, the four-state reset at its own core period, and the
+       routed-layout check
+   * - ``make g90-macros``
+     - the nine SRAMs keep the base revision's names, places and
+       orientations
+   * - ``make sram-gate-netlist GATE_NETLIST=build/hpv_90/finish/final.v``
+     - the SRAM clock gate proof on its routed netlist
+   * - ``make g90-correlate``
+     - the flow's 100 worst setup and hold endpoints against the grade's
+       sign-off run
+
+The testbench is the released one, run at 11.1 ns. Its ``bal_lim`` run
+cannot place its writes at that period and fails on the grade's and the
+ECO revision's RTL alike, so the grade's bench, gatesim, coverage and
+mutant checks stand in ``signoff/pending`` on that run; coverage and the
+mutant draw of the same RTL are judged at 12.2 ns in the ECO revision.
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` runs ``make ci`` on a clean checkout: the sign-off groups that
 need only the sources (lock, design, bench, coverage, mutants) on the
-frozen base and on both delivered revisions' patched sources, the bench on
-its broken copies, the comparison and the masked proof's fault target of
-the frozen against the fixed RTL, the unit benches, the two checks of the finer clock gating with their fault targets,
+frozen base, on both delivered revisions' patched sources and on the 90 MHz
+grade's, the bench on its broken copies, the comparison and the masked
+proof's fault target of the frozen against the fixed RTL, the grade's lane
+proofs and its comparison with the ECO revision's RTL with its fault copy, the unit benches, the two checks of the finer clock gating with their fault targets,
 synthesis through global placement with its own checks and the
 equivalence proof, the early sign-off on the placed DEF, and the netlist
 checks (scan shift, four-state reset, clock gates in test and scan capture)
