@@ -618,7 +618,8 @@ constraints, so its function is the ECO revision's.
    * - ``make g90-eco-equiv``
      - the grade's routed netlist equals the ECO revision's patched RTL,
        the whole design with the registers matched; ``make
-       g90-equiv-faults`` ties ``RND`` to 0 in a copy, which must fail
+       g90-equiv-faults`` makes the first ``and2`` gate of a copy an
+       ``or2``, where the proof must find a difference
    * - ``make g90-compare``
      - every bench run of the ECO revision, the rounding runs included, on
        the ECO revision's RTL and on the grade's with the same bench at
