@@ -669,6 +669,23 @@ while other runs shared the machine (5 of 5 steps passed).
 Results
 -------
 
+In the release run of release 1.4 (``make signoff`` on a clean clone of
+commit 791e63e) every own check and proof of release 1.3 gave the same
+result on the same layouts, and on the 90 MHz grade's routed netlist the
+scan shift simulation (chains of 1,610 to 1,611 flops, 1,867 shift cycles),
+the four-state reset simulation at 11.1 ns, ``check-gates`` (74 gates,
+12,982 flops on 9 chains), ``scan-capture`` (28 patterns, 74 of 74 gates
+opened), ``sram-gate-netlist`` (111 s), ``g90-macros``, ``g90-equiv``
+(20 s), ``g90-eco-equiv`` (18 s), ``g90-lane-equiv`` (13, 3 and 14 s) and
+``g90-compare`` (12 runs identical, ``bal_lim`` failing on both RTLs)
+passed. The routed-layout check failed on the grade's register spread at ss
+(0.610 ns), as on the other layouts (0.463 and 0.464 ns), and
+``counts-equiv`` was undecided after 867 s. The grade's new checks were
+seen to fail on broken inputs before the run: ``g90-equiv-faults`` (a
+difference at ``ahb_hrdata[0]`` in 58 s), ``g90-compare-faults`` (the
+two rounding runs told apart) and ``slack_compare.py`` on a cut-short
+report.
+
 In the release run of release 1.3 (``make signoff`` on a clean clone of
 commit a532422), on both delivered revisions' routed netlists, the scan
 shift simulation (chains of 1,613 to 1,614 flops and chain 2 of 1,584 in

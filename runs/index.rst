@@ -229,3 +229,35 @@ with a record of its own names it.
      - 0
      - 0 (sign-off); 132 router markers at the notch
      - 831,451; ECO 831,720
+   * - 23 90 MHz grade, attempt 0 (``12-speed-grade``)
+     - dc8f796; the same DEF rebuilt at 67df7b9
+     - GDS, whole sign-off (own output folder): 26 passed; bench,
+       coverage, mutants and gatesim on the ``bal_lim`` run and record
+       failed (no row yet); 144.36 mW at 90 MHz
+     - +0.456
+     - 0.00
+     - +0.130
+     - 3 (flow's layer assignment); sign-off's routing passed
+     - 0 (sign-off); 132 router markers at the notch
+     - 796,144
+   * - 24 90 MHz grade, routed tree evened to 0.25 ns (``12-speed-grade``)
+     - 34f610a with ``routed_tree_skew`` 0.25
+     - finish, flow timing on sign-off's extraction; not kept
+     - +0.42
+     - 0.00
+     - +0.08
+     - 
+     - 132 router markers at the notch
+     - 791,993
+   * - 25 release 1.4, the four levels (``12-speed-grade``)
+     - 791e63e
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF OPEN hpv
+       (24 passed, the erratum alone), SIGNOFF PASS hpv_fix and hpv_eco
+       (29 passed), SIGNOFF OPEN hpv_90 (25 passed, the ``bal_lim`` run
+       alone); 144.36 mW at 90 MHz
+     - +0.456 (hpv_90); +0.408, +0.410
+     - 0.00
+     - +0.130 (hpv_90); +0.125
+     - sign-off's routing passed
+     - 0 (sign-off); 132 router markers at the notch
+     - 796,144 (hpv_90)
