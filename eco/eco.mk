@@ -69,7 +69,7 @@ proof = start=$$(date +%s); if $(3) > $(2) 2>&1; then verdict=PASS; else verdict
 # the same, for a broken input that must not pass
 # $(1) name, $(2) log, $(3) command
 fault = start=$$(date +%s); if $(3) > $(2) 2>&1; then verdict=FAIL; else verdict=PASS; fi; \
-	echo "eco-proofs-faults: $$verdict $(1) in $$(( $$(date +%s) - start )) s, log $(2)"; [ $$verdict = PASS ]
+	echo "$@: $$verdict $(1) in $$(( $$(date +%s) - start )) s, log $(2)"; [ $$verdict = PASS ]
 
 # equivalence of the changed layout's netlist with the patched RTL
 eco-equiv: $(ECO)/finish/final.odb $(ECO)/synth/$(TOP).v
