@@ -171,8 +171,64 @@ layouts give 153 new cells of which the diode is the only physical-only
 one, so sign-off leaves such cells out of the cells added (its help says so
 for fill, decap and taps; for diodes this is read off its lists). The 152
 of sign-off is the count of logic cells added against the frozen base, and
-it is the one the goal reads. The two also differ on nets rerouted (363 by
-the script, 692 by sign-off), which was not looked into.
+it is the one the goal reads.
+
+The two also differ on nets rerouted, 363 by the script and 692 by
+sign-off, and sign-off's figure is the right one for the layout. Sign-off
+counts the nets whose wires differ between the frozen base's final DEF and
+this one, and ``scripts/rerouted_nets.py`` finds the same 692 in the two
+DEFs. The script instead adds up the sizes of its reroute lists, 267 nets at
+the first reroute and 96 after the first repair round (read off a rerun that
+printed each list and wrote the same final DEF). That sum counts twice the
+59 nets that the repair's 35 buffers and 14 resized gates touched again, and
+it counts the supplies ``VDD`` and ``VSS``, so the script listed 302 signal
+nets. It leaves out the nets it deletes and every net that the router wired
+again on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets whose wires differ from the frozen base
+     - nets
+     - in the script's lists
+   * - new, driven by the change's 117 cells and the repair's 35 buffers
+     - 152
+     - 152
+   * - pins edited by the change
+     - 150
+     - 150
+   * - deleted with the 284 removed cells
+     - 308
+     - 0
+   * - lost the clock, reset or scan enable pin of a removed carry flop
+     - 25
+     - 0
+   * - ``net541``, which gained the antenna diode
+     - 1
+     - 0
+   * - same pins, wires moved within 1.5 um of the change's new wires
+     - 37
+     - 0
+   * - same pins, wires moved 18 to 639 um from any change
+     - 19
+     - 0
+   * - total
+     - 692
+     - 302
+
+The 25 are 7 clock leaves, 7 core reset nets and 11 scan enable nets,
+whose pins go when a carry flop is removed without the script listing the
+net. The router's incremental global route removed the wires of 25 nets
+whose pins had changed (the first named is ``scan_enable_0_182``), and its
+detailed route wired them again. The 37 nets beside the change were pushed
+aside while the router cleared the shorts and spacing faults of the
+reroutes (97 in the first and 45 in the second, gone after one more
+iteration). The 19 farther nets lie in two groups, one near the antenna
+diode and the die notch's markers (x 2,127 to 2,504 um, y 1,269 to
+1,565 um) and one at x 622 to 862 um, y 950 to 1,212 um. The router's
+antenna repair (7 and then 2 violations, mended with jumpers, the diode and
+5 nets moved to other layers) and its repair windows around markers move
+wires there, and its log does not name the nets. No supply net changed.
 
 Power falls by 0.13 mW with the 32 carry flops and their adders gone. The
 worst hold path is now a restitched scan path, from ``band_streaks[12]``
