@@ -35,8 +35,18 @@ at ``PERIOD=11.1`` and at ``PERIOD=8.0`` (runs ``t9-11.1`` and ``t9-8.0``).
      - 6,308 (609 registers) at 11.1 ns
 
 The register count of the step 09 build is 20 above the figure that step
-08 recorded. The cause was not traced: the RTL of the lane and colorant is
-the same text, and the proofs above hold on it.
+08 recorded, and both are right for the RTL they built. Step 08 was built
+on commit ad2aabf, before the lanes registered their up-right weight
+(commit 6b416a4, step 07), and the grade's lanes have ``up_right_weight``,
+five flip-flops in each of the four lanes. Built again, step 08's sources
+give 5,676 cells with 589 registers at 12.2 ns, and the grade's sources
+6,063 cells at 12.2 ns and 6,308 at 11.1 ns, with 609 registers. The
+registers of the two netlists differ by the four lanes'
+``gen_slot[0].up_right_weight[4:0]`` alone. Both counts are of the colorant
+synthesized alone with every register kept, before scan. In the block's
+netlists ``u_colorant_3`` holds 576 flip-flops at every level, synthesized
+and routed, since the block's synthesis leaves out 15 ``stage_tag`` and 18
+``level_tag_q`` bits of the colorant.
 
 The worst loop path at 11.1 ns::
 
