@@ -174,10 +174,9 @@ of sign-off is the count of logic cells added against the frozen base, and
 it is the one the goal reads.
 
 The two also differ on nets rerouted, 363 by the script and 692 by
-sign-off, and sign-off's figure is the right one for the layout. Sign-off
-counts the nets whose wires differ between the frozen base's final DEF and
-this one, and ``scripts/rerouted_nets.py`` finds the same 692 in the two
-DEFs. The script instead adds up the sizes of its reroute lists, 267 nets at
+sign-off, and sign-off's figure is the right one for the layout. It equals
+the number of nets whose wires differ between the frozen base's final DEF
+and this one, which ``scripts/rerouted_nets.py`` finds to be 692 as well. The script instead adds up the sizes of its reroute lists, 267 nets at
 the first reroute and 96 after the first repair round (read off a rerun that
 printed each list and wrote the same final DEF). That sum counts twice the
 59 nets that the repair's 35 buffers and 14 resized gates touched again, and
