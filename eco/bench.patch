@@ -24,7 +24,7 @@
        "+test=short_reset +seed=11",
 --- a/model/hpv_model.sv
 +++ b/model/hpv_model.sv
-@@ -43,6 +43,11 @@ package hpv_model_pkg;
+@@ -43,6 +43,11 @@
      return (weight * error) >>> 4;
    endfunction
  
@@ -36,7 +36,7 @@
    // q(H) = floor((H + 8) / 16)
    function automatic int scale(int half_sum);
      return (half_sum + 8) >>> 4;
-@@ -96,6 +101,7 @@ package hpv_model_pkg;
+@@ -96,6 +101,7 @@
      int thresh [COLORANTS][3];
      int drop [COLORANTS][4];
      int weight [COLORANTS][4];  // wr, wur, wu, wul
@@ -44,7 +44,7 @@
      int tol [COLORANTS][4];
      int streak_lim [COLORANTS];
      int edge_min;
-@@ -118,6 +124,7 @@ package hpv_model_pkg;
+@@ -118,6 +124,7 @@
            tol[c][k] = 'h100;
          streak_lim[c] = 'h1000;
        end
@@ -52,7 +52,7 @@
        edge_min = 64;
        bal_lim = 256;
      endfunction
-@@ -128,6 +135,7 @@ package hpv_model_pkg;
+@@ -128,6 +135,7 @@
        other.thresh = thresh;
        other.drop = drop;
        other.weight = weight;
@@ -60,7 +60,7 @@
        other.tol = tol;
        other.streak_lim = streak_lim;
        other.edge_min = edge_min;
-@@ -145,7 +153,8 @@ package hpv_model_pkg;
+@@ -145,7 +153,8 @@
      endfunction
  
      function bit [31:0] weight_word(int c);
@@ -70,7 +70,7 @@
      endfunction
  
      function bit [31:0] tol01_word(int c);
-@@ -241,13 +250,18 @@ package hpv_model_pkg;
+@@ -241,13 +250,18 @@
        int left;
        int up_right;
        int up_left;
@@ -90,7 +90,7 @@
              + term(table_in.weight[c][2], row_above[x]) + term(table_in.weight[c][3], up_left);
          lvl = 0;
          for (int k = 0; k < 3; k++)
-@@ -477,6 +491,35 @@ package hpv_model_pkg;
+@@ -477,6 +491,35 @@
        failures++;
      end
  
@@ -128,7 +128,7 @@
      table_in.streak_lim[0] = 150;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -115,6 +115,13 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
+@@ -120,6 +120,13 @@
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,7 +142,7 @@
  Runs
  ----
  
-@@ -141,7 +148,7 @@ Runs
+@@ -146,7 +153,7 @@
         then an aligned page sent right behind one that ends at w = +4, under
         the same ``ALIGN_INIT``, whose band 2 must take its own band 0's
         correction
@@ -151,7 +151,7 @@
       - scan one column behind: the window rises to 1 and stays there; then a
         page of 24 bands with a threshold commit in every band, so that each
         colorant loads the sets (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80),
-@@ -151,7 +158,8 @@ Runs
+@@ -156,7 +163,8 @@
         at each of those band starts (100 at columns 0 and 1); then a page
         whose first band has K at 100 in row 1 and 0 in rows 0 and 2, under
         a K table of thresholds (200, 220, 240), weights ``wr`` 0, ``wur``
@@ -161,7 +161,7 @@
     * - ``+test=commit +seed=5``
       - register reset values, fields, reserved bits and the weight limit,
         unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -176,7 +184,7 @@ Runs
+@@ -181,7 +189,7 @@
         ``n``-th cycle after its last beat, with every colorant reporting each
         cell in the first and last 128 columns of every band and the offsets
         frozen
@@ -170,7 +170,7 @@
       - a fabric reset at each of twelve phases of a write and a read while
         a page streams, and a core reset at each phase with no traffic, each
         followed by an access in the first fabric cycle after the reset; a
-@@ -190,7 +198,8 @@ Runs
+@@ -195,7 +203,8 @@
         record and after the next band record. On the frozen base, which
         counts an abandoned band's records with the next band record, the run
         fails with four errors, at the reads of ``DEFECT_COUNT`` and
@@ -180,9 +180,9 @@
     * - ``+test=core_reset +seed=9``
       - core resets in mid-band with 0, 8 and more than 16 camera beats
         waiting, right after a band's last beat with its tail in the
-@@ -225,6 +234,61 @@ Runs
-        record is not taken at the edge after the one the writes were placed
-        against, or if a placement was not made
+@@ -235,6 +244,61 @@
+        not taken at the edge after the one the writes were placed against,
+        or if a placement was not made, naming the placements missed
  
 +Rounding on K
 +-------------
@@ -242,7 +242,7 @@
  Readings of the specification
  -----------------------------
  
-@@ -243,6 +307,9 @@ readings:
+@@ -253,6 +317,9 @@
    taken before its abandoned-band record.
  - ``BAND_COUNT`` counts band records of kind 2 only.
  - ``ALIGN_INIT`` is written only between pages.
@@ -254,7 +254,7 @@
  2,048 cycles back to back, with no band-boundary event stopping the
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
-@@ -112,6 +112,7 @@ module hpv_tb;
+@@ -112,6 +112,7 @@
    hpv_board board;
    hpv_ahb_client ahb;
    longint cycle;
@@ -262,7 +262,7 @@
  
    // clocks
    initial begin
-@@ -148,6 +149,8 @@ module hpv_tb;
+@@ -161,6 +162,8 @@
    int rec_ready_percent;
  
    always @(posedge clk) begin
@@ -271,7 +271,7 @@
      if (rst_n && rec_tvalid && rec_tready)
        board.check_record(rec_tdata, rec_tlast);
  
-@@ -165,6 +168,8 @@ module hpv_tb;
+@@ -178,6 +181,8 @@
    bit pulse_before;
  
    always @(posedge clk) begin
@@ -280,7 +280,7 @@
      if (rst_n && dma_row_offset_valid) begin
        if (pulse_before)
          fail("dma_row_offset_valid high for two cycles");
-@@ -242,8 +247,11 @@ module hpv_tb;
+@@ -255,8 +260,11 @@
    always @(posedge ahb_hclk) begin
      if (ahb != null) begin
        if (!ahb_hresetn) begin
@@ -293,7 +293,7 @@
          ahb_read_pending <= 0;
          ahb_idle();
        end else begin
-@@ -262,6 +270,9 @@ module hpv_tb;
+@@ -275,6 +283,9 @@
              if (ahb_hready) begin
                ahb.result_status = ahb_hresp ? ERROR : OKAY;
                ahb.result_data = ahb_hrdata;
@@ -303,7 +303,7 @@
                ahb_read_pending <= 0;
                ahb_idle();
                ahb_complete();
-@@ -457,6 +468,7 @@ module hpv_tb;
+@@ -470,6 +481,7 @@
  
    `include "hpv_tb_cycles.svh"
    `include "hpv_tb_tests.svh"
@@ -311,7 +311,7 @@
  
    // watchdog
    initial begin
-@@ -466,6 +478,9 @@ module hpv_tb;
+@@ -479,6 +491,9 @@
    end
  
    initial begin
@@ -321,7 +321,7 @@
      cycle = 0;
      rec_ready_random = 0;
      rec_ready_percent = 100;
-@@ -487,7 +502,8 @@ module hpv_tb;
+@@ -500,7 +515,8 @@
        seed = 1;
      rng = new(seed);
      board = new(rng);
@@ -331,7 +331,7 @@
      ahb = new();
  
      if (self_test() != 0) begin
-@@ -510,21 +526,37 @@ module hpv_tb;
+@@ -523,21 +539,37 @@
        @(posedge ahb_hclk);
  
      $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
@@ -386,7 +386,7 @@
  
 --- a/tb/hpv_tb_pkg.sv
 +++ b/tb/hpv_tb_pkg.sv
-@@ -471,6 +471,11 @@ package hpv_tb_pkg;
+@@ -471,6 +471,11 @@
      int burst_count;
      bit trace;
  
@@ -398,7 +398,7 @@
      int band_records_seen;
      int abandoned_seen;
      int records_seen;
-@@ -497,6 +502,7 @@ package hpv_tb_pkg;
+@@ -497,6 +502,7 @@
        model = new();
        burst_count = 0;
        trace = 0;
@@ -406,7 +406,7 @@
        band_records_seen = 0;
        abandoned_seen = 0;
        records_seen = 0;
-@@ -508,6 +514,8 @@ package hpv_tb_pkg;
+@@ -508,6 +514,8 @@
      function void forget_after_reset();
        expect_q.delete();
        pulse_q.delete();
@@ -415,7 +415,7 @@
        seen_bands = 0;
        seen_defects = 0;
        seen_streaks = 0;
-@@ -562,7 +570,35 @@ package hpv_tb_pkg;
+@@ -562,7 +570,35 @@
        return 0;
      endfunction
  
@@ -451,7 +451,7 @@
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -588,9 +624,18 @@ package hpv_tb_pkg;
+@@ -588,9 +624,18 @@
          band_defects = 0;
          band_streaks = 0;
        end

@@ -123,10 +123,23 @@ module hpv_tb;
   end
 
   // fabric clock at an odd phase
+  realtime fabric_origin_ns = 7.3;
+  real fabric_stretch_ns = 0.0;
+  int fabric_moves = 0;
+
+  // A run may stretch one low phase to move the fabric edges against the core clock, because at some core
+  // periods the two clocks keep a fixed phase and some core edges are never reached from a fabric edge.
   initial begin
     ahb_hclk = 0;
     #7.3;
-    forever #10.0 ahb_hclk = ~ahb_hclk;
+    forever begin
+      #10.0 ahb_hclk = 1;
+      #10.0 ahb_hclk = 0;
+      if (fabric_stretch_ns > 0.0) begin
+        #(fabric_stretch_ns);
+        fabric_stretch_ns = 0.0;
+      end
+    end
   end
 
   function automatic void fail(string message);

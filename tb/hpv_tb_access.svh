@@ -264,9 +264,34 @@ endfunction
 // next fabric edge time after now
 function automatic realtime next_fabric_edge();
   realtime since;
-  since = $realtime - 7.3 - 10.0;
+  since = $realtime - fabric_origin_ns - 10.0;
   return $realtime + 20.0 - (since - 20.0 * $floor(since / 20.0));
 endfunction
+
+// Stretch the fabric clock's next low phase by delay_ns, so that every later fabric edge moves that much against
+// the core clock, and return at the first moved edge. Fabric edge times are only computed again after it.
+task automatic shift_fabric_phase(real delay_ns);
+  if (!ahb_hclk)
+    @(posedge ahb_hclk);
+  fabric_stretch_ns = delay_ns;
+  fabric_origin_ns += delay_ns;
+  fabric_moves++;
+  @(posedge ahb_hclk);
+  $display("fabric edges moved %.3f ns against the core clock at %0t", delay_ns, $realtime);
+endtask
+
+// move the fabric edges so that one of them writes at the given core edge, from the middle of its window
+task automatic steer_to_target(longint target);
+  realtime aim;
+  realtime edge_after;
+  real delay_ns;
+  aim = core_edge_time + (real'(target - 3 - core_edges) + 0.5) * core_period_ns - 40.0;
+  edge_after = next_fabric_edge();
+  if (!ahb_hclk)
+    edge_after += 20.0;
+  delay_ns = aim - edge_after - 20.0 * $floor((aim - edge_after) / 20.0);
+  shift_fabric_phase(delay_ns);
+endtask
 
 // a write issued at the fabric edge at the given time, returning its outcome
 task automatic ahb_write_from(realtime fabric_edge, bit [11:0] address, bit [31:0] data, int expect_status = OKAY);
@@ -528,6 +553,21 @@ task automatic pick_target(longint targets [], inout bit [15:0] covered, output 
     covered[chosen] = 1;
 endtask
 
+// the same, moving the fabric edges to the first target not yet covered when none can be reached as they are
+task automatic place_target(longint targets [], inout bit [15:0] covered, output int chosen,
+                            output realtime fabric_edge);
+  pick_target(targets, covered, chosen, fabric_edge);
+  if (chosen >= 0)
+    return;
+  foreach (targets[k])
+    if (!covered[k] && chosen < 0) begin
+      steer_to_target(targets[k]);
+      chosen = k;
+    end
+  if (chosen >= 0)
+    pick_target(targets, covered, chosen, fabric_edge);
+endtask
+
 // After band id's last beat, a write of BAND_DONE to STATUS that lands k core edges before the band's BAND_DONE
 // is set, for the first k of 0 to 10 not yet covered; set wins, and the interrupt follows. Once every k is covered,
 // a staged BAL_LIM of 0, never committed, lands 3, 2 or 1 edges before instead, around the band's balance check.
@@ -544,14 +584,14 @@ task automatic band_end_writes(int id, inout bit [15:0] done_covered, inout bit 
     targets = new[11];
     foreach (targets[k])
       targets[k] = done_edge - k;
-    pick_target(targets, done_covered, chosen, fabric_edge);
+    place_target(targets, done_covered, chosen, fabric_edge);
     if (chosen >= 0)
       ahb_write_from(fabric_edge, STATUS, 32'h0000_0004);
   end else begin
     targets = new[3];
     foreach (targets[k])
       targets[k] = done_edge - 3 + k;
-    pick_target(targets, limit_covered, chosen, fabric_edge);
+    place_target(targets, limit_covered, chosen, fabric_edge);
     if (chosen >= 0)
       ahb_write_from(fabric_edge, BAL_LIM, 32'd0);
   end

@@ -809,6 +809,7 @@ endtask
 task automatic test_bal_lim();
   localparam int BANDS = 6;
   localparam int MORE_BANDS = 8;
+  localparam int PHASE_EDGES = 16;
   hpv_table tables [BANDS];
   hpv_page page;
   hpv_plan plan;
@@ -821,9 +822,13 @@ task automatic test_bal_lim();
   bit [31:0] align_init;
   bit [15:0] done_covered;
   bit [15:0] limit_covered;
+  int waited;
+  real fifth_delay;
+  bit [4:0] commit_fifths;
 
   done_covered = 0;
   limit_covered = 0;
+  commit_fifths = 0;
   align_init = {22'd0, 2'd1, 4'd0, 4'd0};
   set_align_init(align_init);
   page = new(4 * BANDS);
@@ -877,8 +882,20 @@ task automatic test_bal_lim();
     wait_ref_beat(plan.ref_burst[n - 1].id, 600);
     ahb.check(STATUS, 32'd0, 32'h0000_0002);
     @(posedge ahb_hclk);
-    while (int'($floor(core_phase($realtime) * 5.0)) != n - 1)
+    waited = 0;
+    while (int'($floor(core_phase($realtime) * 5.0)) != n - 1 && waited < PHASE_EDGES) begin
       @(posedge ahb_hclk);
+      waited++;
+    end
+
+    // at a period where the clocks keep a fixed phase, the next fabric edge is moved to the middle of the fifth
+    if (int'($floor(core_phase($realtime) * 5.0)) != n - 1) begin
+      fifth_delay = (real'(n) - 0.5) / 5.0 - core_phase($realtime + 20.0);
+      shift_fabric_phase((fifth_delay - $floor(fifth_delay)) * period_ns);
+      if (int'($floor(core_phase($realtime) * 5.0)) != n - 1)
+        fail($sformatf("the BAL_LIM write for band %0d is not issued in fifth %0d of the core period", n, n - 1));
+    end
+    commit_fifths[int'($floor(core_phase($realtime) * 5.0))] = 1;
     #1.0;
     ahb.write(BAL_LIM, 32'(tables[n].bal_lim));
     ahb.check(BAL_LIM, 32'(tables[n].bal_lim));
@@ -910,7 +927,12 @@ task automatic test_bal_lim();
     band_end_writes(plan.ref_burst[n].id, done_covered, limit_covered);
   end
   wait_drained();
-  if (done_covered != 16'h07FF || limit_covered != 16'h0007)
+  $display("placements: edges %b before BAND_DONE, %b around the balance check, BAL_LIM commits from fifths %b of the core period, fabric edges moved %0d times",
+           done_covered[10:0], limit_covered[2:0], commit_fifths, fabric_moves);
+  if (done_covered != 16'h07FF || limit_covered != 16'h0007) begin
     fail($sformatf("writes placed at edges %b before BAND_DONE and %b around the balance check", done_covered,
                    limit_covered));
+    fail($sformatf("placements missed after %0d bands: edges %b before BAND_DONE and %b around the balance check",
+                   BANDS + MORE_BANDS, ~done_covered & 16'h07FF, ~limit_covered & 16'h0007));
+  end
 endtask
