@@ -226,7 +226,7 @@ ci-function:
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's
 ci-faults:
 	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
-	  g90-lane-equiv g90-compare g90-compare-faults
+	  g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:

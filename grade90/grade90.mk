@@ -8,7 +8,7 @@ G90_PATCHES := $(ECO_PATCHES) grade90/clock.patch
 G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design.json \
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
-.PHONY: g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
+.PHONY: g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
 .PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
@@ -110,6 +110,11 @@ g90-correlate: g90-layout
 
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
+
+# the bench's fault build at the grade's core period
+g90-bench-faults: g90-source
+	PERIOD_NS=$$(python3 -c "import json; print('%g' % json.load(open('$(G90)/source/design.json'))['clocks'][0]['period_ns'])") \
+	  OUT=$(G90)/bench-faults tests/bench/faults.sh
 
 endif
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # The bench on a copy of the RTL with faults built in (tests/bench/faults.py): each fault, switched on alone,
-# must make its run end without BENCH PASS, and every such run must pass with no fault on.
+# must make its run end without BENCH PASS, and every such run must pass with no fault on. PERIOD_NS sets the
+# core period (design.json's if unset).
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/bench-faults}
@@ -20,7 +21,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
   "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" $rtl $bench > "$out/build.log" 2>&1 ||
   { tail -30 "$out/build.log"; echo "bench-faults: FAIL the bench did not build"; exit 1; }
-period=$(json "print('%g' % d['clocks'][0]['period_ns'])")
+period=${PERIOD_NS:-$(json "print('%g' % d['clocks'][0]['period_ns'])")}
 
 # one run; prints its verdict, or none
 run() {
