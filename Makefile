@@ -226,7 +226,7 @@ ci-function:
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's
 ci-faults:
 	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
-	  g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults
+	  g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -369,7 +369,7 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/
 	$(MAKE) -k --no-print-directory fix-checks eco-checks check-macros $(FIX_PROOFS) $(ECO_PROOFS) power-equiv power-compare sram-gate-proof || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v GATE_SUFFIX=-fix || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
-	$(MAKE) -k --no-print-directory g90-checks g90-macros $(G90_PROOFS) || status=1; \
+	$(MAKE) -k --no-print-directory g90-checks g90-macros $(G90_PROOFS) bal-lim-periods-netlists || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90/finish/final.v GATE_SUFFIX=-90 || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \

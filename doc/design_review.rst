@@ -499,15 +499,22 @@ counts as at 12.2 ns.
        14 bands for 14 write placements, one a band, and at 1.80 core
        cycles a fabric cycle no fabric edge reaches the last target edge
        (one before ``BAND_DONE``) in band 13. A copy with nine more bands
-       passed at both periods.
+       passed at both periods. At 16 ns the run hangs, since 1.25 core
+       cycles a fabric cycle give the fabric edges four phases and the
+       fourth commit write's fifth of the core period is never reached.
      - high
-     - None in the design. The testbench is held as released for the
-       grade, so the run stands in ``signoff/pending`` with the checks
-       that need every run to pass (gatesim, coverage, mutants), and the
-       grade's sign-off is open on it. Coverage and the mutant draw are
-       judged on the same RTL at 12.2 ns in the ECO revision.
-     - the grade's sign-off (bench, open); ``make g90-compare`` (the same
-       outputs on both RTLs in every cycle, ``bal_lim`` failing on both)
+     - None in the design. When no fabric edge reaches a placement not
+       yet made, the run stretches one low phase of the fabric clock so
+       that an edge reaches the first of them, and a commit write whose
+       fifth is not reached within 16 fabric edges is placed the same
+       way. All 14 placements and the five fifths are then reached in the
+       14 bands at 10, 11.1, 12.2, 13.3, 16 and 20 ns (one stretch at
+       11.1 and at 16 ns, none at 12.2 ns, where the run is unchanged).
+     - the grade's sign-off (bench, gatesim, coverage, mutants);
+       ``make bal-lim-periods`` and ``bal-lim-periods-netlists`` (every
+       level at 11.1, 12.2 and 16 ns), ``bal-lim-periods-faults`` and
+       ``g90-bench-faults`` (its faults caught at each period);
+       ``make g90-compare`` (the same outputs on both RTLs in every cycle)
    * - G2
      - Scan shift, each reset alone in mid-band, ``RND`` and the tables
        committed between bands, bands back to back and with gaps,
@@ -621,6 +628,16 @@ counts as at 12.2 ns.
      - The specification has a section on the 90 MHz grade, and the
        interface and integration notes give its clock and budgets.
      - reading only
+   * - G16
+     - Another run could depend on the core period as ``bal_lim`` did.
+       Only ``bal_lim`` computes which core edge a fabric edge reaches
+       (``core_phase``, ``fabric_edge_for``); the other runs count core
+       cycles or wait on fabric edges.
+     - low
+     - None needed. All twelve runs pass on the grade's RTL at 10, 11.1,
+       12.2, 13.3, 16 and 20 ns, and the eleven others are unchanged at
+       11.1 and 12.2 ns by the ``bal_lim`` fix.
+     - the bench at those periods (run record 13)
 
 The reviewer found every group of the plan's budget positive at placement
 and at sign-off, with about 0.36 ns of setup over the +0.10 ns aim, and

@@ -643,11 +643,28 @@ constraints, so its function is the ECO revision's.
      - the flow's 100 worst setup and hold endpoints against the grade's
        sign-off run
 
-The testbench is the released one, run at 11.1 ns. Its ``bal_lim`` run
-cannot place its writes at that period and fails on the grade's and the
-ECO revision's RTL alike, so the grade's bench, gatesim, coverage and
-mutant checks stand in ``signoff/pending`` on that run; coverage and the
-mutant draw of the same RTL are judged at 12.2 ns in the ECO revision.
+The grade runs the ECO revision's bench at 11.1 ns. The ``bal_lim`` run
+places its band-end writes and commit writes at any core period, by
+stretching one low phase of the fabric clock when no fabric edge reaches a
+placement, so every run passes at the grade's period and the grade's
+coverage and mutant draw are judged on its own RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+   * - ``make bal-lim-periods``
+     - ``bal_lim`` at 11.1, 12.2 and 16 ns on every level's RTL, each run
+       passing with all 14 placements and the five fifths
+   * - ``make bal-lim-periods-netlists``
+     - the same on every level's routed netlist
+   * - ``make bal-lim-periods-faults``
+     - ``bal_lim`` must fail at each period with ``irq_en[1]`` stuck at 0
+       and with ``req_low_seen``'s constant
+   * - ``make g90-bench-faults``
+     - the bench's fault build at 11.1 ns: every switched fault caught by
+       its run, and every such run passing with no fault on
 
 Continuous integration
 ----------------------
@@ -677,8 +694,8 @@ the four-state reset simulation at 11.1 ns, ``check-gates`` (74 gates,
 12,982 flops on 9 chains), ``scan-capture`` (28 patterns, 74 of 74 gates
 opened), ``sram-gate-netlist`` (111 s), ``g90-macros``, ``g90-equiv``
 (20 s), ``g90-eco-equiv`` (18 s), ``g90-lane-equiv`` (13, 3 and 14 s) and
-``g90-compare`` (12 runs identical, ``bal_lim`` failing on both RTLs)
-passed. The routed-layout check failed on the grade's register spread at ss
+``g90-compare`` (12 runs identical, ``bal_lim`` failing on both RTLs
+with the bench of that release) passed. The routed-layout check failed on the grade's register spread at ss
 (0.610 ns), as on the other layouts (0.463 and 0.464 ns), and
 ``counts-equiv`` was undecided after 867 s. The grade's new checks were
 seen to fail on broken inputs before the run: ``g90-equiv-faults`` (a

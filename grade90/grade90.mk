@@ -8,7 +8,7 @@ G90_PATCHES := $(ECO_PATCHES) grade90/clock.patch
 G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design.json \
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
-.PHONY: g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
+.PHONY: bal-lim-periods bal-lim-periods-netlists bal-lim-periods-faults g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
 .PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
 ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
@@ -110,6 +110,17 @@ g90-correlate: g90-layout
 
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
+
+# bal_lim at 11.1, 12.2 and 16 ns on every level's RTL, and on its routed
+# netlist with the layouts; it must fail with either of its bench faults
+bal-lim-periods: fix-source eco-source g90-source
+	tests/grade90/bal_lim_periods.sh rtl
+
+bal-lim-periods-netlists: fix-source eco-source g90-layout $(BUILD)/finish/final.odb $(FIX)/finish/final.odb $(ECO)/finish/final.odb
+	tests/grade90/bal_lim_periods.sh netlists
+
+bal-lim-periods-faults:
+	tests/grade90/bal_lim_periods.sh faults
 
 # the bench's fault build at the grade's core period
 g90-bench-faults: g90-source
