@@ -666,6 +666,14 @@ coverage and mutant draw are judged on its own RTL.
      - the bench's fault build at 11.1 ns: every switched fault caught by
        its run, and every such run passing with no fault on
 
+With this bench, ``signoff run signoff/hpv_90.toml --only
+lock,design,bench,coverage,mutants,gatesim`` on commit e423260 passed every
+group: the 12 runs, the 24 gate-level runs, 99.8% of lines and 98.65% of
+branches, and the default draw at 28 of 30 and 18 of 20 in control. Its
+four survivors are the default draw's 2, 13, 91 and 102 of release 1.2,
+the same mutations of the same lines, and they keep the answers given
+under Survivors on release 1.2 below.
+
 Continuous integration
 ----------------------
 
