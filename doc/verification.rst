@@ -671,8 +671,9 @@ lock,design,bench,coverage,mutants,gatesim`` on commit e423260 passed every
 group: the 12 runs, the 24 gate-level runs, 99.8% of lines and 98.65% of
 branches, and the default draw at 28 of 30 and 18 of 20 in control. Its
 four survivors are the default draw's 2, 13, 91 and 102 of release 1.2,
-the same mutations of the same lines, and they keep the answers given
-under Survivors on release 1.2 below.
+the same mutations of the same statements (91 stands on line 204 of the
+grade's ``hpv_compare.v``, one below, after the counter fix), and they keep
+the answers given under Survivors on release 1.2 below.
 
 Continuous integration
 ----------------------
