@@ -133,6 +133,79 @@ foreach group [list $transport $loop] label {transport loop} {
 set overflow [route_overflow]
 puts "route: $kept nets on $upper_layers, overflow [overflow_text $overflow] tracks, global route and layers took [expr {[clock seconds] - $started}] s"
 
+# Overflow that the batches leave on the lower layers sits at gcell edges
+# that are full with every net free as well, and moves to another such edge
+# on each new route, so no batch is to blame. The long nets that cross the
+# overflowing edges, as the congestion report lists them, go up too, a round
+# at a time, while the total falls. Off unless a grade sets relief_rounds.
+if {![info exists relief_rounds]} { set relief_rounds 0 }
+if {![info exists relief_min_length]} { set relief_min_length $transport_min_length }
+set relief_tried [dict create]
+foreach item [concat $transport $loop] { dict set relief_tried [lindex $item 0] 1 }
+
+# A route that ends without overflow writes the report of the route before
+# it again, so that report is removed.
+proc drop_clean_report {overflow} {
+    if {[dict get $overflow total] == 0} { file delete -force $::congestion_report }
+}
+
+# nets on the overflowing gcell edges of a congestion report
+proc crossing_nets {report_file} {
+    if {![file exists $report_file]} { return {} }
+    set file [open $report_file]
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read $file]] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+        }
+    }
+    close $file
+    return [lsort -unique $nets]
+}
+
+proc relieve_overflow {overflow} {
+    set relief_report $::env(STAGE_DIR)/relief.rpt
+    file delete -force $relief_report
+    if {[file exists $::congestion_report]} { file copy $::congestion_report $relief_report }
+    set raised 0
+    for {set round 1} {$round <= $::relief_rounds && [dict get $overflow total] > [dict get $::baseline total]} {incr round} {
+        set relief {}
+        foreach name [crossing_nets $relief_report] {
+            if {[dict exists $::relief_tried $name]} continue
+            dict set ::relief_tried $name 1
+            set net [$::block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [net_length $net] < $::relief_min_length} continue
+            set control 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] in {SCE RESET_B SET_B}} { set control 1 }
+            }
+            if {!$control} { lappend relief $name }
+        }
+        if {[llength $relief] == 0} break
+        keep_nets_on_layers $relief $::upper_layers
+        file delete -force $::congestion_report
+        set trial [route_overflow]
+        if {[upper_overflow $trial] > [upper_overflow $overflow] || [dict get $trial total] >= [dict get $overflow total]} {
+            release_nets $relief
+            puts "route: relief round $round, [llength $relief] nets back on met1 to met5, overflow would be [overflow_text $trial] tracks"
+            continue
+        }
+        set overflow $trial
+        incr raised [llength $relief]
+        if {[file exists $::congestion_report]} { file copy -force $::congestion_report $relief_report }
+        puts "route: relief round $round, [llength $relief] nets on $::upper_layers, overflow [dict get $overflow total] tracks"
+    }
+    file delete -force $::congestion_report
+    set overflow [route_overflow]
+    puts "route: $raised more nets on $::upper_layers, overflow [overflow_text $overflow] tracks after relief"
+    drop_clean_report $overflow
+    return $overflow
+}
+
+if {$relief_rounds > 0 && [dict get $overflow total] > [dict get $baseline total]} {
+    set overflow [relieve_overflow $overflow]
+}
+
 # limits, setup and hold repaired on the global route
 set started [clock seconds]
 estimate_parasitics -global_routing
@@ -156,6 +229,16 @@ repair_timing -hold -hold_margin $hold_margin
 function_mode
 detailed_placement
 global_route -end_incremental
+
+# a new route of the repaired netlist, since the incremental one keeps
+# overflow of its own
+if {$relief_rounds > 0} {
+    file delete -force $congestion_report
+    set overflow [route_overflow]
+    puts "route: overflow [overflow_text $overflow] tracks after repair"
+    drop_clean_report $overflow
+    if {[dict get $overflow total] > [dict get $baseline total]} { set overflow [relieve_overflow $overflow] }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
