@@ -195,38 +195,66 @@ check-faults:
 	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
-# continuous integration: every step runs, then the count of verdicts
-CI_STEPS := ci-function ci-faults ci-unit ci-power ci-flow ci-early ci-netlist-checks
+# continuous integration: every step runs, then the count of verdicts. The
+# patched sources that several steps read are made first, alone. The steps
+# then run side by side, CI_JOBS jobs at a time over all steps, and most jobs
+# take four threads. A step's output goes to build/ci/STEP.log, which is
+# printed when the step ends.
+CI_STEPS := ci-faults ci-function ci-flow ci-power ci-unit ci-early ci-netlist-checks
+CI_JOBS ?= 3
+CI_SOURCES = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json
 
-.PHONY: ci unit $(CI_STEPS)
+.PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-log-%)
 
 ci:
-	@pass=0; fail=0; failed=""; \
+	@rm -rf build/ci && mkdir -p build/ci
+	@echo "ci: sources"; $(MAKE) --no-print-directory fix-source eco-source g90-source || echo "ci: sources failed"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget $(CI_STEPS:%=ci-log-%); \
+	pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
 	done; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s, $(CI_JOBS) jobs at a time"; \
 	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
+# One step in a make of its own, which shares the job slots. The sources are
+# given as old, so that no two steps patch them at once.
+$(CI_STEPS:%=ci-log-%): ci-log-%:
+	@date +%s > build/ci/$*.start; $(MAKE) --no-print-directory -k $(addprefix -o ,$(CI_SOURCES)) $* > build/ci/$*.log 2>&1; echo $$? > build/ci/$*.status
+	@echo "ci: $*"; cat build/ci/$*.log; \
+	if [ "$$(cat build/ci/$*.status)" = 0 ]; then verdict=passed; else verdict=failed; fi; \
+	echo "ci: $* $$verdict in $$(( $$(date +%s) - $$(cat build/ci/$*.start) )) s"
+
+ci-log-ci-early ci-log-ci-netlist-checks: ci-log-ci-flow
+
 # sign-off groups that need only the sources, on the frozen base (open on
-# the counter erratum alone) and on both delivered revisions' patched sources
-ci-function:
+# the counter erratum alone), on both delivered revisions' patched sources
+# and on the 90 MHz grade's
+.PHONY: ci-function-hpv ci-function-fix ci-function-eco ci-function-90
+
+ci-function: ci-function-hpv ci-function-fix ci-function-eco ci-function-90
+
+ci-function-hpv:
 	signoff run signoff/hpv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory fix-source eco-source
+
+ci-function-fix: fix-source
 	signoff run signoff/hpv_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-fix
+
+ci-function-eco: eco-source
 	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-function-eco
-	$(MAKE) --no-print-directory g90-source
+
+ci-function-90: g90-source
 	signoff run signoff/hpv_90.toml --only lock,design,bench,coverage --out build/signoff/ci-function-90
 
 # the bench on broken copies of the RTL, the mutant proofs' set-up on
 # mutants that change an output, the frozen and fixed RTL compared, and the
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's
-ci-faults:
-	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
-	  g90-lane-equiv g90-compare g90-compare-faults
+ci-faults: bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
+	g90-lane-equiv g90-compare g90-compare-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -238,15 +266,14 @@ ci-unit: unit
 
 # the gated FIFOs and every bench run against release 1.0, and both checks
 # on broken inputs
-ci-power:
-	$(MAKE) --no-print-directory power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
+ci-power: power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
 
 # early sign-off and the own netlist checks on the design that ci-flow placed
 ci-early:
 	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
 
-ci-netlist-checks:
-	$(MAKE) --no-print-directory scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults CHECK_NETLIST=$(BUILD)/ci/global.v
+ci-netlist-checks: CHECK_NETLIST = $(BUILD)/ci/global.v
+ci-netlist-checks: scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
