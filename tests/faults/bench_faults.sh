@@ -18,16 +18,17 @@ rm -rf "$out/fixed"
 mkdir -p "$out/fixed"
 cp -r "$root/rtl" "$out/fixed/"
 patch -s -p1 -d "$out/fixed" < "$root/eco/counts.patch"
-caught=0
-missed=0
-for name in $names; do
+
+# one copy: its line in $dir/result, and caught or missed in $dir/verdict
+check_copy() {
+  name=$1
   dir=$out/$name
   rm -rf "$dir"
   mkdir -p "$dir"
   if ! python3 "$root/tests/faults/break_rtl.py" "$cases" "$name" "$out/fixed/rtl" "$dir/rtl" > "$dir/mutant.txt"; then
-    echo "$name: FAIL the broken copy could not be written"
-    missed=$((missed + 1))
-    continue
+    echo "$name: FAIL the broken copy could not be written" > "$dir/result"
+    echo missed > "$dir/verdict"
+    return
   fi
   files=""
   for f in $rtl_names; do files="$files $dir/rtl/$f"; done
@@ -38,22 +39,44 @@ for name in $names; do
       --top-module hpv_tb -o bench --x-initial unique --x-assign unique -I"$root/tb" -I"$root/model" -I"$dir/rtl" \
       "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
       "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" $files $bench > "$dir/build.log" 2>&1 ||
-     ! make -s -C "$dir/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$dir/compile.log" 2>&1; then
-    echo "$name: FAIL the bench could not be built on the broken copy ($dir/build.log)"
-    missed=$((missed + 1))
-    continue
+     ! make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$dir/compile.log" 2>&1; then
+    echo "$name: FAIL the bench could not be built on the broken copy ($dir/build.log)" > "$dir/result"
+    echo missed > "$dir/verdict"
+    return
   fi
   # shellcheck disable=SC2086
   (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $run +period_ns=$period > "$dir/run.log" 2>&1)
   status=$?
   first=$(grep -m1 "^ERROR" "$dir/run.log")
   if [ "$(tail -n 1 "$dir/run.log")" = "BENCH PASS" ] || { grep -q "^BENCH PASS" "$dir/run.log" && [ $status -eq 0 ]; }; then
-    echo "$name: FAIL $run passed with $(sed 's/^[^:]*: //' "$dir/mutant.txt")"
-    missed=$((missed + 1))
+    echo "$name: FAIL $run passed with $(sed 's/^[^:]*: //' "$dir/mutant.txt")" > "$dir/result"
+    echo missed > "$dir/verdict"
   else
-    echo "$name: caught by $run (exit $status): ${first:-no error line, $(tail -n 1 "$dir/run.log")}"
-    caught=$((caught + 1))
+    echo "$name: caught by $run (exit $status): ${first:-no error line, $(tail -n 1 "$dir/run.log")}" > "$dir/result"
+    echo caught > "$dir/verdict"
   fi
+}
+
+# The copies are built BENCH_FAULTS_JOBS at a time (4 unless set), each with
+# one compile thread, so that the script keeps to four threads.
+jobs=${BENCH_FAULTS_JOBS:-4}
+caught=0
+missed=0
+set -- $names
+while [ $# -gt 0 ]; do
+  batch=""
+  while [ $# -gt 0 ] && [ "$(echo $batch | wc -w)" -lt "$jobs" ]; do
+    batch="$batch $1"
+    shift
+  done
+  for name in $batch; do
+    check_copy "$name" &
+  done
+  wait
+  for name in $batch; do
+    cat "$out/$name/result"
+    if [ "$(cat "$out/$name/verdict")" = caught ]; then caught=$((caught + 1)); else missed=$((missed + 1)); fi
+  done
 done
 echo "bench-faults: $caught caught, $missed missed"
 test "$missed" -eq 0 && test "$caught" -gt 0
