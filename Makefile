@@ -199,8 +199,9 @@ check-faults:
 # patched sources that several steps read are made first, alone. The steps
 # then run side by side, CI_JOBS jobs at a time over all steps, and most jobs
 # take four threads. A step's output goes to build/ci/STEP.log, which is
-# printed when the step ends.
-CI_STEPS := ci-faults ci-function ci-flow ci-power ci-unit ci-early ci-netlist-checks
+# printed when the step ends. The longest step and the flow that two others
+# wait for come first, since make starts the steps in this order.
+CI_STEPS := ci-faults ci-flow ci-function ci-early ci-netlist-checks ci-power ci-unit
 CI_JOBS ?= 3
 CI_SOURCES = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json
 
