@@ -195,42 +195,33 @@ check-faults:
 	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
-# continuous integration: every step runs, then the count of verdicts. The
-# patched sources that several steps read are made first, alone. The steps
-# then run side by side, CI_JOBS jobs at a time over all steps, and most jobs
-# take four threads. A step's output goes to build/ci/STEP.log, which is
-# printed when the step ends. The longest step and the flow that two others
-# wait for come first, since make starts the steps in this order.
-CI_STEPS := ci-faults ci-flow ci-function ci-early ci-netlist-checks ci-power ci-unit
+# continuous integration: every step runs, then the count of verdicts. All
+# steps are prerequisites of one make, which runs CI_JOBS jobs at a time and
+# makes each shared file once, the patched sources among them. Most jobs take
+# four threads. -Otarget prints each check's output whole when it ends.
+CI_STEPS := ci-flow ci-early ci-netlist-checks ci-faults ci-function ci-power ci-unit
 CI_JOBS ?= 3
-CI_SOURCES = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json
 
-.PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-log-%)
+.PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-verdict-%)
 
 ci:
-	@rm -rf build/ci && mkdir -p build/ci
-	@echo "ci: sources"; $(MAKE) --no-print-directory fix-source eco-source g90-source || echo "ci: sources failed"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget $(CI_STEPS:%=ci-log-%); \
-	pass=0; fail=0; failed=""; \
+	@rm -rf build/ci && mkdir -p build/ci && date +%s > build/ci/start
+	@echo "ci: $(CI_STEPS), $(CI_JOBS) jobs at a time"
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget $(CI_STEPS:%=ci-verdict-%) || true
+	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
-	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = 0 ]; then pass=$$((pass + 1)); \
+	  if [ -f build/ci/$$step.passed ]; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
 	done; \
-	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s, $(CI_JOBS) jobs at a time"; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - $$(cat build/ci/start) )) s"; \
 	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-# One step in a make of its own, which shares the job slots. The sources are
-# given as old, so that no two steps patch them at once.
-$(CI_STEPS:%=ci-log-%): ci-log-%:
-	@date +%s > build/ci/$*.start; $(MAKE) --no-print-directory -k $(addprefix -o ,$(CI_SOURCES)) $* > build/ci/$*.log 2>&1; echo $$? > build/ci/$*.status
-	@echo "ci: $*"; cat build/ci/$*.log; \
-	if [ "$$(cat build/ci/$*.status)" = 0 ]; then verdict=passed; else verdict=failed; fi; \
-	echo "ci: $* $$verdict in $$(( $$(date +%s) - $$(cat build/ci/$*.start) )) s"
-
-ci-log-ci-early ci-log-ci-netlist-checks: ci-log-ci-flow
+# a step passes once all of its checks have; with -k make goes on with the
+# other steps after a failure and leaves this one out
+$(CI_STEPS:%=ci-verdict-%): ci-verdict-%: %
+	@touch build/ci/$*.passed; echo "ci: $* passed at $$(( $$(date +%s) - $$(cat build/ci/start) )) s"
 
 # sign-off groups that need only the sources, on the frozen base (open on
 # the counter erratum alone), on both delivered revisions' patched sources
@@ -270,11 +261,11 @@ ci-unit: unit
 ci-power: power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
 
 # early sign-off and the own netlist checks on the design that ci-flow placed
-ci-early:
+ci-early: ci-flow
 	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
 
 ci-netlist-checks: CHECK_NETLIST = $(BUILD)/ci/global.v
-ci-netlist-checks: scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults
+ci-netlist-checks: ci-flow .WAIT scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
