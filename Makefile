@@ -195,19 +195,26 @@ check-faults:
 	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
-# continuous integration: every step runs, then the count of verdicts. All
-# steps are prerequisites of one make, which runs CI_JOBS jobs at a time and
-# makes each shared file once, the patched sources among them. Most jobs take
-# four threads. -Otarget prints each check's output whole when it ends.
+# continuous integration: every step runs, then the count of verdicts. The
+# patched sources and the floorplan, which several steps read, are made
+# first, alone. Then all steps are prerequisites of one make, which runs
+# CI_JOBS jobs at a time, and most jobs take four threads. That make starts
+# the checks in the order in which they become ready. What the first phase
+# made is given to it as old, so that no stamp runs again there and holds
+# back the checks that read it. -Otarget prints each check's output whole
+# when it ends.
 CI_STEPS := ci-flow ci-early ci-netlist-checks ci-faults ci-function ci-power ci-unit
 CI_JOBS ?= 3
+CI_FIRST = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json $(BUILD)/floorplan/floorplan.odb
 
 .PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-verdict-%)
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci && date +%s > build/ci/start
+	@echo "ci: sources and floorplan"
+	@$(MAKE) --no-print-directory -k $(CI_FIRST) || true
 	@echo "ci: $(CI_STEPS), $(CI_JOBS) jobs at a time"
-	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget $(CI_STEPS:%=ci-verdict-%) || true
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget $(addprefix -o ,$(CI_FIRST)) $(CI_STEPS:%=ci-verdict-%) || true
 	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  if [ -f build/ci/$$step.passed ]; then pass=$$((pass + 1)); \
