@@ -225,10 +225,11 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-# a step passes once all of its checks have; with -k make goes on with the
-# other steps after a failure and leaves this one out
+# A step passes once all of its checks have. With -k make goes on with the
+# other steps after a failure and leaves this one out. The verdict waits for
+# a free job slot like any check, so no time is given with it.
 $(CI_STEPS:%=ci-verdict-%): ci-verdict-%: %
-	@touch build/ci/$*.passed; echo "ci: $* passed at $$(( $$(date +%s) - $$(cat build/ci/start) )) s"
+	@touch build/ci/$*.passed; echo "ci: $* passed"
 
 # sign-off groups that need only the sources, on the frozen base (open on
 # the counter erratum alone), on both delivered revisions' patched sources
