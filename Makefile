@@ -195,38 +195,66 @@ check-faults:
 	@grep -q 'FAIL.*netlist FAIL unknown.*rec_tvalid' $(CHECKS)/faults/reset.txt || { echo "check-faults: FAIL reset-sim missed the tied-off reset"; exit 1; }
 	@echo "check-faults: PASS both checks fail on every broken copy"
 
-# continuous integration: every step runs, then the count of verdicts
-CI_STEPS := ci-function ci-faults ci-unit ci-power ci-flow ci-early ci-netlist-checks
+# continuous integration: every step runs, then the count of verdicts. The
+# patched sources and the floorplan, which several steps read, are made
+# first, alone. Then all steps are prerequisites of one make, which runs
+# CI_JOBS jobs at a time, and most jobs take four threads. That make starts
+# the checks in the order in which they become ready. What the first phase
+# made is given to it as old, so that no stamp runs again there and holds
+# back the checks that read it. -Otarget prints each check's output whole
+# when it ends.
+CI_STEPS := ci-flow ci-early ci-netlist-checks ci-faults ci-function ci-power ci-unit
+CI_JOBS ?= 3
+CI_FIRST = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json $(BUILD)/floorplan/floorplan.odb
 
-.PHONY: ci unit $(CI_STEPS)
+.PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-verdict-%)
 
 ci:
+	@rm -rf build/ci && mkdir -p build/ci && date +%s > build/ci/start
+	@echo "ci: sources and floorplan"
+	@$(MAKE) --no-print-directory -k $(CI_FIRST) || true
+	@echo "ci: $(CI_STEPS), $(CI_JOBS) jobs at a time"
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget $(addprefix -o ,$(CI_FIRST)) $(CI_STEPS:%=ci-verdict-%) || true
 	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  if [ -f build/ci/$$step.passed ]; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
 	done; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - $$(cat build/ci/start) )) s"; \
 	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
+# A step passes once all of its checks have. With -k make goes on with the
+# other steps after a failure and leaves this one out. The verdict waits for
+# a free job slot like any check, so no time is given with it.
+$(CI_STEPS:%=ci-verdict-%): ci-verdict-%: %
+	@touch build/ci/$*.passed; echo "ci: $* passed"
+
 # sign-off groups that need only the sources, on the frozen base (open on
-# the counter erratum alone) and on both delivered revisions' patched sources
-ci-function:
+# the counter erratum alone), on both delivered revisions' patched sources
+# and on the 90 MHz grade's
+.PHONY: ci-function-hpv ci-function-fix ci-function-eco ci-function-90
+
+ci-function: ci-function-hpv ci-function-fix ci-function-eco ci-function-90
+
+ci-function-hpv:
 	signoff run signoff/hpv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory fix-source eco-source
+
+ci-function-fix: fix-source
 	signoff run signoff/hpv_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-fix
+
+ci-function-eco: eco-source
 	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-function-eco
-	$(MAKE) --no-print-directory g90-source
+
+ci-function-90: g90-source
 	signoff run signoff/hpv_90.toml --only lock,design,bench,coverage --out build/signoff/ci-function-90
 
 # the bench on broken copies of the RTL, the mutant proofs' set-up on
 # mutants that change an output, the frozen and fixed RTL compared, and the
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's
-ci-faults:
-	$(MAKE) --no-print-directory bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
-	  g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults
+ci-faults: bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
+	g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -238,15 +266,14 @@ ci-unit: unit
 
 # the gated FIFOs and every bench run against release 1.0, and both checks
 # on broken inputs
-ci-power:
-	$(MAKE) --no-print-directory power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
+ci-power: power-equiv power-equiv-faults power-compare power-compare-faults sram-gate-proof sram-gate-proof-faults
 
 # early sign-off and the own netlist checks on the design that ci-flow placed
-ci-early:
+ci-early: ci-flow
 	signoff run signoff/hpv.toml --early $(BUILD)/ci/global.def --out build/signoff/ci-early
 
-ci-netlist-checks:
-	$(MAKE) --no-print-directory scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults CHECK_NETLIST=$(BUILD)/ci/global.v
+ci-netlist-checks: CHECK_NETLIST = $(BUILD)/ci/global.v
+ci-netlist-checks: ci-flow .WAIT scan-sim reset-sim check-faults check-gates check-gates-faults scan-capture scan-capture-faults
 
 # clock trees, routing, fill, GDS and hand-off views
 LAYOUT_ENV := $(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS)
