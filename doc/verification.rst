@@ -683,14 +683,18 @@ need only the sources (lock, design, bench, coverage, mutants) on the
 frozen base, on both delivered revisions' patched sources and on the 90 MHz
 grade's, the bench on its broken copies, the comparison and the masked
 proof's fault target of the frozen against the fixed RTL, the grade's lane
-proofs and its comparison with the ECO revision's RTL with its fault copy, the unit benches, the two checks of the finer clock gating with their fault targets,
-synthesis through global placement with its own checks and the
-equivalence proof, the early sign-off on the placed DEF, and the netlist
-checks (scan shift, four-state reset, clock gates in test and scan capture)
-with their broken copies. The aim is 20 minutes. The CI run
-on the landing of commit 5f2929f took 325 seconds, and ``.ci/run`` on a
-clean clone of commit 0c03034 with an empty HOME took about 300 seconds
-while other runs shared the machine (5 of 5 steps passed).
+proofs, its comparison with the ECO revision's RTL with its fault copy, its
+bench fault build at 11.1 ns and ``bal_lim`` at three periods on every
+level's RTL with its faults, the unit benches, the two checks of the finer
+clock gating with their fault targets, synthesis through global placement
+with its own checks and the equivalence proof, the early sign-off on the
+placed DEF, and the netlist checks (scan shift, four-state reset, clock
+gates in test and scan capture) with their broken copies. The patched
+sources and the floorplan are made first; every check then runs in one make
+with three job slots, as the README describes. The aim is 20 minutes. On
+clean clones with an empty HOME, with other work on the machine, the steps
+one after another took 1,929 s (commit b6b8856) and side by side 780 s
+(commit c6f8aef), 7 of 7 passing each time.
 
 Results
 -------
