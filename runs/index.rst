@@ -261,3 +261,13 @@ with a record of its own names it.
      - sign-off's routing passed
      - 0 (sign-off); 132 router markers at the notch
      - 796,144 (hpv_90)
+   * - 26 90 MHz grade routed with the overflow relief (``13-grade-signed-off``)
+     - b92966e
+     - GDS, whole sign-off (own output folder) on the changed bench:
+       SIGNOFF PASS hpv_90 (31 passed); 144.37 mW at 90 MHz
+     - +0.359
+     - 0.00
+     - +0.134
+     - 0 (was 3 in the flow's layer assignment)
+     - 0 (sign-off); 132 router markers at the notch
+     - 795,877
