@@ -197,12 +197,161 @@ the grade's fault prints ``g90-equiv-faults:``.
 CI time
 -------
 
-.. CI figures go here.
+``make ci`` ran its seven steps one after another, each step's checks in
+turn, and took 1,929 s on a clean clone of b6b8856 with an empty HOME. The
+step times on that run show where it went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+     - largest parts
+   * - ``ci-faults``
+     - 1,126
+     - the bench on its broken copies 522 (eleven copies built one after
+       another), the masked proof's fault 114, the grade's comparison 87
+       and its fault 86
+   * - ``ci-function``
+     - 293
+     - the four levels' sign-off groups, 56 to 83 s each
+   * - ``ci-power``
+     - 155
+     - the comparison with release 1.0 and its fault, 78 and 42
+   * - ``ci-early``
+     - 132
+     - the early sign-off's placement check, 131
+   * - ``ci-netlist-checks``
+     - 106
+     - scan capture and its broken copies, 43 and 33
+   * - ``ci-flow``
+     - 69
+     - synthesis, floorplan, global placement and the proof
+   * - ``ci-unit``
+     - 48
+     - the three unit benches
+
+Most checks use four threads, but one at a time they left most of the
+machine idle. ``make ci`` now makes the patched sources and the floorplan
+first, alone, since several steps read them, and then runs every check of
+every step as a prerequisite of one make with three job slots
+(``CI_JOBS``), about twelve threads. The first phase's files are given to
+that make as old, so that no two checks write them. Each check's output is
+printed whole when it ends, each step's verdict when its last check has
+passed, and the run ends with the count of steps passed and failed. The
+bench's broken copies are built four at a time on one thread each (311 s
+alone, against 461). No step or check was dropped, and the thread counts
+stay fixed in the scripts. With a unit bench broken on purpose in a scratch
+clone, every other check still ran and the run ended with ``ci: failed:
+ci-unit`` and ``6 passed, 1 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - steps
+     - wall time, clean clone, empty HOME
+   * - b6b8856
+     - one after another
+     - 1,929 s, 7 of 7
+   * - c6f8aef
+     - side by side, three jobs at a time
+     - 780 s, 7 of 7
+
+Other work shared the machine during the first two runs.
 
 Release run
 -----------
 
-.. Release figures go here.
+.. image:: ../doc/layout_90.png
+   :width: 480
+
+The grade's routed layout (``make g90-picture``, drawn from the release
+run's ``build/hpv_90``). Floorplan, SRAM places and lane regions are those
+of release 1.4.
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 61cf298,
+with nothing else running, took 189 minutes. It exited non-zero on the
+listed own-check misses alone (the register spread on all four layouts and
+``counts-equiv``, undecided after 867 s)::
+
+   SIGNOFF OPEN hpv (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   hpv_90: figures: bench_band_cycles=2049 synth_cells=50121 cell_area_um2=7.9588e+05 power_mw=144.37 period_ns=11.1 setup_slack_ns=0.35863 hold_slack_ns=0.13385
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hpv_fix`` (82 MHz)
+     - ``hpv_eco`` (82 MHz)
+     - ``hpv_90``, release 1.4
+     - ``hpv_90``, release 1.5
+   * - verdict
+     - PASS, 29 passed
+     - PASS, 29 passed
+     - OPEN, 25 passed, on the ``bal_lim`` run
+     - PASS, 29 passed (lock and record not applicable in a clone)
+   * - setup, worst at every corner and mode
+     - +0.408 ns
+     - +0.410 ns
+     - +0.456 ns
+     - +0.359 ns
+   * - hold
+     - +0.125 ns
+     - +0.125 ns
+     - +0.130 ns
+     - +0.134 ns
+   * - power on the workload, SRAMs at 5 mW each
+     - 137.92 mW
+     - 137.92 mW
+     - 144.36 mW
+     - 144.37 mW
+   * - static IR drop, worst rail
+     - 1.12%
+     - 1.12%
+     - 1.18%
+     - 1.18%
+   * - standard-cell area
+     - 831,451 um2
+     - 831,720 um2
+     - 796,144 um2
+     - 795,877 um2
+   * - coverage, lines and branches
+     - 99.8%, 98.6%
+     - 99.8%, 98.7%
+     - not judged
+     - 99.8%, 98.65%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - not judged
+     - 28 of 30, 18 of 20
+   * - register spread at ss (routed check)
+     - 0.463 ns
+     - 0.464 ns
+     - 0.610 ns
+     - 0.579 ns
+   * - sign-off's clock skew figure
+     - 0.496 ns
+     - 0.497 ns
+     - 0.580 ns
+     - 0.550 ns
+
+The 82 MHz levels' final DEF digests equal those of the build made with
+release 1.4's scripts on this machine, whose ``hpv_fix`` DEF was also
+compared with release 1.4's own run and found equal (``make digests``;
+``hpv`` e191dfcd3be3, ``hpv_fix`` 8adc366f153a, ``hpv_eco`` 9198f33520fc,
+the first twelve digits), and so do their GDS digests with the write times
+left out (32d3db338985, b0758fb67175, 031c87b574f4). Their sign-off figures
+are release 1.4's.
+Every own check and proof passed but the listed two. On the grade's
+routed layout ``make g90-budget BUDGET_STAGE=finish`` gives the commit path
+as the block's worst at +0.355 ns, the loops and pre-stages at +0.460 to +0.841 ns (K
+lane to lane +0.604 ns), stream inputs +1.377 ns and outputs +2.673 ns, and the
+lane regions 50.2%, 49.6%, 49.5% and 46.4% full (C, M, Y, K).
 
 Not done
 --------

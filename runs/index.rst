@@ -271,3 +271,14 @@ with a record of its own names it.
      - 0 (was 3 in the flow's layer assignment)
      - 0 (sign-off); 132 router markers at the notch
      - 795,877
+   * - 27 release 1.5, the four levels (``13-grade-signed-off``)
+     - 61cf298
+     - ``make signoff`` on a clean clone, ``--record``: SIGNOFF OPEN hpv
+       (24 passed, the erratum alone), SIGNOFF PASS hpv_fix, hpv_eco and
+       hpv_90 (29 passed each); 144.37 mW at 90 MHz
+     - +0.359 (hpv_90); +0.408, +0.410
+     - 0.00
+     - +0.134 (hpv_90); +0.125
+     - 0 (hpv_90's flow and sign-off's routing)
+     - 0 (sign-off); 132 router markers at the notch
+     - 795,877 (hpv_90)

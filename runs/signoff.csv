@@ -14,19 +14,19 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_90,bench_band_cycles,2049
-hpv_90,cell_area_um2,796144
+hpv_90,cell_area_um2,795877
 hpv_90,core_area_um2,8.93897e+06
 hpv_90,die_area_um2,9.06676e+06
 hpv_90,excepted_endpoints,10162
 hpv_90,exceptions,12
-hpv_90,hold_slack_ns,0.13016
+hpv_90,hold_slack_ns,0.133854
 hpv_90,max_delays_ns,11.1
 hpv_90,period_ns,11.1
-hpv_90,power_mw,144.359
-hpv_90,setup_slack_ns,0.456124
+hpv_90,power_mw,144.372
+hpv_90,setup_slack_ns,0.358631
 hpv_90,synth_cells,50121
 hpv_90,timed_endpoints,60266
-hpv_90,wire_length_um,3.59746e+06
+hpv_90,wire_length_um,3.60073e+06
 hpv_eco,bench_band_cycles,2049
 hpv_eco,cell_area_um2,831720
 hpv_eco,core_area_um2,8.93897e+06
