@@ -176,7 +176,7 @@ Late change
 
 The plan of the K in-row rounding (the specification's section on rounding
 on K) was reviewed against the requirements before its RTL patch was
-written. The reviewer worked every (``wr``, ``e``) pair with both values of
+written. The review worked every (``wr``, ``e``) pair with both values of
 ``RND``, all 32 weight codes, and the ranges of the product, term and sum,
 and found no arithmetic fault. The findings are about what the plan left
 unsaid or unbudgeted.
@@ -363,9 +363,9 @@ Counter fix
 -----------
 
 The plan of the counter fix (the RTL patch and the steps of the change on
-the frozen base's routed database) was read by a reviewer who had no part
-in it. The reviewer worked the modes through the patched RTL with a probe
-on every core edge in copies of the bench, and wrote a scratch test that
+the frozen base's routed database) was reviewed apart from its making.
+The review worked the modes through the patched RTL with a probe
+on every core edge in copies of the bench, and used a scratch test that
 reads the counters right after each abandoned-band record under four kinds
 of abandon, with ``rec_tready`` high, random and held low. The patched RTL
 counted as specified in every mode simulated: resets alone in mid-band
@@ -472,9 +472,9 @@ Speed grade
 
 The plan of the 90 MHz grade (the delivered function with the core clock at
 11.1 ns, the constraints scaled to the grade's limits, synthesis, placement
-and routing made anew inside the same outline, and the loop kept) was read
-by a reviewer who had no part in it, with the first layout's sign-off
-timing at hand. The reviewer compared the grade's sources with the ECO
+and routing made anew inside the same outline, and the loop kept) was
+reviewed apart from its making, with the first layout's sign-off timing at
+hand. The review compared the grade's sources with the ECO
 revision's, worked the modes through the RTL and the constraints, ran all
 twelve bench runs at 11.1 and 12.2 ns on a copy of the bench, and checked
 the plan's slack budget group by group against the sign-off paths. Nothing
@@ -639,7 +639,7 @@ counts as at 12.2 ns.
        11.1 and 12.2 ns by the ``bal_lim`` fix.
      - the bench at those periods (run record 13)
 
-The reviewer found every group of the plan's budget positive at placement
+The review found every group of the plan's budget positive at placement
 and at sign-off, with about 0.36 ns of setup over the +0.10 ns aim, and
 asked for the commit path, clock-gate enables, reset recovery and removal,
 shift mode and hold by group to be shown as well (run record 12).

@@ -694,7 +694,8 @@ sources and the floorplan are made first; every check then runs in one make
 with three job slots, as the README describes. The aim is 20 minutes. On
 clean clones with an empty HOME, with other work on the machine, the steps
 one after another took 1,929 s (commit b6b8856) and side by side 780 s
-(commit c6f8aef), 7 of 7 passing each time.
+(commit c6f8aef), 7 of 7 passing each time, and 817 s on the record
+commit of release 1.5 (e0f89ca), with the grade's new checks.
 
 Results
 -------

@@ -73,7 +73,7 @@ The rounding change then ran unchanged on the fixed revision's database:
 Review
 ------
 
-A reviewer who had no part in the change worked the modes through the plan
+A review made apart from the change worked the modes through the plan
 with probes in the bench (``doc/design_review.rst``, section Counter fix).
 The patched RTL counted as specified in every mode simulated. The findings
 were the update edge's first wording in the interface specification

@@ -170,7 +170,7 @@ standard cells routed, against 831,451 um2 in ``hpv_fix``.
 Review
 ------
 
-A reviewer with no part in the plan worked the modes through it and
+A review made apart from the plan worked the modes through it and
 checked the budget group by group (design review, section Speed grade,
 findings G1 to G15). The function cannot differ from the ECO revision. The
 ``bal_lim`` run cannot place its writes at 11.1 ns (G1), the commit path

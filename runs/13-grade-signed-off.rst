@@ -257,8 +257,12 @@ ci-unit`` and ``6 passed, 1 failed``.
    * - c6f8aef
      - side by side, three jobs at a time
      - 780 s, 7 of 7
+   * - e0f89ca (release 1.5's record)
+     - the same, with the grade's new checks
+     - 817 s, 7 of 7
 
-Other work shared the machine during the first two runs.
+Other work shared the machine during the first two runs, and nothing else
+ran during the third.
 
 Release run
 -----------
