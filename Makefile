@@ -10,7 +10,9 @@ SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_
 CONSTRAINTS_DIR ?= constraints
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 GRADE_SETTINGS ?=
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
+# GRADE_INPUTS: further files that a grade's settings read
+GRADE_INPUTS ?=
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 STAGE_ENV := HPV_BUILD=$(BUILD) HPV_CONSTRAINTS=$(CONSTRAINTS_DIR) HPV_SETTINGS=$(GRADE_SETTINGS)
 
 # a stage runs again only when the content of its inputs changes. Each stamp
@@ -62,13 +64,17 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	grep '^floorplan:\|^scan:' $(@D)/floorplan.log
 
 # global placement, scan chains, repair and detailed placement
+# (PLACE_SCRIPT: a grade's own script that runs flow/place.tcl and then its
+# own steps, PLACE_INPUTS the files it reads)
 place: $(BUILD)/place/place.odb
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_INPUTS ?=
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(ROUTER_HOOKS) $(CONSTRAINTS))
+	@$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_hold.tcl $(ROUTER_HOOKS) $(CONSTRAINTS) $(PLACE_INPUTS))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	$(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	$(STAGE_ENV) ROUTER_HOOKS=$(ROUTER_HOOKS) FLOORPLAN_ODB=$(BUILD)/floorplan/floorplan.odb STAGE_DIR=$(@D) $(ROUTER_RUN) $(PLACE_SCRIPT) > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	grep '^place:\|^scan:\|^worst slack\|^tns' $(@D)/place.log
 
 # global route overflow of the placed design
@@ -205,7 +211,7 @@ check-faults:
 # when it ends.
 CI_STEPS := ci-flow ci-early ci-netlist-checks ci-faults ci-function ci-power ci-unit
 CI_JOBS ?= 3
-CI_FIRST = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json $(BUILD)/floorplan/floorplan.odb
+CI_FIRST = $(FIX)/source/design.json $(ECO)/source/design.json $(G90)/source/design.json $(G90F)/source/design.json $(BUILD)/floorplan/floorplan.odb
 
 .PHONY: ci unit $(CI_STEPS) $(CI_STEPS:%=ci-verdict-%)
 

@@ -6,6 +6,7 @@ FIX := build/hpv_fix
 ECO := build/hpv_eco
 FROZEN := build/hpv
 G90 := build/hpv_90
+G90F := build/hpv_90_fix
 FIX_PATCHES := eco/counts.patch
 ECO_PATCHES := eco/counts.patch eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
@@ -20,7 +21,7 @@ ECO_BASE := $(FIX)
 # With BUILD set to a revision's folder the base rules name the same files,
 # so these rules stand only in a normal call, and the checks there use what
 # is built.
-ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
+ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90) $(G90F)),)
 
 # patched copy of the sources, with a design file and constraints that point
 # into it, and its synthesis with the base's script and options

@@ -5,27 +5,61 @@
 # run with the grade's build folder, constraints and settings.
 
 G90_PATCHES := $(ECO_PATCHES) grade90/clock.patch
+# The grade's base revision: the base revision's function (the counter fix)
+# with the same clock patch, placed and routed with the spare-cell plan of
+# grade90/spare_plan.txt. hpv_90 is made from its routed database by a
+# metal-only change.
+G90F_PATCHES := $(FIX_PATCHES) grade90/clock.patch
+G90F_MAKE = $(MAKE) --no-print-directory BUILD=$(G90F) DESIGN=$(G90F)/source/design.json \
+	CONSTRAINTS_DIR=$(G90F)/source/constraints GRADE_SETTINGS=grade90/fix_settings.tcl \
+	GRADE_INPUTS="grade90/settings.tcl grade90/spare_plan.txt" PLACE_SCRIPT=flow/place_spares.tcl \
+	PLACE_INPUTS="flow/place_spares.tcl flow/spares.tcl"
+
 G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design.json \
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
+.PHONY: g90f-source g90f-synth g90f-place g90f-congestion g90f-layout g90f-gds
 .PHONY: bal-lim-periods bal-lim-periods-netlists bal-lim-periods-faults g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
 .PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
-ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90)),)
+ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90) $(G90F)),)
 
-$(G90)/source/inputs.sha: FORCE
-	@$(call stamp,$(ECO_SOURCES) $(G90_PATCHES) scripts/source_design.py)
+# patched copy of the sources with a design file and constraints that
+# point into it: $(1) folder, $(2) patches
+define grade_source
+$(1)/source/inputs.sha: FORCE
+	@$$(call stamp,$$(ECO_SOURCES) $(2) scripts/source_design.py)
 
-$(G90)/source/design.json: $(G90)/source/inputs.sha
-	rm -rf $(addprefix $(G90)/source/,rtl model tb tests constraints design.json)
-	cp -r rtl model tb tests constraints design.json $(G90)/source/
-	for patch in $(G90_PATCHES); do \
-	  echo "patch: $$patch"; patch -d $(G90)/source -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+$(1)/source/design.json: $(1)/source/inputs.sha
+	rm -rf $$(addprefix $(1)/source/,rtl model tb tests constraints design.json)
+	cp -r rtl model tb tests constraints design.json $(1)/source/
+	for patch in $(2); do \
+	  echo "patch: $$$$patch"; patch -d $(1)/source -p1 --no-backup-if-mismatch -s < $$$$patch || exit 1; \
 	done
-	sed -i 's#^source constraints/#source $(G90)/source/constraints/#' $(G90)/source/constraints/*.sdc
-	python3 scripts/source_design.py $@ $(G90)/source
+	sed -i 's#^source constraints/#source $(1)/source/constraints/#' $(1)/source/constraints/*.sdc
+	python3 scripts/source_design.py $$@ $(1)/source
+endef
+
+$(eval $(call grade_source,$(G90),$(G90_PATCHES)))
+$(eval $(call grade_source,$(G90F),$(G90F_PATCHES)))
 
 g90-source: $(G90)/source/design.json
+g90f-source: $(G90F)/source/design.json
+
+g90f-synth: g90f-source
+	@$(G90F_MAKE) synth
+
+g90f-place: g90f-source
+	@$(G90F_MAKE) place
+
+g90f-congestion: g90f-source
+	@$(G90F_MAKE) congestion
+
+g90f-layout: g90f-source
+	@$(G90F_MAKE) finish finish-timing
+
+g90f-gds: g90f-layout
+	@$(G90F_MAKE) gds
 
 g90-synth: g90-source
 	@$(G90_MAKE) synth
