@@ -22,7 +22,8 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@
 .PHONY: all synth floorplan place congestion equiv equiv-placed picture ci-picture check-floorplan ci-flow early clean FORCE
 all: place
 
-# synthesis
+# synthesis (SYNTH_SETTINGS: a level's own synthesis settings, in SYNTH_FILES too)
+SYNTH_SETTINGS ?=
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha: FORCE
@@ -35,7 +36,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth/source
 	cp --parents $(RTL) $(BUILD)/synth/source/
 	printf '$(BUILD)/synth/source/%s\n' $(RTL) > $(BUILD)/synth/files.txt
-	HPV_CONSTRAINTS=$(CONSTRAINTS_DIR) $(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	HPV_CONSTRAINTS=$(CONSTRAINTS_DIR) SYNTH_SETTINGS=$(SYNTH_SETTINGS) $(SYNTH_RUN) $(BUILD)/synth $(TOP) $(BUILD)/synth/files.txt > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ $(CELL_LIB) $(SRAM) | tee $(BUILD)/synth/cells.txt
 
 # run-time copy of the SRAM view without its 0.04 ns input slew limit

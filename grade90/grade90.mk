@@ -12,6 +12,7 @@ G90_PATCHES := $(ECO_PATCHES) grade90/clock.patch
 G90F_PATCHES := $(FIX_PATCHES) grade90/clock.patch
 G90F_MAKE = $(MAKE) --no-print-directory BUILD=$(G90F) DESIGN=$(G90F)/source/design.json \
 	CONSTRAINTS_DIR=$(G90F)/source/constraints GRADE_SETTINGS=grade90/fix_settings.tcl \
+	SYNTH_SETTINGS=grade90/fix_synth.tcl SYNTH_FILES="tools/synth.tcl grade90/fix_synth.tcl" \
 	GRADE_INPUTS="grade90/settings.tcl grade90/spare_plan.txt" PLACE_SCRIPT=flow/place_spares.tcl \
 	PLACE_INPUTS="flow/place_spares.tcl flow/spares.tcl"
 

@@ -15,6 +15,11 @@ read_lef $macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # plain flop whose scan twin the layout swaps in by name.
 set_dont_use {*__probe* *__lpflow_* *__sdf* *__sedf* *__edf* *__dfbbn* *__dfrtn* *__dlclkp*}
 
+# a level's own settings, when named (SYNTH_SETTINGS): further cells barred
+set extra_dont_use {}
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} { source $::env(SYNTH_SETTINGS) }
+if {[llength $extra_dont_use] > 0} { set_dont_use $extra_dont_use }
+
 # registers as written, for the equivalence proof and the sign-off RTL check
 set_register_policy keep
 set_keep_registers
