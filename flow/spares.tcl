@@ -78,9 +78,10 @@ proc mean_place {insts} {
 set sites {}
 foreach cluster $clusters {
     lassign $cluster name pattern
-    set pattern [string map {[ \\[ ] \\]} $pattern]
     set found {}
-    foreach key [dict keys $names $pattern] { lappend found [dict get $names $key] }
+    foreach part [split $pattern ,] {
+        foreach key [dict keys $names [string map {[ \\[ ] \\]} $part]] { lappend found [dict get $names $key] }
+    }
     set place [mean_place $found]
     if {$place eq ""} { spare_fail "cluster $name: no placed instance matches $pattern" }
     if {![dict exists $counts $name]} { spare_fail "cluster $name has no counts" }

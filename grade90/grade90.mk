@@ -74,14 +74,41 @@ g90-congestion: g90-source
 g90-route: g90-source
 	@$(G90_MAKE) route
 
+# hpv_90 is made from hpv_90_fix's routed database by the metal-only change
+# (flow/spare_change.tcl), then timed on sign-off's extraction
 g90-layout: g90-source
-	@$(G90_MAKE) finish finish-timing
+	@$(G90_MAKE) synth
+	@$(G90F_MAKE) finish finish-timing
+	@$(MAKE) --no-print-directory $(G90)/finish/final.odb
+	@$(G90_MAKE) finish-timing -o $(G90)/finish/final.odb
 
 g90-gds: g90-layout
-	@$(G90_MAKE) gds
+	@$(G90_MAKE) gds -o $(G90)/finish/final.odb
 
 g90-views: g90-gds
 	@$(G90_MAKE) grade-views
+
+# The metal-only change on hpv_90_fix's final database, which must be the one
+# whose digest grade90/hpv_90_fix.sha256 records (the base masks). The stage
+# stops on a missing spare, a miss on a changed path or a cell count other
+# than 0; its log must hold no line of the tools' own that reports an
+# inserted, resized or moved cell.
+G90F_DIGEST := grade90/hpv_90_fix.sha256
+
+$(G90)/finish/inputs.sha: FORCE
+	@$(call stamp,$(G90F)/finish/final.def $(foreach corner,$(VIEW_CORNERS),$(G90F)/finish/$(TOP).$(corner).spef) \
+	  $(G90)/source/inputs.sha $(G90)/synth/$(TOP).v $(LAYOUT_COMMON) grade90/settings.tcl grade90/spare_plan.txt $(G90F_DIGEST) flow/spare_change.tcl)
+
+$(G90)/finish/final.odb: $(G90)/finish/inputs.sha
+	@digest=$$(sha256sum < $(G90F)/finish/final.def | cut -d' ' -f1); recorded=$$(cut -d' ' -f1 $(G90F_DIGEST)); \
+	if [ "$$digest" != "$$recorded" ]; then echo "spare-change: FAIL hpv_90_fix's final DEF is $$digest, not the recorded $$recorded"; exit 1; fi; \
+	echo "spare-change: hpv_90_fix's final DEF is the recorded one, $$digest"
+	HPV_BUILD=$(G90F) HPV_CONSTRAINTS=$(G90F)/source/constraints HPV_SETTINGS=grade90/settings.tcl ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(G90F)/finish/final.odb BASE_SPEF_DIR=$(G90F)/finish \
+	  SPARE_PLAN=grade90/spare_plan.txt ECO_NETLIST=$(G90)/synth/$(TOP).v ECO_CONSTRAINTS=$(G90)/source/constraints STAGE_DIR=$(@D) \
+	  $(ROUTER_RUN) flow/spare_change.tcl > $(@D)/spare_change.log 2>&1 || { grep '^spare-change:' $(@D)/spare_change.log | tail -30; exit 1; }
+	@if grep -v '^spare-change:' $(@D)/spare_change.log | grep -Ei '(inserted|resized|moved|added) [0-9]*[1-9][0-9]* *(cells|instances|buffers|diodes|inverters)'; then \
+	  echo "spare-change: FAIL the log reports an inserted, resized or moved cell"; exit 1; fi
+	grep '^spare-change:' $(@D)/spare_change.log
 
 # the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
