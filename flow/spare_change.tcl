@@ -11,7 +11,7 @@ source flow/modes.tcl
 source $::env(ROUTER_HOOKS)
 read_db $::env(BASE_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(HPV_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -550,9 +550,10 @@ foreach net [dict values $changed_nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+# antennas are cured with metal bridges alone: the router adds no diode
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
 set rerouted [dict size $changed_nets]
-set antennas [check_antennas]
+set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 puts "spare-change: $antennas nets over the antenna ratio"
 
 # the change against the base: by object, fill included
@@ -612,6 +613,7 @@ foreach corner [list $slow_corner $fast_corner] {
 scan_enable_free
 set slews [expr {max(0, [sta::max_slew_violation_count] - $base_slews)}]
 set caps [expr {max(0, [sta::max_capacitance_violation_count] - $base_caps)}]
+report_check_types -max_slew -max_capacitance -violators
 function_mode
 puts "spare-change: $slews slew and $caps capacitance misses over the base's"
 
@@ -629,6 +631,7 @@ foreach corner [list $slow_corner $fast_corner] {
     report_checks -path_delay min -scenes $corner -through [new_pins] -format end -group_path_count 5
 }
 report_checks -path_delay max -scenes $slow_corner -through [new_pins] -fields {slew cap fanout} -digits 3
+if {$antennas + $slews + $caps > 0 || $worst_setup < 0 || $worst_hold < 0} { write_db $::env(STAGE_DIR)/failed.odb }
 if {$antennas > 0} { fail "$antennas nets over the antenna ratio, and no repair adds a cell here" }
 if {$slews + $caps > 0} { fail "$slews slew and $caps capacitance misses on the changed nets" }
 if {$worst_setup < 0} { fail "a changed path misses setup by [expr {-$worst_setup}] ns" }
