@@ -682,3 +682,114 @@ included, against 11.4 ns at 82 MHz. The loop of the ECO revision is kept.
 Synthesized for 11.1 ns and placed on the 82 MHz floorplan, its worst paths
 arrive 8.7 to 9.0 ns after the edge without wires, and the lanes'
 pre-stage 9.2 to 9.4 ns; placement adds 0.6 to 1.2 ns (run record 12).
+
+Two revisions and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is made in two revisions that share one set of base layers
+(every layer up to and including li1, with the cells' own drawing), like
+the 82 MHz grade's, so that a change found after the base masks are made
+needs new metal masks only:
+
+- ``hpv_90_fix``, the base revision: the base revision's function (the
+  counter fix, the in-row term truncated, the spare tie in each K lane) at
+  11.1 ns, synthesized, placed and routed anew on the grade's floorplan with
+  the spare cells below.
+- ``hpv_90``, the delivered grade: the ECO revision's function, made from
+  ``hpv_90_fix``'s routed layout by a metal-only change. The rounding of
+  section Rounding on K is built from spare cells; no cell is added,
+  removed, moved or resized, fill, decap, tap and diode included.
+
+Spare types. Each is a kit cell; one of each kind the known change needs
+and the usual fixes call for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - for
+   * - ff
+     - ``sdfrtp_1``
+     - a new register: the design's scan flop with its reset
+   * - inv2, inv4
+     - ``inv_2``, ``inv_4``
+     - inversion and polarity, two drives
+   * - buf2, buf4
+     - ``buf_2``, ``buf_4``
+     - slew and load on a new net, and long new nets
+   * - dly
+     - ``dlygate4sd3_1``
+     - hold on a new short path
+   * - nand2, nor2
+     - ``nand2_2``, ``nor2_2``
+     - logic
+   * - aoi21, oai21
+     - ``a21oi_2``, ``o21ai_2``
+     - and-or and or-and with inversion
+   * - mux2, xor2
+     - ``mux2_2``, ``xor2_2``
+     - selection, compare and parity
+   * - diode
+     - ``diode_2``
+     - antenna on a new long net
+
+Sizing. The known change is the rounding on K: the RND register, the K
+code's bit 4 as sent to the lanes (``wr[4] | RND & |wr[3:0]``), the
+read-back of ``WEIGHT[3]`` bit 7 with its address decode, and in each K
+lane the decode of the active code and the carry. Mapped onto the spare
+types alone it needs one ff; by the K staging flops two nor2, a nand2, an
+aoi21 and an inverter; by the address flops four nand2 and five nor2; by
+``ack_rdata[7]`` an aoi21 and an inverter; and in each K lane three nor2,
+a nand2, an inverter and an aoi21. Each cluster that the change touches
+holds twice that demand, so that a second change of the same size fits,
+and buffers, delay cells and a diode for the new nets. The K staging code
+flops lie up to some 300 um apart, pulled by their loads, so each of the
+five has buffers of its own for the branch that the change adds to its
+output.
+
+Clusters and places. The plan (``grade90/spare_plan.txt``) places 74
+clusters, each at the mean place of the logic it serves, found by name
+after placement:
+
+- ``kstage``, at the K weight staging flops: two ff, four nor2, two nand2,
+  two aoi21, four inv2 and one of each other type; ``kwr0`` to ``kwr4``,
+  one at each K staging code flop: two buf4, a buf2, a delay cell and a
+  diode each; ``addr``, at the AHB address flops: eight nand2, ten nor2
+  and one or two of each other type; ``rdata7``, at ``ack_rdata[7]``: two
+  aoi21, two inv2, two buf4, a buf2, a delay cell and a diode;
+- ``klane0`` to ``klane3``, at each K lane's slot-0 code flops, inside the
+  K cluster's region: six nor2, two nand2, two aoi21, four inv2 and one of
+  each other type;
+- one at the leaf of each other register-bank clock gate (23): one ff and
+  an inverter, so that a new register on any register-bank leaf needs no
+  clock buffer and joins a short leaf wire;
+- a grid every 300 um over the rows (39 clusters), each with one of every
+  type and two delay cells, two nand2 and two nor2, so that any logic has
+  every type within 220 um. No grid cluster lies in an SRAM or its 20 um
+  halo, in the 40 um channel in front of an SRAM's pins, or by the edges
+  that were full in the grade's first global route (the tops of colorant
+  clusters 2 and 3, below the gap between clusters 1 and 2).
+
+The total is 846 spares and 172 tie cells, 8,407 um2, 1.04% of the other
+standard cells' area (bound 3%). Named clusters must hold their counts
+within 60 um of their place.
+
+Rules. Spares are made after the scan chains are stitched and after
+placement repair, so that no chain takes a spare and the chains stay as
+they were; a spare inside a lane region joins that region's group before
+only the spares are legalised. Every input is tied low through tie cells
+of the cluster's own (at most 12 pins on each), the spare flops' clock and
+reset included, so that a spare flop is held in reset and off the clock
+tree; outputs stay open. Gates and ties are ``dont_touch``; flops are left
+free, since a ``dont_touch`` flop stops the tree builder. Names are
+``spare_CLUSTER_TYPE_N`` and ``spare_CLUSTER_tie_N``.
+
+A used spare flop takes its clock from the existing leaf net of the
+registers it joins (the K staging flops' leaf for RND), the reset net of
+those registers and a place on their scan chain, between a register and the
+next; it takes the register's name. A new long net meets the antenna rule
+with metal bridges (layer hopping) or with a spare diode; a slew or load
+miss on a changed net takes a spare buffer; a setup miss on a changed path
+has no repair, so the clusters' distance bound keeps the changed paths
+short.

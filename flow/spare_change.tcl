@@ -195,20 +195,27 @@ proc centre {inst} {
 # the reach; its inputs leave their tie net and take the given nets
 set spare_reach_um 120
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-proc use_spare {type label anchors pins} {
+proc use_spare {types label anchors pins {reach_um ""}} {
     set sx 0; set sy 0
     foreach anchor $anchors { lassign [centre $anchor] x y; incr sx $x; incr sy $y }
-    set ax [expr {$sx / [llength $anchors]}]
-    set ay [expr {$sy / [llength $anchors]}]
-    set best ""; set best_distance ""
-    foreach inst [dict get $::pool $type] {
-        lassign [centre $inst] x y
-        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+    return [use_spare_at $types $label [expr {$sx / [llength $anchors]}] [expr {$sy / [llength $anchors]}] $pins $reach_um]
+}
+
+proc use_spare_at {types label ax ay pins {reach_um ""}} {
+    if {$reach_um eq ""} { set reach_um $::spare_reach_um }
+    # the first type in the list that has a spare within the reach
+    set reach [expr {$reach_um * $::dbu}]
+    foreach type $types {
+        set best ""; set best_distance ""
+        foreach inst [dict get $::pool $type] {
+            lassign [centre $inst] x y
+            set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+            if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+        }
+        if {$best ne "" && $best_distance <= $reach} break
     }
-    set reach [expr {$::spare_reach_um * $::dbu}]
     if {$best eq "" || $best_distance > $reach} {
-        fail "no unused spare $type within $::spare_reach_um um of $label's place"
+        fail "no unused spare [join $types { or }] within $reach_um um of $label's place"
     }
     dict set ::pool $type [lsearch -all -inline -not -exact [dict get $::pool $type] $best]
     foreach iterm [$best getITerms] {
@@ -321,6 +328,21 @@ proc pin_shapes {} {
     return [lsort $shapes]
 }
 set base_pins [pin_shapes]
+proc antenna_nets {} {
+    set count [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+    set nets {}
+    set report [open $::env(STAGE_DIR)/antenna.rpt]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} { lappend nets $name }
+    }
+    close $report
+    if {$count > 0 && [llength $nets] == 0} { fail "$count antenna misses, but no net in the report" }
+    return [lsort -unique $nets]
+}
+set base_nets [dict create]
+foreach net [$block getNets] { dict set base_nets [$net getName] 1 }
+set base_antennas [antenna_nets]
+puts "spare-change: the base's own check finds [llength $base_antennas] nets over the antenna ratio: [join $base_antennas {, }]"
 global_route -start_incremental
 
 # the new register's name as the patched netlist has it
@@ -544,17 +566,112 @@ proc function_mode {} {
 function_mode
 global_connect
 
-# only the changed nets lose their wires
-foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# only the changed nets lose their wires; antennas are cured with metal
+# bridges alone, so that the router adds no diode
+proc reroute {} {
+    foreach net [dict values $::changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
+    set ::rerouted [expr {$::rerouted + [dict size $::changed_nets]}]
 }
-global_route -end_incremental
-# antennas are cured with metal bridges alone: the router adds no diode
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
-set rerouted [dict size $changed_nets]
-set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
-puts "spare-change: $antennas nets over the antenna ratio"
+set rerouted 0
+reroute
+set all_changed $changed_nets
+
+proc extract_both {} {
+    foreach corner [list $::slow_corner $::fast_corner] rules {max min} {
+        extract_parasitics -ext_model_file $::rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(STAGE_DIR)/change.$corner.spef
+        read_spef -corner $corner $::env(STAGE_DIR)/change.$corner.spef
+    }
+}
+
+# pins over their slew or capacitance limit, the scan enable free
+proc limit_misses {} {
+    scan_enable_free
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    function_mode
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
+
+# A changed net over its limits gets a spare buffer by its driver, which
+# takes the loads more than 25 um away; a net over the antenna ratio gets the
+# nearest spare diode on a gate input. Both from the plan's spares only.
+set repair_rounds 6
+set base_miss_pins {}
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    extract_both
+    set misses {}
+    foreach pin [limit_misses] {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $all_changed [$net getName]]} { dict set misses [$net getName] $net }
+    }
+    set antennas {}
+    foreach name [antenna_nets] { if {$name ni $base_antennas} { lappend antennas $name } }
+    puts "spare-change: round $round, [dict size $misses] changed nets over slew or capacitance limits, [llength $antennas] over the antenna ratio"
+    if {[dict size $misses] + [llength $antennas] == 0} break
+    if {$round == $repair_rounds} break
+    global_route -start_incremental
+    set changed_nets [dict create]
+    dict for {name net} $misses {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        lassign [centre $driver_inst] dx dy
+        # a base net gives its new loads (the spares') to the buffer, by the
+        # driver; a new net its loads beyond 25 um, to a buffer up to 150 um
+        # along the way to them
+        set far {}
+        if {[dict exists $base_nets $name]} {
+            foreach load [loads_of $net] { if {[$load getInst] in $new_insts} { lappend far $load } }
+        } else {
+            foreach load [loads_of $net] {
+                lassign [centre [$load getInst]] x y
+                if {abs($x - $dx) + abs($y - $dy) > 25 * $dbu} { lappend far $load }
+            }
+        }
+        if {[llength $far] == 0} { set far [loads_of $net] }
+        set fx 0; set fy 0
+        foreach load $far { lassign [centre [$load getInst]] x y; incr fx $x; incr fy $y }
+        set fx [expr {$fx / [llength $far]}]
+        set fy [expr {$fy / [llength $far]}]
+        set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
+        set step [expr {[dict exists $base_nets $name] ? 0.0 : min(0.5, 150.0 * $dbu / max($span, 1))}]
+        set bx [expr {round($dx + $step * ($fx - $dx))}]
+        set by [expr {round($dy + $step * ($fy - $dy))}]
+        set buffered [new_net "late_buffered_[llength $used]"]
+        use_spare_at {buf4 buf2} "buffer of [string map {\\ {}} $name]" $bx $by [list A $net X $buffered] 200
+        foreach load $far { move_pin $load $buffered }
+        dict set all_changed [$buffered getName] $buffered
+    }
+    foreach name $antennas {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { fail "no net $name" }
+        set gates [lmap load [loads_of $net] { $load getInst }]
+        if {[llength $gates] == 0} { fail "antenna net $name has no gate" }
+        use_spare diode "diode of [string map {\\ {}} $name]" $gates [list DIODE $net] 200
+        dict set all_changed $name $net
+    }
+    global_connect
+    reroute
+}
+set antennas 0
+foreach name [antenna_nets] { if {$name ni $base_antennas} { incr antennas } }
+puts "spare-change: $antennas nets over the antenna ratio that were not in the base"
 
 # the change against the base: by object, fill included
 set added 0; set resized 0; set moved 0; set removed 0
