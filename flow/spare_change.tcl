@@ -663,7 +663,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         if {$net eq "NULL"} { fail "no net $name" }
         set gates [lmap load [loads_of $net] { $load getInst }]
         if {[llength $gates] == 0} { fail "antenna net $name has no gate" }
-        use_spare diode "diode of [string map {\\ {}} $name]" $gates [list DIODE $net] 200
+        use_spare diode "diode of [string map {\\ {}} $name]" $gates [list DIODE $net] 400
         dict set all_changed $name $net
     }
     global_connect
