@@ -643,3 +643,119 @@ The review found every group of the plan's budget positive at placement
 and at sign-off, with about 0.36 ns of setup over the +0.10 ns aim, and
 asked for the commit path, clock-gate enables, reset recovery and removal,
 shift mode and hold by group to be shown as well (run record 12).
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan of the grade's two revisions (the specification's section on the
+90 MHz grade, two revisions and spare cells) was read for faults before its
+making. Rows S1 to S8 are that reading; S9 onwards were found while the plan
+was carried out. "Open" in the last column means that no test or run covers
+the row yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The router inserts an antenna diode by itself (it did in the
+       counter change), which the cell counts leave out.
+     - high
+     - Seen again: the first metal-only run added a diode and two fill
+       cells changed (``ANT-9401 ... and 1 diodes``; cells added 3,
+       removed 2). The stage now routes with ``-bridge_antennas`` (metal
+       bridges alone), counts every cell by object, fill included, and
+       stops on any count above 0; the make rule also stops on a log line
+       of the tools that reports an inserted, resized or moved cell.
+     - ``make build/hpv_90/finish/final.odb`` (cells added, removed,
+       resized, moved 0 in the run with bridges)
+   * - S2
+     - Spares and their tie nets in the grade's fullest edges bring back
+       overflow, and the change cannot route with other nets held.
+     - high
+     - No grid cluster lies by the full edges. The base still ends its
+       global route with 1 to 2 tracks of overflow at the top of colorant
+       cluster 2 (tightest area (1297, 1490) to (1325, 1518) um, no spare
+       within it), where release 1.5's layout had none; the route-stage
+       repair adds the first track. Holding other nets is not done: the
+       change's reroute moves nets it does not touch (S9).
+     - open
+   * - S3
+     - An ``except`` pattern for the new clock sink would also stop the
+       frozen check from judging every unused spare.
+     - medium
+     - ``except`` is to name the used spares one by one, with the
+       register's own name, never a ``spare_*`` pattern.
+     - open (no ``hpv_90`` sign-off on the change yet)
+   * - S4
+     - The frozen start is rebuilt in every run, so nothing ties
+       ``hpv_90`` to the base masks that were made.
+     - high
+     - The change refuses a base whose final DEF digest is not the one in
+       ``grade90/hpv_90_fix.sha256``.
+     - the make rule's digest check (seen to pass; not yet seen to fail)
+   * - S5
+     - The scan stitcher takes every scan flop by cell name, so spare
+       flops created before it would break the chains.
+     - high
+     - Spares are made after stitching and placement repair; the chain
+       lengths are release 1.5's (8 of 1,610 and one of 101).
+     - the placement log's chain lengths
+   * - S6
+     - Spares created after placement join no region group and are
+       legalised outside the lane clusters.
+     - medium
+     - A spare whose place lies in a lane region joins that region's group
+       before legalisation; the placement log names the region of each
+       cluster.
+     - the placement log (``spares: cluster ... in cluster_N``)
+   * - S7
+     - Spare types and counts not sized for the known change leave a
+       cluster short, found only after the base is fixed.
+     - high
+     - Seen: the K staging code flops lie up to some 300 um apart, and
+       the first change found no buffer near ``weight_q[3]``; each code
+       flop and ``ack_rdata[7]`` now have clusters of their own. The grid
+       bound of 220 um could not hold with a Manhattan distance on a 300 um
+       pitch; the pitch is 250 um and the bound 260 um.
+     - the spare check on the placed layout (to be wired into ``make
+       ci``)
+   * - S8
+     - A spare flop far from the K staging leaf lengthens the leaf, adds
+       skew and eats the 0.13 ns hold margin.
+     - medium
+     - The kstage flops sit at the staging flops' mean; in the change run
+       RND was 15 um from it and its clock arrived 0.053 ns after the
+       leaf's mean at ss.
+     - the change log (``RND clock arrival``)
+   * - S9
+     - The change's reroute leaves nets over the antenna ratio that it
+       does not touch (seven, port nets among them; the base's own check
+       finds none), and the nearest spare diode to one of them lies more
+       than 400 um away.
+     - high
+     - Open. The way the tool notes give (held nets made special in a
+       scratch session from the DEF, only the changed nets routed, their
+       wiring spliced back) is not yet built.
+     - open
+   * - S10
+     - The change's first routing left seven changed nets over the slew
+       or load limit: the RND net ran 1,262 um to the read-back gate, and
+       the code flops' nets grew from 12 to 44 um to 114 to 340 um.
+     - high
+     - Spare buffers by the driver for a base net's new branch, and along
+       the way for a new net, over up to six rounds.
+     - open (the run stopped on S9 first)
+   * - S11
+     - With the grade's reset bypass mux mapped inverted (``mux2i`` and an
+       inverter), timing-driven placement buried the inverter in its own
+       buffers, and the placement's reset trees did not find the mux.
+     - medium
+     - The base revision's synthesis bars ``mux2i``; every other level's
+       synthesis is unchanged.
+     - the placement log (core reset tree over 3,596 pins)

@@ -748,7 +748,7 @@ flops lie up to some 300 um apart, pulled by their loads, so each of the
 five has buffers of its own for the branch that the change adds to its
 output.
 
-Clusters and places. The plan (``grade90/spare_plan.txt``) places 74
+Clusters and places. The plan (``grade90/spare_plan.txt``) places 147
 clusters, each at the mean place of the logic it serves, found by name
 after placement:
 
@@ -764,15 +764,16 @@ after placement:
 - one at the leaf of each other register-bank clock gate (23): one ff and
   an inverter, so that a new register on any register-bank leaf needs no
   clock buffer and joins a short leaf wire;
-- a grid every 300 um over the rows (39 clusters), each with one of every
+- a grid every 250 um over the rows (112 clusters), each with one of every
   type and two delay cells, two nand2 and two nor2, so that any logic has
-  every type within 220 um. No grid cluster lies in an SRAM or its 20 um
+  every type within 260 um. No grid cluster lies in an SRAM or its 20 um
   halo, in the 40 um channel in front of an SRAM's pins, or by the edges
   that were full in the grade's first global route (the tops of colorant
-  clusters 2 and 3, below the gap between clusters 1 and 2).
+  clusters 2 and 3, below the gap between clusters 1 and 2); a grid point
+  there moves just past the nearest edge of what blocks it.
 
-The total is 846 spares and 172 tie cells, 8,407 um2, 1.04% of the other
-standard cells' area (bound 3%). Named clusters must hold their counts
+The total is 2,014 spares and 391 tie cells, 19,915 um2, 2.47% of the
+other standard cells' area (bound 3%). Named clusters must hold their counts
 within 60 um of their place.
 
 Rules. Spares are made after the scan chains are stitched and after

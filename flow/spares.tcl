@@ -147,17 +147,37 @@ proc in_rows {x y} {
     }
     return 0
 }
+proc free_at {x y} {
+    if {![in_rows $x $y]} { return 0 }
+    foreach box $::blocked { if {[in_box $x $y $box]} { return 0 } }
+    return 1
+}
+proc free_place {x y} {
+    if {[free_at $x $y]} { return [list $x $y] }
+    set step [expr {round(10 * $::dbu)}]
+    set best ""; set best_distance ""
+    foreach box $::blocked {
+        if {![in_box $x $y $box]} continue
+        lassign $box x0 y0 x1 y1
+        foreach candidate [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]] {
+            lassign $candidate cx cy
+            if {![free_at $cx $cy]} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $candidate; set best_distance $distance }
+        }
+    }
+    return $best
+}
 if {$grid_rule ne ""} {
     set pitch [expr {round([lindex $grid_rule 0] * $dbu)}]
     set grid_counts [type_counts [lrange $grid_rule 1 end]]
     set index 0
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
         for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-            if {![in_rows $x $y]} continue
-            set free 1
-            foreach box $blocked { if {[in_box $x $y $box]} { set free 0; break } }
-            if {!$free} continue
-            lappend sites [list grid$index $x $y $grid_counts]
+            # a point in a blocked box moves just past its nearest edge
+            set place [free_place $x $y]
+            if {$place eq ""} continue
+            lappend sites [list grid$index {*}$place $grid_counts]
             incr index
         }
     }
