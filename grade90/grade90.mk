@@ -19,7 +19,7 @@ G90F_MAKE = $(MAKE) --no-print-directory BUILD=$(G90F) DESIGN=$(G90F)/source/des
 G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design.json \
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
-.PHONY: g90f-source g90f-synth g90f-place g90f-congestion g90f-layout g90f-gds
+.PHONY: g90-spare-change g90f-source g90f-synth g90f-place g90f-congestion g90f-layout g90f-gds
 .PHONY: bal-lim-periods bal-lim-periods-netlists bal-lim-periods-faults g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
 .PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
@@ -74,16 +74,21 @@ g90-congestion: g90-source
 g90-route: g90-source
 	@$(G90_MAKE) route
 
-# hpv_90 is made from hpv_90_fix's routed database by the metal-only change
-# (flow/spare_change.tcl), then timed on sign-off's extraction
 g90-layout: g90-source
+	@$(G90_MAKE) finish finish-timing
+
+# The metal-only change: the ECO revision's function made from
+# hpv_90_fix's routed database with spare cells alone, in its own folder
+# until it closes (hpv_90 is still built from synthesis, as in release 1.5)
+G90S := build/hpv_90_spare
+
+g90-spare-change: g90-source
 	@$(G90_MAKE) synth
 	@$(G90F_MAKE) finish finish-timing
-	@$(MAKE) --no-print-directory $(G90)/finish/final.odb
-	@$(G90_MAKE) finish-timing -o $(G90)/finish/final.odb
+	@$(MAKE) --no-print-directory $(G90S)/finish/final.odb
 
 g90-gds: g90-layout
-	@$(G90_MAKE) gds -o $(G90)/finish/final.odb
+	@$(G90_MAKE) gds
 
 g90-views: g90-gds
 	@$(G90_MAKE) grade-views
@@ -95,11 +100,11 @@ g90-views: g90-gds
 # inserted, resized or moved cell.
 G90F_DIGEST := grade90/hpv_90_fix.sha256
 
-$(G90)/finish/inputs.sha: FORCE
+$(G90S)/finish/inputs.sha: FORCE
 	@$(call stamp,$(G90F)/finish/final.def $(foreach corner,$(VIEW_CORNERS),$(G90F)/finish/$(TOP).$(corner).spef) \
 	  $(G90)/source/inputs.sha $(G90)/synth/$(TOP).v $(LAYOUT_COMMON) grade90/settings.tcl grade90/spare_plan.txt $(G90F_DIGEST) flow/spare_change.tcl)
 
-$(G90)/finish/final.odb: $(G90)/finish/inputs.sha
+$(G90S)/finish/final.odb: $(G90S)/finish/inputs.sha
 	@digest=$$(sha256sum < $(G90F)/finish/final.def | cut -d' ' -f1); recorded=$$(cut -d' ' -f1 $(G90F_DIGEST)); \
 	if [ "$$digest" != "$$recorded" ]; then echo "spare-change: FAIL hpv_90_fix's final DEF is $$digest, not the recorded $$recorded"; exit 1; fi; \
 	echo "spare-change: hpv_90_fix's final DEF is the recorded one, $$digest"
