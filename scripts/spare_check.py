@@ -285,6 +285,10 @@ def main():
     except (CheckError, OSError) as error:
         print(f"spare-check: FAIL {error}")
         return 1
+    except Exception as error:
+        # a crash must read as a failure, never as a missing result
+        print(f"spare-check: FAIL {type(error).__name__}: {error}")
+        return 1
 
 
 def check(args, plan):
