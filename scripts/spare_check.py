@@ -21,16 +21,20 @@ class CheckError(Exception):
 
 
 def glob_regex(pattern):
-    # only * and ? are wildcards, brackets are part of the names
-    parts = []
-    for char in pattern:
-        if char == "*":
-            parts.append(".*")
-        elif char == "?":
-            parts.append(".")
-        else:
-            parts.append(re.escape(char))
-    return re.compile("".join(parts) + "$")
+    # globs separated by commas; only * and ? are wildcards, brackets are
+    # part of the names
+    choices = []
+    for glob in pattern.split(","):
+        parts = []
+        for char in glob:
+            if char == "*":
+                parts.append(".*")
+            elif char == "?":
+                parts.append(".")
+            else:
+                parts.append(re.escape(char))
+        choices.append("".join(parts))
+    return re.compile("(" + "|".join(choices) + ")$")
 
 
 def read_plan(path):
@@ -340,6 +344,10 @@ def check(args, plan):
         else:
             cells[name] = master
     print(f"spares: {len(components)} components, {len(spares)} spares, {len(ties)} spare ties, {hard_macros} macros")
+    unknown = sorted(instance for instance in pins_of if instance != "*" and instance not in components)
+    if unknown:
+        fail("nets naming unknown instances", f"{len(unknown)} instances on nets are not components, first {unknown[0]}",
+             str(len(unknown)))
     if not spares:
         fail("no spare cells", "no spare cells")
 
