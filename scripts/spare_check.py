@@ -306,6 +306,7 @@ def check(args, plan):
         items = failures.setdefault(group, [])
         if item is not None and item not in items:
             items.append(item)
+
     master_type = {master: name for name, master in plan["types"].items()}
 
     # instances by kind
@@ -365,8 +366,7 @@ def check(args, plan):
     used_count = collections.Counter()
     floating = []
     for name, type_name in spares.items():
-        pins = components[name][0]
-        lef_pins = macros[pins]["pins"]
+        lef_pins = macros[components[name][0]]["pins"]
         connected = {}
         for pin, net in pins_of.get(name, ()):
             if lef_pins.get(pin, {}).get("use") in ("POWER", "GROUND") or nets[net]["use"] in ("POWER", "GROUND"):
