@@ -739,9 +739,16 @@ the row yet.
        finds none), and the nearest spare diode to one of them lies more
        than 400 um away.
      - high
-     - Open. The way the tool notes give (held nets made special in a
-       scratch session from the DEF, only the changed nets routed, their
-       wiring spliced back) is not yet built.
+     - Open. The detailed router alone causes it: on the routed base with
+       no edit at all, an incremental global route and a detailed route
+       with ``-bridge_antennas`` leave six nets over the ratio (net558,
+       net567, net685, net704, net16433, net18464), where the base has
+       none; the router reworks nets it did not route in this call, the
+       base's remaining markers among them. Without ``-bridge_antennas``
+       it cures them with a diode, which a metal-only change may not add.
+       The way the tool notes give (held nets made special in a scratch
+       session from the DEF, only the changed nets routed, their wiring
+       spliced back into the patched DEF) is not yet built.
      - open
    * - S10
      - The change's first routing left seven changed nets over the slew

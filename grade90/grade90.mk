@@ -115,6 +115,46 @@ $(G90S)/finish/final.odb: $(G90S)/finish/inputs.sha
 	  echo "spare-change: FAIL the log reports an inserted, resized or moved cell"; exit 1; fi
 	grep '^spare-change:' $(@D)/spare_change.log
 
+# the spare plan measured on hpv_90_fix's placed and routed layouts
+# (scripts/spare_check.py), and its two broken copies, each of which must
+# fail for its own reason
+SPARE_CHECK = python3 scripts/spare_check.py $(1) grade90/spare_plan.txt $(G90F)/lib/sky130_fd_sc_hd_merged.lef
+
+.PHONY: g90f-spare-check g90f-spare-check-routed g90f-spare-check-faults g90-base-layers g90-base-layers-faults
+
+g90f-spare-check: g90f-place
+	@$(call SPARE_CHECK,$(G90F)/place/placed.def) > $(G90F)/place/spare_check.txt 2>&1; status=$$?; \
+	grep -v '^spares: cluster\|^spares: leaf' $(G90F)/place/spare_check.txt; exit $$status
+
+g90f-spare-check-routed: g90f-layout
+	@$(call SPARE_CHECK,$(G90F)/finish/final.def) > $(G90F)/finish/spare_check.txt 2>&1; status=$$?; \
+	grep -v '^spares: cluster\|^spares: leaf' $(G90F)/finish/spare_check.txt; exit $$status
+
+g90f-spare-check-faults: g90f-place
+	@mkdir -p $(G90F)/faults
+	@for fault in kstage_far:'cluster kstage short of' drop_nand:'short of nand2'; do \
+	  copy=$(G90F)/faults/spares_$${fault%%:*}; \
+	  $(call SPARE_CHECK,$(G90F)/place/placed.def) --inject $${fault%%:*} --copy $$copy.def > /dev/null 2>&1 || { echo "check-faults: FAIL spare-check could not write the copy $${fault%%:*}"; exit 1; }; \
+	  if $(call SPARE_CHECK,$$copy.def) > $$copy.txt 2>&1; then echo "check-faults: FAIL spare-check passed the copy $${fault%%:*}"; exit 1; fi; \
+	  grep -q "$${fault#*:}" $$copy.txt || { tail -3 $$copy.txt; echo "check-faults: FAIL spare-check failed $${fault%%:*} for another reason"; exit 1; }; \
+	  grep -m 1 "$${fault#*:}" $$copy.txt; \
+	done
+	@echo "check-faults: PASS spare-check fails on every broken copy"
+
+# hpv_90_fix's GDS against the metal-only change's on li1 and every layer
+# below it (scripts/base_layers.py), which the frozen check does not read;
+# it must fail on a copy with one li1 shape moved
+g90-base-layers: g90-spare-change
+	$(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90S)/gds/$(TOP).gds
+
+g90-base-layers-faults: g90f-gds
+	@mkdir -p $(G90F)/faults
+	@$(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90F)/gds/$(TOP).gds --inject move_li1 --copy $(G90F)/faults/li1_moved.gds > /dev/null
+	@if $(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90F)/faults/li1_moved.gds > $(G90F)/faults/base_layers.txt 2>&1; \
+	then echo "check-faults: FAIL base-layers passed a moved li1 shape"; exit 1; fi
+	@grep -q 'FAIL li1' $(G90F)/faults/base_layers.txt || { tail -3 $(G90F)/faults/base_layers.txt; echo "check-faults: FAIL base-layers failed for another reason"; exit 1; }
+	@echo "check-faults: PASS base-layers fails on a moved li1 shape"
+
 # the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
 	@status=0; \
