@@ -37,6 +37,13 @@ set started [clock seconds]
 build_clock_tree $clock_max_skew $clock_max_slew -root_buf $clock_root_buffer -buf_list $clock_buffers
 puts "cts: tree took [expr {[clock seconds] - $started}] s"
 
+# A grade may buffer long clock nets that the tree builder leaves, such as a
+# clock gate's output to a far tree root (clock_net_max_wire, in um).
+if {[info exists clock_net_max_wire] && $clock_net_max_wire > 0} {
+    repair_clock_nets -max_wire_length $clock_net_max_wire
+    puts "cts: clock nets over $clock_net_max_wire um buffered"
+}
+
 # a clock of a few registers can be left without a tree, so its port then
 # gets one buffer that drives them all
 foreach port {clk ahb_hclk} {

@@ -2,3 +2,7 @@
 # plan (grade90/spare_plan.txt, read by flow/spares.tcl after placement)
 source grade90/settings.tcl
 set spare_plan grade90/spare_plan.txt
+
+# the colorant 2 clock gate sat 527 um from its tree's root buffer, and its
+# output slew read 0.52 ns at ss in sign-off (limit 0.5)
+set clock_net_max_wire 250

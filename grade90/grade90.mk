@@ -215,6 +215,11 @@ g90-lane-equiv: g90-source
 g90-correlate: g90-layout
 	@$(G90_MAKE) correlate
 
+# the grade's base revision (its spare cells are not marked: the picture's
+# selection needs the GUI)
+g90f-picture: g90f-layout
+	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90F) PICTURE_PNG=doc/layout_90_fix.png -o $(G90F)/finish/final.odb
+
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
 
