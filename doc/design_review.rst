@@ -133,12 +133,17 @@ Second reading
      - ``core_reset`` (camera into the next band), ``framing`` (``tuser`` on
        one stream only)
    * - S2
-     - Adding band ``n``'s correction to the latest offsets makes a steady
-       one-column shift give the window sequence 0, 0, 1, 2, 2, 1 for ever.
+     - Spares and their tie nets in the grade's fullest edges bring back
+       overflow, and the change cannot route with other nets held.
      - high
-     - The offsets for band ``n + 2`` are band ``n``'s own plus its
-       correction.
-     - ``steady``: the window settles at 1
+     - No grid cluster lies by the full edges. The base's global route
+       ends with 0 tracks on every layer after the relief (2 after the
+       route stage's repair, at the top of colorant cluster 2, where no
+       spare lies). In one earlier build the relief's final route read 30
+       tracks on met5 after a trial of 0, so the relief's trial and final
+       routes can differ. Holding other nets in the change is not done
+       (S9).
+     - the route log of ``make g90f-layout``; the change: open
    * - S3
      - With the camera stopped and the next reference beat already offered,
        the drain never starts and normal advance never happens.
@@ -756,8 +761,9 @@ the row yet.
        the code flops' nets grew from 12 to 44 um to 114 to 340 um.
      - high
      - Spare buffers by the driver for a base net's new branch, and along
-       the way for a new net, over up to six rounds.
-     - open (the run stopped on S9 first)
+       the way for a new net, over up to six rounds: on the last base 8
+       nets fell to 2 in two rounds before the stage stopped on S9.
+     - open
    * - S11
      - With the grade's reset bypass mux mapped inverted (``mux2i`` and an
        inverter), timing-driven placement buried the inverter in its own
@@ -766,3 +772,11 @@ the row yet.
      - The base revision's synthesis bars ``mux2i``; every other level's
        synthesis is unchanged.
      - the placement log (core reset tree over 3,596 pins)
+   * - S12
+     - A clock gate far from its tree's root: the colorant 2 gate drove a
+       527 um net into the root buffer, 0.52 ns of slew at ss in sign-off.
+     - medium
+     - The grade's base revision puts one clock buffer halfway along that
+       net (buffering every clock net over 250 um took setup to
+       -0.033 ns).
+     - the base revision's sign-off, electrical

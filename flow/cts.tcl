@@ -37,11 +37,24 @@ set started [clock seconds]
 build_clock_tree $clock_max_skew $clock_max_slew -root_buf $clock_root_buffer -buf_list $clock_buffers
 puts "cts: tree took [expr {[clock seconds] - $started}] s"
 
-# A grade may buffer long clock nets that the tree builder leaves, such as a
-# clock gate's output to a far tree root (clock_net_max_wire, in um).
-if {[info exists clock_net_max_wire] && $clock_net_max_wire > 0} {
-    repair_clock_nets -max_wire_length $clock_net_max_wire
-    puts "cts: clock nets over $clock_net_max_wire um buffered"
+# A grade may name clock gates whose output net to the tree's root is long:
+# each gets one clock buffer halfway along it (clock_gate_midpoint_buffers).
+if {[info exists clock_gate_midpoint_buffers]} {
+    foreach name $clock_gate_midpoint_buffers {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} { puts "cts: no clock gate $name"; exit 1 }
+        set net [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+        if {[llength $loads] != 1} { puts "cts: $name drives [llength $loads] pins, not one tree root"; exit 1 }
+        set a [$gate getBBox]
+        set b [[[lindex $loads 0] getInst] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $dbu}]
+        set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4.0 / $dbu}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$net getName] -location [list $x $y] -buffer_name gate_mid -net_name gate_mid
+        puts [format "cts: %s's output buffered at (%.1f, %.1f) um" $name $x $y]
+    }
 }
 
 # a clock of a few registers can be left without a tree, so its port then

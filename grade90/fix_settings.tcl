@@ -4,5 +4,6 @@ source grade90/settings.tcl
 set spare_plan grade90/spare_plan.txt
 
 # the colorant 2 clock gate sat 527 um from its tree's root buffer, and its
-# output slew read 0.52 ns at ss in sign-off (limit 0.5)
-set clock_net_max_wire 250
+# output slew read 0.52 ns at ss in sign-off (limit 0.5); buffering every
+# clock net over 250 um instead took 192 buffers and setup to -0.033 ns
+set clock_gate_midpoint_buffers {u_colorant_2.u_clock_gate.u_cell}
