@@ -675,6 +675,48 @@ the same mutations of the same statements (91 stands on line 204 of the
 grade's ``hpv_compare.v``, one below, after the counter fix), and they keep
 the answers given under Survivors on release 1.2 below.
 
+Spare cells of the grade's base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's base revision ``hpv_90_fix`` (build folder
+``build/hpv_90_fix``) holds the spare cells of the specification's plan.
+Its own checks so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``make g90f-spare-check``, ``make g90f-spare-check-routed``
+     - on the placed and the routed layout (``scripts/spare_check.py``):
+       each named cluster and each register-bank leaf holds the plan's
+       counts of unused spares within 60 um, the K staging leaf's spare
+       flops lie within 60 um of the staging flops, every logic cell has
+       every type within the grid's 260 um (Manhattan), the spares' area
+       share is at most 3%, no tie drives more than 12 pins or a design
+       cell, and no spare flop's clock is on a design net. Both fail today
+       on the grid bound alone (run record 14).
+   * - ``make g90f-spare-check-faults``
+     - a copy with the kstage spares moved 300 um away must fail on the
+       kstage cluster, and a copy without the spare NAND2 cells on the
+       NAND2 counts (in ``make ci``)
+   * - ``make g90-base-layers``
+     - ``hpv_90_fix``'s GDS against the metal-only change's on li1 and
+       every layer below it (``scripts/base_layers.py``, flat XOR in
+       tiles), which sign-off's frozen check does not read; ``make
+       g90-base-layers-faults`` moves one li1 shape in a copy, which must
+       fail. Not yet run on a changed GDS, since the change does not close;
+       it passed ``hpv_fix`` against itself and failed ``hpv_fix`` against
+       ``hpv_eco`` on 14 layers.
+   * - ``make build/hpv_90_spare/finish/final.odb``
+     - the metal-only change stops on a base whose DEF digest is not the
+       recorded one, on a missing spare, on any cell added, removed,
+       moved or resized (fill included), on a log line of the tools that
+       reports one, and on a slew, load, antenna, setup or hold miss on
+       its nets. It stops today (run record 14).
+
+Release 1.5's other own checks have not been run on ``hpv_90_fix``.
+
 Continuous integration
 ----------------------
 
