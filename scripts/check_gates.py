@@ -7,7 +7,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import BUFFER, INVERTER, escaped, read_netlist, drivers_of, trace  # noqa: E402
+from scan_shift import BUFFER, INVERTER, escaped, read_netlist, drivers_of, trace, unused_spare  # noqa: E402
 
 CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)')
 CONSTANT = re.compile(r"1'b([01])$")
@@ -171,7 +171,10 @@ def main():
             if name in owner:
                 problems.append(f"{name} is on chains {owner[name]} and {chain['bit']}")
             owner[name] = chain["bit"]
-    off_chain = [name for name in sequential if name not in owner]
+    spares = [name for name in sequential if name not in owner and unused_spare(name, cells[name][1])]
+    off_chain = [name for name in sequential if name not in owner and name not in spares]
+    if spares:
+        print(f"check-gates: {len(spares)} unused spare flops off the chains, every input on a spare tie")
     for name in off_chain[:20]:
         problems.append(f"{cells[name][0]} {name} is on no chain")
     if len(off_chain) > 20:
@@ -198,7 +201,7 @@ def main():
     for problem in problems:
         print(f"check-gates: {problem}")
     summary = (f"{len(gates)} clock gates (" + ", ".join(f"{count[kind]} {kind}" for kind in KINDS)
-               + f"), {len(sequential)} flops on {len(chains)} chains")
+               + f"), {len(sequential) - len(spares)} flops on {len(chains)} chains")
     if problems:
         print(f"check-gates: FAIL {len(problems)} problems, {summary}")
         return 1

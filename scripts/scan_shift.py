@@ -5,6 +5,14 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(df|edf)\w*$")
+SPARE_TIE = re.compile(r"spare_\w+_low_\d+$")
+
+
+def unused_spare(name, pins):
+    """A spare flop of the grade's plan that no change uses: named spare_*,
+    with every input, clock and reset included, on a spare tie net."""
+    inputs = [net for pin, net in pins.items() if pin not in ("Q", "Q_N")]
+    return name.startswith("spare_") and bool(inputs) and all(SPARE_TIE.match(net) for net in inputs)
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlygate|dlymetal|probec?_p)\w*$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\w+$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;\s*$", re.S)
@@ -185,7 +193,10 @@ def main():
                 problems.append(f"{name} is on chains {owner[name]} and {chain['bit']}")
             owner[name] = chain["bit"]
     scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)]
-    missing = [name for name in scan_flops if name not in owner]
+    spares = [name for name in scan_flops if name not in owner and unused_spare(name, cells[name][1])]
+    missing = [name for name in scan_flops if name not in owner and name not in spares]
+    if spares:
+        print(f"scan-sim: {len(spares)} unused spare flops off the chains, every input on a spare tie")
     for name in missing[:20]:
         problems.append(f"{name} is on no chain")
     if len(missing) > 20:
