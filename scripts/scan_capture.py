@@ -11,7 +11,7 @@ import numpy
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_gates import SRAM, classify_gates, sequential_cells  # noqa: E402
-from scan_shift import INSTANCE, PIN, clean, escaped, read_netlist, drivers_of, trace  # noqa: E402
+from scan_shift import INSTANCE, PIN, clean, escaped, read_netlist, drivers_of, trace, unused_spare  # noqa: E402
 
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
 HELD = {"clk": "clk", "ahb_hclk": "ahb_hclk", "rst_n": "1'b1", "ahb_hresetn": "1'b1",
@@ -151,8 +151,11 @@ def main():
     flops = [name for chain in chains for name, _, _ in chain["flops"]]
     index = {name: number for number, name in enumerate(flops)}
     sequential = [name for name, (master, _) in cells.items() if kinds.get(master) in ("flop", "latch")]
+    spares = [name for name in sequential if name not in index and unused_spare(name, cells[name][1])]
+    if spares:
+        print(f"capture: {len(spares)} unused spare flops off the chains, every input on a spare tie, not captured")
     for name in sequential:
-        if name not in index:
+        if name not in index and name not in spares:
             problems.append(f"{name} is on no chain and cannot be loaded")
     kind_of, sram_gate, found = classify_gates(cells, drivers, kinds)
     problems += found
