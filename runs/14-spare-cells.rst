@@ -115,7 +115,40 @@ Layout
   2.29% of the area; 499 to 552 of 71,363 logic cells lie beyond the grid's
   260 um.
 
-SIGNOFF_PLACEHOLDER
+Sign-off of the base revision
+-----------------------------
+
+``signoff run signoff/hpv_90_fix.toml`` (own output folder, in the project
+tree, nothing else but own checks running beside it) on the base with
+digest ff3adefd...:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 367 s
+   PASS  frozen       4 of 4 items passed, 377 s
+   PASS  slack        45 of 45 items passed, 378 s
+   PASS  lvs          10 of 10 items passed, 1199 s
+   PASS  drc          3 of 3 items passed, 2178 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hpv_90_fix: run once with --record, and commit it
+   SIGNOFF FAIL hpv_90_fix (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   figures: ... cell_area_um2=8.1236e+05 ... power_mw=144.09 period_ns=11.1 setup_slack_ns=0.42726 hold_slack_ns=0.13599
+
+Every check passed but the record, which had no row for the new level. An
+``--only size,bench,placement,slack,power --record`` run then wrote the
+row (SIGNOFF PARTIAL, 5 passed, the same figures); a whole run with that
+row has not been made. Against release 1.5's ``hpv_90``: setup +0.427 ns
+(+0.359), hold +0.136 ns (+0.134), 144.09 mW (144.37), standard-cell area
+812,364 um2 with the spares (795,877).
+
+The own checks on its routed netlist: scan shift passes (9 chains, 1,866
+shift cycles, 12,981 flops compared), check-gates passes (74 gates, 12,981
+flops on 9 chains), scan capture passes (28 patterns, 74 of 74 gates
+opened) and the four-state reset passes at 5.55 ns half period. All three
+scan checks now list unused spare flops (named ``spare_*``, every input on
+a spare tie net) apart; a copy whose spare flop takes a design clock fails
+check-gates (``spare_grid0_ff_0 is on no chain``), and check-gates-faults
+and scan-capture-faults still fail on every broken copy.
 
 The metal-only change
 ---------------------
@@ -171,10 +204,11 @@ Not done
   (``scripts/base_layers.py``, ``make g90-base-layers``) has no changed GDS
   to read. It passes hpv_fix against itself and fails hpv_fix against
   hpv_eco on 14 layers and a copy with one li1 shape moved (134 to 148 s).
-- The own checks of release 1.5 have not been run on ``hpv_90_fix``: its
-  routed netlist against its RTL, the lane proofs, the bench compared with
-  ``hpv_fix``'s RTL, scan shift and capture, the four-state reset,
-  check-gates (which will see the spare flops off the chains), the SRAM
-  gate proof, the SRAM places and ``bal_lim`` at three periods.
+- Of release 1.5's own checks on ``hpv_90_fix``, only scan shift,
+  check-gates, scan capture and the four-state reset have been run: not
+  its routed netlist's proof against its RTL (sign-off's equiv passed), the
+  lane proofs, the bench compared with ``hpv_fix``'s RTL, the SRAM gate
+  proof on its netlist, the SRAM places, the routed-layout check and
+  ``bal_lim`` at three periods.
 - Two clean builds of ``hpv_90_fix`` have not been compared.
 - Release 1.6 was not made.

@@ -282,3 +282,15 @@ with a record of its own names it.
      - 0 (hpv_90's flow and sign-off's routing)
      - 0 (sign-off); 132 router markers at the notch
      - 795,877 (hpv_90)
+   * - 28 the grade's base revision with spare cells (``14-spare-cells``)
+     - d782211
+     - whole sign-off of ``hpv_90_fix`` (own output folder): every check
+       passed but the record (no row yet), SIGNOFF FAIL on that alone;
+       row then written by an ``--only`` run with ``--record``; 144.09 mW;
+       the metal-only change does not close
+     - +0.427 (hpv_90_fix)
+     - 0.00
+     - +0.136
+     - 0 after the relief (2 after the route repair)
+     - 0 (sign-off)
+     - 812,364 (hpv_90_fix, 2,014 spares)

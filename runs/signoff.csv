@@ -27,6 +27,15 @@ hpv_90,setup_slack_ns,0.358631
 hpv_90,synth_cells,50121
 hpv_90,timed_endpoints,60266
 hpv_90,wire_length_um,3.60073e+06
+hpv_90_fix,bench_band_cycles,2049
+hpv_90_fix,cell_area_um2,812364
+hpv_90_fix,core_area_um2,8.93897e+06
+hpv_90_fix,die_area_um2,9.06676e+06
+hpv_90_fix,hold_slack_ns,0.135993
+hpv_90_fix,period_ns,11.1
+hpv_90_fix,power_mw,144.094
+hpv_90_fix,setup_slack_ns,0.427262
+hpv_90_fix,synth_cells,49995
 hpv_eco,bench_band_cycles,2049
 hpv_eco,cell_area_um2,831720
 hpv_eco,core_area_um2,8.93897e+06
