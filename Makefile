@@ -388,7 +388,7 @@ endef
 
 views: fix-views eco-views g90-views
 
-# Sign-off of the four levels, one after the other since two side by side
+# Sign-off of the five levels (the grade's base revision hpv_90_fix last), one after the other since two side by side
 # need more memory than the machine has: the frozen base, which is open on
 # the counter erratum alone, the fixed and the ECO revision, and the 90 MHz
 # grade. The own checks and proofs of the delivered revisions and of the
@@ -399,7 +399,7 @@ FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 G90_PROOFS ?= g90-equiv g90-eco-equiv g90-lane-equiv g90-compare
 
-signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds
+signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds g90f-gds
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
@@ -408,11 +408,13 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
 	$(MAKE) -k --no-print-directory g90-checks g90-macros $(G90_PROOFS) bal-lim-periods-netlists || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90/finish/final.v GATE_SUFFIX=-90 || status=1; \
+	$(MAKE) -k --no-print-directory g90f-checks || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
 	signoff run signoff/hpv_90.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90.log 2>&1 || status=1; \
-	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log build/signoff/hpv_90.log; \
+	signoff run signoff/hpv_90_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90_fix.log 2>&1 || status=1; \
+	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log build/signoff/hpv_90.log build/signoff/hpv_90_fix.log; \
 	exit $$status
 
 # clock arrivals, SRAM clocks among them, and utilization of the routed layout

@@ -163,6 +163,17 @@ g90-checks: g90-layout
 	$(G90_MAKE) check-routed || status=1; \
 	exit $$status
 
+# the own netlist checks on the grade's base revision, its unused spare
+# flops listed apart, the reset check at its own core period, and the spare
+# check on its routed layout
+.PHONY: g90f-checks
+g90f-checks: g90f-layout
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90F)/finish/final.v CHECKS=$(G90F)/checks || status=1; \
+	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90F)/finish/final.v CHECKS=$(G90F)/checks || status=1; \
+	$(MAKE) --no-print-directory g90f-spare-check-routed || status=1; \
+	exit $$status
+
 g90-equiv: g90-layout
 	@mkdir -p $(G90)/proofs
 	@$(call proof,g90-equiv,$(G90)/proofs/g90-equiv.log,$(EQUIV_RUN) $(G90)/equiv/final $(G90)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
