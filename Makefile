@@ -331,12 +331,19 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 # fill, final layout and netlist, parasitics per corner
 finish: $(BUILD)/finish/final.odb
 
+ifeq ($(METAL_ONLY),)
 $(BUILD)/finish/inputs.sha: $(BUILD)/eco/eco.odb FORCE
 	@$(call stamp,$(BUILD)/eco/eco.odb $(LAYOUT_COMMON) flow/finish.tcl)
 
 $(BUILD)/finish/final.odb: $(BUILD)/finish/inputs.sha
 	$(LAYOUT_ENV) ECO_ODB=$(BUILD)/eco/eco.odb STAGE_DIR=$(@D) $(ROUTER_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	grep '^finish:\|^worst slack\|^tns' $(@D)/finish.log
+else
+# a layout made by a metal-only change (METAL_ONLY=1) comes from its own
+# stage, never from the flow's stages
+$(BUILD)/finish/final.odb:
+	@echo "finish: FAIL $@ is made by the metal-only change's stage, not by the flow"; exit 1
+endif
 
 # The routed layout extracted from its DEF by the same extractor, rules and
 # cut resistances as sign-off, whose parasitics then replace the router's
@@ -398,6 +405,7 @@ SIGNOFF_ARGS ?=
 FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 G90_PROOFS ?= g90-equiv g90-eco-equiv g90-lane-equiv g90-compare
+G90F_PROOFS ?= g90f-equiv g90f-compare
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds g90f-gds
 	@status=0; mkdir -p build/signoff; \
@@ -407,8 +415,9 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v GATE_SUFFIX=-fix || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_eco/finish/final.v GATE_SUFFIX=-eco || status=1; \
 	$(MAKE) -k --no-print-directory g90-checks g90-macros $(G90_PROOFS) bal-lim-periods-netlists || status=1; \
-	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90/finish/final.v GATE_SUFFIX=-90 || status=1; \
-	$(MAKE) -k --no-print-directory g90f-checks || status=1; \
+	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90_spare/finish/final.v GATE_SUFFIX=-90 || status=1; \
+	$(MAKE) -k --no-print-directory g90f-checks g90f-macros $(G90F_PROOFS) g90-base-layers || status=1; \
+	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90_fix/finish/final.v GATE_SUFFIX=-90-fix || status=1; \
 	wait $$base || status=1; \
 	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \
 	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
@@ -458,8 +467,8 @@ correlate: $(BUILD)/finish/final.odb
 # to compare a rebuild with a recorded run
 .PHONY: digests
 digests:
-	@sha256sum build/hpv/finish/final.def build/hpv_fix/finish/final.def build/hpv_eco/finish/final.def build/hpv_90/finish/final.def
-	@python3 scripts/gds_digest.py build/hpv/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds build/hpv_90/gds/$(TOP).gds
+	@sha256sum build/hpv/finish/final.def build/hpv_fix/finish/final.def build/hpv_eco/finish/final.def build/hpv_90_fix/finish/final.def build/hpv_90_spare/finish/final.def
+	@python3 scripts/gds_digest.py build/hpv/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds build/hpv_90_fix/gds/$(TOP).gds build/hpv_90_spare/gds/$(TOP).gds
 
 # routed loop slack at ss for every lane, and the free sites of the K region
 loop-slack: $(BUILD)/finish/final.odb

@@ -7,6 +7,9 @@ ECO := build/hpv_eco
 FROZEN := build/hpv
 G90 := build/hpv_90
 G90F := build/hpv_90_fix
+# hpv_90's delivered layout: the metal-only change on hpv_90_fix's routed
+# database (grade90/grade90.mk); build/hpv_90 keeps its synthesis
+G90S := build/hpv_90_spare
 FIX_PATCHES := eco/counts.patch
 ECO_PATCHES := eco/counts.patch eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)

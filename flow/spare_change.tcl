@@ -201,6 +201,17 @@ proc use_spare {types label anchors pins {reach_um ""}} {
     return [use_spare_at $types $label [expr {$sx / [llength $anchors]}] [expr {$sy / [llength $anchors]}] $pins $reach_um]
 }
 
+# 1 when an unused spare of one of the types lies within the reach
+proc spare_within {types ax ay reach_um} {
+    foreach type $types {
+        foreach inst [dict get $::pool $type] {
+            lassign [centre $inst] x y
+            if {abs($x - $ax) + abs($y - $ay) <= $reach_um * $::dbu} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc use_spare_at {types label ax ay pins {reach_um ""}} {
     if {$reach_um eq ""} { set reach_um $::spare_reach_um }
     # the first type in the list that has a spare within the reach
@@ -343,7 +354,6 @@ set base_nets [dict create]
 foreach net [$block getNets] { dict set base_nets [$net getName] 1 }
 set base_antennas [antenna_nets]
 puts "spare-change: the base's own check finds [llength $base_antennas] nets over the antenna ratio: [join $base_antennas {, }]"
-global_route -start_incremental
 
 # the new register's name as the patched netlist has it
 set round_name ""
@@ -566,20 +576,85 @@ proc function_mode {} {
 function_mode
 global_connect
 
-# only the changed nets lose their wires; antennas are cured with metal
-# bridges alone, so that the router adds no diode
+# Only the changed nets lose their wires and are routed; every other net is
+# held. A held net is made special for the routing alone, with its shapes
+# copied as special wires and its own wire detached, so that the global and
+# detailed routers see it as fixed metal and route nothing else; after the
+# routing its special wires go and its own wire is attached again, unchanged.
+# Antennas are cured with metal bridges alone, so that the router adds no
+# diode. A router marker that names a changed net stops the stage; markers
+# between held nets and obstructions are the base's own and are counted.
+proc hold_nets {} {
+    set shape [odb::new_dbShape]
+    set itr [odb::new_dbWireShapeItr]
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [dict exists $::changed_nets [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set swire [odb::dbSWire_create $net ROUTED]
+            $itr begin $wire
+            while {[$itr next $shape]} {
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+            $wire detach
+        }
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    odb::delete_dbShape $shape
+    odb::delete_dbWireShapeItr $itr
+    return $held
+}
+
+proc release_nets {held} {
+    foreach item $held {
+        lassign $item net wire
+        $net destroySWires
+        $net clearSpecial
+        if {$wire ne "NULL"} { $wire attach $net }
+    }
+}
+
 proc reroute {} {
+    set ::all_changed [dict merge $::all_changed $::changed_nets]
     foreach net [dict values $::changed_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
+    set held [hold_nets]
+    puts "spare-change: [llength $held] nets held, [dict size $::changed_nets] routed"
+    global_route
     detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
+    release_nets $held
     set ::rerouted [expr {$::rerouted + [dict size $::changed_nets]}]
+    set report [open $::env(STAGE_DIR)/drc.rpt]
+    set held_markers 0
+    while {[gets $report line] >= 0} {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && [dict exists $::all_changed [escape $name]]} {
+                fail "a router marker names the changed net $name: $line"
+            }
+            if {[regexp {^net:(.+)$} $source -> name] && [dict exists $::all_changed $name]} {
+                fail "a router marker names the changed net $name: $line"
+            }
+        }
+        incr held_markers
+    }
+    close $report
+    puts "spare-change: router markers on held nets and obstructions only: $held_markers"
 }
 set rerouted 0
-reroute
 set all_changed $changed_nets
+reroute
 
 proc extract_both {} {
     foreach corner [list $::slow_corner $::fast_corner] rules {max min} {
@@ -598,7 +673,10 @@ proc limit_misses {} {
     function_mode
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} { lappend pins $pin }
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend pins $pin
+            puts "spare-change: limit miss [string trim $line]"
+        }
     }
     return [lsort -unique $pins]
 }
@@ -607,7 +685,7 @@ proc limit_misses {} {
 # A changed net over its limits gets a spare buffer by its driver, which
 # takes the loads more than 25 um away; a net over the antenna ratio gets the
 # nearest spare diode on a gate input. Both from the plan's spares only.
-set repair_rounds 6
+set repair_rounds 8
 set base_miss_pins {}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     extract_both
@@ -625,7 +703,6 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     puts "spare-change: round $round, [dict size $misses] changed nets over slew or capacitance limits, [llength $antennas] over the antenna ratio"
     if {[dict size $misses] + [llength $antennas] == 0} break
     if {$round == $repair_rounds} break
-    global_route -start_incremental
     set changed_nets [dict create]
     dict for {name net} $misses {
         set driver [driver_of $net]
@@ -639,9 +716,20 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         if {[dict exists $base_nets $name]} {
             foreach load [loads_of $net] { if {[$load getInst] in $new_insts} { lappend far $load } }
         } else {
+            # the farthest load and those within 200 um of it, when it is
+            # more than 25 um from the driver: loads in other directions stay
+            set farthest ""; set farthest_distance 0
             foreach load [loads_of $net] {
                 lassign [centre [$load getInst]] x y
-                if {abs($x - $dx) + abs($y - $dy) > 25 * $dbu} { lappend far $load }
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$distance > $farthest_distance} { set farthest $load; set farthest_distance $distance }
+            }
+            if {$farthest ne "" && $farthest_distance > 25 * $dbu} {
+                lassign [centre [$farthest getInst]] ex ey
+                foreach load [loads_of $net] {
+                    lassign [centre [$load getInst]] x y
+                    if {abs($x - $ex) + abs($y - $ey) <= 200 * $dbu} { lappend far $load }
+                }
             }
         }
         if {[llength $far] == 0} { set far [loads_of $net] }
@@ -650,11 +738,34 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         set fx [expr {$fx / [llength $far]}]
         set fy [expr {$fy / [llength $far]}]
         set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
+        if {![dict exists $base_nets $name] && $span > 350 * $dbu} {
+            # a long new net: a chain of spare buffers about every 300 um on
+            # the way from the driver to its far loads, each the nearest to
+            # its waypoint within 150 um
+            set source $net
+            set hops [expr {int(($span - 100 * $dbu) / (300 * $dbu))}]
+            for {set hop 1} {$hop <= $hops} {incr hop} {
+                set t [expr {double($hop) * 300 * $dbu / $span}]
+                set bx [expr {round($dx + $t * ($fx - $dx))}]
+                set by [expr {round($dy + $t * ($fy - $dy))}]
+                set buffered [new_net "late_buffered_[llength $used]"]
+                use_spare_at {buf4 buf2} "buffer $hop of $hops on [string map {\\ {}} $name]" $bx $by [list A $source X $buffered] 150
+                dict set all_changed [$buffered getName] $buffered
+                set source $buffered
+            }
+            foreach load $far { move_pin $load $source }
+            continue
+        }
         set step [expr {[dict exists $base_nets $name] ? 0.0 : min(0.5, 150.0 * $dbu / max($span, 1))}]
         set bx [expr {round($dx + $step * ($fx - $dx))}]
         set by [expr {round($dy + $step * ($fy - $dy))}]
+        # by the driver of a base net, the nearest spare buffer of either
+        # drive within 60 um, else a buf4 up to 200 um away
+        set reach 200
+        set types {buf4 buf2}
+        if {[dict exists $base_nets $name] && [spare_within {buf4 buf2} $bx $by 60]} { set reach 60 }
         set buffered [new_net "late_buffered_[llength $used]"]
-        use_spare_at {buf4 buf2} "buffer of [string map {\\ {}} $name]" $bx $by [list A $net X $buffered] 200
+        use_spare_at $types "buffer of [string map {\\ {}} $name]" $bx $by [list A $net X $buffered] $reach
         foreach load $far { move_pin $load $buffered }
         dict set all_changed [$buffered getName] $buffered
     }

@@ -19,11 +19,17 @@ G90F_MAKE = $(MAKE) --no-print-directory BUILD=$(G90F) DESIGN=$(G90F)/source/des
 G90_MAKE = $(MAKE) --no-print-directory BUILD=$(G90) DESIGN=$(G90)/source/design.json \
 	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
 
+# hpv_90's delivered layout, made by the metal-only change in $(G90S); the
+# flow's later targets (timing, GDS, views, checks, reports) run on it with
+# its final database taken as given
+G90S_MAKE = $(MAKE) --no-print-directory BUILD=$(G90S) METAL_ONLY=1 DESIGN=$(G90)/source/design.json \
+	CONSTRAINTS_DIR=$(G90)/source/constraints GRADE_SETTINGS=grade90/settings.tcl
+
 .PHONY: g90-spare-change g90f-source g90f-synth g90f-place g90f-congestion g90f-layout g90f-gds
 .PHONY: bal-lim-periods bal-lim-periods-netlists bal-lim-periods-faults g90-bench-faults g90-source g90-synth g90-place g90-congestion g90-route g90-layout g90-gds g90-views g90-picture
 .PHONY: g90-checks g90-equiv g90-eco-equiv g90-equiv-faults g90-macros g90-loop-slack g90-path-groups g90-budget g90-correlate
 
-ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90) $(G90F)),)
+ifeq ($(filter $(BUILD),$(ECO) $(FIX) $(G90) $(G90F) $(G90S)),)
 
 # patched copy of the sources with a design file and constraints that
 # point into it: $(1) folder, $(2) patches
@@ -74,24 +80,27 @@ g90-congestion: g90-source
 g90-route: g90-source
 	@$(G90_MAKE) route
 
-g90-layout: g90-source
+# hpv_90 built from synthesis, as in release 1.5 (no longer delivered)
+.PHONY: g90-synthesis-layout
+g90-synthesis-layout: g90-source
 	@$(G90_MAKE) finish finish-timing
 
 # The metal-only change: the ECO revision's function made from
-# hpv_90_fix's routed database with spare cells alone, in its own folder
-# until it closes (hpv_90 is still built from synthesis, as in release 1.5)
-G90S := build/hpv_90_spare
-
+# hpv_90_fix's routed database with spare cells alone; hpv_90's layout
 g90-spare-change: g90-source
 	@$(G90_MAKE) synth
 	@$(G90F_MAKE) finish finish-timing
 	@$(MAKE) --no-print-directory $(G90S)/finish/final.odb
 
+g90-layout: g90-spare-change
+	@$(G90S_MAKE) $(G90S)/lib/$(SRAM).lib $(G90S)/lib/sky130_fd_sc_hd_merged.lef $(G90S)/lib/$(SRAM).lef
+	@$(G90S_MAKE) finish-timing
+
 g90-gds: g90-layout
-	@$(G90_MAKE) gds
+	@$(G90S_MAKE) gds
 
 g90-views: g90-gds
-	@$(G90_MAKE) grade-views
+	@$(G90S_MAKE) grade-views
 
 # The metal-only change on hpv_90_fix's final database, which must be the one
 # whose digest grade90/hpv_90_fix.sha256 records (the base masks). The stage
@@ -144,7 +153,7 @@ g90f-spare-check-faults: g90f-place
 # hpv_90_fix's GDS against the metal-only change's on li1 and every layer
 # below it (scripts/base_layers.py), which the frozen check does not read;
 # it must fail on a copy with one li1 shape moved
-g90-base-layers: g90-spare-change
+g90-base-layers: g90-gds g90f-gds
 	$(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90S)/gds/$(TOP).gds
 
 g90-base-layers-faults: g90f-gds
@@ -158,9 +167,9 @@ g90-base-layers-faults: g90f-gds
 # the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90)/finish/final.v CHECKS=$(G90)/checks || status=1; \
-	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90)/finish/final.v CHECKS=$(G90)/checks || status=1; \
-	$(G90_MAKE) check-routed || status=1; \
+	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
+	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
+	$(G90S_MAKE) check-routed || status=1; \
 	exit $$status
 
 # the own netlist checks on the grade's base revision, its unused spare
@@ -174,9 +183,19 @@ g90f-checks: g90f-layout
 	$(MAKE) --no-print-directory g90f-spare-check-routed || status=1; \
 	exit $$status
 
+# the grade's base revision: its routed netlist against its own patched RTL
+# (the base revision's with the clock patch), and its SRAM places
+.PHONY: g90f-equiv g90f-macros g90f-compare
+g90f-equiv: g90f-layout
+	@mkdir -p $(G90F)/proofs
+	@$(call proof,g90f-equiv,$(G90F)/proofs/g90f-equiv.log,$(EQUIV_RUN) $(G90F)/equiv/final $(G90F)/synth/files.txt $(G90F)/finish/final.v $(G90F)/synth/stages scan)
+
+g90f-macros: g90f-layout
+	python3 scripts/check_macros.py $(FIX)/finish/final.def $(G90F)/finish/final.def
+
 g90-equiv: g90-layout
 	@mkdir -p $(G90)/proofs
-	@$(call proof,g90-equiv,$(G90)/proofs/g90-equiv.log,$(EQUIV_RUN) $(G90)/equiv/final $(G90)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
+	@$(call proof,g90-equiv,$(G90)/proofs/g90-equiv.log,$(EQUIV_RUN) $(G90S)/equiv/final $(G90)/synth/files.txt $(G90S)/finish/final.v $(G90F)/synth/stages scan)
 
 # the grade's routed netlist against hpv_eco's patched RTL, the whole design
 # with its registers matched. It must find a difference in a copy whose first
@@ -184,30 +203,30 @@ g90-equiv: g90-layout
 # since the removed register leaves the checker no relation to pair.
 g90-eco-equiv: g90-layout $(ECO)/synth/$(TOP).v
 	@mkdir -p $(G90)/proofs
-	@$(call proof,g90-eco-equiv,$(G90)/proofs/g90-eco-equiv.log,$(EQUIV_RUN) $(G90)/equiv/eco $(ECO)/synth/files.txt $(G90)/finish/final.v $(G90)/synth/stages scan)
+	@$(call proof,g90-eco-equiv,$(G90)/proofs/g90-eco-equiv.log,$(EQUIV_RUN) $(G90S)/equiv/eco $(ECO)/synth/files.txt $(G90S)/finish/final.v $(G90F)/synth/stages scan)
 
 g90-equiv-faults: g90-layout $(ECO)/synth/$(TOP).v
 	@mkdir -p $(G90)/faults
-	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(G90)/finish/final.v > $(G90)/faults/and_to_or.v
-	@! cmp -s $(G90)/finish/final.v $(G90)/faults/and_to_or.v
+	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(G90S)/finish/final.v > $(G90)/faults/and_to_or.v
+	@! cmp -s $(G90S)/finish/final.v $(G90)/faults/and_to_or.v
 	@$(call fault,g90-eco-equiv fails with an and2 gate made an or2,$(G90)/faults/g90-eco-equiv.log,\
-	  $(EQUIV_RUN) $(G90)/equiv/fault $(ECO)/synth/files.txt $(G90)/faults/and_to_or.v $(G90)/synth/stages scan)
+	  $(EQUIV_RUN) $(G90)/equiv/fault $(ECO)/synth/files.txt $(G90)/faults/and_to_or.v $(G90F)/synth/stages scan)
 	@grep -q 'NOT-EQUIVALENT' $(G90)/faults/g90-eco-equiv.log || { echo "check-faults: FAIL g90-eco-equiv failed without finding the difference"; exit 1; }
 	@grep -m 1 'Found difference' $(G90)/faults/g90-eco-equiv.log
 
 # the nine SRAMs keep the delivered base revision's names, places and
 # orientations, since the grade keeps its floorplan
 g90-macros: g90-layout
-	python3 scripts/check_macros.py $(FIX)/finish/final.def $(G90)/finish/final.def
+	python3 scripts/check_macros.py $(FIX)/finish/final.def $(G90S)/finish/final.def
 
 g90-loop-slack: g90-layout
-	@$(G90_MAKE) loop-slack
+	@$(G90S_MAKE) loop-slack
 
-g90-budget: g90-place
-	@$(G90_MAKE) budget
+g90-budget: g90-layout
+	@$(G90S_MAKE) budget BUDGET_STAGE=finish
 
 g90-path-groups: g90-layout
-	@$(G90_MAKE) path-groups
+	@$(G90S_MAKE) path-groups
 
 # the grade's K lane against the golden lane with rounding, in the three
 # steps of eco-lane-equiv
@@ -224,7 +243,7 @@ g90-lane-equiv: g90-source
 	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(G90_LANE) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-patched)
 
 g90-correlate: g90-layout
-	@$(G90_MAKE) correlate
+	@$(G90S_MAKE) correlate CORRELATE_SIGNOFF=build/signoff/hpv_90/timing
 
 # the grade's base revision (its spare cells are not marked: the picture's
 # selection needs the GUI)
@@ -232,14 +251,14 @@ g90f-picture: g90f-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90F) PICTURE_PNG=doc/layout_90_fix.png -o $(G90F)/finish/final.odb
 
 g90-picture: g90-layout
-	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90) PICTURE_PNG=doc/layout_90.png
+	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90S) PICTURE_PNG=doc/layout_90.png -o $(G90S)/finish/final.odb
 
 # bal_lim at 11.1, 12.2 and 16 ns on every level's RTL, and on its routed
 # netlist with the layouts; it must fail with either of its bench faults
-bal-lim-periods: fix-source eco-source g90-source
+bal-lim-periods: fix-source eco-source g90-source g90f-source
 	tests/grade90/bal_lim_periods.sh rtl
 
-bal-lim-periods-netlists: fix-source eco-source g90-layout $(BUILD)/finish/final.odb $(FIX)/finish/final.odb $(ECO)/finish/final.odb
+bal-lim-periods-netlists: fix-source eco-source g90-layout g90f-layout $(BUILD)/finish/final.odb $(FIX)/finish/final.odb $(ECO)/finish/final.odb
 	tests/grade90/bal_lim_periods.sh netlists
 
 bal-lim-periods-faults:
@@ -263,6 +282,11 @@ grade-views:
 
 g90-compare:
 	ECO_PATCHES="$(ECO_PATCHES)" G90_PATCHES="$(G90_PATCHES)" tests/grade90/compare_grade.sh
+
+# every bench run on hpv_fix's and hpv_90_fix's RTL, every output in every
+# cycle
+g90f-compare:
+	ECO_PATCHES="$(FIX_PATCHES)" G90_PATCHES="$(G90F_PATCHES)" OUT=build/grade90/compare-fix tests/grade90/compare_grade.sh
 
 g90-compare-faults:
 	@if ECO_PATCHES="$(ECO_PATCHES)" G90_PATCHES="$(G90_PATCHES)" tests/grade90/compare_grade.sh faults; then echo "check-faults: PASS g90-compare tells a planted rounding difference apart"; \

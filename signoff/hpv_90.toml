@@ -2,12 +2,14 @@ include = ["signoff/hpv_90.limits.toml", "signoff/hpv.common.toml"]
 design = "build/hpv_90/source/design.json"
 patience = 3
 
-# the delivered function with the core clock at 11.1 ns, synthesized, placed
-# and routed anew inside the 82 MHz grade's outline
+# the delivered function with the core clock at 11.1 ns, made from
+# hpv_90_fix's routed database by a metal-only change: the K rounding built
+# from spare cells that hpv_90_fix's plan placed, only met1 to met5 and their
+# vias changed (flow/spare_change.tcl)
 [files]
 synth = "build/hpv_90/synth/hpv_top.v"
-def = "build/hpv_90/finish/final.def"
-gds = "build/hpv_90/gds/hpv_top.gds"
+def = "build/hpv_90_spare/finish/final.def"
+gds = "build/hpv_90_spare/gds/hpv_top.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +20,13 @@ name = "shift"
 sdc = ["build/hpv_90/source/constraints/shift.sdc"]
 
 [frozen]
-start = "build/hpv_fix/finish/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into the 82 MHz grade's place in the ASIC, so its outline, ports, pin shapes and pin order are those of the delivered base revision; the floorplan inside, the placement and the clock tree are built anew"
+start = "build/hpv_90_fix/finish/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_kstage_ff_0", "u_regs.weight_round$_DFF_PP0_"]
+reason = "hpv_90 shares hpv_90_fix's base layers: the change rewires spare cells that the base placed, so every cell, fill included, keeps its master, place and orientation, and the ports, pins, outline and clock tree stay as they are. The one exception is the K rounding flop: the spare scan flop spare_kstage_ff_0 of the K staging cluster, in its place, renamed u_regs.weight_round$_DFF_PP0_ and joined to the K weight staging flops' leaf clock net as one new sink; no clock buffer, gate or wire of the tree is added, moved or resized. Both names are exact and match no unused spare"
+
+# the metal-only change against its frozen base
+[[goal]]
+figure = "metal_only_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0

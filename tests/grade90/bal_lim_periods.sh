@@ -44,6 +44,10 @@ run() {
 level_design() {
   if [ "$1" = hpv ]; then echo "$root/design.json"; else echo "$root/build/$1/source/design.json"; fi
 }
+# hpv_90's routed netlist is the metal-only change's, made on hpv_90_fix's
+level_netlist() {
+  if [ "$1" = hpv_90 ]; then echo "$root/build/hpv_90_spare/finish/final.v"; else echo "$root/build/$1/finish/final.v"; fi
+}
 level_rtl() {
   python3 -c "import json, sys; print(' '.join('$root/' + f for f in json.load(open(sys.argv[1]))['files']))" "$(level_design "$1")"
 }
@@ -51,14 +55,14 @@ level_rtl() {
 status=0
 case $mode in
   rtl|netlists)
-    for level in hpv hpv_fix hpv_eco hpv_90; do
+    for level in hpv hpv_fix hpv_eco hpv_90 hpv_90_fix; do
       [ -f "$(level_design $level)" ] || { echo "bal-lim-periods: FAIL $level has no sources, $(level_design $level)"; status=1; continue; }
       # shellcheck disable=SC2046
       build "$level-rtl" "$(level_design $level)" $(level_rtl $level) ||
         { echo "bal-lim-periods: FAIL the bench did not build on $level's RTL"; status=1; continue; }
       for period in $periods; do run "$level-rtl" "$period" || status=1; done
       [ "$mode" = netlists ] || continue
-      netlist=$root/build/$level/finish/final.v
+      netlist=$(level_netlist $level)
       [ -f "$netlist" ] || { echo "bal-lim-periods: FAIL $level has no routed netlist"; status=1; continue; }
       build "$level-netlist" "$(level_design $level)" "$netlist" ||
         { echo "bal-lim-periods: FAIL the bench did not build on $level's netlist"; status=1; continue; }
