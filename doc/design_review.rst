@@ -677,8 +677,10 @@ the row yet.
        bridges alone), counts every cell by object, fill included, and
        stops on any count above 0; the make rule also stops on a log line
        of the tools that reports an inserted, resized or moved cell.
-     - ``make build/hpv_90/finish/final.odb`` (cells added, removed,
-       resized, moved 0 in the run with bridges)
+     - ``make g90-spare-change`` (cells added, removed, resized, moved 0
+       in the run with held nets and bridges, 0 antenna misses); the
+       frozen check's ``base_layers`` and the goal ``metal_only_cells`` in
+       ``hpv_90``'s sign-off
    * - S2
      - Spares and their tie nets in the grade's fullest edges bring back
        overflow, and the change cannot route with other nets held.
@@ -687,23 +689,31 @@ the row yet.
        global route with 1 to 2 tracks of overflow at the top of colorant
        cluster 2 (tightest area (1297, 1490) to (1325, 1518) um, no spare
        within it), where release 1.5's layout had none; the route-stage
-       repair adds the first track. Holding other nets is not done: the
-       change's reroute moves nets it does not touch (S9).
-     - open
+       repair adds the first track. The change routes with every other
+       net held (S9): 74,530 nets held and 107 routed in its first round,
+       none over the antenna ratio, and the router's only markers are the
+       base's 132 at the notch, between port nets and the blockage.
+     - ``make g90-spare-change`` (held and routed counts, router markers);
+       the two final DEFs differ in the changed nets alone (130 nets, all
+       others' wires identical)
    * - S3
      - An ``except`` pattern for the new clock sink would also stop the
        frozen check from judging every unused spare.
      - medium
-     - ``except`` is to name the used spares one by one, with the
-       register's own name, never a ``spare_*`` pattern.
-     - open (no ``hpv_90`` sign-off on the change yet)
+     - ``except`` names the one spare whose clock pin joins the tree, by
+       its spare name and its register name (``spare_kstage_ff_0``,
+       ``u_regs.weight_round$_DFF_PP0_``), never a ``spare_*`` pattern;
+       without it the frozen check failed on exactly those two names.
+     - ``signoff run signoff/hpv_90.toml --only frozen`` before the
+       ``except`` (clock_tree: 2 changes), then ``hpv_90``'s sign-off
    * - S4
      - The frozen start is rebuilt in every run, so nothing ties
        ``hpv_90`` to the base masks that were made.
      - high
      - The change refuses a base whose final DEF digest is not the one in
        ``grade90/hpv_90_fix.sha256``.
-     - the make rule's digest check (seen to pass; not yet seen to fail)
+     - the make rule's digest check; ``make g90-spare-change-faults``
+       (a wrong recorded digest is refused)
    * - S5
      - The scan stitcher takes every scan flop by cell name, so spare
        flops created before it would break the chains.
@@ -744,26 +754,34 @@ the row yet.
        finds none), and the nearest spare diode to one of them lies more
        than 400 um away.
      - high
-     - Open. The detailed router alone causes it: on the routed base with
-       no edit at all, an incremental global route and a detailed route
-       with ``-bridge_antennas`` leave six nets over the ratio (net558,
-       net567, net685, net704, net16433, net18464), where the base has
-       none; the router reworks nets it did not route in this call, the
-       base's remaining markers among them. Without ``-bridge_antennas``
-       it cures them with a diode, which a metal-only change may not add.
-       The way the tool notes give (held nets made special in a scratch
-       session from the DEF, only the changed nets routed, their wiring
-       spliced back into the patched DEF) is not yet built.
-     - open
+     - The detailed router alone caused it: on the routed base with no
+       edit at all, an incremental global route and a detailed route with
+       ``-bridge_antennas`` left six nets over the ratio (net558, net567,
+       net685, net704, net16433, net18464), where the base has none; the
+       router reworked nets it did not route in that call. The stage now
+       holds every net that the change does not touch: for the routing
+       each is made special, with its shapes copied as special wires and
+       its own wire detached, so that both routers see it as fixed metal;
+       afterwards the special wires go and the wire is attached again
+       unchanged. A probe on the base with 20 nets destroyed and routed
+       again so (7 s) changed those 20 nets alone in the written DEF.
+     - ``make g90-spare-change`` (0 nets over the antenna ratio in every
+       round)
    * - S10
      - The change's first routing left seven changed nets over the slew
        or load limit: the RND net ran 1,262 um to the read-back gate, and
        the code flops' nets grew from 12 to 44 um to 114 to 340 um.
      - high
-     - Spare buffers by the driver for a base net's new branch, and along
-       the way for a new net, over up to six rounds: on the last base 8
-       nets fell to 2 in two rounds before the stage stopped on S9.
-     - open
+     - Spare buffers by the driver for a base net's new branch (the
+       nearest of either drive within 60 um, else a buf4 within 200 um),
+       and for a new net toward its farthest loads: one buffer up to
+       150 um along the way, or for a span over 350 um a chain of buffers
+       about every 300 um. With held nets, the first chain that took the
+       mean of all far loads sent RND's net both ways and crept one spare
+       at a time; taken toward the farthest load's group, 10 nets fell to
+       1 and 0 in three rounds (RND's read-back net got three buf4 and
+       one more by its driver).
+     - ``make g90-spare-change`` (0 slew and 0 load misses over the base's)
    * - S11
      - With the grade's reset bypass mux mapped inverted (``mux2i`` and an
        inverter), timing-driven placement buried the inverter in its own
@@ -780,3 +798,16 @@ the row yet.
        net (buffering every clock net over 250 um took setup to
        -0.033 ns).
      - the base revision's sign-off, electrical
+   * - S13
+     - The grade's base revision's tree, rebuilt with the spares, spreads
+       the register arrivals wider than release 1.5's grade and leaves two
+       SRAMs early.
+     - medium
+     - Seen in ``make check-routed`` on ``hpv_90_fix`` (the same on
+       ``hpv_90``): ``core_clk`` registers spread 0.747 ns at ss (release
+       1.5's grade 0.579 ns) and 0.259 ns at ff, against the tree's aim of
+       0.25 ns; ``u_descreen.u_sram_0`` and ``u_sram_1`` arrive 0.273 ns
+       before the register mean at ss (bound 0.25 ns), 0.131 ns at ff.
+       Setup and hold pass at every corner in sign-off with these
+       arrivals. No attempt was made, as the register spread row asks.
+     - open (``make g90f-checks``, ``make g90-checks`` fail on it)

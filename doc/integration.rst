@@ -27,13 +27,18 @@ A faster grade of the same block (``hpv_90``) runs the core clock at
 90 MHz (11.1 ns) for a faster press line, a band every 22.9 us instead of
 25.1 us. It carries the ECO revision's function, the counter fix and
 ``WEIGHT[3].RND`` included, and has the same outline, ports, pin shapes and
-pin order as the base revision, so it drops into the same place. It is
-synthesized, placed and routed anew, with its own clock tree, and it has
-the cell name ``hpv_top`` too.
+pin order as the base revision, so it drops into the same place. It has
+the cell name ``hpv_top`` too. The grade comes in two revisions with one
+set of base masks, like the 82 MHz grade: ``hpv_90_fix`` carries the base
+revision's function and is synthesized, placed and routed anew with its own
+clock tree and the spare cells of the grade's plan (the specification's
+section on the 90 MHz grade, two revisions and spare cells); ``hpv_90``, the
+delivered grade, is made from ``hpv_90_fix``'s routed database by a
+metal-only change (below).
 
 ``make views`` writes each revision's views under its layout folder
 (``build/hpv_fix/views`` for the base revision, ``build/hpv_eco/views`` for
-the ECO revision, ``build/hpv_90/views`` for the 90 MHz grade):
+the ECO revision, ``build/hpv_90_spare/views`` for the 90 MHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +139,8 @@ Test
 
 All flip-flops are scan flip-flops on nine chains: eight in the core domain
 and one in the fabric domain (``dft_scan_in[8]`` to ``dft_scan_out[8]``).
+The 90 MHz grade's unused spare flops are the exception: every input, the
+clock and scan pins included, is tied low, and they are on no chain.
 ``dft_scan_en`` enables every clock gate during shift, and
 ``dft_test_mode`` bypasses the reset synchronisers. Both must be held at 0 in
 functional operation.
@@ -153,3 +160,56 @@ Camera notch
 The top-right corner of the block's bounding box is not part of the block.
 It is blocked for placement and for routing on met1 to met5, and the LEF
 outline is rectilinear, so the camera front end can be placed there.
+
+Metal-only changes on the 90 MHz grade
+--------------------------------------
+
+``hpv_90_fix``'s final DEF stands for the grade's base masks: its digest is
+in ``grade90/hpv_90_fix.sha256`` and ``make digests`` prints it with the
+other levels'. A later change to the grade's function is made in met1 to
+met5 and their vias alone, from the spares that ``hpv_90_fix`` holds, in the
+way the K rounding was made (``flow/spare_change.tcl``, ``make
+g90-spare-change``).
+
+How a change is described. The new RTL is patched and synthesized as
+usual (``make g90-synth``), which gives the equivalence proof its
+reference and a new register its name. The change itself is a Tcl section
+of the stage: registers are found by their RTL name (``register``), nets
+by connectivity (``pin_net``, ``driver_of``, ``loads_of``), new nets are
+made with ``new_net``, loads are moved with ``move_pin`` or, where a net's
+loads split by what they reach, with ``split_loads``, and each new gate is
+one call ``use_spare TYPE LABEL ANCHORS {PIN NET ...}``.
+
+How spares are chosen. An unused spare is one whose every input is still on
+a spare tie net (``spare_*_low_*``). ``use_spare`` takes the nearest unused
+spare of the type to the mean place of its anchors, within 120 um (spare
+buffers 150 to 200 um, spare diodes 400 um), and stops with a failure
+naming the type and the place when there is none. A spare flop takes the
+clock net of the flops beside it, their reset, and a place in their scan
+chain. The stage's log lists every spare used (``spare-change: used``); the
+next change's pool is what is still tied.
+
+What the stage checks. It refuses a base whose final DEF digest is not the
+recorded one. It routes only the changed nets: every other net is held as
+fixed metal for the routing and keeps its wires unchanged, and a router
+marker that names a changed net stops it. Antennas are mended by metal
+bridges alone; slew and load misses on changed nets by spare buffers, over
+up to eight rounds (a long new net gets a chain of buffers about every
+300 um toward its farthest loads). It stops when a cell is added, removed,
+resized or moved (fill included), when a pin changes, when a changed net
+misses its antenna, slew or load limit, when a path through the changed
+cells misses setup or hold, or on a log line of the tools that reports an
+inserted, resized or moved cell. It gives the new flop's clock arrival
+against its leaf's mean and the distance of each used spare from its loads.
+
+After the stage: ``make g90-gds``, ``make g90-base-layers`` (the two
+revisions' GDS compared on li1 and every layer below it), the own checks
+(``make g90-checks g90-equiv``) and ``signoff run signoff/hpv_90.toml``,
+whose frozen check holds the base layers, ports, pins, outline and clock
+tree against ``hpv_90_fix``'s final DEF. A new flop on the clock tree is
+named under ``except`` by its spare name and its register name, never by a
+pattern that also matches an unused spare.
+
+How long. For the K rounding (41 spares, 142 nets routed in three rounds)
+the stage took 52 s on eight threads, the GDS about 5 minutes, the
+base-layer check about 2.5 minutes and a whole sign-off about 40 minutes.

@@ -793,4 +793,5 @@ next; it takes the register's name. A new long net meets the antenna rule
 with metal bridges (layer hopping) or with a spare diode; a slew or load
 miss on a changed net takes a spare buffer; a setup miss on a changed path
 has no repair, so the clusters' distance bound keeps the changed paths
-short.
+short. Only the changed nets are routed again; every other net keeps its
+wires.

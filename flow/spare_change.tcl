@@ -184,6 +184,12 @@ foreach inst [$block getInsts] {
     if {$free} { dict lappend pool [dict get $spare_types $master] $inst }
 }
 foreach type [dict keys $spare_types] { set type [dict get $spare_types $type]; if {![dict exists $pool $type]} { dict set pool $type {} } }
+# a broken copy for the stage's own fault test: no unused spare flop left
+if {[info exists ::env(SPARE_CHANGE_INJECT)] && $::env(SPARE_CHANGE_INJECT) ne ""} {
+    if {$::env(SPARE_CHANGE_INJECT) ne "no_ff"} { fail "unknown fault $::env(SPARE_CHANGE_INJECT)" }
+    dict set pool ff {}
+    puts "spare-change: fault no_ff, every spare flop taken out of the pool"
+}
 puts "spare-change: unused spares [join [lmap {type insts} $pool { string cat $type " " [llength $insts] }] {, }]"
 
 proc centre {inst} {
@@ -854,6 +860,11 @@ foreach inst [concat $weight_q [list $round_flop]] {
 set leaf_mean [expr {([tcl::mathop::+ {*}[lrange $arrivals 0 end-1]]) / 20.0}]
 puts [format "spare-change: RND clock arrival at %s %.3f ns, the K staging leaf's mean %.3f ns" $slow_corner [lindex $arrivals end] $leaf_mean]
 foreach item $used { puts "spare-change: used [join $item { }] um" }
+# the used spares and the changed nets, for the picture of the change
+set listing [open $::env(STAGE_DIR)/change_objects.txt w]
+foreach inst $new_insts { puts $listing "inst [$inst getName]" }
+foreach name [lsort [dict keys $all_changed]] { puts $listing "net $name" }
+close $listing
 foreach corner [list $slow_corner $fast_corner] {
     report_checks -path_delay max -scenes $corner -through [new_pins] -format end -group_path_count 5
     report_checks -path_delay min -scenes $corner -through [new_pins] -format end -group_path_count 5

@@ -113,13 +113,18 @@ $(G90S)/finish/inputs.sha: FORCE
 	@$(call stamp,$(G90F)/finish/final.def $(foreach corner,$(VIEW_CORNERS),$(G90F)/finish/$(TOP).$(corner).spef) \
 	  $(G90)/source/inputs.sha $(G90)/synth/$(TOP).v $(LAYOUT_COMMON) grade90/settings.tcl grade90/spare_plan.txt $(G90F_DIGEST) flow/spare_change.tcl)
 
-$(G90S)/finish/final.odb: $(G90S)/finish/inputs.sha
-	@digest=$$(sha256sum < $(G90F)/finish/final.def | cut -d' ' -f1); recorded=$$(cut -d' ' -f1 $(G90F_DIGEST)); \
+# $(1) the digest file
+base_digest = digest=$$(sha256sum < $(G90F)/finish/final.def | cut -d' ' -f1); recorded=$$(cut -d' ' -f1 $(1)); \
 	if [ "$$digest" != "$$recorded" ]; then echo "spare-change: FAIL hpv_90_fix's final DEF is $$digest, not the recorded $$recorded"; exit 1; fi; \
 	echo "spare-change: hpv_90_fix's final DEF is the recorded one, $$digest"
-	HPV_BUILD=$(G90F) HPV_CONSTRAINTS=$(G90F)/source/constraints HPV_SETTINGS=grade90/settings.tcl ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(G90F)/finish/final.odb BASE_SPEF_DIR=$(G90F)/finish \
-	  SPARE_PLAN=grade90/spare_plan.txt ECO_NETLIST=$(G90)/synth/$(TOP).v ECO_CONSTRAINTS=$(G90)/source/constraints STAGE_DIR=$(@D) \
-	  $(ROUTER_RUN) flow/spare_change.tcl > $(@D)/spare_change.log 2>&1 || { grep '^spare-change:' $(@D)/spare_change.log | tail -30; exit 1; }
+# $(1) the stage's folder
+spare_change_run = HPV_BUILD=$(G90F) HPV_CONSTRAINTS=$(G90F)/source/constraints HPV_SETTINGS=grade90/settings.tcl ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(G90F)/finish/final.odb BASE_SPEF_DIR=$(G90F)/finish \
+	  SPARE_PLAN=grade90/spare_plan.txt ECO_NETLIST=$(G90)/synth/$(TOP).v ECO_CONSTRAINTS=$(G90)/source/constraints STAGE_DIR=$(1) \
+	  $(ROUTER_RUN) flow/spare_change.tcl > $(1)/spare_change.log 2>&1
+
+$(G90S)/finish/final.odb: $(G90S)/finish/inputs.sha
+	@$(call base_digest,$(G90F_DIGEST))
+	$(call spare_change_run,$(@D)) || { grep '^spare-change:' $(@D)/spare_change.log | tail -30; exit 1; }
 	@if grep -v '^spare-change:' $(@D)/spare_change.log | grep -Ei '(inserted|resized|moved|added) [0-9]*[1-9][0-9]* *(cells|instances|buffers|diodes|inverters)'; then \
 	  echo "spare-change: FAIL the log reports an inserted, resized or moved cell"; exit 1; fi
 	grep '^spare-change:' $(@D)/spare_change.log
@@ -156,6 +161,22 @@ g90f-spare-check-faults: g90f-place
 g90-base-layers: g90-gds g90f-gds
 	$(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90S)/gds/$(TOP).gds
 
+# the stage refuses a base whose digest is not the recorded one, and stops
+# naming the missing spare when the plan holds no unused spare flop
+.PHONY: g90-spare-change-faults
+g90-spare-change-faults: g90f-layout g90-synth
+	@mkdir -p $(G90S)/faults
+	@echo "0000000000000000000000000000000000000000000000000000000000000000  build/hpv_90_fix/finish/final.def" > $(G90S)/faults/wrong.sha256
+	@if ( $(call base_digest,$(G90S)/faults/wrong.sha256) ) > $(G90S)/faults/digest.txt 2>&1; \
+	then echo "check-faults: FAIL the change took a base whose digest is not the recorded one"; exit 1; fi
+	@grep -q 'FAIL hpv_90_fix.s final DEF is' $(G90S)/faults/digest.txt || { cat $(G90S)/faults/digest.txt; echo "check-faults: FAIL the digest check failed for another reason"; exit 1; }
+	@echo "check-faults: PASS the change refuses a base whose digest is not the recorded one"
+	@if SPARE_CHANGE_INJECT=no_ff $(call spare_change_run,$(G90S)/faults); \
+	then echo "check-faults: FAIL the change ran with no spare flop"; exit 1; fi
+	@grep '^spare-change: FAIL' $(G90S)/faults/spare_change.log
+	@grep -q '^spare-change: FAIL no unused spare ff within' $(G90S)/faults/spare_change.log || { echo "check-faults: FAIL the change failed for another reason"; exit 1; }
+	@echo "check-faults: PASS the change stops naming the missing spare flop"
+
 g90-base-layers-faults: g90f-gds
 	@mkdir -p $(G90F)/faults
 	@$(PYTHON_EXE) scripts/base_layers.py $(G90F)/gds/$(TOP).gds $(G90F)/gds/$(TOP).gds --inject move_li1 --copy $(G90F)/faults/li1_moved.gds > /dev/null
@@ -167,7 +188,7 @@ g90-base-layers-faults: g90f-gds
 # the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CAPTURE_REFERENCE=$(G90)/synth/$(TOP).v CHECKS=$(G90S)/checks || status=1; \
 	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
 	$(G90S_MAKE) check-routed || status=1; \
 	exit $$status
@@ -181,6 +202,7 @@ g90f-checks: g90f-layout
 	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90F)/finish/final.v CHECKS=$(G90F)/checks || status=1; \
 	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90F)/finish/final.v CHECKS=$(G90F)/checks || status=1; \
 	$(MAKE) --no-print-directory g90f-spare-check-routed || status=1; \
+	$(G90F_MAKE) check-routed || status=1; \
 	exit $$status
 
 # the grade's base revision: its routed netlist against its own patched RTL
@@ -249,6 +271,16 @@ g90-correlate: g90-layout
 # selection needs the GUI)
 g90f-picture: g90f-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90F) PICTURE_PNG=doc/layout_90_fix.png -o $(G90F)/finish/final.odb
+
+# the change's part of the layout, 1.5 um a pixel: used spares, unused
+# spares and the changed nets highlighted (scripts/change_picture.tcl)
+.PHONY: g90-change-picture
+g90-change-picture: g90-layout
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G90S)/finish/final.def CHANGE_OBJECTS=$(G90S)/finish/change_objects.txt \
+	  PICTURE_PNG=doc/layout_90_change.png PICTURE_AREA="1250 0 2150 1600" PICTURE_RESOLUTION=1.5 \
+	  openroad -gui -no_init scripts/change_picture.tcl > $(G90S)/finish/change_picture.log 2>&1 || { tail -5 $(G90S)/finish/change_picture.log; exit 1; }
+	@grep '^change-picture:' $(G90S)/finish/change_picture.log
+	@grep -q '^change-picture: wrote' $(G90S)/finish/change_picture.log
 
 g90-picture: g90-layout
 	@$(MAKE) --no-print-directory layout-picture PICTURE_LAYOUT=$(G90S) PICTURE_PNG=doc/layout_90.png -o $(G90S)/finish/final.odb
