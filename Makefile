@@ -166,9 +166,11 @@ check-gates-faults:
 # Capture against the pre-scan netlist of the same build, which keeps the
 # flops' names: build/hpv/finish/final.v is held against build/hpv/synth.
 CAPTURE_REFERENCE ?= $(dir $(CHECK_NETLIST))../synth/$(TOP).v
+# e.g. --aliases LISTING for a metal-only change's used spare flops
+CAPTURE_OPTIONS ?=
 
 scan-capture:
-	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_capture.sh $(CHECK_NETLIST) $(CAPTURE_REFERENCE) $(CELL_LIB) $(CHECKS)/capture
+	@CHECK_SIM="$(CHECK_SIM)" scripts/scan_capture.sh $(CHECK_NETLIST) $(CAPTURE_REFERENCE) $(CELL_LIB) $(CHECKS)/capture $(CAPTURE_OPTIONS)
 
 # The broken copies run the first four patterns only, which open every SRAM
 # gate, and each must fail for its own reason.

@@ -789,7 +789,7 @@ free, since a ``dont_touch`` flop stops the tree builder. Names are
 A used spare flop takes its clock from the existing leaf net of the
 registers it joins (the K staging flops' leaf for RND), the reset net of
 those registers and a place on their scan chain, between a register and the
-next; it takes the register's name. A new long net meets the antenna rule
+next; it keeps its spare name, so that no cell is added or removed by name, and the change's listing pairs it with the register. A new long net meets the antenna rule
 with metal bridges (layer hopping) or with a spare diode; a slew or load
 miss on a changed net takes a spare buffer; a setup miss on a changed path
 has no repair, so the clusters' distance bound keeps the changed paths

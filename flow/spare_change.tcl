@@ -452,9 +452,10 @@ set scan_in [pin_net $chain_next SCD]
 set round_net [new_net [escape [regsub {\$.*} $round_name {}]]]
 set round_flop [use_spare ff RND $weight_q [list D $round_data CLK $weight_clock RESET_B $weight_reset SCE $scan_enable SCD $scan_in Q $round_net]]
 move_pin [$chain_next findITerm SCD] $round_net
+# the spare keeps its name, so that no cell is added or removed by name; the
+# change's listing pairs it with the register of the patched netlist
 set spare_flop_name [$round_flop getName]
-if {![$round_flop rename [escape $round_name]]} { fail "$spare_flop_name cannot take the name $round_name" }
-puts "spare-change: $spare_flop_name renamed [string map {\\ {}} [$round_flop getName]], on clock [$weight_clock getName], scan before [string map {\\ {}} [$chain_next getName]]"
+puts "spare-change: $spare_flop_name is register $round_name, on clock [$weight_clock getName], scan before [string map {\\ {}} [$chain_next getName]]"
 
 # K wr field bit 4 as sent to the lanes: wr[4] | (round & |wr[3:0]), as
 # two NOR2, a NAND2, an AOI21 and an inverter
@@ -637,7 +638,12 @@ proc reroute {} {
     }
     set held [hold_nets]
     puts "spare-change: [llength $held] nets held, [dict size $::changed_nets] routed"
-    global_route
+    # the global route's overflow in tracks on each layer, the held nets'
+    # metal taken as blockage
+    set overflow [global_route_overflow $::env(STAGE_DIR)/congestion.rpt]
+    if {[dict size $overflow] == 0} { fail "no overflow figures in the global route's report" }
+    puts "spare-change: global route overflow [join [lmap {layer tracks} $overflow { expr {"$layer $tracks"} }] {, }]"
+    if {[tcl::mathop::+ {*}[dict values $overflow]] > 0} { fail "the changed nets overflow the global route" }
     detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1 -bridge_antennas
     release_nets $held
     set ::rerouted [expr {$::rerouted + [dict size $::changed_nets]}]
@@ -863,6 +869,7 @@ foreach item $used { puts "spare-change: used [join $item { }] um" }
 # the used spares and the changed nets, for the picture of the change
 set listing [open $::env(STAGE_DIR)/change_objects.txt w]
 foreach inst $new_insts { puts $listing "inst [$inst getName]" }
+puts $listing "register $spare_flop_name $round_name"
 foreach name [lsort [dict keys $all_changed]] { puts $listing "net $name" }
 close $listing
 foreach corner [list $slow_corner $fast_corner] {

@@ -188,7 +188,7 @@ g90-base-layers-faults: g90f-gds
 # the four-state reset check runs the grade's netlist at its own core period
 g90-checks: g90-layout
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CAPTURE_REFERENCE=$(G90)/synth/$(TOP).v CHECKS=$(G90S)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CAPTURE_REFERENCE=$(G90)/synth/$(TOP).v CAPTURE_OPTIONS="--aliases $(G90S)/finish/change_objects.txt" CHECKS=$(G90S)/checks || status=1; \
 	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
 	$(G90S_MAKE) check-routed || status=1; \
 	exit $$status
@@ -277,7 +277,7 @@ g90f-picture: g90f-layout
 .PHONY: g90-change-picture
 g90-change-picture: g90-layout
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G90S)/finish/final.def CHANGE_OBJECTS=$(G90S)/finish/change_objects.txt \
-	  PICTURE_PNG=doc/layout_90_change.png PICTURE_AREA="1250 0 2150 1600" PICTURE_RESOLUTION=1.5 \
+	  PICTURE_PNG=doc/layout_90_change.png PICTURE_AREA="800 0 2150 1600" PICTURE_RESOLUTION=1.5 \
 	  openroad -gui -no_init scripts/change_picture.tcl > $(G90S)/finish/change_picture.log 2>&1 || { tail -5 $(G90S)/finish/change_picture.log; exit 1; }
 	@grep '^change-picture:' $(G90S)/finish/change_picture.log
 	@grep -q '^change-picture: wrote' $(G90S)/finish/change_picture.log

@@ -2,7 +2,8 @@
 # highlighted over the layout, unused spares in a second colour, signal
 # wiring hidden. Runs in openroad -gui (highlights need the GUI; with
 # QT_QPA_PLATFORM=offscreen no display is needed).
-#   PICTURE_DEF, CHANGE_OBJECTS (lines "inst NAME" and "net NAME"),
+#   PICTURE_DEF, CHANGE_OBJECTS (lines "inst NAME", "net NAME" and
+#   "register SPARE NAME"),
 #   PICTURE_PNG, PICTURE_AREA (x0 y0 x1 y1 in um), PICTURE_RESOLUTION
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -19,7 +20,8 @@ set used [dict create]
 set nets {}
 set listing [open $::env(CHANGE_OBJECTS)]
 while {[gets $listing line] >= 0} {
-    if {![regexp {^(inst|net) (.+)$} $line -> kind name]} { fail "unparsed line: $line" }
+    if {![regexp {^(inst|net|register) (.+)$} $line -> kind name]} { fail "unparsed line: $line" }
+    if {$kind eq "register"} continue
     if {$kind eq "inst"} {
         if {[$block findInst $name] eq "NULL"} { fail "no instance $name" }
         dict set used $name 1

@@ -136,6 +136,8 @@ def main():
     parser.add_argument("--parts", type=int, default=1)
     parser.add_argument("--inject", choices=["gate_low", "d_swap"])
     parser.add_argument("--copy")
+    parser.add_argument("--aliases", help="a metal-only change's listing: lines 'register SPARE NAME' pair a used "
+                        "spare flop with the reference's register; 'inst' and 'net' lines are passed over")
     args = parser.parse_args()
     problems = []
 
@@ -185,6 +187,26 @@ def main():
             alias[found[0]] = name
     if alias:
         print(f"capture: {len(alias)} flops paired by name without the synthesis suffix")
+    if args.aliases:
+        listed = 0
+        with open(args.aliases) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 3 and words[0] == "register":
+                    spare, register = words[1], clean(words[2])
+                    if spare not in index:
+                        problems.append(f"listed spare flop {spare} is not on a chain")
+                    if register not in sequential_names(reference_cells):
+                        problems.append(f"listed register {register} is not in the reference")
+                    alias[register] = spare
+                    listed += 1
+                elif len(words) == 2 and words[0] in ("inst", "net"):
+                    continue
+                else:
+                    problems.append(f"unparsed line in {args.aliases}: {line.strip()}")
+        if listed == 0:
+            problems.append(f"no register pair in {args.aliases}")
+        print(f"capture: {listed} spare flops paired with registers by the change's listing")
     reference_cells = {alias.get(name, name): cell for name, cell in reference_cells.items()}
     reference_drivers = drivers_of(reference_cells, reference_assigns)
     reference_sequential = sequential_names(reference_cells)
