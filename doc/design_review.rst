@@ -700,10 +700,10 @@ the row yet.
      - An ``except`` pattern for the new clock sink would also stop the
        frozen check from judging every unused spare.
      - medium
-     - ``except`` names the one spare whose clock pin joins the tree, by
-       its spare name and its register name (``spare_kstage_ff_0``,
-       ``u_regs.weight_round$_DFF_PP0_``), never a ``spare_*`` pattern;
-       without it the frozen check failed on exactly those two names.
+     - ``except`` names the one spare whose clock pin joins the tree by its
+       exact name (``spare_kstage_ff_0``), never a ``spare_*`` pattern;
+       without it the frozen check failed on that flop alone (with the
+       rename of S14, on its two names).
      - ``signoff run signoff/hpv_90.toml --only frozen`` before the
        ``except`` (clock_tree: 2 changes), then ``hpv_90``'s sign-off
    * - S4
@@ -811,3 +811,16 @@ the row yet.
        Setup and hold pass at every corner in sign-off with these
        arrivals. No attempt was made, as the register spread row asks.
      - open (``make g90f-checks``, ``make g90-checks`` fail on it)
+   * - S14
+     - A used spare renamed after the register it becomes counts in the
+       frozen figures as one cell removed and one added, so a metal-only
+       change misses its goal of 0 by name alone.
+     - medium
+     - Seen: ``hpv_90``'s first whole sign-off read ``metal_only_cells``
+       2 (``spare_kstage_ff_0`` removed, ``u_regs.weight_round$_DFF_PP0_``
+       added). The spare keeps its name; the change's listing
+       (``change_objects.txt``) pairs it with the register for scan
+       capture, and sign-off's equiv and rtl checks pair it by function.
+     - ``signoff run signoff/hpv_90.toml --only frozen,goals,...``
+       (``metal_only_cells`` 0, equiv and rtl pass); ``make g90-checks``
+       (scan capture pairs 1 spare flop)

@@ -701,21 +701,36 @@ Its own checks so far:
        kstage cluster, and a copy without the spare NAND2 cells on the
        NAND2 counts (in ``make ci``)
    * - ``make g90-base-layers``
-     - ``hpv_90_fix``'s GDS against the metal-only change's on li1 and
-       every layer below it (``scripts/base_layers.py``, flat XOR in
-       tiles), which sign-off's frozen check does not read; ``make
+     - ``hpv_90_fix``'s GDS against ``hpv_90``'s, made by the metal-only
+       change, on li1 and every layer below it (``scripts/base_layers.py``,
+       flat XOR in tiles), which sign-off's frozen check does not read:
+       PASS, every layer equal (run record 14). ``make
        g90-base-layers-faults`` moves one li1 shape in a copy, which must
-       fail. Not yet run on a changed GDS, since the change does not close;
-       it passed ``hpv_fix`` against itself and failed ``hpv_fix`` against
-       ``hpv_eco`` on 14 layers.
-   * - ``make build/hpv_90_spare/finish/final.odb``
-     - the metal-only change stops on a base whose DEF digest is not the
-       recorded one, on a missing spare, on any cell added, removed,
-       moved or resized (fill included), on a log line of the tools that
-       reports one, and on a slew, load, antenna, setup or hold miss on
-       its nets. It stops today (run record 14).
-
-Release 1.5's other own checks have not been run on ``hpv_90_fix``.
+       fail; it also failed ``hpv_fix`` against ``hpv_eco`` on 14 layers.
+   * - ``make g90-spare-change``
+     - the metal-only change (``flow/spare_change.tcl``) stops on a base
+       whose DEF digest is not the recorded one, on a missing spare, on any
+       cell added, removed, moved or resized (fill included), on a log line
+       of the tools that reports one, on a changed pin, on global-route
+       overflow or a router marker on a changed net, and on a slew, load,
+       antenna, setup or hold miss on its nets. ``make
+       g90-spare-change-faults`` shows it refuse a wrong recorded digest
+       and stop, naming the type, on a pool with no spare flop.
+   * - ``make g90f-checks``, ``make g90f-equiv``, ``make g90f-macros``,
+       ``make g90f-compare``
+     - ``hpv_90_fix``'s own checks: scan shift, check-gates, scan capture
+       and the four-state reset at 5.55 ns on its routed netlist, the spare
+       check on its routed layout and the routed-layout check; its routed
+       netlist against its patched RTL; its SRAM places against
+       ``hpv_fix``'s; every bench run on its RTL and ``hpv_fix``'s, every
+       output in every cycle. The SRAM gate check of its netlist and
+       ``bal_lim`` at three periods run in ``make signoff``.
+   * - ``make g90-checks``, ``make g90-equiv``, ``make g90-change-picture``
+     - the same on ``hpv_90``'s metal-only layout (``build/hpv_90_spare``),
+       scan capture against ``hpv_90``'s synthesized netlist with the used
+       spare flop paired with its register by the change's listing; the
+       picture of the change with used and unused spares and the changed
+       nets highlighted.
 
 Continuous integration
 ----------------------
@@ -737,7 +752,10 @@ with three job slots, as the README describes. The aim is 20 minutes. On
 clean clones with an empty HOME, with other work on the machine, the steps
 one after another took 1,929 s (commit b6b8856) and side by side 780 s
 (commit c6f8aef), 7 of 7 passing each time, and 817 s on the record
-commit of release 1.5 (e0f89ca), with the grade's new checks.
+commit of release 1.5 (e0f89ca), with the grade's new checks; 1,027 s on
+da867fa (release 1.6's work, with the placement with spares and its fault
+copies), beside a whole sign-off of ``hpv_90`` and a build of
+``hpv_90_fix``.
 
 Results
 -------

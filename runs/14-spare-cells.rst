@@ -1,15 +1,13 @@
-Spare cells in the 90 MHz grade, and a first metal-only change
-==============================================================
+Spare cells in the 90 MHz grade, the metal-only change, and release 1.6
+=======================================================================
 
 This run record covers the making of the grade's base revision
 ``hpv_90_fix`` with the spare-cell plan of the specification (section 90 MHz
-grade, two revisions and spare cells), and the first runs of the metal-only
-change that is to make ``hpv_90`` from it. Release 1.6 was not made: the
-metal-only change does not close yet, and ``hpv_90`` is still built from
-synthesis as in release 1.5 (``make g90-layout``, final DEF digest
-a848e1b3..., the same as release 1.5's). Every figure here comes from the
-project tree at the commit that adds this record, built with ``make``; the
-sign-off figures from ``signoff run signoff/hpv_90_fix.toml`` on that tree.
+grade, two revisions and spare cells), the metal-only change that makes
+``hpv_90`` from its routed database, and release 1.6. The figures of the
+first sections come from the project tree, built with ``make``, at the
+commits named with them; the release figures from ``make signoff`` with
+``--record`` on a clean clone of the release commit ae0ef04.
 
 The base revision
 -----------------
@@ -79,7 +77,7 @@ Layout
 .. image:: ../doc/layout_90_fix.png
    :width: 480
 
-(The spares are not marked: the picture script's selection needs the GUI.)
+(The spares are not marked here; the change's picture below marks them.)
 
 - The first whole sign-off of the base (digest 6151dd44...) failed
   electrical alone on two pins: ``u_colorant_2.u_clock_gate.u_cell/GCLK``
@@ -108,8 +106,10 @@ Layout
   ``hpv_90``: 795,877).
 - Final DEF digest ff3adefd... (``grade90/hpv_90_fix.sha256``). Rebuilt
   from placement in the same tree the base gave the same digest
-  (6151dd44... twice, before the clock buffer); two clean builds were not
-  compared.
+  (6151dd44... twice, before the clock buffer). A clean clone of da867fa
+  built it again (``make g90f-gds``, own build folder) to the same final
+  DEF digest ff3adefd... and the same GDS digest 65ee6d9f..., write
+  times aside (``scripts/gds_digest.py``).
 - The spare check on the routed layout: every cluster and leaf holds its
   counts, the kstage flops lie 15.1 and 19.4 um from the K staging flops,
   2.29% of the area; 499 to 552 of 71,363 logic cells lie beyond the grid's
@@ -187,28 +187,133 @@ run reads:
 (on base ff3adefd...; on 6151dd44 round 2 had 3 and 8 and the stage found
 no spare buffer within 200 um for net648).
 
-The nets over the antenna ratio are not the change's: a detailed route on
-the routed base with no edit at all leaves six (net558, net567, net685,
-net704, net16433, net18464), where the base has none. The router reworks
-nets that this call did not route, and its bridges alone do not cure them.
-The way the tool notes give (held nets made special in a scratch session
-from the DEF, only the changed nets routed, their wiring spliced into the
-patched DEF) is the next step; it is not built.
+The nets over the antenna ratio were not the change's: a detailed route
+on the routed base with no edit at all left six (net558, net567, net685,
+net704, net16433, net18464), where the base has none. The router reworked
+nets that the call did not route, and its bridges alone did not cure them.
 
-Not done
---------
+Held nets
+---------
 
-- ``hpv_90`` is not yet made by the metal-only change, so ``signoff/hpv_90.toml``
-  keeps release 1.5's ``[frozen]`` start, and the frozen check has not judged
-  a metal-only ``hpv_90``; the base-layer comparison
-  (``scripts/base_layers.py``, ``make g90-base-layers``) has no changed GDS
-  to read. It passes hpv_fix against itself and fails hpv_fix against
-  hpv_eco on 14 layers and a copy with one li1 shape moved (134 to 148 s).
-- Of release 1.5's own checks on ``hpv_90_fix``, only scan shift,
-  check-gates, scan capture and the four-state reset have been run: not
-  its routed netlist's proof against its RTL (sign-off's equiv passed), the
-  lane proofs, the bench compared with ``hpv_fix``'s RTL, the SRAM gate
-  proof on its netlist, the SRAM places, the routed-layout check and
-  ``bal_lim`` at three periods.
-- Two clean builds of ``hpv_90_fix`` have not been compared.
-- Release 1.6 was not made.
+The stage now routes the changed nets alone (commit 9c9f4a7). Before each
+routing, every other net is held: it is made special, its wire's shapes
+(segments, vias and patches, from the wire's own shape iterator) are copied
+as special wires, and its own wire is detached, so that the global and the
+detailed router both see it as fixed metal. After the routing the special
+wires go, the special flag is cleared and the wire is attached again, so
+that its data are the base's. The tool notes made the held nets in a
+scratch session from the DEF; in laypnr the same works on the database the
+stage reads, which keeps every other field of the DEF as the base wrote it.
+A probe on the base with 20 nets destroyed and routed so (7 s) wrote a DEF
+whose other 74,576 nets are the base's, line for line.
+
+With held nets the reroute leaves no net over the antenna ratio, and the
+router's only markers are the base's 132 at the notch (port nets against
+the blockage); the stage fails on a marker that names a changed net. The
+slew repair then crept: its buffer for RND's net took the mean of all far
+loads, and the net's loads lie both ways (the next chain flop 140 um one
+way, the read-back gate some 1,250 um the other), so each round added one
+buffer near the middle. The repair now takes the farthest load and the
+loads within 200 um of it, and for a span over 350 um places a chain of
+spare buffers about every 300 um toward them; for a base net it takes the
+nearest spare buffer of either drive within 60 um of the driver before a
+buf4 further away. The used spare flop keeps its own name
+(``spare_kstage_ff_0``): renamed after the register, it counted as one cell
+removed and one added in sign-off's frozen figures (``metal_only_cells``
+2), so the change's listing now pairs the spare with the register for the
+own checks instead (commit ae0ef04).
+
+``make g90-spare-change`` at ae0ef04 (52 to 76 s on eight threads):
+
+.. code-block:: text
+
+   spare-change: 74530 nets held, 107 routed
+   spare-change: global route overflow met1 0, met2 0, met3 0, met4 0, met5 0
+   spare-change: router markers on held nets and obstructions only: 132
+   spare-change: round 1, 10 changed nets over slew or capacitance limits, 0 over the antenna ratio
+   spare-change: 74617 nets held, 32 routed
+   spare-change: round 2, 1 changed nets over slew or capacitance limits, 0 over the antenna ratio
+   spare-change: 74647 nets held, 3 routed
+   spare-change: round 3, 0 changed nets over slew or capacitance limits, 0 over the antenna ratio
+   spare-change: cells added 0
+   spare-change: cells resized 0
+   spare-change: cells moved 0
+   spare-change: cells removed 0
+   spare-change: nets rerouted 142
+   spare-change: after ss_100C_1v60 through the changed cells setup 1.514 ns, hold 1.187 ns
+   spare-change: after ff_n40C_1v95 through the changed cells setup 7.877 ns, hold 0.330 ns
+   spare-change: 0 slew and 0 capacitance misses over the base's
+   spare-change: RND clock arrival at ss_100C_1v60 4.444 ns, the K staging leaf's mean 4.394 ns
+
+The global route of each round reads 0 tracks of overflow on every layer,
+the held nets' metal taken as blockage; the base's own global route read 0
+after its relief (tightest area above). The change used 54 spares: the 41
+of the first runs (RND, two nor2, a nand2, an aoi21 and an inverter for
+the code bit, four nand2 and five nor2 for the read-back decode, an aoi21
+and an inverter by ``ack_rdata[7]``, six gates in each K lane) and 13
+buffers: one by each K staging code flop (``weight_q[0]`` to ``[4]``, 4.3 to
+6.6 um from the flop), one for ``drop_q[14]``'s new branch (19.7 um), one
+for lane 1's ``weight_active[3]`` (a buf2, 43.7 um), one for lane 3's
+rounding net (31.4 um), one for the read-back decode's output
+(``late_read_hit_out``, 161.8 um from its ideal place, the nearest buf4),
+three in a chain on RND's read-back net and one by RND itself. RND lies
+15.1 um from the K staging flops' mean and its clock arrives 0.050 ns after
+the leaf's mean at ss.
+
+The stage's own whole-design figures at ss after the change read setup
++0.090 ns (hold +0.452 ns), on a path that does not run through the
+changed cells; the extraction of the written DEF (``make finish-timing``)
+and sign-off read +0.427 ns, the base's figure. The in-session figure is
+used for nothing and its cause was not traced. The K in-row loop reads
++0.441 ns there (+0.727 ns before), since the carry is no longer tied.
+
+The two final DEFs differ in the changed nets alone: of 74,596 base nets,
+70 gained or lost pins, 6 more changed their pin list past its first line,
+54 nets are new, none is gone, and every other net's wiring is the base's
+line for line. ``make g90-base-layers`` compares the two GDS on li1 and
+every layer below it: every layer equal by XOR (li1 has 50 more shapes, the
+new contacts' landing pads, which lie inside the cells' li1), PASS in 118 s.
+``make g90-spare-change-faults`` shows the stage refuse a wrong recorded
+digest and stop on a pool with no spare flop (``no unused spare ff within
+120 um of RND's place``).
+
+.. image:: ../doc/layout_90_change.png
+   :width: 480
+
+The change's part of the layout (``make g90-change-picture``, 1.5 um a
+pixel, x 800 to 2150 um, y 0 to 1600 um): spares highlighted in yellow, the
+130 changed nets in cyan, signal wiring hidden; the used spares lie on the
+cyan nets (the K lane clusters at the left, the K staging flops and RND
+left of centre, the read-back chain down to ``ack_rdata[7]`` and the
+address decode at the bottom right).
+
+Own checks on hpv_90 (the metal-only layout, build/hpv_90_spare)
+----------------------------------------------------------------
+
+At 9c9f4a7 to ae0ef04, in the project tree: scan shift passes (12,982
+flops, RND on its chain before ``weight_q[0]``), check-gates passes (74
+gates, 12,982 flops on 9 chains), scan capture passes against ``hpv_90``'s
+synthesized netlist (28 patterns, 74 of 74 gates opened; RND paired with
+``u_regs.weight_round`` by the change's listing), the four-state reset
+passes at 5.55 ns, and the routed netlist is proved equal to ``hpv_90``'s
+patched RTL (``g90-equiv``: EQUIVALENT, with ``hpv_90_fix``'s synthesis
+stages as hints). ``make check-routed`` fails, on ``hpv_90_fix`` as on
+``hpv_90``: ``core_clk`` registers spread 0.747 and 0.754 ns at ss and
+0.259 and 0.261 ns at ff (aim 0.25 ns), and ``u_descreen.u_sram_0`` and
+``u_sram_1`` arrive 0.273 ns before the register mean at ss (bound 0.25 ns);
+review row S13.
+
+A whole sign-off of ``hpv_90`` at 9c9f4a7 (own tree, nothing else
+heavy beside it) passed 29 checks and failed ``goals`` and ``record``:
+``metal_only_cells`` read 2 (the rename above), and the record held
+release 1.5's row. After the rename was dropped, ``--only
+frozen,goals,equiv,rtl,gatesim,structure,crossings,slack`` passed every
+check it ran (frozen 7 of 7, with ``clock_tree``'s one allowed change;
+cells added, removed, resized and moved 0, nets rerouted 130).
+
+Release 1.6
+-----------
+
+The release run (``make signoff`` with ``--record`` on a clean clone of
+ae0ef04) had not ended when this part of the record was written; its
+results are not in this commit.
