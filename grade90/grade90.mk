@@ -87,7 +87,7 @@ g90-synthesis-layout: g90-source
 
 # The metal-only change: the ECO revision's function made from
 # hpv_90_fix's routed database with spare cells alone; hpv_90's layout
-g90-spare-change: g90-source
+g90-spare-change: g90-source g90f-source
 	@$(G90_MAKE) synth
 	@$(G90F_MAKE) finish finish-timing
 	@$(MAKE) --no-print-directory $(G90S)/finish/final.odb
