@@ -263,10 +263,10 @@ ci-function-90: g90-source
 # mutants that change an output, the frozen and fixed RTL compared, and the
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's, and the grade's
 # base revision placed with its spares, whose check must fail on broken
-# copies
+# copies, and the base revision's lane proofs with their fault copy
 ci-faults: bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
 	g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults \
-	g90f-spare-check-faults
+	g90f-spare-check-faults g90f-lane-equiv g90f-lane-equiv-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -407,7 +407,7 @@ SIGNOFF_ARGS ?=
 FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
 ECO_PROOFS ?= eco-equiv eco-compare eco-lane-equiv eco-base-rule-units eco-base-rule
 G90_PROOFS ?= g90-equiv g90-eco-equiv g90-lane-equiv g90-compare
-G90F_PROOFS ?= g90f-equiv g90f-compare
+G90F_PROOFS ?= g90f-equiv g90f-compare g90f-lane-equiv
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds g90f-gds
 	@status=0; mkdir -p build/signoff; \

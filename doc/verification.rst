@@ -725,6 +725,15 @@ Its own checks so far:
        ``hpv_fix``'s; every bench run on its RTL and ``hpv_fix``'s, every
        output in every cycle. The SRAM gate check of its netlist and
        ``bal_lim`` at three periods run in ``make signoff``.
+   * - ``make g90f-lane-equiv``
+     - ``hpv_90_fix``'s K lane (carry on its spare tie) and its C, M and Y
+       lane (no carry) against the golden lane, which truncates. Its lane
+       and golden lane are the frozen base's, unpatched, so the proof
+       needs no intermediate lane: both EQUIVALENT, in 3 and 4 s (run
+       record 14). ``make g90f-lane-equiv-faults`` opens the K
+       lane's carry (the spare tie inverted), which must be told apart
+       (NOT-EQUIVALENT in 2 s); both run in ``make ci``, the proof also in
+       ``make signoff``.
    * - ``make g90-checks``, ``make g90-equiv``, ``make g90-change-picture``
      - the same on ``hpv_90``'s metal-only layout (``build/hpv_90_spare``),
        scan capture against ``hpv_90``'s synthesized netlist with the used
@@ -740,22 +749,22 @@ need only the sources (lock, design, bench, coverage, mutants) on the
 frozen base, on both delivered revisions' patched sources and on the 90 MHz
 grade's, the bench on its broken copies, the comparison and the masked
 proof's fault target of the frozen against the fixed RTL, the grade's lane
-proofs, its comparison with the ECO revision's RTL with its fault copy, its
-bench fault build at 11.1 ns and ``bal_lim`` at three periods on every
-level's RTL with its faults, the unit benches, the two checks of the finer
-clock gating with their fault targets, synthesis through global placement
-with its own checks and the equivalence proof, the early sign-off on the
-placed DEF, and the netlist checks (scan shift, four-state reset, clock
-gates in test and scan capture) with their broken copies. The patched
-sources and the floorplan are made first; every check then runs in one make
-with three job slots, as the README describes. The aim is 20 minutes. On
-clean clones with an empty HOME, with other work on the machine, the steps
-one after another took 1,929 s (commit b6b8856) and side by side 780 s
-(commit c6f8aef), 7 of 7 passing each time, and 817 s on the record
-commit of release 1.5 (e0f89ca), with the grade's new checks; 1,027 s on
-da867fa (release 1.6's work, with the placement with spares and its fault
-copies), beside a whole sign-off of ``hpv_90`` and a build of
-``hpv_90_fix``.
+proofs and its base revision's with their fault copy, its comparison with
+the ECO revision's RTL with its fault copy, its bench fault build at 11.1
+ns and ``bal_lim`` at three periods on every level's RTL with its faults,
+the unit benches, the two checks of the finer clock gating with their fault
+targets, synthesis through global placement with its own checks and the
+equivalence proof, the early sign-off on the placed DEF, and the netlist
+checks (scan shift, four-state reset, clock gates in test and scan capture)
+with their broken copies. The patched sources and the floorplan are made
+first; every check then runs in one make with three job slots, as the
+README describes. The aim is 20 minutes. On clean clones with an empty
+HOME, with other work on the machine, the steps one after another took
+1,929 s (commit b6b8856) and side by side 780 s (commit c6f8aef), 7 of 7
+passing each time, and 817 s on the record commit of release 1.5 (e0f89ca),
+with the grade's new checks; 1,027 s on da867fa (release 1.6's work, with
+the placement with spares and its fault copies), beside a whole sign-off of
+``hpv_90`` and a build of ``hpv_90_fix``.
 
 Results
 -------

@@ -264,6 +264,33 @@ g90-lane-equiv: g90-source
 	@$(call proof,g90-lane-equiv step RTL to patched netlist,$(G90)/proofs/lane-patched.log,\
 	  $(ECO_STEP_GOLDEN) LANE_SOURCE=$(G90_LANE) LANE_PARAMS=IN_ROW_CARRY=1 $(LANE_EQUIV_RUN) equiv g90-lane-patched)
 
+# the base revision's lanes against the golden lane, which truncates: the K
+# lane with its carry on the spare tie, and a C, M or Y lane with none. The
+# base revision's lane and golden lane are the frozen base's, unpatched, so
+# the proof needs no intermediate lane.
+G90F_LANE := $(G90F)/source/rtl/hpv_ed_lane.v
+
+g90f-lane-equiv: g90f-source
+	@mkdir -p $(G90F)/proofs
+	@$(call proof,g90f-lane-equiv K lane to golden,$(G90F)/proofs/lane-k.log,\
+	  GOLDEN_SOURCE=$(G90F)/source/rtl/hpv_ed_lane_golden.v LANE_SOURCE=$(G90F_LANE) LANE_PARAMS=IN_ROW_CARRY=1 \
+	  $(LANE_EQUIV_RUN) equiv g90f-lane-k)
+	@$(call proof,g90f-lane-equiv C M Y lane to golden,$(G90F)/proofs/lane-cmy.log,\
+	  GOLDEN_SOURCE=$(G90F)/source/rtl/hpv_ed_lane_golden.v LANE_SOURCE=$(G90F_LANE) LANE_PARAMS=IN_ROW_CARRY=0 \
+	  $(LANE_EQUIV_RUN) equiv g90f-lane-cmy)
+
+# it must fail on a K lane whose carry is open (the spare tie inverted), so
+# that the lane rounds where the golden lane truncates
+g90f-lane-equiv-faults: g90f-source
+	@mkdir -p $(G90F)/faults
+	sed 's/assign carry = spare_low & in_row_product\[3\]/assign carry = ~spare_low \& in_row_product[3]/' $(G90F_LANE) > $(G90F)/faults/hpv_ed_lane.v
+	@! cmp -s $(G90F_LANE) $(G90F)/faults/hpv_ed_lane.v
+	@$(call fault,g90f-lane-equiv fails with the K lane's carry open,$(G90F)/faults/g90f-lane-equiv.log,\
+	  GOLDEN_SOURCE=$(G90F)/source/rtl/hpv_ed_lane_golden.v LANE_SOURCE=$(G90F)/faults/hpv_ed_lane.v LANE_PARAMS=IN_ROW_CARRY=1 \
+	  $(LANE_EQUIV_RUN) equiv g90f-lane-fault)
+
+.PHONY: g90f-lane-equiv g90f-lane-equiv-faults
+
 g90-correlate: g90-layout
 	@$(G90S_MAKE) correlate CORRELATE_SIGNOFF=build/signoff/hpv_90/timing
 

@@ -150,6 +150,15 @@ a spare tie net) apart; a copy whose spare flop takes a design clock fails
 check-gates (``spare_grid0_ff_0 is on no chain``), and check-gates-faults
 and scan-capture-faults still fail on every broken copy.
 
+The base revision's lane proofs (``make g90f-lane-equiv``, added after the
+release commit): its K lane with the carry on the spare tie and its C, M
+and Y lane are each proved equal to the golden lane, which truncates
+(EQUIVALENT in 3 and 4 s, from the reset). Its lane and golden lane are the
+frozen base's, unpatched by ``eco/counts.patch`` and
+``grade90/clock.patch``, so no intermediate lane is needed. A copy of the K
+lane with the spare tie inverted, so that it rounds, is told apart
+(``make g90f-lane-equiv-faults``: NOT-EQUIVALENT in 2 s).
+
 The metal-only change
 ---------------------
 
