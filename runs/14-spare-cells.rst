@@ -273,7 +273,22 @@ The stage's own whole-design figures at ss after the change read setup
 +0.090 ns (hold +0.452 ns), on a path that does not run through the
 changed cells; the extraction of the written DEF (``make finish-timing``)
 and sign-off read +0.427 ns, the base's figure. The in-session figure is
-used for nothing and its cause was not traced. The K in-row loop reads
+used for nothing. Its cause, traced on the release run's build (after
+03aef25): the stage's figures after the change come from the layout tool's
+own extraction (laypnr), and ``flow/extract.tcl``, which ``make
+finish-timing`` and the stage's before figures use, runs in openroad. The
+same ``flow/extract.tcl`` on the same final DEF gives 669.94 pF of net
+capacitance at ss under laypnr (487.7 pF to ground, 182.3 pF coupling)
+and 621.19 pF under openroad (407.4 and 213.8 pF), 7.85% more, with the
+median net 23.5% higher and its resistance 2.7% lower. With laypnr's
+parasitics the worst path is the colorant 2 threshold path
+(``u_regs.g_ink[2].thresh_q[0]`` to lane 0's ``thresh_active[0]``), +0.090
+ns; with openroad's the same path reads 0.32 ns less data delay and a
+capture clock 0.13 ns later. A fresh laypnr session on the final database
+writes the stage's last SPEF byte for byte, so the held nets leave nothing
+behind in the session. The stage's margins on the changed paths are thus
+taken on the larger capacitance, and its before and after figures come
+from two extractors (listed). The K in-row loop reads
 +0.441 ns there (+0.727 ns before), since the carry is no longer tied.
 
 The two final DEFs differ in the changed nets alone: of 74,596 base nets,
