@@ -467,10 +467,30 @@ correlate: $(BUILD)/finish/final.odb
 
 # digests of each level's final DEF and GDS, the GDS's write times blanked,
 # to compare a rebuild with a recorded run
-.PHONY: digests
+.PHONY: digests digests-faults
+# hpv_90_fix stands for the 90 MHz grade's base masks: its final DEF and
+# GDS (write times aside) must keep the digests recorded in release 1.6.
+# $(1) build folder, $(2) recorded DEF digest, $(3) recorded GDS digest
+DIGEST_BUILD ?= build/hpv_90_fix
+G90F_GDS_DIGEST := grade90/hpv_90_fix.gds.sha256
+held_digests = def=$$(sha256sum $(1)/finish/final.def | cut -d' ' -f1); \
+	gds=$$(python3 scripts/gds_digest.py $(1)/gds/$(TOP).gds | cut -d' ' -f1); \
+	if [ -z "$$def" ] || [ -z "$$gds" ]; then echo "digests: FAIL no digest of $(1)"; exit 1; fi; \
+	if [ "$$def" = "$$(cat $(2))" ] && [ "$$gds" = "$$(cat $(3))" ]; then echo "digests: PASS $(1) keeps the recorded base-mask digests"; \
+	else echo "digests: FAIL $(1): DEF $$def, recorded $$(cat $(2)); GDS $$gds, recorded $$(cat $(3))"; exit 1; fi
+
 digests:
 	@sha256sum build/hpv/finish/final.def build/hpv_fix/finish/final.def build/hpv_eco/finish/final.def build/hpv_90_fix/finish/final.def build/hpv_90_spare/finish/final.def
 	@python3 scripts/gds_digest.py build/hpv/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds build/hpv_90_fix/gds/$(TOP).gds build/hpv_90_spare/gds/$(TOP).gds
+	@$(call held_digests,$(DIGEST_BUILD),$(G90F_DIGEST),$(G90F_GDS_DIGEST))
+
+# it must fail on a recorded GDS digest with every hex digit moved on by one
+digests-faults:
+	@mkdir -p build/faults
+	tr '0-9a-f' '1-9a-f0' < $(G90F_GDS_DIGEST) > build/faults/hpv_90_fix.gds.sha256
+	@if ( $(call held_digests,$(DIGEST_BUILD),$(G90F_DIGEST),build/faults/hpv_90_fix.gds.sha256) ); then \
+	  echo "check-faults: FAIL digests took a wrong recorded GDS digest"; exit 1; \
+	else echo "check-faults: PASS digests refuses a wrong recorded GDS digest"; fi
 
 # routed loop slack at ss for every lane, and the free sites of the K region
 loop-slack: $(BUILD)/finish/final.odb

@@ -734,6 +734,14 @@ Its own checks so far:
        lane's carry (the spare tie inverted), which must be told apart
        (NOT-EQUIVALENT in 2 s); both run in ``make ci``, the proof also in
        ``make signoff``.
+   * - ``make digests``
+     - prints every level's final DEF and GDS digests (GDS write times
+       left out) and fails when ``hpv_90_fix``'s, which stand for the
+       grade's base masks, differ from those recorded in
+       ``grade90/hpv_90_fix.sha256`` and ``grade90/hpv_90_fix.gds.sha256``.
+       ``make digests-faults`` gives it a recorded GDS digest with every
+       hex digit moved on by one, which it must refuse (seen to refuse on
+       the release run's build).
    * - ``make g90-checks``, ``make g90-equiv``, ``make g90-change-picture``
      - the same on ``hpv_90``'s metal-only layout (``build/hpv_90_spare``),
        scan capture against ``hpv_90``'s synthesized netlist with the used
