@@ -734,6 +734,14 @@ Its own checks so far:
        lane's carry (the spare tie inverted), which must be told apart
        (NOT-EQUIVALENT in 2 s); both run in ``make ci``, the proof also in
        ``make signoff``.
+   * - ``make g90-spare-distances``
+     - the distance from each spare that the metal-only change uses to
+       each cell its output drives, from the change's listing and the
+       final database (``scripts/spare_distances.tcl``, in ``make
+       g90-checks``); it fails on a listed cell that the layout does not
+       hold or that drives nothing. ``make g90-spare-distances-faults``
+       adds a cell that is not there to a copy of the listing, which it
+       must refuse.
    * - ``make digests``
      - prints every level's final DEF and GDS digests (GDS write times
        left out) and fails when ``hpv_90_fix``'s, which stand for the

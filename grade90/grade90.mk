@@ -191,7 +191,25 @@ g90-checks: g90-layout
 	$(MAKE) --no-print-directory scan-sim check-gates scan-capture CHECK_NETLIST=$(G90S)/finish/final.v CAPTURE_REFERENCE=$(G90)/synth/$(TOP).v CAPTURE_OPTIONS="--aliases $(G90S)/finish/change_objects.txt" CHECKS=$(G90S)/checks || status=1; \
 	CHECK_SIM_DEFINES=-DCORE_HALF_NS=5.55 $(MAKE) --no-print-directory reset-sim CHECK_NETLIST=$(G90S)/finish/final.v CHECKS=$(G90S)/checks || status=1; \
 	$(G90S_MAKE) check-routed || status=1; \
+	$(MAKE) --no-print-directory g90-spare-distances || status=1; \
 	exit $$status
+
+# the distance from each spare that the change uses to the cells it drives
+# (scripts/spare_distances.tcl); it must fail on a listing that names a cell
+# the layout does not hold
+spare_distances = DISTANCE_ODB=$(G90S)/finish/final.odb DISTANCE_OBJECTS=$(1) $(ROUTER_RUN) scripts/spare_distances.tcl > $(2) 2>&1
+
+.PHONY: g90-spare-distances g90-spare-distances-faults
+g90-spare-distances: g90-layout
+	@$(call spare_distances,$(G90S)/finish/change_objects.txt,$(G90S)/finish/spare_distances.log) || { tail -5 $(G90S)/finish/spare_distances.log; exit 1; }
+	@grep '^spare-distances:' $(G90S)/finish/spare_distances.log
+
+g90-spare-distances-faults: g90-layout
+	@mkdir -p $(G90S)/faults
+	{ cat $(G90S)/finish/change_objects.txt; echo "inst spare_missing_nand2_0"; } > $(G90S)/faults/change_objects.txt
+	@if $(call spare_distances,$(G90S)/faults/change_objects.txt,$(G90S)/faults/spare_distances.log); then \
+	  echo "check-faults: FAIL spare distances took a listing with a missing cell"; exit 1; \
+	else echo "check-faults: PASS spare distances: $$(grep FAIL $(G90S)/faults/spare_distances.log | head -1)"; fi
 
 # the own netlist checks on the grade's base revision, its unused spare
 # flops listed apart, the reset check at its own core period, and the spare

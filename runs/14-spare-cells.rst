@@ -311,6 +311,303 @@ cyan nets (the K lane clusters at the left, the K staging flops and RND
 left of centre, the read-back chain down to ``ack_rdata[7]`` and the
 address decode at the bottom right).
 
+Distances from the used spares to their loads
+---------------------------------------------
+
+``make g90-spare-distances`` (``scripts/spare_distances.tcl``, in ``make
+g90-checks`` after 03aef25) reads the change's listing and the final
+database and gives, for each used spare, the Manhattan distance from its
+centre to each cell (or port pin) its output drives. The table below is
+its output on the release run's ``build/hpv_90_spare`` (cell names
+without the library prefix). The gates lie 2.3 to 82.5 um from their loads
+and the K lane decode within 78.2 um; the inverter of the code bit sent to
+the lanes (``late_wr_code``, 50.0 um from its loads' mean at mapping)
+drives a load 171.1 um away; the
+buffers cover the long new branches, up to 499.6 um for the middle buffer
+of the chain on RND's read-back net, whose slew passes. ``make
+g90-spare-distances-faults`` gives it a listing that names a cell the
+layout does not hold, which it must refuse (``spare_missing_nand2_0 is not
+in the layout``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - loads
+     - nearest (um)
+     - farthest (um)
+   * - ``spare_kstage_ff_0``
+     - sdfrtp_1
+     - 1
+     - 8.4
+     - 8.4
+   * - ``spare_kstage_nor2_0``
+     - nor2_2
+     - 1
+     - 12.4
+     - 12.4
+   * - ``spare_kstage_nor2_2``
+     - nor2_2
+     - 1
+     - 19.2
+     - 19.2
+   * - ``spare_kstage_nand2_0``
+     - nand2_2
+     - 1
+     - 8.7
+     - 8.7
+   * - ``spare_kstage_aoi21_0``
+     - a21oi_2
+     - 1
+     - 14.2
+     - 14.2
+   * - ``spare_leaf2_weight_inv2_0``
+     - inv_2
+     - 1
+     - 171.1
+     - 171.1
+   * - ``spare_addr_nand2_1``
+     - nand2_2
+     - 1
+     - 2.7
+     - 2.7
+   * - ``spare_addr_nand2_3``
+     - nand2_2
+     - 1
+     - 2.3
+     - 2.3
+   * - ``spare_addr_nor2_5``
+     - nor2_2
+     - 1
+     - 13.6
+     - 13.6
+   * - ``spare_addr_nor2_1``
+     - nor2_2
+     - 1
+     - 5.9
+     - 5.9
+   * - ``spare_addr_nor2_7``
+     - nor2_2
+     - 1
+     - 3.6
+     - 3.6
+   * - ``spare_addr_nor2_9``
+     - nor2_2
+     - 1
+     - 18.6
+     - 18.6
+   * - ``spare_addr_nand2_6``
+     - nand2_2
+     - 1
+     - 18.7
+     - 18.7
+   * - ``spare_addr_nand2_2``
+     - nand2_2
+     - 1
+     - 2.3
+     - 2.3
+   * - ``spare_addr_nor2_3``
+     - nor2_2
+     - 1
+     - 82.5
+     - 82.5
+   * - ``spare_rdata7_aoi21_0``
+     - a21oi_2
+     - 1
+     - 6.4
+     - 6.4
+   * - ``spare_rdata7_inv2_0``
+     - inv_2
+     - 1
+     - 3.6
+     - 3.6
+   * - ``spare_klane0_nor2_0``
+     - nor2_2
+     - 2
+     - 5.4
+     - 8.7
+   * - ``spare_klane0_nor2_1``
+     - nor2_2
+     - 2
+     - 2.8
+     - 6.0
+   * - ``spare_klane0_inv2_0``
+     - inv_2
+     - 2
+     - 6.4
+     - 8.3
+   * - ``spare_klane0_aoi21_0``
+     - a21oi_2
+     - 1
+     - 59.5
+     - 59.5
+   * - ``spare_klane0_nand2_0``
+     - nand2_2
+     - 1
+     - 11.4
+     - 11.4
+   * - ``spare_klane0_nor2_3``
+     - nor2_2
+     - 1
+     - 45.7
+     - 45.7
+   * - ``spare_klane1_nor2_0``
+     - nor2_2
+     - 2
+     - 6.9
+     - 9.5
+   * - ``spare_klane1_nor2_3``
+     - nor2_2
+     - 2
+     - 3.2
+     - 19.6
+   * - ``spare_klane1_inv2_0``
+     - inv_2
+     - 2
+     - 8.7
+     - 17.9
+   * - ``spare_klane1_aoi21_0``
+     - a21oi_2
+     - 1
+     - 44.0
+     - 44.0
+   * - ``spare_klane1_nand2_1``
+     - nand2_2
+     - 1
+     - 9.2
+     - 9.2
+   * - ``spare_klane1_nor2_5``
+     - nor2_2
+     - 1
+     - 41.5
+     - 41.5
+   * - ``spare_klane2_nor2_1``
+     - nor2_2
+     - 2
+     - 3.2
+     - 21.0
+   * - ``spare_klane2_nor2_3``
+     - nor2_2
+     - 2
+     - 2.8
+     - 21.5
+   * - ``spare_klane2_inv2_0``
+     - inv_2
+     - 2
+     - 7.3
+     - 16.9
+   * - ``spare_klane2_aoi21_0``
+     - a21oi_2
+     - 1
+     - 34.8
+     - 34.8
+   * - ``spare_klane2_nand2_1``
+     - nand2_2
+     - 1
+     - 9.1
+     - 9.1
+   * - ``spare_klane2_nor2_4``
+     - nor2_2
+     - 1
+     - 20.7
+     - 20.7
+   * - ``spare_klane3_nor2_0``
+     - nor2_2
+     - 2
+     - 12.8
+     - 15.6
+   * - ``spare_klane3_nor2_5``
+     - nor2_2
+     - 2
+     - 2.3
+     - 5.1
+   * - ``spare_klane3_inv2_1``
+     - inv_2
+     - 2
+     - 10.9
+     - 21.5
+   * - ``spare_klane3_aoi21_0``
+     - a21oi_2
+     - 1
+     - 78.2
+     - 78.2
+   * - ``spare_klane3_nand2_0``
+     - nand2_2
+     - 1
+     - 13.3
+     - 13.3
+   * - ``spare_klane3_nor2_1``
+     - nor2_2
+     - 1
+     - 62.4
+     - 62.4
+   * - ``spare_kwr0_buf4_0``
+     - buf_4
+     - 1
+     - 137.9
+     - 137.9
+   * - ``spare_kwr1_buf4_0``
+     - buf_4
+     - 1
+     - 123.7
+     - 123.7
+   * - ``spare_kwr4_buf4_0``
+     - buf_4
+     - 1
+     - 188.8
+     - 188.8
+   * - ``spare_grid74_buf4_0``
+     - buf_4
+     - 1
+     - 86.2
+     - 86.2
+   * - ``spare_klane0_buf2_0``
+     - buf_2
+     - 1
+     - 155.0
+     - 155.0
+   * - ``spare_kwr2_buf4_1``
+     - buf_4
+     - 1
+     - 128.6
+     - 128.6
+   * - ``spare_kwr3_buf4_1``
+     - buf_4
+     - 1
+     - 317.8
+     - 317.8
+   * - ``spare_kwr0_buf4_1``
+     - buf_4
+     - 1
+     - 134.5
+     - 134.5
+   * - ``spare_grid7_buf4_0``
+     - buf_4
+     - 1
+     - 360.4
+     - 360.4
+   * - ``spare_kwr4_buf4_1``
+     - buf_4
+     - 1
+     - 292.5
+     - 292.5
+   * - ``spare_grid48_buf4_0``
+     - buf_4
+     - 1
+     - 499.6
+     - 499.6
+   * - ``spare_grid35_buf4_0``
+     - buf_4
+     - 1
+     - 245.8
+     - 245.8
+   * - ``spare_kstage_buf4_0``
+     - buf_4
+     - 3
+     - 11.7
+     - 189.4
+
 Own checks on hpv_90 (the metal-only layout, build/hpv_90_spare)
 ----------------------------------------------------------------
 
