@@ -401,7 +401,9 @@ views: fix-views eco-views g90-views
 # need more memory than the machine has: the frozen base, which is open on
 # the counter erratum alone, the fixed and the ECO revision, and the 90 MHz
 # grade. The own checks and proofs of the delivered revisions and of the
-# grade run while the base is signed off; the frozen base's own checks are
+# grade run in one sequence beside that chain of sign-offs (they read the
+# built layouts and write only their own folders), which brings a release
+# run from about 6.5 to about 4.5 hours; the frozen base's own checks are
 # release 1.2's, on the same layout.
 SIGNOFF_ARGS ?=
 FIX_PROOFS ?= fix-equiv counts-compare counts-equiv
@@ -411,7 +413,13 @@ G90F_PROOFS ?= g90f-equiv g90f-compare g90f-lane-equiv
 
 signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/$(TOP).gds g90-gds g90f-gds
 	@status=0; mkdir -p build/signoff; \
-	signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 & base=$$!; \
+	( s=0; \
+	  signoff run signoff/hpv.toml $(SIGNOFF_ARGS) > build/signoff/hpv.log 2>&1 || s=1; \
+	  signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || s=1; \
+	  signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || s=1; \
+	  signoff run signoff/hpv_90.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90.log 2>&1 || s=1; \
+	  signoff run signoff/hpv_90_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90_fix.log 2>&1 || s=1; \
+	  exit $$s ) & runs=$$!; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) -k --no-print-directory fix-checks eco-checks check-macros $(FIX_PROOFS) $(ECO_PROOFS) power-equiv power-compare sram-gate-proof || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_fix/finish/final.v GATE_SUFFIX=-fix || status=1; \
@@ -420,11 +428,7 @@ signoff: $(BUILD)/gds/$(TOP).gds build/hpv_fix/gds/$(TOP).gds build/hpv_eco/gds/
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90_spare/finish/final.v GATE_SUFFIX=-90 || status=1; \
 	$(MAKE) -k --no-print-directory g90f-checks g90f-macros $(G90F_PROOFS) g90-base-layers || status=1; \
 	$(MAKE) --no-print-directory sram-gate-netlist GATE_NETLIST=build/hpv_90_fix/finish/final.v GATE_SUFFIX=-90-fix || status=1; \
-	wait $$base || status=1; \
-	signoff run signoff/hpv_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_fix.log 2>&1 || status=1; \
-	signoff run signoff/hpv_eco.toml $(SIGNOFF_ARGS) > build/signoff/hpv_eco.log 2>&1 || status=1; \
-	signoff run signoff/hpv_90.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90.log 2>&1 || status=1; \
-	signoff run signoff/hpv_90_fix.toml $(SIGNOFF_ARGS) > build/signoff/hpv_90_fix.log 2>&1 || status=1; \
+	wait $$runs || status=1; \
 	cat build/signoff/hpv.log build/signoff/hpv_fix.log build/signoff/hpv_eco.log build/signoff/hpv_90.log build/signoff/hpv_90_fix.log; \
 	exit $$status
 
