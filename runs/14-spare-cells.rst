@@ -211,7 +211,7 @@ as special wires, and its own wire is detached, so that the global and the
 detailed router both see it as fixed metal. After the routing the special
 wires go, the special flag is cleared and the wire is attached again, so
 that its data are the base's. The tool notes made the held nets in a
-scratch session from the DEF; in laypnr the same works on the database the
+scratch session from the DEF; in the router the same works on the database the
 stage reads, which keeps every other field of the DEF as the base wrote it.
 A probe on the base with 20 nets destroyed and routed so (7 s) wrote a DEF
 whose other 74,576 nets are the base's, line for line.
@@ -275,16 +275,16 @@ changed cells; the extraction of the written DEF (``make finish-timing``)
 and sign-off read +0.427 ns, the base's figure. The in-session figure is
 used for nothing. Its cause, traced on the release run's build (after
 03aef25): the stage's figures after the change come from the layout tool's
-own extraction (laypnr), and ``flow/extract.tcl``, which ``make
+own extraction (the router's), and ``flow/extract.tcl``, which ``make
 finish-timing`` and the stage's before figures use, runs in openroad. The
 same ``flow/extract.tcl`` on the same final DEF gives 669.94 pF of net
-capacitance at ss under laypnr (487.7 pF to ground, 182.3 pF coupling)
+capacitance at ss under the router (487.7 pF to ground, 182.3 pF coupling)
 and 621.19 pF under openroad (407.4 and 213.8 pF), 7.85% more, with the
-median net 23.5% higher and its resistance 2.7% lower. With laypnr's
+median net 23.5% higher and its resistance 2.7% lower. With the router's
 parasitics the worst path is the colorant 2 threshold path
 (``u_regs.g_ink[2].thresh_q[0]`` to lane 0's ``thresh_active[0]``), +0.090
 ns; with openroad's the same path reads 0.32 ns less data delay and a
-capture clock 0.13 ns later. A fresh laypnr session on the final database
+capture clock 0.13 ns later. A fresh router session on the final database
 writes the stage's last SPEF byte for byte, so the held nets leave nothing
 behind in the session. The stage's margins on the changed paths are thus
 taken on the larger capacitance, and its before and after figures come
