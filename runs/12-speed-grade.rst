@@ -229,7 +229,7 @@ corner and mode with it.
 Release run
 -----------
 
-.. image:: ../doc/layout_90.png
+.. image:: ../doc/layout_90_r14.png
    :width: 480
 
 The grade's routed layout (``make g90-picture``, drawn from the release

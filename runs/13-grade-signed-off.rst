@@ -267,7 +267,7 @@ ran during the third.
 Release run
 -----------
 
-.. image:: ../doc/layout_90.png
+.. image:: ../doc/layout_90_r15.png
    :width: 480
 
 The grade's routed layout (``make g90-picture``, drawn from the release
