@@ -256,7 +256,18 @@ own checks instead (commit ae0ef04).
 
 The global route of each round reads 0 tracks of overflow on every layer,
 the held nets' metal taken as blockage; the base's own global route read 0
-after its relief (tightest area above). The change used 54 spares: the 41
+after its relief (tightest area above). In round 1 the router's first routes
+read 4 tracks of overflow and a later iteration 1 before it ended at 0.
+The tightest area of each round, as the router gives it, is (1035.0,
+1242.0) to (1062.6, 1269.6) um, filled to 23% of what detailed routing can
+fill, in round 1, (1449.0, 1007.4) to (1476.6, 1035.0) um at 9% in round 2
+and (1324.8, 1076.4) to (1352.4, 1104.0) um at 6% in round 3, the held
+nets' metal counted as blockage (from the stage's log in the release run's
+build). The router warns in each round that this route stored no congestion
+markers and that the 71 in its marker category come from an earlier global
+route held in the base database, so the stage's ``congestion.rpt`` lists
+those old markers; the stage's overflow figures come from the route's final
+table, not from that report, and nothing else reads it. The change used 54 spares: the 41
 of the first runs (RND, two nor2, a nand2, an aoi21 and an inverter for
 the code bit, four nand2 and five nor2 for the read-back decode, an aoi21
 and an inverter by ``ack_rdata[7]``, six gates in each K lane) and 13
