@@ -262,11 +262,12 @@ ci-function-90: g90-source
 # the bench on broken copies of the RTL, the mutant proofs' set-up on
 # mutants that change an output, the frozen and fixed RTL compared, and the
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's, and the grade's
-# base revision placed with its spares, whose check must fail on broken
-# copies, and the base revision's lane proofs with their fault copy
+# base revision placed with its spares, held to the spare plan but its
+# listed grid bound, whose check must fail on broken copies, and the base
+# revision's lane proofs with their fault copy
 ci-faults: bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
 	g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults \
-	g90f-spare-check-faults g90f-lane-equiv g90f-lane-equiv-faults
+	g90f-spare-check-listed g90f-spare-check-faults g90f-lane-equiv g90f-lane-equiv-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:

@@ -738,8 +738,9 @@ the row yet.
        flop and ``ack_rdata[7]`` now have clusters of their own. The grid
        bound of 220 um could not hold with a Manhattan distance on a 300 um
        pitch; the pitch is 250 um and the bound 260 um.
-     - the spare check on the placed layout (to be wired into ``make
-       ci``)
+     - the spare check on the placed layout, in ``make ci`` as ``make
+       g90f-spare-check-listed`` (every bound but the grid's, which is
+       missed and listed)
    * - S8
      - A spare flop far from the K staging leaf lengthens the leaf, adds
        skew and eats the 0.13 ns hold margin.

@@ -696,10 +696,17 @@ Its own checks so far:
        share is at most 3%, no tie drives more than 12 pins or a design
        cell, and no spare flop's clock is on a design net. Both fail today
        on the grid bound alone (run record 14).
+   * - ``make g90f-spare-check-listed``
+     - the same check on the placed layout, which passes while the check's
+       only failure is the grid bound, a listed miss, and fails on any
+       other miss, a crash or a missing area line (in ``make ci``, so every
+       landing holds the clusters, the K staging leaf's spare flops, the
+       area share, the ties and the spare flops' clocks)
    * - ``make g90f-spare-check-faults``
      - a copy with the kstage spares moved 300 um away must fail on the
        kstage cluster, and a copy without the spare NAND2 cells on the
-       NAND2 counts (in ``make ci``)
+       NAND2 counts, and ``g90f-spare-check-listed``'s rule must refuse
+       both (in ``make ci``)
    * - ``make g90-base-layers``
      - ``hpv_90_fix``'s GDS against ``hpv_90``'s, made by the metal-only
        change, on li1 and every layer below it (``scripts/base_layers.py``,

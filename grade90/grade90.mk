@@ -134,7 +134,7 @@ $(G90S)/finish/final.odb: $(G90S)/finish/inputs.sha
 # fail for its own reason
 SPARE_CHECK = python3 scripts/spare_check.py $(1) grade90/spare_plan.txt $(G90F)/lib/sky130_fd_sc_hd_merged.lef
 
-.PHONY: g90f-spare-check g90f-spare-check-routed g90f-spare-check-faults g90-base-layers g90-base-layers-faults
+.PHONY: g90f-spare-check g90f-spare-check-routed g90f-spare-check-listed g90f-spare-check-faults g90-base-layers g90-base-layers-faults
 
 g90f-spare-check: g90f-place
 	@$(call SPARE_CHECK,$(G90F)/place/placed.def) > $(G90F)/place/spare_check.txt 2>&1; status=$$?; \
@@ -144,6 +144,17 @@ g90f-spare-check-routed: g90f-layout
 	@$(call SPARE_CHECK,$(G90F)/finish/final.def) > $(G90F)/finish/spare_check.txt 2>&1; status=$$?; \
 	grep -v '^spares: cluster\|^spares: leaf' $(G90F)/finish/spare_check.txt; exit $$status
 
+# what make ci holds on every landing: every bound of the plan but the
+# grid's, whose miss is listed, so the summary line may name the grid alone
+spare_grid_only = tail -n 1 $(1) | grep -Eq '^spare-check: FAIL grid short of [a-z0-9 ]+$$' && grep -q '^spares: area ' $(1)
+
+g90f-spare-check-listed: g90f-place
+	@$(call SPARE_CHECK,$(G90F)/place/placed.def) > $(G90F)/place/spare_check.txt 2>&1; status=$$?; \
+	grep '^spares: FAIL\|^spares: area\|^spare-check:' $(G90F)/place/spare_check.txt; \
+	if [ $$status -eq 0 ]; then exit 0; fi; \
+	if $(call spare_grid_only,$(G90F)/place/spare_check.txt); then echo "spare-check: every bound but the grid's holds; the grid bound is a listed miss"; exit 0; fi; \
+	echo "spare-check: FAIL on more than the listed grid bound"; exit 1
+
 g90f-spare-check-faults: g90f-place
 	@mkdir -p $(G90F)/faults
 	@for fault in kstage_far:'cluster kstage short of' drop_nand:'short of nand2'; do \
@@ -151,9 +162,10 @@ g90f-spare-check-faults: g90f-place
 	  $(call SPARE_CHECK,$(G90F)/place/placed.def) --inject $${fault%%:*} --copy $$copy.def > /dev/null 2>&1 || { echo "check-faults: FAIL spare-check could not write the copy $${fault%%:*}"; exit 1; }; \
 	  if $(call SPARE_CHECK,$$copy.def) > $$copy.txt 2>&1; then echo "check-faults: FAIL spare-check passed the copy $${fault%%:*}"; exit 1; fi; \
 	  grep -q "$${fault#*:}" $$copy.txt || { tail -3 $$copy.txt; echo "check-faults: FAIL spare-check failed $${fault%%:*} for another reason"; exit 1; }; \
+	  if $(call spare_grid_only,$$copy.txt); then echo "check-faults: FAIL g90f-spare-check-listed would pass the copy $${fault%%:*}"; exit 1; fi; \
 	  grep -m 1 "$${fault#*:}" $$copy.txt; \
 	done
-	@echo "check-faults: PASS spare-check fails on every broken copy"
+	@echo "check-faults: PASS spare-check and g90f-spare-check-listed fail on every broken copy"
 
 # hpv_90_fix's GDS against the metal-only change's on li1 and every layer
 # below it (scripts/base_layers.py), which the frozen check does not read;
