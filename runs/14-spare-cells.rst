@@ -112,8 +112,11 @@ Layout
   times aside (``scripts/gds_digest.py``).
 - The spare check on the routed layout: every cluster and leaf holds its
   counts, the kstage flops lie 15.1 and 19.4 um from the K staging flops,
-  2.29% of the area; 499 to 552 of 71,363 logic cells lie beyond the grid's
-  260 um.
+  2.29% of the area; 466 to 580 of 71,363 logic cells lie beyond the grid's
+  260 um (worst 587 to 589 um for the first types), from the release run's
+  build of this DEF (ff3adefd...). Earlier documents gave 499 to 552 routed,
+  which is not what this DEF reads; the source of those figures was not
+  kept.
 
 Sign-off of the base revision
 -----------------------------
