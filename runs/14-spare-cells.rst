@@ -7,7 +7,7 @@ grade, two revisions and spare cells), the metal-only change that makes
 ``hpv_90`` from its routed database, and release 1.6. The figures of the
 first sections come from the project tree, built with ``make``, at the
 commits named with them; the release figures from ``make signoff`` with
-``--record`` on a clean clone of the release commit ae0ef04.
+``--record`` on a clean clone of the release commit 8f07661.
 
 The base revision
 -----------------
@@ -649,6 +649,106 @@ cells added, removed, resized and moved 0, nets rerouted 130).
 Release 1.6
 -----------
 
-The release run (``make signoff`` with ``--record`` on a clean clone of
-ae0ef04) had not ended when this part of the record was written; its
-results are not in this commit.
+A first release run on a clean clone of ae0ef04 stopped at
+``hpv_90_fix``'s synthesis: ``g90-spare-change`` did not name
+``hpv_90_fix``'s patched sources as a prerequisite, so the stage had no
+source tree on a clean clone (fixed in 03aef25). A second run, on
+03aef25, built all five layouts (``hpv_90_fix`` DEF ff3adefd..., GDS
+65ee6d9f..., ``hpv_90`` DEF bb985702...), gave the frozen base's verdict
+(OPEN on the erratum alone) and ran most own checks, with the results of
+the run below, before its machine was replaced; the other four sign-offs
+never ran. A whole sign-off of ``hpv_90`` in the same clone (own output
+folder, beside that run's own checks) passed every group up to LVS before
+the machine went; its DRC result was not seen. The release
+commit is 8f07661, which differs from 03aef25 in the base revision's lane
+proofs, the spare distance check, the digests that ``make digests`` holds
+and in ``make signoff`` running the own checks beside all five sign-offs
+(they ran beside the frozen base's alone before). Its run, on a clean
+clone on a machine with nothing of an earlier build, took 238
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hpv (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   hpv_90: figures: ... cell_area_um2=8.1236e+05 power_mw=144.1 period_ns=11.1 setup_slack_ns=0.42726 hold_slack_ns=0.13599 metal_only_cells=0
+
+``hpv_90``'s frozen check against ``hpv_90_fix``'s final DEF passed 7 of 7
+(base layers, ports, pins, pin order, outline and clock tree with 0
+changes, the except list naming nothing unused), with cells added,
+removed, resized and moved 0 and nets rerouted 130. Its IR drop is 1.18%
+(21.3 mV at ``u_descreen.u_sram_2``), coverage 99.80% of lines and 98.65%
+of branches, the mutant draw 28 of 30 and 18 of 20 (survivors 2, 13, 91
+and 102, as in release 1.5), 0 antenna and 0 DRC violations, LVS clean.
+``hpv_90_fix`` on its own limits: setup +0.427 ns and hold +0.136 ns,
+144.09 mW, IR drop 1.18% (21.3 mV, same place), coverage 99.80% and 98.64%,
+mutants 28 of 30 and 18 of 20, 0 antenna and 0 DRC violations, LVS clean,
+its frozen check against ``hpv_fix``'s ports, pins, pin order and outline
+passed.
+
+The builds gave the digests of the earlier builds: ``hpv_90_fix`` DEF
+ff3adefd... and GDS 65ee6d9f... (write times aside), ``hpv_90`` DEF
+bb985702...; ``hpv_90``'s GDS digest is
+ae3aba62e625... (write times aside). ``make digests`` in the clone after the
+run passed on ``hpv_90_fix``'s recorded digests, and the 82 MHz levels'
+DEF (e191dfcd3be3, 8adc366f153a, 9198f33520fc) and GDS digests
+(32d3db338985, b0758fb67175, 031c87b574f4, the first twelve digits) are
+release 1.5's.
+
+Own checks and proofs of the run (``build/signoff`` aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-routed`` on all five layouts
+     - FAIL (listed): ``core_clk`` spread at ss 0.464, 0.463, 0.464 ns
+       (frozen base, ``hpv_fix``, ``hpv_eco``), 0.747 and 0.754 ns
+       (``hpv_90_fix``, ``hpv_90``), 0.259 and 0.261 ns at ff in the grade;
+       descreen SRAMs 0 and 1 at -0.273 and -0.274 ns from the register
+       mean at ss in the grade (bound 0.25 ns)
+   * - scan shift, four-state reset, check-gates, scan capture
+     - PASS on ``hpv_fix``, ``hpv_eco``, ``hpv_90`` and ``hpv_90_fix``
+   * - ``g90f-spare-check-routed``
+     - FAIL (listed): 466 to 580 of 71,363 logic cells beyond the grid's
+       260 um; every cluster, the kstage flops (15.1, 19.4 um) and the area
+       share (2.29%) within their bounds
+   * - ``g90-spare-distances``
+     - PASS, 54 used spares, gates within 171.1 um of their loads
+   * - ``g90-base-layers``
+     - PASS, li1 and every layer below equal (214 s)
+   * - ``fix-equiv``, ``eco-equiv``, ``g90-equiv``, ``g90-eco-equiv``,
+       ``g90f-equiv``
+     - PASS (30, 31, 75, 77, 30 s)
+   * - ``eco-lane-equiv``, ``g90-lane-equiv`` (three steps each),
+       ``g90f-lane-equiv`` (K lane, C M Y lane)
+     - PASS
+   * - ``eco-base-rule-units``, ``eco-base-rule``
+     - PASS (``eco-base-rule`` 312 s)
+   * - ``counts-compare``, ``eco-compare``, ``g90-compare``,
+       ``g90f-compare``, ``power-compare``
+     - PASS, every bench run the same in every cycle (``counts-compare``:
+       11 identical, ``ahb_reset`` equal but for the 4 counter reads)
+   * - ``power-equiv``
+     - PASS, the three gated FIFO units equivalent to release 1.0's
+   * - ``counts-equiv``
+     - undecided after 908 s (listed)
+   * - ``bal-lim-periods-netlists`` and on the RTLs
+     - PASS at 11.1, 12.2 and 16 ns on all five levels' RTL and routed
+       netlist
+   * - ``sram-gate-proof``, ``sram-gate-netlist`` on four netlists
+     - PASS (150 to 193 s each)
+   * - ``check-macros``, ``g90-macros``, ``g90f-macros``
+     - PASS
+
+``make ci`` on a clean clone of 8f07661 with an empty HOME passed 7 of 7
+steps in 685 s while the release run built its layouts beside it; on
+add8a89, which adds ``g90f-spare-check-listed`` to it, in 1,343 s beside
+the run's sign-offs.
+
+The release run writes ``runs/signoff.csv`` rows for the five levels; the
+record commit copies them.

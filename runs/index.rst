@@ -294,3 +294,29 @@ with a record of its own names it.
      - 0 after the relief (2 after the route repair)
      - 0 (sign-off)
      - 812,364 (hpv_90_fix, 2,014 spares)
+   * - 29 the metal-only change to ``hpv_90`` (``14-spare-cells``)
+     - ae0ef04
+     - ``make g90-spare-change`` on ``hpv_90_fix``'s routed database: 54
+       spares used, 0 cells added, removed, resized or moved, 130 nets
+       rerouted by sign-off's count; a whole sign-off at 9c9f4a7 failed on
+       goals and record alone (a renamed spare); at ae0ef04 ``--only
+       frozen,goals,equiv,rtl,gatesim,structure,crossings,slack`` passed
+       all it ran; base layers equal
+     - +0.427 (hpv_90); +1.514 through the changed cells
+     - 0.00
+     - +0.136; +0.330 through the changed cells
+     - 0 in each of the change's three global routes
+     - 0 router markers on changed nets; 132 at the notch (held nets)
+     - 812,364 (no cell changed)
+   * - 30 release 1.6, the five levels (``14-spare-cells``)
+     - 8f07661
+     - ``make signoff`` on a clean clone, ``--record`` (238 min): SIGNOFF
+       OPEN hpv (24 passed, the erratum alone), SIGNOFF PASS hpv_fix,
+       hpv_eco, hpv_90 and hpv_90_fix (29 passed each); 144.10 mW
+       (hpv_90), 144.09 mW (hpv_90_fix) at 90 MHz
+     - +0.427 (hpv_90, hpv_90_fix); +0.408, +0.410
+     - 0.00
+     - +0.136 (hpv_90, hpv_90_fix); +0.125
+     - 0 (both grade revisions)
+     - 0 (sign-off); 132 router markers at the notch
+     - 812,364 (hpv_90, hpv_90_fix)

@@ -14,28 +14,34 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_90,bench_band_cycles,2049
-hpv_90,cell_area_um2,795877
+hpv_90,cell_area_um2,812364
 hpv_90,core_area_um2,8.93897e+06
 hpv_90,die_area_um2,9.06676e+06
 hpv_90,excepted_endpoints,10162
 hpv_90,exceptions,12
-hpv_90,hold_slack_ns,0.133854
+hpv_90,hold_slack_ns,0.135993
 hpv_90,max_delays_ns,11.1
+hpv_90,metal_only_cells,0
 hpv_90,period_ns,11.1
-hpv_90,power_mw,144.372
-hpv_90,setup_slack_ns,0.358631
+hpv_90,power_mw,144.099
+hpv_90,setup_slack_ns,0.427262
 hpv_90,synth_cells,50121
 hpv_90,timed_endpoints,60266
-hpv_90,wire_length_um,3.60073e+06
+hpv_90,wire_length_um,3.59858e+06
 hpv_90_fix,bench_band_cycles,2049
 hpv_90_fix,cell_area_um2,812364
 hpv_90_fix,core_area_um2,8.93897e+06
 hpv_90_fix,die_area_um2,9.06676e+06
+hpv_90_fix,excepted_endpoints,10156
+hpv_90_fix,exceptions,13
 hpv_90_fix,hold_slack_ns,0.135993
+hpv_90_fix,max_delays_ns,11.1
 hpv_90_fix,period_ns,11.1
 hpv_90_fix,power_mw,144.094
 hpv_90_fix,setup_slack_ns,0.427262
 hpv_90_fix,synth_cells,49995
+hpv_90_fix,timed_endpoints,60260
+hpv_90_fix,wire_length_um,3.59353e+06
 hpv_eco,bench_band_cycles,2049
 hpv_eco,cell_area_um2,831720
 hpv_eco,core_area_um2,8.93897e+06
