@@ -787,10 +787,28 @@ HOME, with other work on the machine, the steps one after another took
 passing each time, and 817 s on the record commit of release 1.5 (e0f89ca),
 with the grade's new checks; 1,027 s on da867fa (release 1.6's work, with
 the placement with spares and its fault copies), beside a whole sign-off of
-``hpv_90`` and a build of ``hpv_90_fix``.
+``hpv_90`` and a build of ``hpv_90_fix``; 685 s on the release 1.6 commit
+8f07661 and 1,343 s on add8a89, which adds ``g90f-spare-check-listed``.
 
 Results
 -------
+
+In the release run of release 1.6 (``make signoff`` on a clean clone of
+commit 8f07661) the checks of release 1.5 gave the same results on the 82
+MHz layouts. On both grade revisions' routed netlists the scan shift
+simulation (chains of 1,610 to 1,611 flops), the four-state reset
+simulation at 11.1 ns, ``check-gates`` (74 gates, 12,982 flops in
+``hpv_90`` and 12,981 in ``hpv_90_fix``, the unused spare flops off the
+chains with every input on a spare tie), ``scan-capture`` (28 patterns, 74
+of 74 gates opened) and ``sram-gate-netlist`` (150 and 193 s) passed, and
+so did ``g90-equiv``, ``g90-eco-equiv``, ``g90f-equiv``, both lane proofs,
+both bench comparisons (12 runs identical each), ``g90-base-layers``,
+``g90-spare-distances``, the SRAM places and ``bal_lim`` at 11.1, 12.2 and
+16 ns on all five levels' RTL and routed netlist. The routed-layout check
+failed on the register spread on every layout and on two descreen SRAMs in
+the grade, ``g90f-spare-check-routed`` on the grid bound (466 to 580 logic
+cells), and ``counts-equiv`` was undecided after 908 s. Run record 14 has
+the table.
 
 In the release run of release 1.4 (``make signoff`` on a clean clone of
 commit 791e63e) every own check and proof of release 1.3 gave the same
