@@ -254,10 +254,10 @@ ci-function-fix: fix-source
 	signoff run signoff/hpv_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-fix
 
 ci-function-eco: eco-source
-	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage --out build/signoff/ci-function-eco
+	signoff run signoff/hpv_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco
 
 ci-function-90: g90-source
-	signoff run signoff/hpv_90.toml --only lock,design,bench,coverage --out build/signoff/ci-function-90
+	signoff run signoff/hpv_90.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-90
 
 # the bench on broken copies of the RTL, the mutant proofs' set-up on
 # mutants that change an output, the frozen and fixed RTL compared, and the

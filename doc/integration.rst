@@ -148,7 +148,7 @@ functional operation.
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``, joined to the SRAMs'
+The block has one supply pair, ``VDD`` and ``VSS``, joined to the SRAMs'
 ``vccd1`` and ``vssd1``. The chip grid must connect to the block's met5
 straps at their ends on the left and bottom edges. The block's static drop
 stays under 3% of the supply from those points, with the SRAMs taken at

@@ -185,6 +185,8 @@ Every record is 64 bits. Bits 63 and 62 give its kind.
      - number of cell records with the streak bit
 
 An abandoned-band record has zero in bits 61 to 0 apart from the band index.
+A band abandoned at its first beat has index 0 when both first beats carry
+``tuser``, and otherwise the index it would have had in the page.
 Cell records leave in order of cell column, then colorant, and the band
 record follows the band's last cell record.
 
@@ -193,7 +195,7 @@ Register map
 
 Registers are 32 bits wide at word addresses. Reserved bits read as zero and
 ignore writes. Addresses not listed read as zero and ignore writes with an
-OKAY response. An access with ``ahb_hsize`` other than word, or with
+OKAY response. Writes to RO registers are ignored with an OKAY response. An access with ``ahb_hsize`` other than word, or with
 ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect.
 
 .. list-table::
@@ -218,8 +220,11 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``FRAME_ERR`` (W1C), bit 1 ``COMMIT_PEND``, bit 2 ``BAND_DONE``
-       (W1C), bit 3 ``PAGE_ACTIVE``
+     - bit 0 ``FRAME_ERR`` (W1C), set by each framing error; bit 1
+       ``COMMIT_PEND``; bit 2 ``BAND_DONE`` (W1C), set by each band record
+       of kind 2, not by kind 3; bit 3 ``PAGE_ACTIVE``, set when both
+       streams hold a page's first beat and cleared by a framing error or a
+       core reset
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -267,12 +272,12 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
    * - 0x02C
      - ``EDGE_MIN``
      - staged
-     - 64
+     - 128
      - bits 12:0
    * - 0x030
      - ``BAL_LIM``
      - staged
-     - 256
+     - 16,000 (0x3E80)
      - bits 23:0
    * - 0x100 + 0x20c
      - ``THRESH[c]``
@@ -310,12 +315,17 @@ OKAY response. An access with ``ahb_hsize`` other than word, or with
      - bits 15:0
 
 ``c`` is the colorant, 0 to 3 (C, M, Y, K). Staged registers read back the
-staging copy. ``ahb_irq`` is high while ``STATUS & IRQ_EN`` is not zero.
+staging copy. ``ahb_irq`` is high while ``STATUS & IRQ_EN`` is not zero, and
+follows it within one core cycle and three fabric cycles. ``ALIGN_STATE``,
+``BAL_X`` and ``BAL_Y`` take a band's values by the edge that sets
+``BAND_DONE``.
 
 An ``ALIGN_INIT`` window value above +4 or below -4 is taken as the nearest
-limit. ``ALIGN_INIT`` is meant to be written between pages. A write while a
-page is processed takes effect at a page start, and which page first sees it
-is not specified.
+limit and reads back as that limit. ``ALIGN_INIT`` is meant to be written
+between pages. A write while a page is processed takes effect at a page
+start, all fields (``FREEZE`` among them) at once. Every page whose first
+beats are taken after the write's response sees it. A page begun shortly
+before may or may not.
 
 ``DEFECT_COUNT`` and ``STREAK_COUNT`` count every cell record written,
 including those of an abandoned band. A band's cell records are added with
@@ -338,14 +348,21 @@ In the frozen base, release 1.2's RTL, the compare unit hands an abandoned
 band's counts on to the next band record, so ``DEFECT_COUNT`` and
 ``STREAK_COUNT`` read short after a kind 3 record until a band completes.
 This is an erratum of that RTL; both delivered revisions count as above.
+The frozen base also keeps five faults that both delivered revisions fix
+(run record 15): ``EDGE_MIN`` and ``BAL_LIM`` reset to 64 and 256, a page's
+band 1 and its ``FREEZE`` take an ``ALIGN_INIT`` written in mid-page, no
+correction is given for a ``BAL_LIM`` of 8,388,607 or more, a page abandoned
+at its first beat takes the previous page's next band index, and a core
+reset during an access can leave the bridge waiting.
 
 AHB-Lite transfers
 ------------------
 
 The bridge answers IDLE and BUSY transfers with a zero-wait OKAY. Every
 NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high is one
-access. Its data phase holds ``ahb_hreadyout`` low for the handshake, about
-eight fabric cycles, and ends with OKAY or with the two-cycle ERROR response.
+access. Its data phase holds ``ahb_hreadyout`` low for the handshake, at
+most 16 fabric cycles (40 for the first access after a fabric reset), and
+ends with OKAY or with the two-cycle ERROR response.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored. ``ahb_hrdata`` is zero except
 in the last cycle of an OKAY read.
 
@@ -365,7 +382,10 @@ Where requests meet
      - updates the staging copy only; no band sees it until a commit
    * - commit, then the next band-start marker
      - each stage loads the staging copy when that marker reaches it, so the
-       whole band uses the new table and the band in flight keeps the old one
+       whole band uses the new table and the band in flight keeps the old
+       one. Every band whose first beats are taken after the commit's
+       response uses the new table. A band begun during the write uses it
+       or not, as a whole
    * - staging write while ``COMMIT_PEND`` is set
      - ERROR response, no effect
    * - ``WEIGHT[3].RND`` changed in the staging copy while a band is in the
@@ -377,7 +397,7 @@ Where requests meet
      - reads back as written; the band is screened as with ``RND`` at 0,
        which gives the same sums
    * - commit while ``COMMIT_PEND`` is set
-     - no further effect; the pending commit stands
+     - OKAY, no further effect; the pending commit stands
    * - ``FRAME_ERR`` or ``BAND_DONE`` write of 1 in the cycle the core sets
        it
      - the bit stays set
@@ -401,9 +421,14 @@ Where requests meet
        corrections appear without waiting for the other stream
    * - core reset alone, at any time
      - pipeline, FIFOs and registers reset; ``ref_tready``, ``cam_tready``
-       and ``rec_tvalid`` low; an AHB access in flight ends with ERROR and
-       every access during the reset gets ERROR; the ingresses then wait for
-       a page start
+       and ``rec_tvalid`` low; an AHB access in flight ends with ERROR, or
+       OKAY if the core has already performed it and its acknowledge reaches
+       the bridge before the reset does; every later access during the reset
+       gets ERROR; the ingresses then wait for a page start. The bridge
+       acts on the reset from the third or fourth ``ahb_hclk`` edge after
+       ``rst_n`` falls, and still sees it at the first four ``ahb_hclk``
+       edges after the core's synchronised reset rises, two core edges after
+       ``rst_n`` rises
    * - AHB access that starts while the bridge still sees a core reset
      - waits up to seven fabric cycles; completes normally if the reset has
        ended by then, else ends with ERROR

@@ -132,8 +132,8 @@ pipeline at once around every boundary.
 Latency
 ~~~~~~~
 
-While ``rec_tready`` stays high, the ports follow fixed cycles, counted in
-core cycles:
+While ``rec_tready`` stays high and no band gives more records than it has
+beats, the ports follow fixed cycles, counted in core cycles:
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +154,22 @@ core cycles:
      - 36 to 40 cycles after the failing column is complete at the ports,
        that is after the later of the failing beat and the other stream's
        beat of the column before it (for ``tuser``, the later of the two
-       first beats)
+       first beats), or in the cycle after the record ahead of it is taken
+       if that is later
    * - ``ref_tready`` and ``cam_tready`` after a core reset
      - low at the first three core edges after ``rst_n`` rises and high at
        the fourth; with ``dft_test_mode``
        high, low at the first and high at the second
 
+Once the next band's first beats are taken, the pipeline advances only in
+cycles with a beat on both streams, and not in the cycle in which a framing
+error is found. A band record, pulse or kind 3 record still in the pipeline
+then comes one cycle later for each cycle without an advance.
+
 Cell records, bands whose first beats come 1 to 40 cycles after the band
 before, and the first band after an abandoned band have no fixed cycle.
+With ``ROWS_IN_FLIGHT`` at 2, only the row for ``ref_tready`` and
+``cam_tready`` after a core reset holds.
 
 Page synchronisation and framing
 --------------------------------
@@ -182,9 +190,10 @@ of these:
 A framing error sets ``STATUS.FRAME_ERR`` and abandons the band in progress.
 No more beats of it are accepted, the pipeline drains it with invalid beats,
 and an abandoned-band record (kind 3) ends its records. The cell records of an
-abandoned band that precede that record are not specified. Both ingresses
-then discard to their next ``tuser`` beat. ``tuser`` on a beat other than beat
-0 of a band is ignored.
+abandoned band that precede that record are not specified. The failing
+column's beats are discarded on both streams, ``tuser`` or not. Both
+ingresses then discard to their next ``tuser`` beat. ``tuser`` on a beat
+other than beat 0 of a band is ignored.
 
 Error diffusion
 ---------------
@@ -272,7 +281,7 @@ Rows in flight
 ``ROWS_IN_FLIGHT`` on ``hpv_top`` sets the number of lanes per colorant. The
 built and signed-off value is 4. With 2, each colorant has two lanes, each of
 which serves two rows in alternate cycles (lane 0 rows 0 and 2, lane 1 rows 1
-and 3). The ingress then accepts at most one beat every two cycles, the
+and 3). The pipeline then takes at most one beat every two cycles, the
 throughput halves, and every record, offset and register value is the same as
 with 4. The value 3 is not legal because it does not divide a band.
 
@@ -388,7 +397,34 @@ it is above ``BAL_LIM``, and 0 otherwise. A scan that lags the reference by
 window moves toward ``s``. The row offset follows the same rule with ``By``.
 The kept sums of the previous band are left out of the balances because they
 were taken with that band's offsets, which would make the loop overshoot
-after every change.
+after every change. The sums are compared in full, over their whole range,
+so every ``BAL_LIM`` up to its largest value can be crossed.
+
+The reset values, ``EDGE_MIN`` at 128 and ``BAL_LIM`` at 16,000, come from
+the balances that the press's own halftone gives. They were measured on the
+reference model over 40 pages of 24 bands (``make align-sweep``), each
+colorant made of blocks about 150 columns wide and 20 rows tall with one
+tone each, drawn from 30 to 69 or from 190 to 249, the scan displaced by
+-3 to +3 columns and 0 to 3 rows:
+
+- With both offsets right the re-screened halftone equals the print, and
+  both balances are 0.
+- With the row offset right and the window wrong, the texture alone gives
+  ``|By|`` up to 14,319 at ``EDGE_MIN`` 128. At 64 it gives up to 29,389,
+  because most gradients between 64 and 128 come from the texture.
+- With the row offset right, a window one column off gives ``|Bx|`` of
+  17,676 or more, of the right sign (one page per error).
+
+``BAL_LIM`` at 16,000 lies between the last two, so that the row offset
+stays still while the window moves, and a window one column off is
+corrected. With the row offset wrong, the texture reaches both balances
+(``|Bx|`` up to 53,598 with the window right, and ``By`` of the wrong sign
+on about a third of the bands with the row one short), so the window can
+step away until the row offset is right. From random offsets, 38 of the 40
+pages settle within 24 bands, against 12 of 40 at ``EDGE_MIN`` 64 and
+``BAL_LIM`` 2,000. On 20 aligned pages that carry defects (three columns of one colorant without ink
+and a 16 by 2 pixel blob of inverted ink) no offset moves at ``BAL_LIM``
+10,000 or above, while at 2,000 the offsets move on 13 to 17 of them.
 
 Alignment lags one band, because band ``n``'s balance is known about ten
 cycles after its last beat, when band ``n + 1`` is already streaming. The
@@ -460,9 +496,13 @@ most 12.2 ns with ``set_false_path -hold``.
 
 A core reset alone empties the pipeline and the record FIFO, restores the
 register bank to its reset values, and drops ``ref_tready``, ``cam_tready``
-and ``rec_tvalid``. The bridge sees a synchronised copy of it. An access in
-flight when it is asserted ends with ERROR, and every access is answered with
-ERROR until it has ended. After it the ingresses wait for a page start.
+and ``rec_tvalid``. The bridge sees a copy of it that is synchronised again
+in the fabric domain, so that its state and request level see one value of
+it at each ``ahb_hclk`` edge. An access in flight when it is asserted ends
+with ERROR, except one that the core has already performed and whose
+acknowledge reaches the bridge before the reset does, which may end OKAY.
+Every later access is answered with ERROR until the reset has ended. After
+it the ingresses wait for a page start.
 
 A fabric reset alone clears the bridge's control and leaves the core running.
 An access in flight may or may not take effect in the core. The first access

@@ -1,6 +1,7 @@
-# Two revisions are made on routed layouts: the counter fix on the frozen
-# base, and the K rounding on the fixed revision, so that both delivered
-# revisions carry the fix.
+# The base revision carries the counter fix and the alignment, framing and
+# bridge fixes on the frozen base's sources, and is laid out anew by the
+# base's flow in the frozen base's floorplan. The K rounding is made on its
+# routed layout, so that both delivered revisions carry the fixes.
 
 FIX := build/hpv_fix
 ECO := build/hpv_eco
@@ -10,8 +11,10 @@ G90F := build/hpv_90_fix
 # hpv_90's delivered layout: the metal-only change on hpv_90_fix's routed
 # database (grade90/grade90.mk); build/hpv_90 keeps its synthesis
 G90S := build/hpv_90_spare
-FIX_PATCHES := eco/counts.patch
-ECO_PATCHES := eco/counts.patch eco/rtl.patch eco/bench.patch
+FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX) DESIGN=$(FIX)/source/design.json \
+	CONSTRAINTS_DIR=$(FIX)/source/constraints
+FIX_PATCHES := eco/counts.patch eco/fixes.patch
+ECO_PATCHES := eco/counts.patch eco/fixes.patch eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
 
 # the rounding change is made on the fixed revision, and its base rule holds
@@ -42,6 +45,16 @@ $(1)/source/design.json: $(1)/source/inputs.sha
 	sed -i 's#^source constraints/#source $(1)/source/constraints/#' $(1)/source/constraints/*.sdc
 	python3 scripts/source_design.py $$@ $(1)/source
 
+# the SRAM and cell views of the frozen base, where the checks look for them
+$(1)/lib/%: $$(FROZEN)/lib/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# synthesis of a revision that is not laid out by the flow, with the base's
+# script and options
+# $(1) folder
+define revision_synth
 $(1)/synth/inputs.sha: $(1)/source/design.json FORCE
 	@$$(call stamp,$(1)/source/inputs.sha $$(SYNTH_FILES) $$(CONSTRAINTS))
 
@@ -49,15 +62,15 @@ $(1)/synth/$$(TOP).v: $(1)/synth/inputs.sha
 	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $(1)/source/design.json > $(1)/synth/files.txt
 	$$(SYNTH_RUN) $(1)/synth $$(TOP) $(1)/synth/files.txt > $(1)/synth/synth.log 2>&1 || { tail -30 $(1)/synth/synth.log; exit 1; }
 	python3 scripts/cell_count.py $$@ $$(CELL_LIB) $$(SRAM) | tee $(1)/synth/cells.txt
-
-# the SRAM and cell views of the frozen base, where the checks look for them
-$(1)/lib/%: $$(FROZEN)/lib/%
-	mkdir -p $$(@D)
-	cp $$< $$@
 endef
 
 $(eval $(call revision_source,$(FIX),$(FIX_PATCHES)))
 $(eval $(call revision_source,$(ECO),$(ECO_PATCHES)))
+$(eval $(call revision_synth,$(ECO)))
+
+# the base revision's synthesis by the base's rules in its own folder
+$(FIX)/synth/$(TOP).v: $(FIX)/source/design.json FORCE
+	@$(FIX_MAKE) synth
 
 fix-source: $(FIX)/source/design.json
 fix-synth: $(FIX)/synth/$(TOP).v
@@ -185,21 +198,13 @@ eco-proofs-faults: $(ECO)/finish/final.odb $(ECO_BASE)/finish/final.odb $(ECO)/s
 	$(eco_base_rule_fault) || status=1; \
 	exit $$status
 
-# the counter change on the routed frozen base: the patched cones carried in,
-# dead cells swept, then fill, netlist and parasitics per corner
+# the base revision laid out by the base's stages, with its own build
+# folder, sources and constraints; the stages stamp their inputs, so a call
+# with nothing changed does nothing
 fix-layout: $(FIX)/finish/final.odb
 
-$(FIX)/finish/inputs.sha: $(FROZEN)/finish/final.odb $(FIX)/synth/$(TOP).v FORCE
-	@$(call stamp,$(FROZEN)/finish/final.odb $(foreach corner,$(VIEW_CORNERS),$(FROZEN)/finish/$(TOP).$(corner).spef) \
-	  $(FIX)/source/inputs.sha $(FIX)/synth/$(TOP).v $(LAYOUT_COMMON) flow/counts_change.tcl scripts/eco_cones.py eco/counts.cones)
-
-$(FIX)/finish/final.odb: $(FIX)/finish/inputs.sha $(FIX)/lib/$(SRAM).lib $(FIX)/lib/$(SRAM).lef $(FIX)/lib/sky130_fd_sc_hd_merged.lef
-	python3 scripts/eco_cones.py --prefix eco_counts $(FIX)/synth/$(TOP).v $(FROZEN)/finish/final.v eco/counts.cones $(CELL_LIB) $(SRAM_LIB) \
-	  > $(@D)/edits.tcl 2> $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
-	cat $(@D)/cones.log
-	HPV_BUILD=$(FIX) ROUTER_HOOKS=$(ROUTER_HOOKS) BASE_ODB=$(FROZEN)/finish/final.odb BASE_SPEF_DIR=$(FROZEN)/finish \
-	  CONE_EDITS=$(@D)/edits.tcl ECO_CONSTRAINTS=$(FIX)/source/constraints STAGE_DIR=$(@D) $(ROUTER_RUN) flow/counts_change.tcl > $(@D)/counts_change.log 2>&1 || { tail -30 $(@D)/counts_change.log; exit 1; }
-	grep '^late:' $(@D)/counts_change.log
+$(FIX)/finish/final.odb: $(FIX)/source/design.json FORCE
+	@$(FIX_MAKE) finish finish-timing
 
 fix-gds: $(FIX)/gds/$(TOP).gds
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Every run of the base bench list, with the ECO bench, on the fixed RTL and on the ECO RTL: the traces of records,
 # row offsets and register accesses must agree cycle for cycle while RND stays at its reset value. Both carry the
-# counter fix, which the rounding change is made on.
+# base revision's fixes, which the rounding change is made on.
 #   tests/eco/compare_base.sh          compare every run
 #   tests/eco/compare_base.sh faults   the first run against a slightly different one, which must be told apart
 set -e
@@ -14,17 +14,19 @@ kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 mode=${1:-all}
 
 # the fixed tree, and the ECO tree with the rounding patches on it
-fix_patch=${FIX_PATCH:-$root/eco/counts.patch}
+fix_patches=${FIX_PATCHES:-"$root/eco/counts.patch $root/eco/fixes.patch"}
 fixed=$out/fixed
 rm -rf "$fixed"
 mkdir -p "$fixed"
 git -C "$root" archive HEAD | tar -x -C "$fixed"
-patch -s -p1 -d "$fixed" < "$fix_patch"
+for patch in $fix_patches; do
+  patch -s -p1 -d "$fixed" < "$patch"
+done
 if [ -z "$ECO_COPY" ]; then
   rm -rf "$copy"
   mkdir -p "$copy"
   git -C "$root" archive HEAD | tar -x -C "$copy"
-  for patch in "$fix_patch" "$rtl_patch" "$bench_patch"; do
+  for patch in $fix_patches "$rtl_patch" "$bench_patch"; do
     if [ ! -f "$patch" ]; then
       echo "missing $patch"
       exit 1
