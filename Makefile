@@ -264,10 +264,11 @@ ci-function-90: g90-source
 # 90 MHz grade's lane proofs and its RTL against hpv_eco's, and the grade's
 # base revision placed with its spares, held to the spare plan but its
 # listed grid bound, whose check must fail on broken copies, and the base
-# revision's lane proofs with their fault copy
+# revision's lane proofs with their fault copy, and the bridge_reset run
+# with its fault copy
 ci-faults: bench-faults mutant-proofs-faults mutant-proofs-differ counts-compare counts-compare-faults counts-equiv-faults \
 	g90-lane-equiv g90-compare g90-compare-faults g90-bench-faults bal-lim-periods bal-lim-periods-faults \
-	g90f-spare-check-listed g90f-spare-check-faults g90f-lane-equiv g90f-lane-equiv-faults
+	g90f-spare-check-listed g90f-spare-check-faults g90f-lane-equiv g90f-lane-equiv-faults bench-bridge bench-bridge-faults
 
 # unit benches of the colorant, the control plane and the whole top
 unit:
@@ -611,3 +612,19 @@ power-equiv-faults:
 bench-faults:
 	@tests/faults/bench_faults.sh
 	tests/bench/faults.sh
+
+# the bridge_reset run on the base revision's patched sources, and the same
+# bench with the frozen base's bridge, which must fail
+.PHONY: bench-bridge bench-bridge-faults align-sweep
+
+bench-bridge: fix-source
+	tests/bench/bridge_probe.sh $(FIX)/source
+
+bench-bridge-faults: fix-source
+	@if tests/bench/bridge_probe.sh $(FIX)/source faults; then echo "check-faults: PASS bench-bridge fails with the frozen base's bridge"; \
+	else echo "check-faults: FAIL bench-bridge passed the frozen base's bridge"; exit 1; fi
+
+# the edge balances and the settling of the alignment loop on the model
+# alone, from which the reset values of EDGE_MIN and BAL_LIM are taken
+align-sweep: fix-source
+	OUT=build/align-sweep $(FIX)/source/tests/bench/align_sweep.sh

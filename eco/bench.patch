@@ -1,3 +1,5 @@
+diff --git a/design.json b/design.json
+index 3916603..80f08e5 100644
 --- a/design.json
 +++ b/design.json
 @@ -7,7 +7,6 @@
@@ -11,20 +13,22 @@
 @@ -39,11 +38,11 @@
        "+test=workload +seed=1",
        "+test=defects +seed=2",
-       "+test=align +seed=3",
--      "+test=steady +seed=4",
-+      "+test=steady,rounding +seed=4",
+       "+test=aligned_defects,align +seed=3",
+-      "+test=settle,steady +seed=4",
++      "+test=settle,steady,rounding +seed=4",
        "+test=commit +seed=5",
        "+test=gaps +seed=6",
        "+test=stalls +seed=7",
 -      "+test=ahb_reset +seed=8",
 +      "+test=ahb_reset,round_commit +seed=8",
        "+test=core_reset +seed=9",
-       "+test=framing +seed=10",
+       "+test=init_write,framing,first_beat +seed=10",
        "+test=short_reset +seed=11",
+diff --git a/model/hpv_model.sv b/model/hpv_model.sv
+index 34462b2..2f9cfb6 100644
 --- a/model/hpv_model.sv
 +++ b/model/hpv_model.sv
-@@ -43,6 +43,11 @@
+@@ -47,6 +47,11 @@ package hpv_model_pkg;
      return (weight * error) >>> 4;
    endfunction
  
@@ -36,7 +40,7 @@
    // q(H) = floor((H + 8) / 16)
    function automatic int scale(int half_sum);
      return (half_sum + 8) >>> 4;
-@@ -96,6 +101,7 @@
+@@ -100,6 +105,7 @@ package hpv_model_pkg;
      int thresh [COLORANTS][3];
      int drop [COLORANTS][4];
      int weight [COLORANTS][4];  // wr, wur, wu, wul
@@ -44,15 +48,15 @@
      int tol [COLORANTS][4];
      int streak_lim [COLORANTS];
      int edge_min;
-@@ -118,6 +124,7 @@
+@@ -122,6 +128,7 @@ package hpv_model_pkg;
            tol[c][k] = 'h100;
          streak_lim[c] = 'h1000;
        end
 +      rnd = 0;
-       edge_min = 64;
-       bal_lim = 256;
+       edge_min = EDGE_MIN_RESET;
+       bal_lim = BAL_LIM_RESET;
      endfunction
-@@ -128,6 +135,7 @@
+@@ -132,6 +139,7 @@ package hpv_model_pkg;
        other.thresh = thresh;
        other.drop = drop;
        other.weight = weight;
@@ -60,7 +64,7 @@
        other.tol = tol;
        other.streak_lim = streak_lim;
        other.edge_min = edge_min;
-@@ -145,7 +153,8 @@
+@@ -149,7 +157,8 @@ package hpv_model_pkg;
      endfunction
  
      function bit [31:0] weight_word(int c);
@@ -70,7 +74,7 @@
      endfunction
  
      function bit [31:0] tol01_word(int c);
-@@ -241,13 +250,18 @@
+@@ -245,13 +254,18 @@ package hpv_model_pkg;
        int left;
        int up_right;
        int up_left;
@@ -90,7 +94,7 @@
              + term(table_in.weight[c][2], row_above[x]) + term(table_in.weight[c][3], up_left);
          lvl = 0;
          for (int k = 0; k < 3; k++)
-@@ -477,6 +491,35 @@
+@@ -481,6 +495,35 @@ package hpv_model_pkg;
        failures++;
      end
  
@@ -126,9 +130,11 @@
      // full tone in colorant 0, one missing scan pixel at row 0 column 20
      table_in.tol[0] = '{0, 0, 0, 0};
      table_in.streak_lim[0] = 150;
+diff --git a/tb/README.rst b/tb/README.rst
+index f9fb8ad..57204f9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -120,6 +120,13 @@
+@@ -121,14 +121,21 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -142,47 +148,20 @@
  Runs
  ----
  
-@@ -146,7 +153,7 @@
-        then an aligned page sent right behind one that ends at w = +4, under
-        the same ``ALIGN_INIT``, whose band 2 must take its own band 0's
-        correction
--   * - ``+test=steady +seed=4``
-+   * - ``+test=steady,rounding +seed=4``
-      - scan one column behind: the window rises to 1 and stays there; then a
-        page of 24 bands with a threshold commit in every band, so that each
-        colorant loads the sets (0x50, 0x90, 0x30), (0x40, 0xC0, 0x80),
-@@ -156,7 +163,8 @@
-        at each of those band starts (100 at columns 0 and 1); then a page
-        whose first band has K at 100 in row 1 and 0 in rows 0 and 2, under
-        a K table of thresholds (200, 220, 240), weights ``wr`` 0, ``wur``
--       16, ``wu`` 0, ``wul`` 0 and drops (0, 85, 170, 255)
-+       16, ``wu`` 0, ``wul`` 0 and drops (0, 85, 170, 255); then the K
-+       rounding test (see Rounding on K)
-    * - ``+test=commit +seed=5``
-      - register reset values, fields, reserved bits and the weight limit,
-        unmapped addresses, size and alignment errors, IDLE, BUSY and SEQ
-@@ -181,7 +189,7 @@
-        ``n``-th cycle after its last beat, with every colorant reporting each
-        cell in the first and last 128 columns of every band and the offsets
-        frozen
--   * - ``+test=ahb_reset +seed=8``
-+   * - ``+test=ahb_reset,round_commit +seed=8``
-      - a fabric reset at each of twelve phases of a write and a read while
-        a page streams, and a core reset at each phase with no traffic, each
-        followed by an access in the first fabric cycle after the reset; a
-@@ -195,7 +203,8 @@
-        record and after the next band record. On the frozen base, which
-        counts an abandoned band's records with the next band record, the run
-        fails with four errors, at the reads of ``DEFECT_COUNT`` and
--       ``STREAK_COUNT`` after each abandoned-band record
-+       ``STREAK_COUNT`` after each abandoned-band record; then the ``RND``
-+       commit and reset test (see Rounding on K)
-    * - ``+test=core_reset +seed=9``
-      - core resets in mid-band with 0, 8 and more than 16 camera beats
-        waiting, right after a band's last beat with its tail in the
-@@ -235,6 +244,61 @@
-        not taken at the edge after the one the writes were placed against,
-        or if a placement was not made, naming the placements missed
+ The sign-off takes at most twelve runs, so some runs hold several tests,
+ run in turn and each checked at its end (the bench list in ``design.json``):
+-``workload``; ``defects``; ``aligned_defects`` then ``align``; ``settle``
+-then ``steady``; ``commit``; ``gaps``; ``stalls``; ``ahb_reset``;
+-``core_reset``; ``init_write``, ``framing`` then ``first_beat``;
++``workload``; ``defects``; ``aligned_defects`` then ``align``; ``settle``,
++``steady`` then ``rounding``; ``commit``; ``gaps``; ``stalls``;
++``ahb_reset`` then ``round_commit``; ``core_reset``; ``init_write``, ``framing`` then ``first_beat``;
+ ``short_reset``; ``bal_lim`` then ``bal_lim_high``. The seeds are 1 to 12 in
+ that order. ``aligned_defects`` and ``settle`` come first in their runs
+ because they need the reset tables. ``bridge_reset`` reaches inside the
+@@ -298,6 +305,61 @@ design, which the sign-off bench must not do, so it is built only with
+        reset at four fabric edges after the core's synchronised reset is
+        released (five when that release falls on an edge)
  
 +Rounding on K
 +-------------
@@ -242,19 +221,21 @@
  Readings of the specification
  -----------------------------
  
-@@ -253,6 +317,9 @@
-   taken before its abandoned-band record.
- - ``BAND_COUNT`` counts band records of kind 2 only.
- - ``ALIGN_INIT`` is written only between pages.
+@@ -318,6 +380,9 @@ readings:
+ - A write of ``ALIGN_INIT`` while a page is processed takes effect at the
+   next page start. Only ``init_write`` writes it inside a page, well clear
+   of the page's ends.
 +- A commit that lands while a band-start marker is between the ingress and
 +  lane 0 may be taken by that band or by the next, but by every stage and
 +  every K lane with the same band.
  
  The specification gives the cycle of few output events: one band per
  2,048 cycles back to back, with no band-boundary event stopping the
+diff --git a/tb/hpv_tb.sv b/tb/hpv_tb.sv
+index 378f78b..328cc5f 100644
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
-@@ -112,6 +112,7 @@
+@@ -112,6 +112,7 @@ module hpv_tb;
    hpv_board board;
    hpv_ahb_client ahb;
    longint cycle;
@@ -262,7 +243,7 @@
  
    // clocks
    initial begin
-@@ -161,6 +162,8 @@
+@@ -161,6 +162,8 @@ module hpv_tb;
    int rec_ready_percent;
  
    always @(posedge clk) begin
@@ -271,7 +252,7 @@
      if (rst_n && rec_tvalid && rec_tready)
        board.check_record(rec_tdata, rec_tlast);
  
-@@ -178,6 +181,8 @@
+@@ -178,6 +181,8 @@ module hpv_tb;
    bit pulse_before;
  
    always @(posedge clk) begin
@@ -280,7 +261,7 @@
      if (rst_n && dma_row_offset_valid) begin
        if (pulse_before)
          fail("dma_row_offset_valid high for two cycles");
-@@ -255,8 +260,11 @@
+@@ -255,8 +260,11 @@ module hpv_tb;
    always @(posedge ahb_hclk) begin
      if (ahb != null) begin
        if (!ahb_hresetn) begin
@@ -293,7 +274,7 @@
          ahb_read_pending <= 0;
          ahb_idle();
        end else begin
-@@ -275,6 +283,9 @@
+@@ -275,6 +283,9 @@ module hpv_tb;
              if (ahb_hready) begin
                ahb.result_status = ahb_hresp ? ERROR : OKAY;
                ahb.result_data = ahb_hrdata;
@@ -303,7 +284,7 @@
                ahb_read_pending <= 0;
                ahb_idle();
                ahb_complete();
-@@ -470,6 +481,7 @@
+@@ -482,6 +493,7 @@ module hpv_tb;
  
    `include "hpv_tb_cycles.svh"
    `include "hpv_tb_tests.svh"
@@ -311,17 +292,7 @@
  
    // watchdog
    initial begin
-@@ -479,6 +491,9 @@
-   end
- 
-   initial begin
-+    string tests;
-+    string one;
-+    int comma;
-     cycle = 0;
-     rec_ready_random = 0;
-     rec_ready_percent = 100;
-@@ -500,7 +515,8 @@
+@@ -515,7 +527,8 @@ module hpv_tb;
        seed = 1;
      rng = new(seed);
      board = new(rng);
@@ -331,62 +302,20 @@
      ahb = new();
  
      if (self_test() != 0) begin
-@@ -523,21 +539,37 @@
-       @(posedge ahb_hclk);
- 
-     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
--    case (test_name)
--      "workload": test_workload();
--      "defects": test_defects();
--      "align": test_align();
--      "steady": test_steady();
--      "commit": test_commit();
--      "gaps": test_gaps();
--      "stalls": test_stalls();
--      "ahb_reset": test_ahb_reset();
--      "core_reset": test_core_reset();
--      "framing": test_framing();
--      "short_reset": test_short_reset();
--      "bal_lim": test_bal_lim();
--      default: fail($sformatf("no test named %s", test_name));
--    endcase
-+
-+    // a comma-separated list runs its tests in turn, each checked at its end
-+    tests = test_name;
-+    do begin
-+      comma = 0;
-+      while (comma < tests.len() && tests[comma] != ",")
-+        comma++;
-+      one = tests.substr(0, comma - 1);
-+      tests = (comma < tests.len()) ? tests.substr(comma + 1, tests.len() - 1) : "";
-+      case (one)
-+        "workload": test_workload();
-+        "defects": test_defects();
-+        "align": test_align();
-+        "steady": test_steady();
-+        "commit": test_commit();
-+        "gaps": test_gaps();
-+        "stalls": test_stalls();
-+        "ahb_reset": test_ahb_reset();
-+        "core_reset": test_core_reset();
-+        "framing": test_framing();
-+        "short_reset": test_short_reset();
-+        "bal_lim": test_bal_lim();
+@@ -560,6 +573,8 @@ module hpv_tb;
+         "framing": test_framing();
+         "short_reset": test_short_reset();
+         "bal_lim": test_bal_lim();
 +        "rounding": test_rounding();
 +        "round_commit": test_round_commit();
-+        default: fail($sformatf("no test named %s", one));
-+      endcase
-+      if (tests.len() != 0) begin
-+        wait_drained();
-+        check_status_registers();
-+      end
-+    end while (tests.len() != 0);
-     finish_run();
-   end
- 
+         "settle": test_settle();
+         "aligned_defects": test_aligned_defects();
+         "init_write": test_init_write();
+diff --git a/tb/hpv_tb_pkg.sv b/tb/hpv_tb_pkg.sv
+index 04e0235..e36b184 100644
 --- a/tb/hpv_tb_pkg.sv
 +++ b/tb/hpv_tb_pkg.sv
-@@ -471,6 +471,11 @@
+@@ -494,6 +494,11 @@ package hpv_tb_pkg;
      int burst_count;
      bit trace;
  
@@ -398,7 +327,7 @@
      int band_records_seen;
      int abandoned_seen;
      int records_seen;
-@@ -497,6 +502,7 @@
+@@ -520,6 +525,7 @@ package hpv_tb_pkg;
        model = new();
        burst_count = 0;
        trace = 0;
@@ -406,7 +335,7 @@
        band_records_seen = 0;
        abandoned_seen = 0;
        records_seen = 0;
-@@ -508,6 +514,8 @@
+@@ -531,6 +537,8 @@ package hpv_tb_pkg;
      function void forget_after_reset();
        expect_q.delete();
        pulse_q.delete();
@@ -415,7 +344,7 @@
        seen_bands = 0;
        seen_defects = 0;
        seen_streaks = 0;
-@@ -562,7 +570,35 @@
+@@ -594,7 +602,35 @@ package hpv_tb_pkg;
        return 0;
      endfunction
  
@@ -451,7 +380,7 @@
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -588,9 +624,18 @@
+@@ -620,9 +656,18 @@ package hpv_tb_pkg;
          band_defects = 0;
          band_streaks = 0;
        end
@@ -471,6 +400,9 @@
          hpv_log::fail($sformatf("record of band id %0d: got %h (%s) last=%0d, expected %h (%s)%s",
                                  expect_q[0].band_id, word, describe(word), last, expect_q[0].data,
                                  describe(expect_q[0].data), expect_q[0].mode != 0 ? " or a cell record" : ""));
+diff --git a/tb/hpv_tb_round.svh b/tb/hpv_tb_round.svh
+new file mode 100644
+index 0000000..e5c22ed
 --- /dev/null
 +++ b/tb/hpv_tb_round.svh
 @@ -0,0 +1,517 @@

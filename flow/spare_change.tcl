@@ -750,18 +750,23 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         set fx [expr {$fx / [llength $far]}]
         set fy [expr {$fy / [llength $far]}]
         set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
-        if {![dict exists $base_nets $name] && $span > 350 * $dbu} {
-            # a long new net: a chain of spare buffers about every 300 um on
+        if {![dict exists $base_nets $name] && $span >= 400 * $dbu} {
+            # a long new net, 400 um or more, so at least one hop: a chain
+            # of spare buffers about every 300 um on
             # the way from the driver to its far loads, each the nearest to
-            # its waypoint within 150 um
+            # its waypoint within 150 um. Where the grid leaves no spare
+            # buffer that near (the grid bound is missed at the top edge of
+            # the right-hand block), the nearest within 300 um is taken and
+            # the next round's slew check judges the longer hop.
             set source $net
             set hops [expr {int(($span - 100 * $dbu) / (300 * $dbu))}]
             for {set hop 1} {$hop <= $hops} {incr hop} {
                 set t [expr {double($hop) * 300 * $dbu / $span}]
                 set bx [expr {round($dx + $t * ($fx - $dx))}]
                 set by [expr {round($dy + $t * ($fy - $dy))}]
+                set hop_reach [expr {[spare_within {buf4 buf2} $bx $by 150] ? 150 : 300}]
                 set buffered [new_net "late_buffered_[llength $used]"]
-                use_spare_at {buf4 buf2} "buffer $hop of $hops on [string map {\\ {}} $name]" $bx $by [list A $source X $buffered] 150
+                use_spare_at {buf4 buf2} "buffer $hop of $hops on [string map {\\ {}} $name]" $bx $by [list A $source X $buffered] $hop_reach
                 dict set all_changed [$buffered getName] $buffered
                 set source $buffered
             }
