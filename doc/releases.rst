@@ -5,6 +5,77 @@ Each release is a commit of the project with a record commit that adds the
 rows of its ``make signoff`` run to ``runs/signoff.csv``. The latest release
 is described in the README.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 8f07661 with its record (50afe02). The 90 MHz grade
+is now two revisions that share their base layers, like the 82 MHz grade:
+``hpv_90_fix`` (the base revision's function at 11.1 ns, laid out anew
+with spare cells) and ``hpv_90``, the delivered grade, made from
+``hpv_90_fix``'s routed database by a metal-only change built from those
+spares (run record 14). The 82 MHz levels keep their RTL, scripts and
+layouts. ``make signoff`` on a clean clone of 8f07661, with ``--record``, on
+a machine with nothing of an earlier build, took 238 minutes, exited
+non-zero on the listed own-check misses below alone, and gave:
+
+::
+
+   SIGNOFF OPEN hpv (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   hpv_90: figures: bench_band_cycles=2049 synth_cells=50121 cell_area_um2=8.1236e+05 power_mw=144.1 period_ns=11.1 setup_slack_ns=0.42726 hold_slack_ns=0.13599 metal_only_cells=0
+
+- The spare-cell plan is in the specification (section 90 MHz grade, two
+  revisions and spare cells) and in ``grade90/spare_plan.txt``: 2,014
+  spares and 391 tie cells in 147 clusters, 2.47% of the other standard
+  cells' area, made after scan stitching and placement repair
+  (``flow/spares.tcl``). Every named and leaf cluster holds its counts
+  within 60 um on the placed and the routed layout and the K staging
+  leaf's spare flops lie 15.1 and 19.4 um from the staging flops, but 307
+  to 377 logic cells (placed) and 466 to 580 (routed) lie beyond the
+  grid's 260 um bound (listed below). ``make ci`` holds every other bound
+  of the plan on each landing.
+- ``hpv_90_fix`` is signed off on its own limits: no global-route overflow
+  on any layer after the relief, setup +0.427 ns and hold +0.136 ns at
+  every corner and mode, 144.09 mW, final DEF digest ff3adefd... and GDS
+  digest 65ee6d9f... (write times aside), the same in this run as in the
+  earlier clean builds and held by ``make digests``, since they stand for
+  the base masks.
+- ``hpv_90`` is the rounding change on 54 spares (41 gates and a flop, 13
+  buffers). Sign-off's frozen check against ``hpv_90_fix``'s DEF counts 0
+  cells added, removed, resized or moved (fill included) and 130 nets
+  rerouted, with the base layers, ports, pins, pin order, outline and
+  clock tree unchanged, and its GDS equals ``hpv_90_fix``'s on li1 and
+  every layer below (``make g90-base-layers``). Every other net is held
+  during the change's routing and keeps its wires. Paths through the
+  changed cells have +1.514 ns of setup at ss and +0.330 ns of hold at ff,
+  and RND's clock arrives 0.050 ns after its leaf's mean. Its routed
+  netlist is proved equal to the ECO revision's patched RTL.
+- Against release 1.5's grade (built from synthesis with no spares), setup
+  is +0.427 against +0.359 ns, hold +0.136 against +0.134 ns, power
+  144.10 against 144.37 mW and standard-cell area 812,364 against
+  795,877 um2, spares included.
+
+Every own check and proof of the run passed but these, which stay listed:
+the register clock spread at ss (0.463 ns in ``hpv_fix``, 0.464 ns in
+``hpv_eco`` and the frozen base, 0.747 ns in ``hpv_90_fix`` and 0.754 ns in
+``hpv_90``, against the 0.25 ns aim; 0.259 and 0.261 ns at ff in the grade)
+with two descreen SRAMs' clocks 0.273 and 0.274 ns before the register mean
+at ss in the grade (bound 0.25 ns), the spare grid bound on the routed
+``hpv_90_fix`` (``make g90f-spare-check-routed``), and ``make
+counts-equiv``, again undecided after 908 s. ``bal_lim`` passed at 11.1,
+12.2 and 16 ns on every level's RTL and routed netlist. The base revision's
+lane proofs, its netlist proof and all twelve bench runs compared cycle for
+cycle with ``hpv_fix``'s RTL passed, as did the grade's proofs on
+``hpv_90`` and the distances from each used spare to its loads (largest
+171.1 um for a gate, 499.6 um for a buffer in RND's read-back chain). The
+82 MHz levels' final DEF and GDS digests are release 1.5's. The five
+sign-offs ran one after another while the own checks ran beside them. ``make
+ci`` on a clean clone of 8f07661 with an empty HOME passed 7 of 7 steps in
+685 s.
+
 Release 1.5
 -----------
 

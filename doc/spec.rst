@@ -436,9 +436,9 @@ band ``n``'s correction::
 
 A correction is never added to the latest offsets, which would make both
 loops oscillate on a steady scan. Bands 0 and 1 of a page use
-``ALIGN_INIT``. With ``ALIGN_INIT.FREEZE`` set the corrections are zero. An
-abandoned band gives no correction and the next page starts again from
-``ALIGN_INIT``.
+``ALIGN_INIT`` as it stands when the page's first beats are taken. With its
+``FREEZE`` set then, every correction of the page is zero. An abandoned band
+gives no correction and the next page starts again from ``ALIGN_INIT``.
 
 ``o(n+2)`` is driven on ``dma_row_offset`` with a one-cycle
 ``dma_row_offset_valid`` pulse during band ``n + 1``, for the host DMA to

@@ -347,18 +347,13 @@ L with fill cells left out. ``make check-routed-faults`` connects the first
 SRAM's ``clk0`` to the clock port in the session and expects the SRAM
 failure.
 
-Counter fix
------------
+Base revision
+-------------
 
-The base revision's layout lies in ``build/hpv_fix``. It is the frozen
-base's routed database with the counter fix carried in: the patched RTL is
-synthesized with the base's script, ``scripts/eco_cones.py`` copies the
-fan-in cones of the end points listed in ``eco/counts.cones`` from that
-netlist (reusing a base gate of the same function on the same nets), and
-``flow/counts_change.tcl`` makes the edits, puts each new flop on its
-neighbour's clock leaf and before it on its chain, removes the 32 carry
-flops with their chains restitched, sweeps the cells left without a load,
-and routes, repairs and fills as the rounding change does.
+The base revision's layout lies in ``build/hpv_fix``. Its sources are the
+frozen base's with ``eco/counts.patch`` and ``eco/fixes.patch``, synthesized
+with the base's script and laid out anew by the base's stages in the frozen
+base's floorplan, outline and pins (run record 15).
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +366,8 @@ and routes, repairs and fills as the rounding change does.
      - scan shift, four-state reset, clock gates in test and scan capture
        on its routed netlist, and the routed-layout check
    * - ``make counts-compare``
-     - every bench run on the frozen and the patched RTL gives the same
+     - every bench run on the frozen RTL and on the frozen RTL with
+       ``eco/counts.patch`` alone gives the same
        outputs in every cycle but the read data of ``DEFECT_COUNT`` and
        ``STREAK_COUNT``, which ``tests/eco/counter_trace.sv`` prints on
        lines of their own; runs that differ there must pass on the patched
@@ -775,8 +771,8 @@ proof's fault target of the frozen against the fixed RTL, the grade's lane
 proofs and its base revision's with their fault copy, its comparison with
 the ECO revision's RTL with its fault copy, its bench fault build at 11.1
 ns and ``bal_lim`` at three periods on every level's RTL with its faults,
-the unit benches, the two checks of the finer clock gating with their fault
-targets, synthesis through global placement with its own checks and the
+the unit benches, the ``bridge_reset`` run with its fault copy, the two
+checks of the finer clock gating with their fault targets, synthesis through global placement with its own checks and the
 equivalence proof, the early sign-off on the placed DEF, and the netlist
 checks (scan shift, four-state reset, clock gates in test and scan capture)
 with their broken copies. The patched sources and the floorplan are made
@@ -952,6 +948,46 @@ Each survivor is answered here in one of three ways:
 Both own targets are seen to fail on mutants that change an output
 (``make mutant-proofs-faults``, ``mutant-proofs-differ`` and
 ``mutant-traces-faults``).
+
+Draws on release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` draws the default mutants on the patched sources of both
+delivered revisions and of the 90 MHz grade (``ci-function-fix``,
+``ci-function-eco``, ``ci-function-90``), as well as on the frozen base,
+whose draw is open on its erratum. On commit a607914 each caught 27 of 30
+and 17 of 20 in control, in 130 s (``hpv_fix``), 176 s (``hpv_eco``) and
+196 s (the grade). The survivors are the same in all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 2
+     - ``u_err_store.write_column_next`` of colorant 0 never reset
+     - the same mutation as release 1.2's default 2 (below)
+   * - 12
+     - the clock of ``u_regs.u_gate_bal_lim`` inverted
+     - the same mutation as release 1.2's default 13
+   * - 19
+     - bit 11 of the index of a band abandoned before it began stuck at 0
+     - a page of 2,048 bands or more is needed to reach it; no run has one
+   * - 91
+     - ``u_compare.s1_load`` never reset
+     - the same mutation as release 1.2's default 91
+   * - 95
+     - the bridge's ``req`` never reset
+     - the bridge clears ``req`` in IDLE, one fabric cycle after its reset
+       ends, so only a request raised by the power-up value during the
+       fabric reset could show it; the runs start from zero
+   * - 102
+     - ``u_descreen.abandon_load`` never reset
+     - the same mutation as release 1.2's default 102
+
+None of these was proved or traced on release 1.7's RTL; the readings of
+release 1.2's survivors below were made on its own RTL.
 
 Draws on release 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -1256,6 +1292,38 @@ fault. ``make mutant-proofs`` proved 4 of 39 patches, found 11 not
 equivalent and left 24 undecided in 2,740 s, so it is not in CI and fails.
 ``make mutant-traces`` gave identical traces for every survivor of the
 eight draws (64 patches in 1,142 s, four builds side by side).
+
+The five fixes of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fix of run record 15 has a test in the base revision's bench that fails
+on the unmended RTL and passes on the mended one (``tb/README.rst``):
+``settle`` and ``aligned_defects`` (the loop at the reset values on the
+press's own halftone, the second with real defects), ``init_write`` (an
+``ALIGN_INIT`` write and ``FREEZE`` in mid-page), ``bal_lim_high`` (a
+``BAL_LIM`` above the saturated range) and ``first_beat`` (the index of a
+page abandoned at its first beat) run in the sign-off's twelve runs. On the
+unmended RTL they failed with ``EDGE_MIN`` reading 0x40 where 0x80 was
+expected (and then the row offset after band 1 at 1 instead of 2),
+band 0's corrections at 1 and 1 instead of 0 (``aligned_defects``, after
+its register check), band 1 windowed with 3, cy 0 instead of -1, and index
+2 instead of 0. ``bridge_reset`` reaches inside the design, so it runs
+apart (``make bench-bridge``, in CI): the bridge's copy of the core reset
+must change only at a fabric edge, and with the bridge's state forced to
+IDLE at the edge where it first sees a core reset during an access, the
+next access must complete. ``make bench-bridge-faults`` builds the same
+bench with the frozen base's bridge and must fail; it fails on the first
+check (``core_ready`` falling 5.3 ns after a fabric edge). Each test uses
+one page, and the forced state stands in for a late arrival on one state
+bit, which a zero-delay simulation cannot produce.
+
+``make align-sweep`` measures the balances behind the reset values on the
+reference model alone (``tests/bench/align_sweep.sh``, about 2 minutes):
+40 random pages of 24 bands per setting, open loop and closed loop, and 20
+aligned pages with defects, at ``EDGE_MIN`` 32, 64 and 128 and ``BAL_LIM``
+2,000 to 24,000. The pages carry no scan noise, and a page counts as
+settled when both offsets are right from band 20 or earlier through band
+23. Its figures are in the specification's section on alignment.
 
 A record counter finding
 ~~~~~~~~~~~~~~~~~~~~~~~~

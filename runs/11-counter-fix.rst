@@ -108,7 +108,7 @@ not find. Its fault target is shown to differ in 105 s.
 Release run
 -----------
 
-.. image:: ../doc/layout.png
+.. image:: ../doc/layout_r16.png
    :width: 480
 
 The base revision's routed layout (``make layout-picture`` on the release

@@ -74,7 +74,7 @@ not kept. The check fails on both broken copies for their own reasons
 Layout
 ------
 
-.. image:: ../doc/layout_90_fix.png
+.. image:: ../doc/layout_90_fix_r16.png
    :width: 480
 
 (The spares are not marked here; the change's picture below marks them.)
@@ -315,7 +315,7 @@ new contacts' landing pads, which lie inside the cells' li1), PASS in 118 s.
 digest and stop on a pool with no spare flop (``no unused spare ff within
 120 um of RND's place``).
 
-.. image:: ../doc/layout_90_change.png
+.. image:: ../doc/layout_90_change_r16.png
    :width: 480
 
 The change's part of the layout (``make g90-change-picture``, 1.5 um a
