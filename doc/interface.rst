@@ -195,7 +195,8 @@ Register map
 
 Registers are 32 bits wide at word addresses. Reserved bits read as zero and
 ignore writes. Addresses not listed read as zero and ignore writes with an
-OKAY response. Writes to RO registers are ignored with an OKAY response. An access with ``ahb_hsize`` other than word, or with
+OKAY response. Writes to RO registers are ignored with an OKAY response.
+An access with ``ahb_hsize`` other than word, or with
 ``ahb_haddr[1:0]`` not zero, gets an ERROR response and has no effect.
 
 .. list-table::
@@ -361,8 +362,10 @@ AHB-Lite transfers
 The bridge answers IDLE and BUSY transfers with a zero-wait OKAY. Every
 NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high is one
 access. Its data phase holds ``ahb_hreadyout`` low for the handshake, at
-most 16 fabric cycles (40 for the first access after a fabric reset), and
-ends with OKAY or with the two-cycle ERROR response.
+most 16 fabric cycles, and ends with OKAY or with the two-cycle ERROR
+response. An access that starts while the bridge still sees a core reset
+waits up to seven cycles more, and the first access after a fabric reset
+takes at most 40 cycles in all.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored. ``ahb_hrdata`` is zero except
 in the last cycle of an OKAY read.
 

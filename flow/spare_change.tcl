@@ -697,7 +697,12 @@ proc limit_misses {} {
 # A changed net over its limits gets a spare buffer by its driver, which
 # takes the loads more than 25 um away; a net over the antenna ratio gets the
 # nearest spare diode on a gate input. Both from the plan's spares only.
+# Slew is repaired down to 0.45 ns, 10% under the constraints' 0.5 ns,
+# because sign-off's extraction read 0.526 ns on a net of a spare aoi21 that
+# this extraction held under 0.5 ns; the count after the rounds is taken at
+# the constraints' limit again.
 set repair_rounds 8
+set_max_transition 0.45 [current_design]
 set base_miss_pins {}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     extract_both
@@ -847,6 +852,7 @@ proc worst_through {pins delay corner} {
     return [format %.3f $worst]
 }
 set worst_setup ""
+set_max_transition 0.5 [current_design]
 set worst_hold ""
 foreach corner [list $slow_corner $fast_corner] {
     set setup [worst_through [new_pins] max $corner]

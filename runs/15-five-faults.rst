@@ -59,3 +59,104 @@ Faults
        cleared in IDLE; the bridge now sees a core reset at the third or
        fourth fabric edge after it and for four fabric edges after the
        core's synchronised reset rises
+
+Reset values
+------------
+
+The reset values come from ``make align-sweep``, which runs the reference
+model alone on 40 random pages of 24 bands for each setting: blocks about
+150 columns wide and 20 rows tall, one tone each from 30 to 69 or 190 to
+249, the scan displaced by -3 to +3 columns and 0 to 3 rows, and 20 aligned
+pages with three dead columns and an inverted blob. Excerpts:
+
+.. code-block:: text
+
+   open loop, EDGE_MIN 128       all bands                other axis aligned
+     axis err  bands   min|B|   max|B| sign ok   bands  min|B|  max|B| sign ok
+     x   -1     144      658    66703    143       24   24756   36302     24
+     x    0     144        0    53598      -       24       0       0      -
+     x    1      48     7383    45544     48       24   17676   41380     24
+     y   -1     192        0  1790296     86       24       0 1736348     10
+     y    0     192        0    14319      -       24       0       0      -
+     y    1     144        0  1802852    107       24       0 1649854     20
+
+   closed loop   EDGE_MIN  BAL_LIM  settled  row right at start  row off at start
+                       64     2000    12/40                 6/8              6/32
+                       64    10000    33/40                 8/8             25/32
+                      128    10000    38/40                 8/8             30/32
+                      128    16000    38/40                 8/8             30/32
+                      128    24000    39/40                 8/8             31/32
+
+   defects       EDGE_MIN  BAL_LIM  pages moved  records away from defects
+                       64     2000        16/20                       7879
+                       64     6000         2/20                        157
+                      128    10000         0/20                          0
+                      128    16000         0/20                          0
+
+With both offsets right every balance is 0. With the row right, the
+texture gives ``|By|`` up to 14,319 at ``EDGE_MIN`` 128 (29,389 at 64),
+and a window one column off gives ``|Bx|`` of 17,676 or more with the right
+sign. ``BAL_LIM`` at 16,000 lies between the two, and ``EDGE_MIN`` at 128
+halves the texture's share. ``By`` is a weak signal when the row is wrong:
+it points the wrong way on about a third of the bands with the row one
+short. The 2 of the 40 pages that do not settle within 24 bands both start
+with the row offset wrong (listed in the README). The sweep has no scan
+noise.
+
+Layouts
+-------
+
+The base revision is no longer made by the counter change on the frozen
+base's routed database: with five more changes in its RTL, a layout from
+its own synthesis by the frozen base's stages, in the same floorplan script,
+outline and pins, is the smaller step, and the stages close it at 82 MHz
+with margins close to the frozen base's. The rounding change then runs on it unchanged
+(``flow/late_change.tcl``). The grade's base revision is laid out anew as
+before, and the metal-only change runs on it. The figures below are the
+flow's (the router's extraction for the stages, sign-off's extraction for
+``finish-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``hpv_fix``
+     - ``hpv_90_fix``
+   * - synthesis
+     - 47,915 cells (47,963 in release 1.6's patched RTL)
+     - 49,755 cells
+   * - floorplan
+     - 45.62% over the L
+     - 
+   * - global route
+     - 5 tracks of overflow (met1 3, met2 1, met3 1) after layer
+       assignment; the frozen base ends with 1
+     - 8 tracks after the relief (met1 6, met3 2)
+   * - detailed route
+     - 132 markers at the notch, as in every earlier build
+     - the same
+   * - standard-cell area
+     - 809,538 um2
+     - 814,549 um2
+   * - setup and hold, sign-off's extraction
+     - +0.392 ns, +0.139 ns
+     - +0.406 ns, +0.130 ns
+
+The rounding change on the new ``hpv_fix`` added 33 cells and removed 4,
+resized and moved none, and rerouted 92 nets (release 1.6: 36 added, 4
+removed on the older base revision); the K in-row loop has +0.551 ns at ss.
+The router's own extraction reads +0.176 ns after the change where
+sign-off's reads +0.392 ns (``signoff run --only
+frozen,slack,electrical,routing,antenna`` on the built layout).
+
+The metal-only change first stopped on the new ``hpv_90_fix``: the read-back
+of ``RND`` needs a chain of three spare buffers, and the grid left no spare
+buffer within 150 um of the third waypoint, at the right-hand block's top
+edge where the grid bound is missed. The stage now takes the nearest within
+300 um there and lets the next round's slew check judge the hop. A second
+try stopped after eight repair rounds with the flop's own net still at
+1.42 ns of slew: that net's loads lay 350 to 400 um away, which the stage
+took for a chain of zero hops and left alone. A chain is now built only for
+400 um or more, and shorter nets get one buffer on the way. The third try
+used 56 spares, with 0 cells added, removed, resized or moved and 148 nets
+rerouted.
