@@ -784,7 +784,10 @@ passing each time, and 817 s on the record commit of release 1.5 (e0f89ca),
 with the grade's new checks; 1,027 s on da867fa (release 1.6's work, with
 the placement with spares and its fault copies), beside a whole sign-off of
 ``hpv_90`` and a build of ``hpv_90_fix``; 685 s on the release 1.6 commit
-8f07661 and 1,343 s on add8a89, which adds ``g90f-spare-check-listed``.
+8f07661 and 1,343 s on add8a89, which adds ``g90f-spare-check-listed``;
+1,131 s on 4f882ce, which draws mutants on the ECO revision's and the
+grade's sources and adds the ``bridge_reset`` run, beside the first try of
+release 1.7's ``make signoff``.
 
 Results
 -------

@@ -320,3 +320,20 @@ with a record of its own names it.
      - 0 (both grade revisions)
      - 0 (sign-off); 132 router markers at the notch
      - 812,364 (hpv_90, hpv_90_fix)
+   * - 31 the base revision laid out anew with the five fixes, the
+       rounding change on it, the grade's base revision anew and its
+       metal-only change (``15-five-faults``)
+     - a607914
+     - ``make fix-layout eco-layout g90f-gds g90-gds``; the metal-only
+       change first stopped on a missing spare within 150 um, then on an
+       unbuffered net of 350 to 400 um; quick sign-off groups (frozen,
+       slack, electrical, routing, antenna) passed on ``hpv_fix`` and
+       ``hpv_eco``, and failed on ``hpv_90``'s slew (0.526 ns against
+       0.5 ns on a spare aoi21), mended at d5e9b26
+     - +0.392 (``hpv_fix``, ``hpv_eco``), +0.406 (``hpv_90_fix``,
+       ``hpv_90``), sign-off's extraction
+     - 0.00
+     - +0.139, +0.130
+     - 5 (``hpv_fix``), 8 after the relief (``hpv_90_fix``)
+     - 132 router markers at the notch; sign-off routing passed
+     - 809,538 (``hpv_fix``), 814,549 (``hpv_90_fix``)
