@@ -792,6 +792,26 @@ release 1.7's ``make signoff``.
 Results
 -------
 
+In the release run of release 1.7 (``make signoff`` on a clean clone of
+commit d5e9b26), on the routed netlists of ``hpv_fix``, ``hpv_eco`` and
+``hpv_90`` the scan shift simulation (chains of 1,611 to 1,612 flops and
+the fabric chain of 103, 1,868 shift cycles), the four-state reset
+simulation, ``check-gates`` (74 gates, 12,993 to 12,994 flops) and
+``scan-capture`` (28 patterns, 74 of 74 gates opened) passed, and so did
+``check-macros``, ``fix-equiv``, ``counts-compare`` (11 runs identical,
+``ahb_reset`` equal but for its four counter reads), ``eco-equiv``,
+``eco-compare`` (the frozen base's twelve runs identical on the base and
+the ECO RTL), ``eco-lane-equiv``, ``eco-base-rule-units``,
+``eco-base-rule`` (295 s, against the new base revision),
+``power-equiv``, ``power-compare`` (12 of 12), ``sram-gate-proof``,
+``sram-gate-netlist`` on every routed netlist, ``g90-equiv``,
+``g90-eco-equiv``, ``g90-lane-equiv``, ``g90-compare`` (the twelve runs
+of the new list identical), ``g90-spare-distances`` and ``bal_lim`` at
+11.1, 12.2 and 16 ns on all five levels' RTL and routed netlists.
+G90F_RESULTS_PLACEHOLDER
+The routed-layout check failed on the register spread on every layout
+(listed), and ``counts-equiv`` was undecided after 863 s.
+
 In the release run of release 1.6 (``make signoff`` on a clean clone of
 commit 8f07661) the checks of release 1.5 gave the same results on the 82
 MHz layouts. On both grade revisions' routed netlists the scan shift

@@ -160,3 +160,22 @@ took for a chain of zero hops and left alone. A chain is now built only for
 400 um or more, and shorter nets get one buffer on the way. The third try
 used 56 spares, with 0 cells added, removed, resized or moved and 148 nets
 rerouted.
+
+Pictures
+--------
+
+The base revision laid out anew (``doc/layout.png``, ``make
+layout-picture``) and the grade's base revision with its spares
+(``doc/layout_90_fix.png``, ``make g90f-picture``), from the release run's
+DEFs (same digests as the builds that drew them):
+
+.. image:: ../doc/layout.png
+   :width: 480
+
+.. image:: ../doc/layout_90_fix.png
+   :width: 480
+
+Release run
+-----------
+
+RELEASE_SECTION_PLACEHOLDER
