@@ -808,7 +808,12 @@ the ECO RTL), ``eco-lane-equiv``, ``eco-base-rule-units``,
 ``g90-eco-equiv``, ``g90-lane-equiv``, ``g90-compare`` (the twelve runs
 of the new list identical), ``g90-spare-distances`` and ``bal_lim`` at
 11.1, 12.2 and 16 ns on all five levels' RTL and routed netlists.
-G90F_RESULTS_PLACEHOLDER
+On ``hpv_90_fix``'s routed netlist the same four simulations and checks
+passed (137 unused spare flops off the chains, every input on a spare tie),
+as did ``g90f-macros``, ``g90f-equiv``, ``g90f-compare``, ``g90f-lane-equiv``,
+``g90-base-layers`` and ``sram-gate-netlist``, and
+``g90f-spare-check-routed`` failed on the grid bound alone (522 to 649 of
+71,360 logic cells, worst 601.1 um; listed).
 The routed-layout check failed on the register spread on every layout
 (listed), and ``counts-equiv`` was undecided after 863 s.
 
