@@ -10,22 +10,21 @@ Revisions and views
 -------------------
 
 Two revisions share the outline, the pins, the SRAM placement and the clock
-tree. Both are made by scripted ECOs on the routed database of the frozen
-base (release 1.2's layout), which is no longer delivered because its record
-counters read short after an abandoned band (an erratum, see the interface
-specification's section on registers). The base revision (``hpv_fix``)
-carries the counter fix and truncates every in-row error term. The ECO
-revision (``hpv_eco``) is made on the base revision's database and adds
-``WEIGHT[3].RND``, which makes the K colorant's in-row term round to
-nearest once the host sets it; at its reset value the ECO revision behaves
-exactly as the base revision. The chip level chooses the revision by the
+tree. The base revision (``hpv_fix``) is laid out from the frozen base's
+RTL (release 1.2's, no longer delivered because of an erratum of its record
+counters and five further faults, see the interface specification's section
+on registers) with their fixes, and truncates every in-row error term. The
+ECO revision (``hpv_eco``) is made by a scripted ECO on the base revision's
+routed database and adds ``WEIGHT[3].RND``, which makes the K colorant's
+in-row term round to nearest once the host sets it; at its reset value the
+ECO revision behaves exactly as the base revision. The chip level chooses the revision by the
 views it instantiates; both carry the cell name ``hpv_top``, so only one
 can be used in a chip. Choose the ECO revision when the press's K screen is
 the rounding one, or when that choice should be left to software.
 
 A faster grade of the same block (``hpv_90``) runs the core clock at
 90 MHz (11.1 ns) for a faster press line, a band every 22.9 us instead of
-25.1 us. It carries the ECO revision's function, the counter fix and
+25.1 us. It carries the ECO revision's function, the fixes and
 ``WEIGHT[3].RND`` included, and has the same outline, ports, pin shapes and
 pin order as the base revision, so it drops into the same place. It has
 the cell name ``hpv_top`` too. The grade comes in two revisions with one

@@ -731,8 +731,8 @@ The grade is made in two revisions that share one set of base layers
 the 82 MHz grade's, so that a change found after the base masks are made
 needs new metal masks only:
 
-- ``hpv_90_fix``, the base revision: the base revision's function (the
-  counter fix, the in-row term truncated, the spare tie in each K lane) at
+- ``hpv_90_fix``, the base revision: the base revision's function (its
+  fixes, the in-row term truncated, the spare tie in each K lane) at
   11.1 ns, synthesized, placed and routed anew on the grade's floorplan with
   the spare cells below.
 - ``hpv_90``, the delivered grade: the ECO revision's function, made from
