@@ -178,4 +178,79 @@ DEFs (same digests as the builds that drew them):
 Release run
 -----------
 
-RELEASE_SECTION_PLACEHOLDER
+The release commit is d5e9b26. ``make signoff`` on a clean clone of it,
+with ``--record``, took RUN_MINUTES minutes. A first try, on a607914, was
+stopped before its sign-offs once the quick groups had shown ``hpv_90``'s
+slew miss; its ``make`` outlived the stop by about ten minutes and wrote a
+sign-off of the frozen base, with errors, into the new clone's output
+folder and some lines into its log before it ended. The release run's own
+sign-off of the frozen base replaced that folder, and only its lines are
+read below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN hpv (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   HPV90F_LINE
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hpv_fix``
+     - ``hpv_eco``
+     - ``hpv_90``
+     - ``hpv_90_fix``
+   * - setup, hold (ns)
+     - +0.392, +0.139
+     - +0.392, +0.139
+     - +0.406, +0.130
+     - F_SH
+   * - power (mW, est.)
+     - 135.31
+     - 135.32
+     - 143.57
+     - F_PW
+   * - IR drop (est.)
+     - 1.10% (19.8 mV)
+     - 1.10% (19.8 mV)
+     - 1.17% (21.1 mV)
+     - F_IRR
+   * - cells in synthesis
+     - 47,915
+     - 47,856
+     - 49,523
+     - F_SC
+   * - change against its frozen start
+     - laid out anew; ports, pins, pin order and outline kept
+     - 33 added, 4 removed, 86 nets rerouted
+     - 0 cells changed, 141 nets rerouted, base layers kept
+     - laid out anew
+   * - coverage (lines, branches)
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+     - F_CV
+   * - mutants (all, control)
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - F_MU
+   * - ``core_clk`` spread at ss, ff (own check)
+     - 0.529, 0.176 ns
+     - 0.467, 0.160 ns
+     - 0.948, 0.316 ns
+     - 0.944, 0.316 ns
+
+The frozen base gave 138.05 mW, setup +0.408 ns and hold +0.131 ns, and its
+final DEF (e191dfcd3be3) and GDS (32d3db338985, write times aside) are
+release 1.2's. The final DEF digests of the new layouts are 085daa6ca6be
+(``hpv_fix``), 2711b185cc31 (``hpv_eco``), 0abc417cfdcc (``hpv_90_fix``)
+and 0e2b81eeacdc (``hpv_90``), the same as the builds in the working tree,
+and ``hpv_90_fix``'s GDS digest (b84a6750fe8e) is the one that ``make
+digests`` holds. The own checks are listed in the verification document's
+results; their misses are the listed ones alone: the clock spread on every
+layout, the spare grid bound on the routed ``hpv_90_fix`` and
+``counts-equiv``, undecided after 863 s.

@@ -337,3 +337,15 @@ with a record of its own names it.
      - 5 (``hpv_fix``), 8 after the relief (``hpv_90_fix``)
      - 132 router markers at the notch; sign-off routing passed
      - 809,538 (``hpv_fix``), 814,549 (``hpv_90_fix``)
+   * - 32 release 1.7, the five levels (``15-five-faults``)
+     - d5e9b26
+     - ``make signoff`` on a clean clone, ``--record`` (RUN_MINUTES min):
+       SIGNOFF OPEN hpv (24 passed, the counter erratum alone), SIGNOFF
+       PASS hpv_fix, hpv_eco and hpv_90 (29 passed each), HPV90F_SHORT
+     - +0.392 (``hpv_fix``, ``hpv_eco``), +0.406 (``hpv_90``), F_SETUPX
+       (``hpv_90_fix``)
+     - 0.00
+     - +0.139, +0.130
+     - 5 (``hpv_fix``), 8 after the relief (``hpv_90_fix``)
+     - 0 (sign-off); 132 router markers at the notch
+     - 809,538 (``hpv_fix``), 814,549 (``hpv_90``, ``hpv_90_fix``)
