@@ -179,7 +179,7 @@ Release run
 -----------
 
 The release commit is d5e9b26. ``make signoff`` on a clean clone of it,
-with ``--record``, took RUN_MINUTES minutes. A first try, on a607914, was
+with ``--record``, took 248 minutes. A first try, on a607914, was
 stopped before its sign-offs once the quick groups had shown ``hpv_90``'s
 slew miss; its ``make`` outlived the stop by about ten minutes and wrote a
 sign-off of the frozen base, with errors, into the new clone's output
@@ -193,7 +193,7 @@ read below.
    SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
    SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
    SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-   HPV90F_LINE
+   SIGNOFF PASS hpv_90_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -207,22 +207,22 @@ read below.
      - +0.392, +0.139
      - +0.392, +0.139
      - +0.406, +0.130
-     - F_SH
+     - +0.407, +0.130
    * - power (mW, est.)
      - 135.31
      - 135.32
      - 143.57
-     - F_PW
+     - 143.56
    * - IR drop (est.)
      - 1.10% (19.8 mV)
      - 1.10% (19.8 mV)
      - 1.17% (21.1 mV)
-     - F_IRR
+     - 1.17% (21.1 mV)
    * - cells in synthesis
      - 47,915
      - 47,856
      - 49,523
-     - F_SC
+     - 49,755
    * - change against its frozen start
      - laid out anew; ports, pins, pin order and outline kept
      - 33 added, 4 removed, 86 nets rerouted
@@ -232,12 +232,12 @@ read below.
      - 99.9%, 99.1%
      - 99.9%, 99.1%
      - 99.9%, 99.1%
-     - F_CV
+     - 99.9%, 99.1%
    * - mutants (all, control)
      - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
      - 27 of 30, 17 of 20
-     - F_MU
+     - 27 of 30, 17 of 20
    * - ``core_clk`` spread at ss, ff (own check)
      - 0.529, 0.176 ns
      - 0.467, 0.160 ns

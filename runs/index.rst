@@ -339,10 +339,10 @@ with a record of its own names it.
      - 809,538 (``hpv_fix``), 814,549 (``hpv_90_fix``)
    * - 32 release 1.7, the five levels (``15-five-faults``)
      - d5e9b26
-     - ``make signoff`` on a clean clone, ``--record`` (RUN_MINUTES min):
+     - ``make signoff`` on a clean clone, ``--record`` (248 min):
        SIGNOFF OPEN hpv (24 passed, the counter erratum alone), SIGNOFF
-       PASS hpv_fix, hpv_eco and hpv_90 (29 passed each), HPV90F_SHORT
-     - +0.392 (``hpv_fix``, ``hpv_eco``), +0.406 (``hpv_90``), F_SETUPX
+       PASS hpv_fix, hpv_eco and hpv_90 (29 passed each), SIGNOFF PASS hpv_90_fix (29 passed)
+     - +0.392 (``hpv_fix``, ``hpv_eco``), +0.406 (``hpv_90``), +0.407
        (``hpv_90_fix``)
      - 0.00
      - +0.139, +0.130

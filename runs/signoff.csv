@@ -14,61 +14,60 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_90,bench_band_cycles,2049
-hpv_90,cell_area_um2,812364
+hpv_90,cell_area_um2,814549
 hpv_90,core_area_um2,8.93897e+06
 hpv_90,die_area_um2,9.06676e+06
-hpv_90,excepted_endpoints,10162
+hpv_90,excepted_endpoints,10182
 hpv_90,exceptions,12
-hpv_90,hold_slack_ns,0.135993
+hpv_90,hold_slack_ns,0.129913
 hpv_90,max_delays_ns,11.1
 hpv_90,metal_only_cells,0
 hpv_90,period_ns,11.1
-hpv_90,power_mw,144.099
-hpv_90,setup_slack_ns,0.427262
-hpv_90,synth_cells,50121
-hpv_90,timed_endpoints,60266
-hpv_90,wire_length_um,3.59858e+06
+hpv_90,power_mw,143.568
+hpv_90,setup_slack_ns,0.406246
+hpv_90,synth_cells,49523
+hpv_90,timed_endpoints,60334
+hpv_90,wire_length_um,3.55981e+06
 hpv_90_fix,bench_band_cycles,2049
-hpv_90_fix,cell_area_um2,812364
+hpv_90_fix,cell_area_um2,814549
 hpv_90_fix,core_area_um2,8.93897e+06
 hpv_90_fix,die_area_um2,9.06676e+06
-hpv_90_fix,excepted_endpoints,10156
+hpv_90_fix,excepted_endpoints,10176
 hpv_90_fix,exceptions,13
-hpv_90_fix,hold_slack_ns,0.135993
+hpv_90_fix,hold_slack_ns,0.129855
 hpv_90_fix,max_delays_ns,11.1
 hpv_90_fix,period_ns,11.1
-hpv_90_fix,power_mw,144.094
-hpv_90_fix,setup_slack_ns,0.427262
-hpv_90_fix,synth_cells,49995
-hpv_90_fix,timed_endpoints,60260
-hpv_90_fix,wire_length_um,3.59353e+06
+hpv_90_fix,power_mw,143.556
+hpv_90_fix,setup_slack_ns,0.406581
+hpv_90_fix,synth_cells,49755
+hpv_90_fix,timed_endpoints,60328
+hpv_90_fix,wire_length_um,3.55402e+06
 hpv_eco,bench_band_cycles,2049
-hpv_eco,cell_area_um2,831720
+hpv_eco,cell_area_um2,809790
 hpv_eco,core_area_um2,8.93897e+06
 hpv_eco,die_area_um2,9.06676e+06
-hpv_eco,excepted_endpoints,10162
+hpv_eco,excepted_endpoints,10182
 hpv_eco,exceptions,12
-hpv_eco,hold_slack_ns,0.125208
-hpv_eco,late_change_cells,188
+hpv_eco,hold_slack_ns,0.139107
+hpv_eco,late_change_cells,33
 hpv_eco,max_delays_ns,12.2
 hpv_eco,period_ns,12.2
-hpv_eco,power_mw,137.919
-hpv_eco,setup_slack_ns,0.409617
-hpv_eco,synth_cells,48272
-hpv_eco,timed_endpoints,60266
-hpv_eco,wire_length_um,3.60127e+06
+hpv_eco,power_mw,135.317
+hpv_eco,setup_slack_ns,0.392488
+hpv_eco,synth_cells,47856
+hpv_eco,timed_endpoints,60334
+hpv_eco,wire_length_um,3.58664e+06
 hpv_fix,bench_band_cycles,2049
-hpv_fix,cell_area_um2,831451
+hpv_fix,cell_area_um2,809538
 hpv_fix,core_area_um2,8.93897e+06
-hpv_fix,counter_change_cells,152
 hpv_fix,die_area_um2,9.06676e+06
-hpv_fix,excepted_endpoints,10156
+hpv_fix,excepted_endpoints,10176
 hpv_fix,exceptions,13
-hpv_fix,hold_slack_ns,0.12521
+hpv_fix,hold_slack_ns,0.139072
 hpv_fix,max_delays_ns,12.2
 hpv_fix,period_ns,12.2
-hpv_fix,power_mw,137.916
-hpv_fix,setup_slack_ns,0.407599
-hpv_fix,synth_cells,47963
-hpv_fix,timed_endpoints,60260
-hpv_fix,wire_length_um,3.59727e+06
+hpv_fix,power_mw,135.314
+hpv_fix,setup_slack_ns,0.392285
+hpv_fix,synth_cells,47915
+hpv_fix,timed_endpoints,60328
+hpv_fix,wire_length_um,3.58247e+06
