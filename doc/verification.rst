@@ -1353,6 +1353,29 @@ aligned pages with defects, at ``EDGE_MIN`` 32, 64 and 128 and ``BAL_LIM``
 settled when both offsets are right from band 20 or earlier through band
 23. Its figures are in the specification's section on alignment.
 
+Two fixes of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both fixes of run record 16 have a test in the base revision's bench, in
+runs 10 and 12 of the sign-off's twelve (``tb/README.rst``). ``stale_user``
+fails band 1 at its first beat on one stream (``tuser`` and ``tlast``) while
+the other stream's beat 0 comes 20 cycles later without ``tuser``, once for
+each stream and each with and without ``tuser`` on the other stream's beats
+2,032 to 2,047 of band 0. On the unmended RTL the abandoned-band record
+carried index 0 where 1 was expected whenever those beats carried
+``tuser``, and index 1 without them. ``init_late`` halts both streams after
+a page's first beats and writes ``ALIGN_INIT`` (w 3, o 2, then the same with
+``FREEZE``) 200 cycles later. The unmended RTL gave the band record w 3 and
+o 2, and cx and cy 0 with ``FREEZE``, where w 0, o 1 and cx and cy -1 were
+expected. Each test fails on the unmended RTL and passes on the mended one.
+The bench's timing check of an abandoned-band record for a ``tlast`` on
+beat 0 inside a page now counts from the failing beat, or from the other
+stream's last beat of the band before when that comes later. It used to
+wait for the other stream's beat 0. ``stale_user`` needs the other stream's
+ingress FIFO to still hold the stale beats when the error is found: 16
+beats cover both FIFOs today, but a deeper FIFO would let it pass without
+testing the case.
+
 A record counter finding
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

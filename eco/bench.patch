@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 3916603..80f08e5 100644
+index b0f8b9c..ab5f937 100644
 --- a/design.json
 +++ b/design.json
 @@ -7,7 +7,6 @@
@@ -22,7 +22,7 @@ index 3916603..80f08e5 100644
 -      "+test=ahb_reset +seed=8",
 +      "+test=ahb_reset,round_commit +seed=8",
        "+test=core_reset +seed=9",
-       "+test=init_write,framing,first_beat +seed=10",
+       "+test=init_write,framing,first_beat,stale_user +seed=10",
        "+test=short_reset +seed=11",
 diff --git a/model/hpv_model.sv b/model/hpv_model.sv
 index 34462b2..2f9cfb6 100644
@@ -131,10 +131,10 @@ index 34462b2..2f9cfb6 100644
      table_in.tol[0] = '{0, 0, 0, 0};
      table_in.streak_lim[0] = 150;
 diff --git a/tb/README.rst b/tb/README.rst
-index f9fb8ad..57204f9 100644
+index 18c2266..6fe7430 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -121,14 +121,21 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
+@@ -123,20 +123,27 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -148,18 +148,30 @@ index f9fb8ad..57204f9 100644
  Runs
  ----
  
- The sign-off takes at most twelve runs, so some runs hold several tests,
- run in turn and each checked at its end (the bench list in ``design.json``):
+ The sign-off takes at most twelve runs, so some runs hold several tests, run
+ in turn and each checked at its end (the bench list in ``design.json``):
 -``workload``; ``defects``; ``aligned_defects`` then ``align``; ``settle``
 -then ``steady``; ``commit``; ``gaps``; ``stalls``; ``ahb_reset``;
--``core_reset``; ``init_write``, ``framing`` then ``first_beat``;
+-``core_reset``; ``init_write``, ``framing``, ``first_beat`` then
+-``stale_user``; ``short_reset``; ``bal_lim``, ``bal_lim_high`` then
+-``init_late``. The seeds are 1 to 12 in that order. ``aligned_defects`` and
+-``settle`` come first in their runs because they need the reset tables.
+-``bridge_reset`` reaches inside the design, which the sign-off bench must
+-not do, so it is built only with ``BRIDGE_PROBE`` defined and runs in ``make
+-bench-bridge``.
 +``workload``; ``defects``; ``aligned_defects`` then ``align``; ``settle``,
 +``steady`` then ``rounding``; ``commit``; ``gaps``; ``stalls``;
-+``ahb_reset`` then ``round_commit``; ``core_reset``; ``init_write``, ``framing`` then ``first_beat``;
- ``short_reset``; ``bal_lim`` then ``bal_lim_high``. The seeds are 1 to 12 in
- that order. ``aligned_defects`` and ``settle`` come first in their runs
- because they need the reset tables. ``bridge_reset`` reaches inside the
-@@ -298,6 +305,61 @@ design, which the sign-off bench must not do, so it is built only with
++``ahb_reset`` then ``round_commit``; ``core_reset``; ``init_write``,
++``framing``, ``first_beat`` then ``stale_user``; ``short_reset``;
++``bal_lim``, ``bal_lim_high`` then ``init_late``. The seeds are 1 to 12 in
++that order. ``aligned_defects`` and ``settle`` come first in their runs
++because they need the reset tables. ``bridge_reset`` reaches inside the
++design, which the sign-off bench must not do, so it is built only with
++``BRIDGE_PROBE`` defined and runs in ``make bench-bridge``.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -319,6 +326,61 @@ bench-bridge``.
         reset at four fabric edges after the core's synchronised reset is
         released (five when that release falls on an edge)
  
@@ -221,18 +233,18 @@ index f9fb8ad..57204f9 100644
  Readings of the specification
  -----------------------------
  
-@@ -318,6 +380,9 @@ readings:
- - A write of ``ALIGN_INIT`` while a page is processed takes effect at the
-   next page start. Only ``init_write`` writes it inside a page, well clear
-   of the page's ends.
+@@ -341,6 +403,9 @@ readings:
+   page, well clear of the page's ends. A page whose first beats were taken
+   200 core cycles before the write is not taken to be one begun shortly
+   before it.
 +- A commit that lands while a band-start marker is between the ingress and
 +  lane 0 may be taken by that band or by the next, but by every stage and
 +  every K lane with the same band.
- 
- The specification gives the cycle of few output events: one band per
- 2,048 cycles back to back, with no band-boundary event stopping the
+ - A ``tlast`` on beat 0 of a band inside a page fails as soon as the other
+   stream has delivered the band before, so for the abandoned-band record
+   that stream's last beat of that band is the column before the failing one.
 diff --git a/tb/hpv_tb.sv b/tb/hpv_tb.sv
-index 378f78b..328cc5f 100644
+index 704a7b9..5b5db18 100644
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
 @@ -112,6 +112,7 @@ module hpv_tb;
@@ -312,10 +324,10 @@ index 378f78b..328cc5f 100644
          "aligned_defects": test_aligned_defects();
          "init_write": test_init_write();
 diff --git a/tb/hpv_tb_pkg.sv b/tb/hpv_tb_pkg.sv
-index 04e0235..e36b184 100644
+index c64aed2..153dad7 100644
 --- a/tb/hpv_tb_pkg.sv
 +++ b/tb/hpv_tb_pkg.sv
-@@ -494,6 +494,11 @@ package hpv_tb_pkg;
+@@ -516,6 +516,11 @@ package hpv_tb_pkg;
      int burst_count;
      bit trace;
  
@@ -327,7 +339,7 @@ index 04e0235..e36b184 100644
      int band_records_seen;
      int abandoned_seen;
      int records_seen;
-@@ -520,6 +525,7 @@ package hpv_tb_pkg;
+@@ -547,6 +552,7 @@ package hpv_tb_pkg;
        model = new();
        burst_count = 0;
        trace = 0;
@@ -335,7 +347,7 @@ index 04e0235..e36b184 100644
        band_records_seen = 0;
        abandoned_seen = 0;
        records_seen = 0;
-@@ -531,6 +537,8 @@ package hpv_tb_pkg;
+@@ -561,6 +567,8 @@ package hpv_tb_pkg;
      function void forget_after_reset();
        expect_q.delete();
        pulse_q.delete();
@@ -344,7 +356,7 @@ index 04e0235..e36b184 100644
        seen_bands = 0;
        seen_defects = 0;
        seen_streaks = 0;
-@@ -594,7 +602,35 @@ package hpv_tb_pkg;
+@@ -624,7 +632,35 @@ package hpv_tb_pkg;
        return 0;
      endfunction
  
@@ -380,7 +392,7 @@ index 04e0235..e36b184 100644
        records_seen++;
        if (word[63:62] == KIND_CELL) begin
          band_defects += word[61];
-@@ -620,9 +656,18 @@ package hpv_tb_pkg;
+@@ -653,9 +689,18 @@ package hpv_tb_pkg;
          band_defects = 0;
          band_streaks = 0;
        end
