@@ -475,7 +475,7 @@ correlate: $(BUILD)/finish/final.odb
 # to compare a rebuild with a recorded run
 .PHONY: digests digests-faults
 # hpv_90_fix stands for the 90 MHz grade's base masks: its final DEF and
-# GDS (write times aside) must keep the digests recorded in release 1.7.
+# GDS (write times aside) must keep the digests recorded in release 1.8.
 # $(1) build folder, $(2) recorded DEF digest, $(3) recorded GDS digest
 DIGEST_BUILD ?= build/hpv_90_fix
 G90F_GDS_DIGEST := grade90/hpv_90_fix.gds.sha256

@@ -12,7 +12,7 @@ Revisions and views
 Two revisions share the outline, the pins, the SRAM placement and the clock
 tree. The base revision (``hpv_fix``) is laid out from the frozen base's
 RTL (release 1.2's, no longer delivered because of an erratum of its record
-counters and five further faults, see the interface specification's section
+counters and further faults, see the interface specification's section
 on registers) with their fixes, and truncates every in-row error term. The
 ECO revision (``hpv_eco``) is made by a scripted ECO on the base revision's
 routed database and adds ``WEIGHT[3].RND``, which makes the K colorant's

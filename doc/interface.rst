@@ -350,12 +350,13 @@ In the frozen base, release 1.2's RTL, the compare unit hands an abandoned
 band's counts on to the next band record, so ``DEFECT_COUNT`` and
 ``STREAK_COUNT`` read short after a kind 3 record until a band completes.
 This is an erratum of that RTL; both delivered revisions count as above.
-The frozen base also keeps five faults that both delivered revisions fix
-(run record 15): ``EDGE_MIN`` and ``BAL_LIM`` reset to 64 and 256, a page's
-band 1 and its ``FREEZE`` take an ``ALIGN_INIT`` written in mid-page, no
-correction is given for a ``BAL_LIM`` of 8,388,607 or more, a page abandoned
-at its first beat takes the previous page's next band index, and a core
-reset during an access can leave the bridge waiting.
+The frozen base also keeps faults that both delivered revisions fix (run
+records 15 and 16): ``EDGE_MIN`` and ``BAL_LIM`` reset to 64 and 256, a page
+takes an ``ALIGN_INIT`` written after its first beats (its band 1 and
+``FREEZE`` even one written in mid-page), no correction is given for a
+``BAL_LIM`` of 8,388,607 or more, a page abandoned at its first beat takes
+the previous page's next band index, and a core reset during an access can
+leave the bridge waiting.
 
 AHB-Lite transfers
 ------------------

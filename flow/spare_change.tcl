@@ -778,6 +778,29 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
             foreach load $far { move_pin $load $source }
             continue
         }
+        # A base net with no spare buffer by its driver gives its new loads
+        # to a spare inverter by them, fed from an inverter of the base on
+        # that net. A weak driver, such as a scan flop, then keeps its own
+        # wire, and the base's inverter drives the long branch.
+        if {[dict exists $base_nets $name] && ![spare_within {buf4 buf2} $dx $dy 60]} {
+            set base_inverter ""
+            foreach load [loads_of $net] {
+                set inst [$load getInst]
+                if {$inst ni $new_insts && [repeater $inst] == -1 && [repeater_output $inst] ne "NULL"} {
+                    set base_inverter $inst
+                    break
+                }
+            }
+            if {$base_inverter ne "" && [spare_within {inv4 inv2} $fx $fy 60]} {
+                set inverted [repeater_output $base_inverter]
+                set restored [new_net "late_restored_[llength $used]"]
+                use_spare_at {inv4 inv2} "inverter of [string map {\\ {}} $name] after [$base_inverter getName]" $fx $fy [list A $inverted Y $restored] 60
+                foreach load $far { move_pin $load $restored }
+                dict set all_changed [$inverted getName] $inverted
+                dict set all_changed [$restored getName] $restored
+                continue
+            }
+        }
         set step [expr {[dict exists $base_nets $name] ? 0.0 : min(0.5, 150.0 * $dbu / max($span, 1))}]
         set bx [expr {round($dx + $step * ($fx - $dx))}]
         set by [expr {round($dy + $step * ($fy - $dy))}]
