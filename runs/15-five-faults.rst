@@ -164,15 +164,15 @@ rerouted.
 Pictures
 --------
 
-The base revision laid out anew (``doc/layout.png``, ``make
+The base revision laid out anew (``doc/layout_r17.png``, ``make
 layout-picture``) and the grade's base revision with its spares
-(``doc/layout_90_fix.png``, ``make g90f-picture``), from the release run's
+(``doc/layout_90_fix_r17.png``, ``make g90f-picture``), from the release run's
 DEFs (same digests as the builds that drew them):
 
-.. image:: ../doc/layout.png
+.. image:: ../doc/layout_r17.png
    :width: 480
 
-.. image:: ../doc/layout_90_fix.png
+.. image:: ../doc/layout_90_fix_r17.png
    :width: 480
 
 Release run
