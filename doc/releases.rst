@@ -5,6 +5,43 @@ Each release is a commit of the project with a record commit that adds the
 rows of its ``make signoff`` run to ``runs/signoff.csv``. The latest release
 is described in the README.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit d5e9b26 with its record (f9b8b18). It fixed five
+faults of the RTL of every earlier delivered level (run record 15): the
+alignment loop settles on the press's own halftone at the reset values
+(``EDGE_MIN`` 128 and ``BAL_LIM`` 16,000), an ``ALIGN_INIT`` write in
+mid-page and its ``FREEZE`` take effect at the next page start, every
+``BAL_LIM`` up to its largest value can be crossed, a page abandoned at its
+first beat has band index 0, and a core reset during an AHB access can no
+longer hang the bus. The base revision was laid out anew with the fixes,
+the rounding change made on it, and the grade's base revision and its
+metal-only change built anew. ``make signoff`` on a clean clone of d5e9b26,
+with ``--record``, took 248 minutes, exited non-zero on the listed
+own-check misses alone, and gave:
+
+::
+
+   SIGNOFF OPEN hpv (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90_fix: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+- ``hpv_fix`` and ``hpv_eco``: setup +0.392 ns, hold +0.139 ns, 135.31 and
+  135.32 mW, 47,915 cells in synthesis; the rounding change added 33 cells
+  and removed 4.
+- ``hpv_90``: setup +0.406 ns, hold +0.130 ns, 143.57 mW, 0 cells changed
+  and 141 nets rerouted; ``hpv_90_fix`` +0.407 ns, +0.130 ns, 143.56 mW,
+  final DEF digest 0abc417c... and GDS digest b84a6750....
+- The own checks missed on the register clock spread at ss (0.529 ns in
+  ``hpv_fix``, 0.467 ns in ``hpv_eco``, 0.948 and 0.944 ns in the grade),
+  the spare grid bound on the routed ``hpv_90_fix`` (522 to 649 cells),
+  and ``counts-equiv``, undecided after 863 s.
+- Two faults of its own fixes were found after it and fixed in release 1.8
+  (run record 16).
+
 Release 1.6
 -----------
 

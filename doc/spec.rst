@@ -831,7 +831,9 @@ registers it joins (the K staging flops' leaf for RND), the reset net of
 those registers and a place on their scan chain, between a register and the
 next; it keeps its spare name, so that no cell is added or removed by name, and the change's listing pairs it with the register. A new long net meets the antenna rule
 with metal bridges (layer hopping) or with a spare diode; a slew or load
-miss on a changed net takes a spare buffer; a setup miss on a changed path
+miss on a changed net takes a spare buffer, or, where an existing net's
+driver has no spare buffer within 60 um, a spare inverter by the new loads
+fed from that net's own inverter; a setup miss on a changed path
 has no repair, so the clusters' distance bound keeps the changed paths
 short. Only the changed nets are routed again; every other net keeps its
 wires.

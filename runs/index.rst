@@ -349,3 +349,17 @@ with a record of its own names it.
      - 5 (``hpv_fix``), 8 after the relief (``hpv_90_fix``)
      - 0 (sign-off); 132 router markers at the notch
      - 809,538 (``hpv_fix``), 814,549 (``hpv_90``, ``hpv_90_fix``)
+   * - 33 the four delivered levels laid out again with the two first-beat
+       fixes (``16-first-beats``)
+     - 962ba67
+     - ``make fix-layout eco-layout g90f-gds g90-gds``; the metal-only
+       change first stopped on 2 slew misses at the bridge's
+       ``req_addr[2]`` flop, mended in the same commit; quick sign-off
+       groups (frozen, slack, electrical, routing, antenna) passed on
+       ``hpv_fix``
+     - +0.509 (``hpv_fix``), +0.432 (``hpv_90_fix``, flow)
+     - 0.00
+     - +0.122, +0.129
+     - 1 (``hpv_fix``), 7 after the relief (``hpv_90_fix``)
+     - 132 router markers at the notch; sign-off routing passed
+     - 816,927 (``hpv_fix``), 809,734 (``hpv_90_fix``)

@@ -43,20 +43,20 @@ hpv_90_fix,synth_cells,49755
 hpv_90_fix,timed_endpoints,60328
 hpv_90_fix,wire_length_um,3.55402e+06
 hpv_eco,bench_band_cycles,2049
-hpv_eco,cell_area_um2,809790
+hpv_eco,cell_area_um2,817172
 hpv_eco,core_area_um2,8.93897e+06
 hpv_eco,die_area_um2,9.06676e+06
-hpv_eco,excepted_endpoints,10182
+hpv_eco,excepted_endpoints,10196
 hpv_eco,exceptions,12
-hpv_eco,hold_slack_ns,0.139107
+hpv_eco,hold_slack_ns,0.121926
 hpv_eco,late_change_cells,33
 hpv_eco,max_delays_ns,12.2
 hpv_eco,period_ns,12.2
-hpv_eco,power_mw,135.317
-hpv_eco,setup_slack_ns,0.392488
-hpv_eco,synth_cells,47856
-hpv_eco,timed_endpoints,60334
-hpv_eco,wire_length_um,3.58664e+06
+hpv_eco,power_mw,136.933
+hpv_eco,setup_slack_ns,0.509015
+hpv_eco,synth_cells,48227
+hpv_eco,timed_endpoints,60376
+hpv_eco,wire_length_um,3.59301e+06
 hpv_fix,bench_band_cycles,2049
 hpv_fix,cell_area_um2,816927
 hpv_fix,core_area_um2,8.93897e+06

@@ -1,0 +1,152 @@
+Release 1.8: two faults of the first beats
+==========================================
+
+Release 1.7 signed off with two faults in fixes of its own, both about a
+page's first beats, in the RTL of every delivered level. Each was found by
+working a case from the specification and the interface specification
+through the RTL. The frozen base (``hpv``) has no page-start flag on an
+abandoned band and takes ``ALIGN_INIT`` late as well.
+
+Faults
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - case
+     - cause
+     - fix (``eco/fixes.patch``)
+   * - the index of a band abandoned at its first beat follows an earlier,
+       ignored ``tuser``
+     - band 0 complete on both streams, with ``tuser`` on the camera's
+       beats 2,032 to 2,047 (ignored there); the reference's beat 0 of band
+       1 carries ``tuser`` and ``tlast``, and the camera's beat 0 of band 1
+       comes 20 cycles later without either. The abandoned-band record
+       carries index 0, and index 1 when the ignored bits are clear. The
+       same with the streams swapped
+     - band control set the abandon's page-start flag from the ``tuser``
+       bits at both ingress FIFOs' heads, and the camera FIFO's head, with
+       no beat of band 1 yet, was a stale entry of band 0
+     - the flag is taken only when both streams hold a beat as the error is
+       found. The interface now states the rule: index 0 when both first
+       beats carry ``tuser`` and the other stream's first beat is taken no
+       later than the failing one
+   * - a page takes ``ALIGN_INIT`` some eight advances after its first
+       beats
+     - a one-band page whose first beats are taken, then both streams halt;
+       ``ALIGN_INIT`` is written to w 3, o 2 200 cycles later, and the band
+       resumes 200 cycles after the response. The band record carries w 3,
+       o 2 where w 0, o 1 stood at the first beats, and with ``FREEZE`` in
+       the write cx and cy are 0
+     - the camera window loaded ``ALIGN_INIT`` when column 0's tag reached
+       tap 7 of its delay line, eight advances after the first beats, and
+       in mid-band the pipeline advances only with a beat on both streams
+     - the window takes ``ALIGN_INIT``, ``FREEZE`` included, at the advance
+       that takes the page's first beats (its page-start tag entering the
+       delay line), into seven flops that the page start at tap 7 then
+       loads
+
+A page abandoned within seven advances of its first beats (a frame error
+at beat 1, say) can have the next page's first beats taken before its own
+page start reaches tap 7, and it then loads the newer page's
+``ALIGN_INIT``. Such a page ends in an abandoned-band record, which carries
+no offsets and gives no correction, so nothing shows it. This follows from
+the RTL and was not simulated.
+
+Tests
+-----
+
+``stale_user`` (run 10) and ``init_late`` (run 12) were written from the
+two specifications' rules (``tb/README.rst``). The bench can now hold a
+band before one of its beats and set ``tuser`` on beats after beat 0. Its
+timing check of an abandoned-band record for a ``tlast`` on beat 0 inside a
+page counts from the failing beat, or from the other stream's last beat of
+the band before when that is later, where it waited for the other stream's
+beat 0, which in ``stale_user`` comes 20 cycles late. On the unmended RTL
+(Verilator, the base revision's bench):
+
+.. code-block:: text
+
+   stale_user: BENCH FAIL ERROR at core cycle 2504: record of band id 1: got c000000000000000 (abandoned band 0) last=1, expected c000000100000000 (abandoned band 1) or a cell record
+   init_late:  BENCH FAIL ERROR at core cycle 2927: row offset after band id 0 is 1, expected 0
+
+``init_late``'s own check, which follows, reads the record as w 3, o 2,
+cx -1, cy -1 against w 0, o 1, cx -1, cy -1. A run stops at its first
+failing case, so the later cases were tried on the unmended RTL in copies
+of the tests that start at them (not kept): the swapped-stream case of
+``stale_user`` and the ``FREEZE`` case of ``init_late`` (cx 0, cy 0) fail
+there, and the cases without ``tuser`` on the stale beats pass, as they
+should. Both tests pass on the mended RTL, as do all twelve runs in the
+sign-offs below.
+
+Layouts
+-------
+
+All four delivered levels were laid out again from the mended RTL by the
+same stages as in release 1.7: ``hpv_fix`` anew in the frozen base's
+floorplan, outline and pins, the rounding change on its routed database
+(``hpv_eco``), ``hpv_90_fix`` anew with its spares, and the metal-only
+change on it (``hpv_90``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``hpv_fix``
+     - ``hpv_90_fix``
+   * - synthesis
+     - 48,214 cells (47,915 in release 1.7)
+     - 49,450 cells (49,755)
+   * - floorplan
+     - 45.64% over the L
+     - 45.71% over the L
+   * - global route
+     - 1 track of overflow (met3) after layer assignment (5 in release
+       1.7)
+     - 7 tracks after the relief and repair (met1 3, met3 4; 8 in release
+       1.7)
+   * - detailed route
+     - 132 markers at the notch, as in every earlier build
+     - the same
+   * - standard-cell area
+     - 816,927 um2
+     - 809,734 um2
+   * - setup and hold, ``finish-timing``
+     - +0.506 ns, +0.122 ns
+     - +0.432 ns, +0.129 ns
+
+The rounding change on the new ``hpv_fix`` added 34 cells and removed 4,
+resized and moved none (release 1.7: 33 and 4).
+
+The metal-only change first stopped after eight repair rounds with 2 slew
+misses. The read-back decode needs ``u_ahb_bridge.req_addr[2]``, whose
+scan flop (``sdfxtp_1``) now lies 226 um from the address cluster's spare
+gates, with no spare buffer within 60 um of it. Each round put a spare
+buffer 125 to 200 um away on the flop's net, and the next round found the
+flop's own slew at 0.54 to 0.85 ns and buffered that buffer again (seven
+spares on the one net). The base already drives that net through an
+inverter (``rebuffer158``, a ``clkinv_4`` beside the flop). A base net with
+no spare buffer by its driver now gives its new loads to a spare inverter
+by them (``spare_addr_inv4_0``, 19 um from the decode), fed from the base's
+inverter, so the flop keeps its own wire. The second try ended with no
+slew or capacitance miss after four rounds, 0 cells added, removed,
+resized or moved and 166 nets rerouted.
+
+Pictures
+--------
+
+The base revision (``doc/layout.png``, ``make layout-picture``), the
+grade's base revision (``doc/layout_90_fix.png``, ``make g90f-picture``)
+and the change's part of ``hpv_90`` (``doc/layout_90_change.png``, ``make
+g90-change-picture``: 61 used spares, 142 changed nets), from the DEFs that
+were signed off:
+
+.. image:: ../doc/layout.png
+   :width: 480
+
+.. image:: ../doc/layout_90_fix.png
+   :width: 480
+
+.. image:: ../doc/layout_90_change.png
+   :width: 480
