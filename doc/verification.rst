@@ -792,6 +792,33 @@ release 1.7's ``make signoff``.
 Results
 -------
 
+For release 1.8 the own checks and proofs of ``make signoff`` ran in the
+working tree on the layouts built from commit 962ba67, beside the four
+sign-off runs (not a clean clone). On the routed netlists of ``hpv_fix``,
+``hpv_eco``, ``hpv_90`` and ``hpv_90_fix`` the scan shift simulation
+(chains of 1,612 to 1,613 flops and the fabric chain of 103, 1,869 shift
+cycles), the four-state reset simulation, ``check-gates`` (74 gates,
+13,000 or 13,001 flops) and ``scan-capture`` (28 patterns, 74 of 74 gates
+opened) passed, and so did ``check-macros``, ``fix-equiv``,
+``counts-compare`` (11 runs identical, ``ahb_reset`` equal but for its four
+counter reads), ``eco-equiv``, ``eco-compare`` (12 of 12), ``eco-lane-equiv``,
+``eco-base-rule-units``, ``eco-base-rule`` (279 s), ``power-equiv``,
+``power-compare`` (12 of 12), ``sram-gate-proof``, ``sram-gate-netlist`` on
+all four routed netlists, ``g90-equiv``, ``g90-eco-equiv``,
+``g90-lane-equiv``, ``g90-compare`` and ``g90f-compare`` (the twelve runs of
+the new list identical), ``g90-spare-distances``, ``g90f-equiv``,
+``g90f-lane-equiv``, ``g90-base-layers`` and ``bal_lim`` at 11.1, 12.2 and
+16 ns on every level's RTL and routed netlist. ``counts-compare`` and
+``eco-compare`` run the frozen base's twelve runs, so they do not run
+``stale_user`` or ``init_late``. ``g90f-spare-check-routed`` failed on the
+grid bound alone (440 to 516 of 71,263 logic cells, worst 602.1 um; 349 to
+394 of 65,190 on the placed layout, ``make g90f-spare-check``; listed). The
+routed-layout check failed on the register spread at ss on every layout
+(0.450 ns in ``hpv_fix``, 0.319 ns in ``hpv_eco``, 0.668 ns in ``hpv_90``,
+0.661 ns in ``hpv_90_fix``, 0.464 ns in the frozen base; listed), with
+every SRAM's ``clk0`` within 0.25 ns of the register mean, and
+``counts-equiv`` was undecided after 904 s.
+
 In the release run of release 1.7 (``make signoff`` on a clean clone of
 commit d5e9b26), on the routed netlists of ``hpv_fix``, ``hpv_eco`` and
 ``hpv_90`` the scan shift simulation (chains of 1,611 to 1,612 flops and
@@ -1016,6 +1043,8 @@ and 17 of 20 in control, in 130 s (``hpv_fix``), 176 s (``hpv_eco``) and
 
 None of these was proved or traced on release 1.7's RTL; the readings of
 release 1.2's survivors below were made on its own RTL.
+The sign-off draws of release 1.8 on ``hpv_fix`` and ``hpv_eco`` caught
+the same 27 of 30 and 17 of 20, with the same six survivors.
 
 Draws on release 1.2
 ~~~~~~~~~~~~~~~~~~~~

@@ -150,3 +150,29 @@ were signed off:
 
 .. image:: ../doc/layout_90_change.png
    :width: 480
+
+The grade's test-mode select
+----------------------------
+
+The first sign-off of the new ``hpv_90`` failed its electrical check on
+one net that the change did not touch:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 5 pins over; worst _042234_/S 0.7208 ns (at most 0.5), _067981_/S 0.7192 ns (at most 0.5)
+
+The net is ``dft_test_mode`` after its port buffer (a ``buf_4`` at the
+bottom edge), with two mux selects about 350 and 980 um away, so the same
+miss stood in ``hpv_90_fix``. Both modes hold the select by case
+analysis, so none of the flow's repairs sees a transition on it, and the
+layouts before happened to place the muxes nearer. The grade's base
+revision's placement (``flow/place_spares.tcl``) now repairs the select's
+nets with the select free and every other net held (6 buffers on one net),
+and legalises only those buffers. ``hpv_90_fix`` was laid out again from
+there and the metal-only change run again on it. The 82 MHz levels have no
+such step; their sign-off read the select within its limit. The first
+``hpv_90`` sign-off also failed its frozen check, because the change now
+takes the Y weight leaf's spare flop (``spare_leaf2_weight_ff_0``, 6.7 um
+from the K staging flops) for ``RND`` where the configuration named the
+K staging cluster's (``spare_kstage_ff_0``); the configuration now names
+the flop that the change takes.
