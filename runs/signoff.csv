@@ -14,34 +14,34 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_90,bench_band_cycles,2049
-hpv_90,cell_area_um2,814549
+hpv_90,cell_area_um2,809734
 hpv_90,core_area_um2,8.93897e+06
 hpv_90,die_area_um2,9.06676e+06
-hpv_90,excepted_endpoints,10182
+hpv_90,excepted_endpoints,10196
 hpv_90,exceptions,12
-hpv_90,hold_slack_ns,0.129913
+hpv_90,hold_slack_ns,0.129096
 hpv_90,max_delays_ns,11.1
 hpv_90,metal_only_cells,0
 hpv_90,period_ns,11.1
-hpv_90,power_mw,143.568
-hpv_90,setup_slack_ns,0.406246
-hpv_90,synth_cells,49523
-hpv_90,timed_endpoints,60334
-hpv_90,wire_length_um,3.55981e+06
+hpv_90,power_mw,142.955
+hpv_90,setup_slack_ns,0.432716
+hpv_90,synth_cells,49636
+hpv_90,timed_endpoints,60376
+hpv_90,wire_length_um,3.60494e+06
 hpv_90_fix,bench_band_cycles,2049
-hpv_90_fix,cell_area_um2,814549
+hpv_90_fix,cell_area_um2,813396
 hpv_90_fix,core_area_um2,8.93897e+06
 hpv_90_fix,die_area_um2,9.06676e+06
-hpv_90_fix,excepted_endpoints,10176
+hpv_90_fix,excepted_endpoints,10190
 hpv_90_fix,exceptions,13
-hpv_90_fix,hold_slack_ns,0.129855
+hpv_90_fix,hold_slack_ns,0.130772
 hpv_90_fix,max_delays_ns,11.1
 hpv_90_fix,period_ns,11.1
-hpv_90_fix,power_mw,143.556
-hpv_90_fix,setup_slack_ns,0.406581
-hpv_90_fix,synth_cells,49755
-hpv_90_fix,timed_endpoints,60328
-hpv_90_fix,wire_length_um,3.55402e+06
+hpv_90_fix,power_mw,143.531
+hpv_90_fix,setup_slack_ns,0.60353
+hpv_90_fix,synth_cells,49450
+hpv_90_fix,timed_endpoints,60370
+hpv_90_fix,wire_length_um,3.60911e+06
 hpv_eco,bench_band_cycles,2049
 hpv_eco,cell_area_um2,817172
 hpv_eco,core_area_um2,8.93897e+06
