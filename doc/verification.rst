@@ -793,8 +793,9 @@ Results
 -------
 
 For release 1.8 the own checks and proofs of ``make signoff`` ran in the
-working tree on the layouts built from commit 962ba67, beside the four
-sign-off runs (not a clean clone). On the routed netlists of ``hpv_fix``,
+working tree on the layouts built from commit 8cfffcd, beside the four
+sign-off runs (not a clean clone); the grade's checks ran again on its
+second layout. On the routed netlists of ``hpv_fix``,
 ``hpv_eco``, ``hpv_90`` and ``hpv_90_fix`` the scan shift simulation
 (chains of 1,612 to 1,613 flops and the fabric chain of 103, 1,869 shift
 cycles), the four-state reset simulation, ``check-gates`` (74 gates,
@@ -811,11 +812,11 @@ the new list identical), ``g90-spare-distances``, ``g90f-equiv``,
 16 ns on every level's RTL and routed netlist. ``counts-compare`` and
 ``eco-compare`` run the frozen base's twelve runs, so they do not run
 ``stale_user`` or ``init_late``. ``g90f-spare-check-routed`` failed on the
-grid bound alone (440 to 516 of 71,263 logic cells, worst 602.1 um; 349 to
-394 of 65,190 on the placed layout, ``make g90f-spare-check``; listed). The
+grid bound alone (521 to 601 of 70,566 logic cells, worst 601.1 um; 349 to
+394 of 65,196 on the placed layout, ``make g90f-spare-check``; listed). The
 routed-layout check failed on the register spread at ss on every layout
-(0.450 ns in ``hpv_fix``, 0.319 ns in ``hpv_eco``, 0.668 ns in ``hpv_90``,
-0.661 ns in ``hpv_90_fix``, 0.464 ns in the frozen base; listed), with
+(0.450 ns in ``hpv_fix``, 0.319 ns in ``hpv_eco``, 0.671 ns in ``hpv_90``,
+0.666 ns in ``hpv_90_fix``, 0.464 ns in the frozen base; listed), with
 every SRAM's ``clk0`` within 0.25 ns of the register mean, and
 ``counts-equiv`` was undecided after 904 s.
 
@@ -1043,8 +1044,8 @@ and 17 of 20 in control, in 130 s (``hpv_fix``), 176 s (``hpv_eco``) and
 
 None of these was proved or traced on release 1.7's RTL; the readings of
 release 1.2's survivors below were made on its own RTL.
-The sign-off draws of release 1.8 on ``hpv_fix`` and ``hpv_eco`` caught
-the same 27 of 30 and 17 of 20, with the same six survivors.
+The sign-off draws of release 1.8 on all four delivered levels caught the
+same 27 of 30 and 17 of 20, with the same six survivors.
 
 Draws on release 1.2
 ~~~~~~~~~~~~~~~~~~~~

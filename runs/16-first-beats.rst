@@ -94,7 +94,7 @@ change on it (``hpv_90``).
 
    * - stage
      - ``hpv_fix``
-     - ``hpv_90_fix``
+     - ``hpv_90_fix`` (second layout)
    * - synthesis
      - 48,214 cells (47,915 in release 1.7)
      - 49,450 cells (49,755)
@@ -104,17 +104,16 @@ change on it (``hpv_90``).
    * - global route
      - 1 track of overflow (met3) after layer assignment (5 in release
        1.7)
-     - 7 tracks after the relief and repair (met1 3, met3 4; 8 in release
-       1.7)
+     - 4 tracks after the relief and repair (met3; 8 in release 1.7)
    * - detailed route
      - 132 markers at the notch, as in every earlier build
      - the same
    * - standard-cell area
      - 816,927 um2
-     - 809,734 um2
+     - 813,396 um2
    * - setup and hold, ``finish-timing``
      - +0.506 ns, +0.122 ns
-     - +0.432 ns, +0.129 ns
+     - +0.603 ns, +0.131 ns
 
 The rounding change on the new ``hpv_fix`` added 34 cells and removed 4,
 resized and moved none (release 1.7: 33 and 4).
@@ -131,7 +130,86 @@ no spare buffer by its driver now gives its new loads to a spare inverter
 by them (``spare_addr_inv4_0``, 19 um from the decode), fed from the base's
 inverter, so the flop keeps its own wire. The second try ended with no
 slew or capacitance miss after four rounds, 0 cells added, removed,
-resized or moved and 166 nets rerouted.
+resized or moved and 166 nets rerouted. On the grade's second layout
+(below) the same stage needed the same inverter tap and ended with 0 cells
+changed and 161 nets rerouted; after the change the router's extraction
+reads +0.424 ns at ss, and +1.011 ns of setup at ss and +0.323 ns of hold
+at ff through the changed cells.
+
+Sign-off
+--------
+
+The four delivered levels were signed off one after the other with
+``signoff run --record`` on the builds in the working tree, from the files
+of commit 8cfffcd (the 82 MHz levels' inputs unchanged since 962ba67), and
+the own checks and proofs of ``make signoff`` ran beside them. This is not
+a ``make signoff`` run on a clean clone: after the grade's second layout
+one would not have ended in time. The frozen base is unchanged and was not
+signed off again.
+
+.. code-block:: text
+
+   SIGNOFF PASS hpv_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hpv_fix``
+     - ``hpv_eco``
+     - ``hpv_90``
+     - ``hpv_90_fix``
+   * - setup, hold (ns)
+     - +0.509, +0.122
+     - +0.509, +0.122
+     - +0.604, +0.131
+     - +0.604, +0.131
+   * - power (mW, est.)
+     - 136.93
+     - 136.93
+     - 143.54
+     - 143.53
+   * - IR drop (est.)
+     - 1.11% (19.9 mV)
+     - 1.11% (19.9 mV)
+     - 1.17% (21.0 mV)
+     - 1.17% (21.0 mV)
+   * - cells in synthesis
+     - 48,214
+     - 48,227
+     - 49,636
+     - 49,450
+   * - change against its frozen start
+     - laid out anew; ports, pins, pin order and outline kept
+     - 33 added, 4 removed, 114 nets rerouted
+     - 0 cells changed, 139 nets rerouted, base layers kept
+     - laid out anew
+   * - coverage (lines, branches)
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+   * - mutants (all, control)
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - ``core_clk`` spread at ss, ff (own check)
+     - 0.450, 0.140 ns
+     - 0.319, 0.138 ns
+     - 0.671, 0.220 ns
+     - 0.666, 0.220 ns
+
+Every own check and proof passed but the listed ones: the clock spread on
+every layout, the spare grid bound on ``hpv_90_fix`` (521 to 601 logic
+cells routed, 349 to 394 placed, worst 601 um) and ``counts-equiv``,
+undecided after 904 s. The final DEF digests are 22405c5a8461
+(``hpv_fix``), 78864f31903d (``hpv_eco``), 91f8db4dd972 (``hpv_90_fix``,
+held by ``make digests`` with its GDS digest b498dffcf609) and
+185e0c494547 (``hpv_90``).
 
 Pictures
 --------
@@ -139,7 +217,7 @@ Pictures
 The base revision (``doc/layout.png``, ``make layout-picture``), the
 grade's base revision (``doc/layout_90_fix.png``, ``make g90f-picture``)
 and the change's part of ``hpv_90`` (``doc/layout_90_change.png``, ``make
-g90-change-picture``: 61 used spares, 142 changed nets), from the DEFs that
+g90-change-picture``: 59 used spares, 139 changed nets), from the DEFs that
 were signed off:
 
 .. image:: ../doc/layout.png
@@ -155,21 +233,26 @@ The grade's test-mode select
 ----------------------------
 
 The first sign-off of the new ``hpv_90`` failed its electrical check on
-one net that the change did not touch:
+two nets that the change did not touch:
 
 .. code-block:: text
 
    fail slew/func/ss_100C_1v60: 5 pins over; worst _042234_/S 0.7208 ns (at most 0.5), _067981_/S 0.7192 ns (at most 0.5)
 
-The net is ``dft_test_mode`` after its port buffer (a ``buf_4`` at the
-bottom edge), with two mux selects about 350 and 980 um away, so the same
-miss stood in ``hpv_90_fix``. Both modes hold the select by case
+The first net is ``dft_test_mode`` after its port buffer (a ``buf_4`` at
+the bottom edge), with two mux selects about 350 and 980 um away, so the
+same miss stood in ``hpv_90_fix``. The second, 0.524 ns at colorant 3's
+clock gate output, was not looked into; the second layout does not have
+it. Both modes hold the select by case
 analysis, so none of the flow's repairs sees a transition on it, and the
 layouts before happened to place the muxes nearer. The grade's base
 revision's placement (``flow/place_spares.tcl``) now repairs the select's
 nets with the select free and every other net held (6 buffers on one net),
 and legalises only those buffers. ``hpv_90_fix`` was laid out again from
-there and the metal-only change run again on it. The 82 MHz levels have no
+there (the synthesis and floorplan unchanged) and the metal-only change
+run again on it. Sign-off's electrical, slack and frozen groups then
+passed on both grade revisions, with no slew miss left but the SRAM
+address pins' listed view limit. The 82 MHz levels have no
 such step; their sign-off read the select within its limit. The first
 ``hpv_90`` sign-off also failed its frozen check, because the change now
 takes the Y weight leaf's spare flop (``spare_leaf2_weight_ff_0``, 6.7 um

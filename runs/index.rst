@@ -363,3 +363,29 @@ with a record of its own names it.
      - 1 (``hpv_fix``), 7 after the relief (``hpv_90_fix``)
      - 132 router markers at the notch; sign-off routing passed
      - 816,927 (``hpv_fix``), 809,734 (``hpv_90_fix``)
+   * - 34 the grade's base revision laid out again with the test-mode
+       select repaired, and the metal-only change on it
+       (``16-first-beats``)
+     - 8cfffcd
+     - ``make g90f-gds g90-gds``, after the first ``hpv_90`` sign-off
+       failed electrical (0.72 ns on the test-mode select) and frozen (the
+       RND spare's name); quick sign-off groups (electrical, slack,
+       frozen) passed on both grade revisions
+     - +0.604 (``hpv_90_fix``, sign-off)
+     - 0.00
+     - +0.131
+     - 4 after the relief and repair
+     - 132 router markers at the notch
+     - 813,396
+   * - 35 release 1.8, the four delivered levels (``16-first-beats``)
+     - 8cfffcd
+     - ``signoff run --record`` on each level in turn, not a clean clone:
+       SIGNOFF PASS hpv_fix, hpv_eco and hpv_90_fix (30 passed each),
+       SIGNOFF PASS hpv_90 (30 passed)
+     - +0.509 (``hpv_fix``, ``hpv_eco``), +0.604 (``hpv_90_fix``),
+       +0.604 (``hpv_90``)
+     - 0.00
+     - +0.122, +0.131
+     - 1 (``hpv_fix``), 4 (``hpv_90_fix``)
+     - 0 (sign-off); 132 router markers at the notch
+     - 816,927 (``hpv_fix``), 813,396 (``hpv_90_fix``)
