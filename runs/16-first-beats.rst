@@ -115,8 +115,9 @@ change on it (``hpv_90``).
      - +0.506 ns, +0.122 ns
      - +0.603 ns, +0.131 ns
 
-The rounding change on the new ``hpv_fix`` added 34 cells and removed 4,
-resized and moved none (release 1.7: 33 and 4).
+The rounding change on the new ``hpv_fix`` added 34 cells by the stage's
+own count and 33 by sign-off's, removed 4 and resized and moved none
+(release 1.7: 33 and 4 by sign-off's count).
 
 The metal-only change first stopped after eight repair rounds with 2 slew
 misses. The read-back decode needs ``u_ahb_bridge.req_addr[2]``, whose
