@@ -389,3 +389,12 @@ with a record of its own names it.
      - 1 (``hpv_fix``), 4 (``hpv_90_fix``)
      - 0 (sign-off); 132 router markers at the notch
      - 816,927 (``hpv_fix``), 813,396 (``hpv_90_fix``)
+   * - 36 ``make ci`` on a clean clone with an empty HOME
+     - 0bdf207
+     - 7 of 7 steps in 1,182 s (bd04f0b: 7 of 7 in 1,171 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
