@@ -186,8 +186,9 @@ Every record is 64 bits. Bits 63 and 62 give its kind.
 
 An abandoned-band record has zero in bits 61 to 0 apart from the band index.
 A band abandoned at its first beat has index 0 when both first beats carry
-``tuser`` and the other stream's first beat is taken no later than the
-failing one, and otherwise the index it would have had in the page.
+``tuser``, and otherwise the index it would have had in the page. When the
+other stream's first beat is taken after the failing one, the index may also
+be the one it would have had in the page.
 Cell records leave in order of cell column, then colorant, and the band
 record follows the band's last cell record.
 
