@@ -440,6 +440,12 @@ loops oscillate on a steady scan. Bands 0 and 1 of a page use
 ``FREEZE`` set then, every correction of the page is zero. An abandoned band
 gives no correction and the next page starts again from ``ALIGN_INIT``.
 
+Each ingress entry keeps ``ALIGN_INIT`` as it stood when its beat was taken
+at the port, so a page's first beats carry it through any stall that holds
+them in the ingress. A page takes the value of its later first beat, which
+is the one taken while the other stream already held a taken ``tuser`` beat.
+When both or neither were, the page takes the camera beat's value.
+
 ``o(n+2)`` is driven on ``dma_row_offset`` with a one-cycle
 ``dma_row_offset_valid`` pulse during band ``n + 1``, for the host DMA to
 apply to band ``n + 2``. Band ``n``'s row offset ``o(n)`` is the number of

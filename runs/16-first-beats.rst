@@ -215,19 +215,19 @@ held by ``make digests`` with its GDS digest b498dffcf609) and
 Pictures
 --------
 
-The base revision (``doc/layout.png``, ``make layout-picture``), the
-grade's base revision (``doc/layout_90_fix.png``, ``make g90f-picture``)
-and the change's part of ``hpv_90`` (``doc/layout_90_change.png``, ``make
-g90-change-picture``: 59 used spares, 139 changed nets), from the DEFs that
-were signed off:
+The base revision (``doc/layout_r18.png``), the grade's base revision
+(``doc/layout_90_fix_r18.png``) and the change's part of ``hpv_90``
+(``doc/layout_90_change_r18.png``: 59 used spares, 139 changed nets), made
+by ``make layout-picture``, ``g90f-picture`` and ``g90-change-picture``
+from the DEFs that were signed off in release 1.8:
 
-.. image:: ../doc/layout.png
+.. image:: ../doc/layout_r18.png
    :width: 480
 
-.. image:: ../doc/layout_90_fix.png
+.. image:: ../doc/layout_90_fix_r18.png
    :width: 480
 
-.. image:: ../doc/layout_90_change.png
+.. image:: ../doc/layout_90_change_r18.png
    :width: 480
 
 The grade's test-mode select

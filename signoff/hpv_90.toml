@@ -22,8 +22,8 @@ sdc = ["build/hpv_90/source/constraints/shift.sdc"]
 [frozen]
 start = "build/hpv_90_fix/finish/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_leaf2_weight_ff_0"]
-reason = "hpv_90 shares hpv_90_fix's base layers: the change rewires spare cells that the base placed, so every cell, fill included, keeps its name, master, place and orientation, and the ports, pins, outline and clock tree stay as they are. The one exception is the K rounding flop RND (u_regs.weight_round in the RTL): the spare scan flop spare_leaf2_weight_ff_0, the nearest spare flop to the K weight staging flops (about 7 um), in its place and under its own name, joined to the K weight staging flops' leaf clock net as one new sink; no clock buffer, gate or wire of the tree is added, moved or resized. The name is exact and matches no unused spare"
+except = ["spare_kstage_ff_0"]
+reason = "hpv_90 shares hpv_90_fix's base layers: the change rewires spare cells that the base placed, so every cell, fill included, keeps its name, master, place and orientation, and the ports, pins, outline and clock tree stay as they are. The one exception is the K rounding flop RND (u_regs.weight_round in the RTL): the spare scan flop spare_kstage_ff_0, one of the K weight staging cluster's own spare flops and the nearest to RND's loads (about 7 um), in its place and under its own name, joined to the K weight staging flops' leaf clock net as one new sink; no clock buffer, gate or wire of the tree is added, moved or resized. The name is exact and matches no unused spare"
 
 # the metal-only change against its frozen base
 [[goal]]
