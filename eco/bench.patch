@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index b0f8b9c..ab5f937 100644
+index 7650762..473d2a7 100644
 --- a/design.json
 +++ b/design.json
 @@ -7,7 +7,6 @@
@@ -131,10 +131,10 @@ index 34462b2..2f9cfb6 100644
      table_in.tol[0] = '{0, 0, 0, 0};
      table_in.streak_lim[0] = 150;
 diff --git a/tb/README.rst b/tb/README.rst
-index 18c2266..6fe7430 100644
+index ee6a180..1554400 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -123,20 +123,27 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
+@@ -123,21 +123,27 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten
  errors, and a watchdog ends it after 4 ms of simulated time. The model checks
  itself on hand-worked cases at the start of every run.
  
@@ -153,9 +153,10 @@ index 18c2266..6fe7430 100644
 -``workload``; ``defects``; ``aligned_defects`` then ``align``; ``settle``
 -then ``steady``; ``commit``; ``gaps``; ``stalls``; ``ahb_reset``;
 -``core_reset``; ``init_write``, ``framing``, ``first_beat`` then
--``stale_user``; ``short_reset``; ``bal_lim``, ``bal_lim_high`` then
--``init_late``. The seeds are 1 to 12 in that order. ``aligned_defects`` and
--``settle`` come first in their runs because they need the reset tables.
+-``stale_user``; ``short_reset``; ``bal_lim``, ``bal_lim_high``,
+-``init_late`` then ``init_held``. The seeds are 1 to 12 in that order.
+-``aligned_defects`` and ``settle`` come first in their runs because they
+-need the reset tables.
 -``bridge_reset`` reaches inside the design, which the sign-off bench must
 -not do, so it is built only with ``BRIDGE_PROBE`` defined and runs in ``make
 -bench-bridge``.
@@ -163,15 +164,15 @@ index 18c2266..6fe7430 100644
 +``steady`` then ``rounding``; ``commit``; ``gaps``; ``stalls``;
 +``ahb_reset`` then ``round_commit``; ``core_reset``; ``init_write``,
 +``framing``, ``first_beat`` then ``stale_user``; ``short_reset``;
-+``bal_lim``, ``bal_lim_high`` then ``init_late``. The seeds are 1 to 12 in
-+that order. ``aligned_defects`` and ``settle`` come first in their runs
-+because they need the reset tables. ``bridge_reset`` reaches inside the
-+design, which the sign-off bench must not do, so it is built only with
-+``BRIDGE_PROBE`` defined and runs in ``make bench-bridge``.
++``bal_lim``, ``bal_lim_high``, ``init_late`` then ``init_held``. The seeds
++are 1 to 12 in that order. ``aligned_defects`` and ``settle`` come first in
++their runs because they need the reset tables. ``bridge_reset`` reaches
++inside the design, which the sign-off bench must not do, so it is built
++only with ``BRIDGE_PROBE`` defined and runs in ``make bench-bridge``.
  
  .. list-table::
     :header-rows: 1
-@@ -319,6 +326,61 @@ bench-bridge``.
+@@ -336,6 +342,61 @@ bench-bridge``.
         reset at four fabric edges after the core's synchronised reset is
         released (five when that release falls on an edge)
  
@@ -233,10 +234,10 @@ index 18c2266..6fe7430 100644
  Readings of the specification
  -----------------------------
  
-@@ -341,6 +403,9 @@ readings:
-   page, well clear of the page's ends. A page whose first beats were taken
-   200 core cycles before the write is not taken to be one begun shortly
-   before it.
+@@ -361,6 +422,9 @@ readings:
+   cycles before the write is not taken to be one begun shortly before it.
+ - A page's first beats count as taken when the later of the two is taken,
+   so a page sees a write whose response comes between them.
 +- A commit that lands while a band-start marker is between the ingress and
 +  lane 0 may be taken by that band or by the next, but by every stage and
 +  every K lane with the same band.
@@ -244,7 +245,7 @@ index 18c2266..6fe7430 100644
    stream has delivered the band before, so for the abandoned-band record
    that stream's last beat of that band is the column before the failing one.
 diff --git a/tb/hpv_tb.sv b/tb/hpv_tb.sv
-index 704a7b9..5b5db18 100644
+index 57d8316..a2c98bf 100644
 --- a/tb/hpv_tb.sv
 +++ b/tb/hpv_tb.sv
 @@ -112,6 +112,7 @@ module hpv_tb;
