@@ -11,8 +11,9 @@ G90F := build/hpv_90_fix
 # hpv_90's delivered layout: the metal-only change on hpv_90_fix's routed
 # database (grade90/grade90.mk); build/hpv_90 keeps its synthesis
 G90S := build/hpv_90_spare
+# its placement repairs the test-mode select (flow/place_select.tcl)
 FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX) DESIGN=$(FIX)/source/design.json \
-	CONSTRAINTS_DIR=$(FIX)/source/constraints
+	CONSTRAINTS_DIR=$(FIX)/source/constraints PLACE_SCRIPT=flow/place_select.tcl PLACE_INPUTS=flow/place_select.tcl
 FIX_PATCHES := eco/counts.patch eco/fixes.patch
 ECO_PATCHES := eco/counts.patch eco/fixes.patch eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(shell git ls-files rtl model tb tests 2>/dev/null || find rtl model tb tests -type f | sort) design.json $(CONSTRAINTS)
