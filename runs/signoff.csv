@@ -58,16 +58,16 @@ hpv_eco,synth_cells,48227
 hpv_eco,timed_endpoints,60376
 hpv_eco,wire_length_um,3.59301e+06
 hpv_fix,bench_band_cycles,2049
-hpv_fix,cell_area_um2,816927
+hpv_fix,cell_area_um2,803043
 hpv_fix,core_area_um2,8.93897e+06
 hpv_fix,die_area_um2,9.06676e+06
-hpv_fix,excepted_endpoints,10190
+hpv_fix,excepted_endpoints,10206
 hpv_fix,exceptions,13
-hpv_fix,hold_slack_ns,0.122195
+hpv_fix,hold_slack_ns,0.131645
 hpv_fix,max_delays_ns,12.2
 hpv_fix,period_ns,12.2
-hpv_fix,power_mw,136.931
-hpv_fix,setup_slack_ns,0.50855
-hpv_fix,synth_cells,48214
-hpv_fix,timed_endpoints,60370
-hpv_fix,wire_length_um,3.58985e+06
+hpv_fix,power_mw,136.255
+hpv_fix,setup_slack_ns,0.751523
+hpv_fix,synth_cells,48573
+hpv_fix,timed_endpoints,61122
+hpv_fix,wire_length_um,3.6418e+06
