@@ -344,9 +344,7 @@ proc common_net {insts pins} {
     set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
     return [$::block findNet $best]
 }
-set weight_clock [common_net $weight_q CLK]
 set weight_reset [common_net $weight_q {RESET_B SET_B}]
-if {[$weight_clock getSigType] ne "CLOCK"} { fail "the K weight flops' clock net [$weight_clock getName] is not a clock net" }
 
 # the K weight flops' place, for the nearest copy of req_wdata[7]
 set sum_x 0
@@ -408,6 +406,11 @@ foreach inst $weight_q {
 if {$chain_next eq ""} { fail "no K weight flop has a flop before it on its chain" }
 set scan_enable [pin_net $chain_next SCE]
 set scan_in [pin_net $chain_next SCD]
+
+# the new flop is placed beside chain_next and joins that flop's clock
+# leaf, not the leaf that most K weight flops share, which can lie far off
+set weight_clock [pin_net $chain_next CLK]
+if {[$weight_clock getSigType] ne "CLOCK"} { fail "the K weight flop's clock net [$weight_clock getName] is not a clock net" }
 
 # the new flop, on the chain between the flop before chain_next and chain_next
 set round_net [new_net [escape [regsub {\$.*} $round_name {}]]]
