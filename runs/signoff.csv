@@ -29,34 +29,34 @@ hpv_90,synth_cells,49636
 hpv_90,timed_endpoints,60376
 hpv_90,wire_length_um,3.61417e+06
 hpv_90_fix,bench_band_cycles,2049
-hpv_90_fix,cell_area_um2,813396
+hpv_90_fix,cell_area_um2,843737
 hpv_90_fix,core_area_um2,8.93897e+06
 hpv_90_fix,die_area_um2,9.06676e+06
-hpv_90_fix,excepted_endpoints,10190
+hpv_90_fix,excepted_endpoints,10206
 hpv_90_fix,exceptions,13
-hpv_90_fix,hold_slack_ns,0.130772
+hpv_90_fix,hold_slack_ns,0.11871
 hpv_90_fix,max_delays_ns,11.1
 hpv_90_fix,period_ns,11.1
-hpv_90_fix,power_mw,143.531
-hpv_90_fix,setup_slack_ns,0.60353
-hpv_90_fix,synth_cells,49450
-hpv_90_fix,timed_endpoints,60370
-hpv_90_fix,wire_length_um,3.60911e+06
+hpv_90_fix,power_mw,144.693
+hpv_90_fix,setup_slack_ns,0.298694
+hpv_90_fix,synth_cells,50507
+hpv_90_fix,timed_endpoints,61122
+hpv_90_fix,wire_length_um,3.6815e+06
 hpv_eco,bench_band_cycles,2049
-hpv_eco,cell_area_um2,817172
+hpv_eco,cell_area_um2,803330
 hpv_eco,core_area_um2,8.93897e+06
 hpv_eco,die_area_um2,9.06676e+06
-hpv_eco,excepted_endpoints,10196
+hpv_eco,excepted_endpoints,10212
 hpv_eco,exceptions,12
-hpv_eco,hold_slack_ns,0.121926
-hpv_eco,late_change_cells,33
+hpv_eco,hold_slack_ns,0.120686
+hpv_eco,late_change_cells,44
 hpv_eco,max_delays_ns,12.2
 hpv_eco,period_ns,12.2
-hpv_eco,power_mw,136.933
-hpv_eco,setup_slack_ns,0.509015
-hpv_eco,synth_cells,48227
-hpv_eco,timed_endpoints,60376
-hpv_eco,wire_length_um,3.59301e+06
+hpv_eco,power_mw,136.257
+hpv_eco,setup_slack_ns,0.751424
+hpv_eco,synth_cells,48591
+hpv_eco,timed_endpoints,61128
+hpv_eco,wire_length_um,3.64647e+06
 hpv_fix,bench_band_cycles,2049
 hpv_fix,cell_area_um2,803043
 hpv_fix,core_area_um2,8.93897e+06
