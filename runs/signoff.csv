@@ -14,20 +14,20 @@ hpv,synth_cells,48457
 hpv,timed_endpoints,60440
 hpv,wire_length_um,3.59426e+06
 hpv_90,bench_band_cycles,2049
-hpv_90,cell_area_um2,813396
+hpv_90,cell_area_um2,843737
 hpv_90,core_area_um2,8.93897e+06
 hpv_90,die_area_um2,9.06676e+06
-hpv_90,excepted_endpoints,10196
+hpv_90,excepted_endpoints,10212
 hpv_90,exceptions,12
-hpv_90,hold_slack_ns,0.130772
+hpv_90,hold_slack_ns,0.11885
 hpv_90,max_delays_ns,11.1
 hpv_90,metal_only_cells,0
 hpv_90,period_ns,11.1
-hpv_90,power_mw,143.536
-hpv_90,setup_slack_ns,0.60353
-hpv_90,synth_cells,49636
-hpv_90,timed_endpoints,60376
-hpv_90,wire_length_um,3.61417e+06
+hpv_90,power_mw,144.697
+hpv_90,setup_slack_ns,0.29921
+hpv_90,synth_cells,50677
+hpv_90,timed_endpoints,61128
+hpv_90,wire_length_um,3.6859e+06
 hpv_90_fix,bench_band_cycles,2049
 hpv_90_fix,cell_area_um2,843737
 hpv_90_fix,core_area_um2,8.93897e+06
