@@ -352,7 +352,7 @@ band's counts on to the next band record, so ``DEFECT_COUNT`` and
 ``STREAK_COUNT`` read short after a kind 3 record until a band completes.
 This is an erratum of that RTL; both delivered revisions count as above.
 The frozen base also keeps faults that both delivered revisions fix (run
-records 15 and 16): ``EDGE_MIN`` and ``BAL_LIM`` reset to 64 and 256, a page
+records 15 to 17): ``EDGE_MIN`` and ``BAL_LIM`` reset to 64 and 256, a page
 takes an ``ALIGN_INIT`` written after its first beats (its band 1 and
 ``FREEZE`` even one written in mid-page), no correction is given for a
 ``BAL_LIM`` of 8,388,607 or more, a page abandoned at its first beat takes

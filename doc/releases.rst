@@ -5,6 +5,43 @@ Each release is a commit of the project with a record commit that adds the
 rows of its ``make signoff`` run to ``runs/signoff.csv``. The latest release
 is described in the README.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 8cfffcd with its record (0bdf207). It fixed two
+faults left by release 1.7's fixes at a page's first beats, in every
+delivered level (run record 16): a band abandoned at its first beat takes
+the page-start flag for its index only from beats that both streams hold
+when the error is found, and a page takes ``ALIGN_INIT`` at the advance
+that takes its first beats. All four delivered levels were laid out again,
+with two stage fixes in the grade (an inverter tap in the metal-only
+change, and a repair of the test-mode select's nets in the grade's base
+placement). ``signoff run --record`` ran on each delivered level in turn
+on builds from the files of 8cfffcd, not a ``make signoff`` run on a clean
+clone, and gave:
+
+::
+
+   SIGNOFF PASS hpv_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hpv_90: 30 passed; not applicable: rebuilt, levels, faults, record
+
+- ``hpv_fix`` and ``hpv_eco``: setup +0.509 ns, hold +0.122 ns, 136.93 mW,
+  48,214 and 48,227 cells in synthesis; the rounding change added 33 cells
+  and removed 4.
+- ``hpv_90``: setup +0.604 ns, hold +0.131 ns, 143.54 mW, 0 cells changed
+  and 139 nets rerouted; ``hpv_90_fix`` the same slacks and 143.53 mW,
+  final DEF digest 91f8db4d... and GDS digest b498dffc....
+- The own checks missed on the register clock spread at ss (0.450 ns in
+  ``hpv_fix``, 0.319 ns in ``hpv_eco``, 0.671 and 0.666 ns in the grade),
+  the spare grid bound on the routed ``hpv_90_fix`` (521 to 601 cells) and
+  ``counts-equiv`` (undecided after 904 s).
+- ``make ci`` on a clean clone of 0bdf207 with an empty HOME passed 7 of 7
+  steps in 1,182 s.
+
+The frozen base was not signed off again in release 1.8.
+
 Release 1.7
 -----------
 

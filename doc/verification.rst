@@ -792,6 +792,34 @@ release 1.7's ``make signoff``.
 Results
 -------
 
+For release 1.9 the own checks and proofs of ``make signoff`` ran in the
+working tree on the layouts built from commit a3fb675 (the grade's from
+7a9f141's files), beside the four sign-off runs (not a clean clone). On the
+routed netlists of ``hpv_fix``, ``hpv_eco``, ``hpv_90`` and ``hpv_90_fix``
+the scan shift simulation (chains of 1,635 to 1,636 flops and the fabric
+chain of 103, 1,892 shift cycles), the four-state reset simulation,
+``check-gates`` (74 gates, 13,184 or 13,185 flops) and ``scan-capture`` (28
+patterns, 74 of 74 gates opened) passed, and so did ``check-macros``,
+``fix-equiv``, ``counts-compare`` (11 runs identical, ``ahb_reset`` equal
+but for its four counter reads), ``eco-equiv``, ``eco-compare`` (12 of 12),
+``eco-lane-equiv``, ``eco-base-rule-units``, ``eco-base-rule`` (269 s),
+``power-equiv``, ``power-compare`` (12 of 12), ``sram-gate-proof``,
+``sram-gate-netlist`` on all four routed netlists, ``g90-equiv``,
+``g90-eco-equiv``, ``g90-lane-equiv``, ``g90-compare`` and ``g90f-compare``
+(the twelve runs of the new list identical, ``init_held`` among them),
+``g90-spare-distances``, ``g90f-equiv``, ``g90f-lane-equiv``,
+``g90-base-layers`` and ``bal_lim`` at 11.1, 12.2 and 16 ns on every
+level's RTL and routed netlist. ``counts-compare`` and ``eco-compare`` run
+the frozen base's twelve runs, so they do not run ``stale_user``,
+``init_late`` or ``init_held``. ``g90f-spare-check-routed`` failed on the
+grid bound alone (304 to 369 of 73,773 logic cells, worst 620.4 um; 241 to
+274 of 66,513 on the placed layout, ``make g90f-spare-check``; listed).
+The routed-layout check failed on the register spread on every layout: at
+ss 0.872 ns in ``hpv_fix``, 0.743 ns in ``hpv_eco``, 0.643 ns in
+``hpv_90``, 0.642 ns in ``hpv_90_fix`` and 0.464 ns in the frozen base, and
+at ff 0.288 ns in ``hpv_fix`` (listed), with every SRAM's ``clk0`` within
+0.25 ns of the register mean. ``counts-equiv`` was undecided after 929 s.
+
 For release 1.8 the own checks and proofs of ``make signoff`` ran in the
 working tree on the layouts built from commit 8cfffcd, beside the four
 sign-off runs (not a clean clone); the grade's checks ran again on its
@@ -1004,6 +1032,34 @@ Each survivor is answered here in one of three ways:
 Both own targets are seen to fail on mutants that change an output
 (``make mutant-proofs-faults``, ``mutant-proofs-differ`` and
 ``mutant-traces-faults``).
+
+Draws on release 1.9
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws of release 1.9 on ``hpv_fix`` caught 26 of 30 and 17 of
+20 in control. The ingress change renumbers the draw. Six survivors are
+those of release 1.7 (below) under new numbers: 2, 13 (release 1.7's 12),
+20 (19), 91, 94 (95) and 101 (102). One is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 8
+     - ``ref_head_later`` stuck at 1 where the page's ``ALIGN_INIT`` is
+       chosen (``ref_head_later & !cam_head_later``)
+     - it differs only when neither first beat's entry has its bit set.
+       Each bit is set when the other stream already held a taken ``tuser``
+       beat, and a page's first beats stay held until the page starts, so
+       both bits are clear only when both first beats were taken at one
+       edge, where both entries hold the same sample of ``ALIGN_INIT``. The
+       mutant is then equivalent to the RTL. This is argued, not proved,
+       and no test can catch it
+
+The draws on ``hpv_eco``, ``hpv_90_fix`` and ``hpv_90`` gave the same
+result under the same numbers.
 
 Draws on release 1.7
 ~~~~~~~~~~~~~~~~~~~~
@@ -1405,6 +1461,23 @@ wait for the other stream's beat 0. ``stale_user`` needs the other stream's
 ingress FIFO to still hold the stale beats when the error is found: 16
 beats cover both FIFOs today, but a deeper FIFO would let it pass without
 testing the case.
+
+The fix of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of run record 17 has its test in run 12 of the sign-off's twelve
+(``tb/README.rst``). ``init_held`` holds a page's first beats in the
+ingresses behind a full record FIFO (``rec_tready`` low from the end of the
+page before) and writes ``ALIGN_INIT`` (w 3, o 2, then the same with
+``FREEZE``) 200 cycles after those first beats, and ``rec_tready`` rises
+100 cycles after the write's response. The unmended RTL gave the band
+record w 3 and o 2, and cx and cy 0 with ``FREEZE``, where w 0, o 1, cx -1
+and cy 0 were expected. The test also makes the write between the two
+first beats, each stream first in turn, and expects w 3, o 2. Those two
+cases pass on the unmended RTL and fail on a copy of the mended RTL that
+takes the earlier first beat's value. The test passes on the mended RTL.
+The beats that the ports take before the ingresses stop (4 and 16) are
+printed and not checked.
 
 A record counter finding
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -398,3 +398,50 @@ with a record of its own names it.
      - 
      - 
      - 
+   * - 37 the four delivered levels laid out again with the held
+       first-beat fix (``17-held-first-beats``)
+     - 7a9f141
+     - ``make fix-gds eco-gds g90-gds``, the grade's recorded base
+       digests written once ``hpv_90_fix`` was laid out; quick sign-off
+       groups (timing, frozen, equiv) passed on ``hpv_90``; the first
+       ``hpv_fix`` sign-off failed electrical on the test-mode select
+       (0.68 ns) and was stopped
+     - +0.497 (``hpv_fix``), +0.298 (``hpv_90_fix``, flow)
+     - 0.00
+     - +0.128, +0.123
+     - 1 (``hpv_fix``), 3 after the relief and repair (``hpv_90_fix``)
+     - 132 router markers at the notch
+     - 818,724 (``hpv_fix``), 843,737 (``hpv_90_fix``)
+   * - 38 the base revision and the rounding change laid out again with
+       the test-mode select repaired (``17-held-first-beats``)
+     - a3fb675
+     - ``make fix-gds eco-gds``; the rounding change's stage counted 44
+       cells added, resized or moved and 114 nets rerouted
+     - +0.751 (``hpv_fix``, flow)
+     - 0.00
+     - +0.132
+     - 10 after layer assignment (met1 6, met3 2, met5 2)
+     - 132 router markers at the notch
+     - 803,043
+   * - 39 release 1.9, the four delivered levels (``17-held-first-beats``)
+     - 7c8eb4c
+     - ``signoff run --record`` on each level in turn, not a clean clone:
+       SIGNOFF PASS hpv_fix, hpv_eco, hpv_90_fix and hpv_90 (30
+       passed each); the first ``hpv_eco`` sign-off had failed clocks (171
+       ps on RND's far leaf at tt), mended in the same commit
+     - +0.752 (``hpv_fix``), +0.751 (``hpv_eco``), +0.299
+       (``hpv_90_fix``, ``hpv_90``)
+     - 0.00
+     - +0.132, +0.119
+     - 10 (``hpv_fix``), 3 (``hpv_90_fix``)
+     - 0 (sign-off); 132 router markers at the notch
+     - 803,043 (``hpv_fix``), 843,737 (``hpv_90_fix``)
+   * - 40 ``make ci`` on a clean clone with an empty HOME
+     - a3fb675
+     - 7 of 7 steps in 1,451 s, beside a sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -43,20 +43,20 @@ hpv_90_fix,synth_cells,50507
 hpv_90_fix,timed_endpoints,61122
 hpv_90_fix,wire_length_um,3.6815e+06
 hpv_eco,bench_band_cycles,2049
-hpv_eco,cell_area_um2,803330
+hpv_eco,cell_area_um2,803332
 hpv_eco,core_area_um2,8.93897e+06
 hpv_eco,die_area_um2,9.06676e+06
 hpv_eco,excepted_endpoints,10212
 hpv_eco,exceptions,12
-hpv_eco,hold_slack_ns,0.120686
-hpv_eco,late_change_cells,44
+hpv_eco,hold_slack_ns,0.13171
+hpv_eco,late_change_cells,43
 hpv_eco,max_delays_ns,12.2
 hpv_eco,period_ns,12.2
 hpv_eco,power_mw,136.257
-hpv_eco,setup_slack_ns,0.751424
+hpv_eco,setup_slack_ns,0.751354
 hpv_eco,synth_cells,48591
 hpv_eco,timed_endpoints,61128
-hpv_eco,wire_length_um,3.64647e+06
+hpv_eco,wire_length_um,3.6463e+06
 hpv_fix,bench_band_cycles,2049
 hpv_fix,cell_area_um2,803043
 hpv_fix,core_area_um2,8.93897e+06
