@@ -149,8 +149,9 @@ The first ``hpv_fix`` layout, without the select's repair, ended at
 
 The grade's standard-cell area grew by 30,341 um2, against 8,726 um2 in
 synthesis, and its setup margin at the flow's timing halved. Its worst
-path is colorant 3's error-diffusion lane from the row skew's tag, as
-before. Where the repairs spent the rest was not looked into.
+path is now K's pre-stage, from the row skew's tag into colorant 3's lane
+0 (in release 1.8 the descreen's edge staging). Where the repairs spent the
+rest was not looked into.
 
 The first sign-off of the new ``hpv_eco`` failed its clocks check:
 
